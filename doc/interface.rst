@@ -1,0 +1,566 @@
+Richterite-EQ interface
+=======================
+
+Richterite-EQ takes a stream of received samples and one path list per frame,
+and returns one stream of equalized symbols in frame order. A frame is 1,024
+complex samples in four subblocks of 256. This document gives everything that
+can be seen at the ports and in the registers of ``eq_top``. The arithmetic
+that produces each symbol is given in the specification, section Arithmetic.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 800 MHz in operation, 100 MHz during scan shift
+   * - ``rst_n``
+     - in
+     - Core reset, active low
+   * - ``ring_clk``
+     - in
+     - Register ring clock, 100 MHz, asynchronous to ``clk``
+   * - ``ring_rst_n``
+     - in
+     - Register ring reset, active low
+   * - ``jtag_tck``
+     - in
+     - Test clock, 25 MHz, asynchronous to ``clk``
+   * - ``jtag_trst_n``
+     - in
+     - Test reset, active low
+
+Each reset is asserted asynchronously and released in its own clock domain.
+The minimum lengths below must be met with the clock running, except for
+``jtag_trst_n``, which also works with ``jtag_tck`` stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Clears
+     - Leaves unchanged
+   * - ``rst_n``
+     - 16 ``clk`` cycles
+     - Sample distributor, path-list window and counters, every partition
+       (frame state, both path lists, bank selection), reorder buffer
+       pointers, status counters, MBIST controller and results, the core
+       side of both ring handshakes
+     - SRAM contents, ring registers, TAP
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles
+     - Ring node, ring registers (to their reset values), the ring side of
+       both handshakes
+     - Everything on ``clk`` and ``jtag_tck``
+   * - ``jtag_trst_n``
+     - 40 ns
+     - TAP controller (to Test-Logic-Reset), instruction register (to
+       IDCODE), MBIST control register (select and start low)
+     - Everything on ``clk`` and ``ring_clk``
+
+While ``rst_n`` is low, and for 8 ``clk`` cycles after it rises,
+``s_axis_smp_tready`` and ``s_axis_path_tready`` are low and
+``m_axis_sym_tvalid`` is low. While ``ring_rst_n`` is low, ``ring_in_valid``
+is ignored and ``ring_out_valid`` is low. A reset of one domain alone never
+corrupts the other domains. A configuration or snapshot transfer that a reset
+interrupts is repeated or dropped as described under Register ring.
+
+After ``ring_rst_n`` rises, the ring sends its reset configuration to the
+core once, so the core's copy of ``CONTROL`` follows a ring reset within 40
+``clk`` cycles plus 4 ``ring_clk`` cycles. After ``rst_n`` alone, the core's
+copy of ``CONTROL`` takes its reset value (``ENABLE`` = 1) and is not
+refreshed until the ring writes ``CONTROL`` again.
+
+Samples in
+----------
+
+AXI4-Stream, 32 bits, on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``s_axis_smp_tdata[31:0]``
+     - in
+     - Sample: bits 15:0 in-phase, bits 31:16 quadrature, each two's
+       complement Q1.15
+   * - ``s_axis_smp_tvalid``
+     - in
+     -
+   * - ``s_axis_smp_tready``
+     - out
+     -
+   * - ``s_axis_smp_tlast``
+     - in
+     - Expected on the last sample (1,023) of each frame
+
+Samples are counted from 0 after reset. Sample ``256k + n`` of a frame is
+sample ``n`` of subblock ``k`` and goes to partition ``k``. Frames are
+delimited by the count alone. A frame in which ``tlast`` is missing on sample
+1,023, or present on any other sample, increments ``FRAMING_ERRORS``; the
+count is not resynchronized.
+
+``s_axis_smp_tready`` is low while any of these holds:
+
+* the core is in reset, or within 8 cycles of its release;
+* ``CONTROL.ENABLE`` is 0;
+* the next sample starts a subblock and the target partition has no free
+  sample bank (each partition holds two);
+* the next sample is sample 0 of a frame and a path list is partly received.
+
+The sustained rate is set by the partitions (see Throughput). Samples are
+accepted one per cycle while banks are free.
+
+Path list in
+------------
+
+AXI4-Stream, 64 bits, on ``clk``, once per frame. A list is one header beat
+followed by ``P`` path beats, with ``tlast`` on the last beat.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+     - Format
+   * - header
+     - 15:0
+     - ``s2``, noise variance
+     - unsigned Q0.16
+   * - header
+     - 19:16
+     - ``P``, path count, 0 to 8
+     - unsigned
+   * - header
+     - 63:20
+     - reserved, write 0
+     -
+   * - path
+     - 15:0
+     - gain, in-phase
+     - Q1.15
+   * - path
+     - 31:16
+     - gain, quadrature
+     - Q1.15
+   * - path
+     - 47:32
+     - Doppler phase step per sample
+     - unsigned, 2^16 = one turn
+   * - path
+     - 50:48
+     - delay, in samples
+     - unsigned, 0 to 7
+   * - path
+     - 63:51
+     - reserved, write 0
+     -
+
+A list is well formed when ``P`` is 8 or less and ``tlast`` arrives on beat
+``P`` (beat 0 being the header). Any other list is malformed: it is
+discarded, it also discards any list received earlier in the same window, and
+it increments ``LISTS_MALFORMED``. Reserved bits are ignored.
+
+Binding to frames
+~~~~~~~~~~~~~~~~~
+
+A list applies to the frame whose sample 0 is the first accepted after the
+list's ``tlast``. Lists are accepted only in a window:
+
+* the window for frame ``F + 1`` opens in the cycle after sample 768 of frame
+  ``F`` is accepted, and closes when sample 0 of frame ``F + 1`` is accepted;
+* after ``rst_n``, the window for the first frame is open until its sample 0;
+* outside the window ``s_axis_path_tready`` is low, and while a list is in
+  progress sample 0 of the next frame is held off.
+
+``s_axis_path_tready`` is also low during reset and while
+``CONTROL.ENABLE`` is 0.
+
+When the window closes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lists received in the window
+     - The frame is solved with
+     - Counter
+   * - one well-formed list
+     - that list
+     -
+   * - two or more well-formed lists, the last well formed
+     - the last list
+     - ``LISTS_REPLACED`` + 1 for each list replaced
+   * - none, or the last one malformed
+     - no paths (all symbols of the frame are 0)
+     - ``LISTS_MISSING`` + 1
+
+A lost, repeated or reset-cleared list therefore affects one frame at most.
+
+Symbols out
+-----------
+
+AXI4-Stream, 32 bits, on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``m_axis_sym_tdata[31:0]``
+     - out
+     - Symbol: bits 15:0 in-phase, bits 31:16 quadrature, Q1.15
+   * - ``m_axis_sym_tvalid``
+     - out
+     -
+   * - ``m_axis_sym_tready``
+     - in
+     - May be held low for any time; the block stalls behind it
+   * - ``m_axis_sym_tlast``
+     - out
+     - On symbol 1,023 of each frame
+
+Symbols leave in frame order, 1,024 for every frame whose samples were
+accepted, symbol ``i`` being the estimate of the transmitted sample at
+position ``i``. The output of a frame starts once all four subblocks are
+solved. ``m_axis_sym_tdata``, ``tvalid`` and ``tlast`` leave registers;
+``m_axis_sym_tready`` reaches only registers.
+
+Throughput
+~~~~~~~~~~
+
+With samples and path lists offered in every cycle and ``m_axis_sym_tready``
+held high, successive frames' last symbols leave at most 25,600 ``clk``
+cycles apart (the figure ``frame_cycles``).
+
+Register ring
+-------------
+
+The ring is an 8-bit byte stream on ``ring_clk``. The block is one node of a
+daisy chain: it forwards every byte from ``ring_in`` to ``ring_out`` with a
+latency of exactly 2 ``ring_clk`` cycles, and acts on packets addressed to it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``ring_in_data[7:0]``
+     - in
+     - Byte from the previous node
+   * - ``ring_in_valid``
+     - in
+     - ``ring_in_data`` holds a byte in this cycle
+   * - ``ring_out_data[7:0]``
+     - out
+     - Byte to the next node
+   * - ``ring_out_valid``
+     - out
+     -
+
+A packet is three bytes, which may have idle cycles between them. The node
+counts bytes from ring reset, so the first valid byte after ``ring_rst_n`` is
+a header.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Byte
+     - Bits
+     - Field
+   * - 0, header
+     - 7
+     - ``WRITE``: 1 write, 0 read
+   * - 0, header
+     - 6
+     - ``DONE``: set by the node that carried out the access
+   * - 0, header
+     - 5:0
+     - ``HOPS``: nodes still to pass
+   * - 1
+     - 7:0
+     - register address
+   * - 2
+     - 7:0
+     - write data; for a read, the read data on the way out
+
+A header with ``DONE`` = 0 and ``HOPS`` = 0 addresses this node: the access
+is carried out and the header leaves with ``DONE`` = 1. A header with
+``DONE`` = 0 and ``HOPS`` > 0 leaves with ``HOPS`` reduced by one. A header
+with ``DONE`` = 1 passes unchanged. For an executed read, byte 2 leaves with
+the register value; for every other packet bytes 1 and 2 pass unchanged.
+
+Registers
+~~~~~~~~~
+
+Unmapped addresses read 0, and writes to them or to read-only registers are
+ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - r
+     - 0xE7
+     - Block identifier
+   * - 0x01
+     - ``CONTROL``
+     - rw
+     - 0x01
+     - Bit 0 ``ENABLE``: the block accepts samples and path lists. Bits 7:1
+       read 0.
+   * - 0x02
+     - ``COMMAND``
+     - rw
+     - 0x00
+     - Write bit 0 ``SNAPSHOT`` to copy the status counters into registers
+       0x03 to 0x11. Write bit 1 ``CLEAR`` to clear the status counters in the
+       core. Reads give bit 0 snapshot busy, bit 1 clear busy, bit 2
+       configuration transfer busy.
+   * - 0x03
+     - ``FLAGS``
+     - r, snapshot
+     - 0x00
+     - Bits 3:0 saturation seen in partition 0 to 3 (sticky until
+       ``CLEAR``), bit 4 MBIST select active
+   * - 0x04, 0x05
+     - ``FRAMES``
+     - r, snapshot
+     - 0
+     - Frames sent on the symbol port, 16 bits, low byte first, wraps
+   * - 0x06
+     - ``FRAMING_ERRORS``
+     - r, snapshot
+     - 0
+     - Saturates at 255
+   * - 0x07
+     - ``LISTS_MISSING``
+     - r, snapshot
+     - 0
+     - Saturates at 255
+   * - 0x08
+     - ``LISTS_REPLACED``
+     - r, snapshot
+     - 0
+     - Saturates at 255
+   * - 0x09
+     - ``LISTS_MALFORMED``
+     - r, snapshot
+     - 0
+     - Saturates at 255
+   * - 0x0A + 2k, 0x0B + 2k
+     - ``CLAMPS`` k
+     - r, snapshot
+     - 0
+     - Pivots clamped to the floor in partition ``k`` (0 to 3), 16 bits, low
+       byte first, saturates at 65,535
+
+Snapshot registers hold the values of the last completed snapshot; they are
+0 after ``ring_rst_n``. Counters live in the core and are cleared by
+``rst_n`` and by ``CLEAR``.
+
+Transfers between ring and core
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``CONTROL`` starts a configuration transfer, and a write of
+``SNAPSHOT`` or ``CLEAR`` starts a command transfer. Each transfer is a
+four-phase request and acknowledge with the data held stable on the ring side,
+and takes at most 4 ``ring_clk`` plus 4 ``clk`` cycles. Requests that meet
+are handled in this order, each completing before the next starts:
+configuration, clear, snapshot. A write that arrives while the same kind of
+transfer is busy is held and sent after it; only the latest value of
+``CONTROL`` is sent. A snapshot is taken in one ``clk`` cycle, so all
+snapshot registers come from the same cycle. When ``SNAPSHOT`` and ``CLEAR``
+are written together, the clear is done first.
+
+If ``rst_n`` falls during a transfer, the core repeats the acknowledge once
+it leaves reset, so a configuration transfer still completes; a snapshot
+then returns the cleared counters. If ``ring_rst_n`` falls during a
+transfer, the ring side drops its request and the core completes its half
+of the handshake alone.
+
+TAP
+---
+
+IEEE 1149.1 test access port, with a 4-bit instruction register and no
+boundary-scan register (the chip's pads carry it).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``jtag_tck``
+     - in
+     -
+   * - ``jtag_trst_n``
+     - in
+     - Asynchronous reset of the TAP
+   * - ``jtag_tms``
+     - in
+     - Sampled on the rising edge of ``jtag_tck``
+   * - ``jtag_tdi``
+     - in
+     - Sampled on the rising edge of ``jtag_tck``
+   * - ``jtag_tdo``
+     - out
+     - Changes after the rising edge of ``jtag_tck``
+   * - ``jtag_tdo_en``
+     - out
+     - High in Shift-DR and Shift-IR, changes after the rising edge
+
+Note that 1149.1 requires TDO to change on the falling edge at the chip's
+pins. ``jtag_tdo`` and ``jtag_tdo_en`` leave rising-edge registers, and the
+chip's TDO pad stage provides the falling-edge retiming (see the integration
+notes).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Instruction
+     - Data register
+     - Length
+   * - 0000
+     - EXTEST
+     - bypass
+     - 1
+   * - 0001
+     - IDCODE
+     - identification, 0x1EA07001
+     - 32
+   * - 0010
+     - SAMPLE/PRELOAD
+     - bypass
+     - 1
+   * - 1000
+     - MBIST_CONTROL
+     - MBIST control
+     - 2
+   * - 1001
+     - MBIST_STATUS
+     - MBIST status, capture only
+     - 182
+   * - 1111, and every other code
+     - BYPASS
+     - bypass
+     - 1
+
+Capture-IR loads 0001. After Test-Logic-Reset the instruction is IDCODE.
+The IDCODE has version 1, part number 0xEA07 and a manufacturer field of 0,
+which chip integration replaces. Data registers shift least significant bit
+first.
+
+MBIST control register (Update-DR loads it, Capture-DR loads its current
+value):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Description
+   * - 0
+     - ``SELECT``
+     - Gives all 20 memories to the MBIST controller. Functional traffic must
+       be stopped first; the functional contents are lost.
+   * - 1
+     - ``START``
+     - A rising edge while ``SELECT`` is 1 starts a run
+
+MBIST status register (Capture-DR loads it):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - ``DONE``: the last run has finished
+   * - 1
+     - ``FAIL``: any memory failed in the last run
+   * - 21:2
+     - fail flag of memory 0 to 19
+   * - 181:22
+     - first failing address of memory ``m`` at bits ``22 + 8m`` upward; 0
+       for a memory that passed
+
+``SELECT`` and ``START`` reach ``clk`` through synchronizers that ``rst_n``
+clears. Status bits are stable whenever ``DONE`` is 1.
+
+Memory BIST
+-----------
+
+One run tests every memory in parallel with March C-,
+⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0), first with a solid
+background and then with a checkerboard, 5,120 operations a memory, at the
+``clk`` frequency. In the checkerboard, bit ``b`` of the word at address
+``a`` holds ``a[0] ^ b[0]`` for data 0 and its inverse for data 1. A run
+takes under 5,200 ``clk`` cycles.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Instance
+     - Size
+   * - 4k
+     - partition ``k``, sample bank 0
+     - 256 x 32
+   * - 4k + 1
+     - partition ``k``, sample bank 1
+     - 256 x 32
+   * - 4k + 2
+     - partition ``k``, band rows, entries 0 to 3
+     - 256 x 128
+   * - 4k + 3
+     - partition ``k``, band rows, entries 4 to 7
+     - 256 x 128
+   * - 16 + k
+     - reorder buffer, subblock ``k``
+     - 256 x 64
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``scan_en``
+     - in
+     - 1 shifts every chain
+   * - ``scan_mode``
+     - in
+     - 1 in every scan mode: reset synchronizers are bypassed, so ``rst_n``
+       and ``ring_rst_n`` act directly
+   * - ``scan_in[19:0]``
+     - in
+     - Chain inputs
+   * - ``scan_out[19:0]``
+     - out
+     - Chain outputs
+
+There are 20 chains. Chain ``i = 5k + c`` runs through a segment of the top's
+flip-flops and then through chain ``c`` of partition ``k``. In scan shift,
+``clk`` and ``ring_clk`` must be driven with one 10 ns waveform. The chain
+order and lengths are in the test description.
