@@ -1,0 +1,141 @@
+Richterite-EQ design review
+===========================
+
+Before design work the plan was read against the requirements by reviewers
+who had no part in it. They worked concrete cases through it and reported
+only faults that they could show. The table keeps each fault with its
+failing case, its severity, the fix now in the specification, and the test
+or run that covers it. The status column says whether that test or run has
+passed on the current design.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 26 8 26 22 14
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+     - Status
+   * - 1
+     - One path at delay 0, gain 0.7, ``s2`` = 0.02: the pivot's reciprocal
+       square root is 1.40, which saturates to 1.0 in Q1.15, so every symbol
+       is 5.8 dB low.
+     - serious
+     - The diagonal slot holds the reciprocal square root as a 16-bit
+       mantissa and a shift count, covering 1 to 1/sqrt(pivot floor). The
+       pivot itself is not stored.
+     - model accuracy check against double-precision LMMSE over gains and
+       ``s2`` down to the pivot floor; testbench run ``channels``
+     - open
+   * - 2
+     - Three paths at delay 0, gain 0.45 each, nearly in phase: the tap
+       (1.25) and the Gram diagonal (1.83) saturate. Eight paths at delays 0
+       to 7, gain 0.354: ``z`` reaches 2.8 and saturates.
+     - serious
+     - Gains are prescaled by the largest per-delay sum of magnitudes, the
+       band scale follows the sum of magnitudes, and ``z`` has its own scale,
+       undone on the output.
+     - model accuracy check and testbench run ``channels`` with eight paths
+       at one delay, eight at delays 0 to 7, and in-phase full-scale gains
+     - open
+   * - 3
+     - The kit's memory models OR each write into the old word and start
+       unknown: March C- writes 0 over X and reads X, so all 20 memories
+       fail at address 0, and the in-place ``y`` to ``z`` keeps stale ones.
+     - moderate
+     - The project's own model of each macro (a write replaces, read data
+       holds) is used in every simulation and named to sign-off.
+     - MBIST simulation on the final netlist, clean and with a planted
+       fault; testbench run ``tap``
+     - open
+   * - 4
+     - The lockup latch after the ``ring_clk`` flip-flops was on the ``clk``
+       tree. With 55 to 150 ps of skew between the trees against about 40 ps
+       of clock-to-output, a bit is skipped in shift at the fast corner.
+     - moderate
+     - ``ring_clk`` flip-flops head a top segment, followed by a latch on
+       ``ring_clk``. ``clk`` and ``ring_clk`` are one waveform in scan shift,
+       so the hop is timed.
+     - scan-shift hold at the fast corner in sign-off; shift simulation
+       through every chain on the final netlist
+     - open
+   * - 5
+     - Status counters crossed to ``ring_clk`` bit by bit: a counter stepping
+       from 0x0FF to 0x100 while sampled reads 0x1FF or 0x000, and a
+       one-cycle event is missed seven times in eight.
+     - moderate
+     - Status returns as a snapshot through the request and acknowledge
+       handshake, and the counters stay on ``clk``.
+     - crossings check with the handshake as a qualified scheme; testbench
+       runs ``ring`` and ``lists`` read counters during traffic
+     - open
+   * - 6
+     - At the air rate the last symbols of successive frames come 26,667
+       cycles apart, over the 25,600 limit, though the design meets it.
+     - minor
+     - The sustained workload offers input in every cycle, holds ``tready``
+       high and runs four frames.
+     - testbench run ``workload`` prints ``frame_cycles``; the goal
+       ``bench_frame_cycles``
+     - open
+   * - 7
+     - TDO from the falling edge cannot meet the 50% budget: launched at
+       20 ns with 20 ns used outside and 1.2 ns of uncertainty, the slack is
+       about -1.3 ns before any wire.
+     - serious
+     - ``jtag_tdo`` and ``jtag_tdo_en`` leave rising-edge registers, and the
+       integration notes give the chip's falling-edge TDO stage.
+     - sign-off slack on ``jtag_tdo`` in every mode and corner; testbench
+       run ``tap``
+     - open
+   * - 8
+     - With a synchronous TAP reset, ``jtag_trst_n`` does nothing while TCK
+       is stopped: the TAP, its instruction and the MBIST control keep their
+       power-up values, and MBIST select can take the memories in mission
+       mode.
+     - serious
+     - TAP flip-flops are reset asynchronously by ``jtag_trst_n``. MBIST
+       select and start enter ``clk`` through a synchronizer that ``rst_n``
+       clears.
+     - four-state simulation with TCK stopped; testbench run ``resets``
+       with traffic after TRST alone
+     - open
+   * - 9
+     - The first outline of 230 x 300 um cannot reach 52% at the top: the
+       top's content of about 4,550 um2 over 16,000 um2 of channels gives
+       28%.
+     - serious
+     - The outline is derived from 52%: channels of about 6 to 8 um, an east
+       region of about 20 um, aspect about 1.35. Shared sample and path buses
+       keep the nets in the central channel to about 230.
+     - the floorplan check's utilization and aspect report; global route
+       with zero overflow
+     - open
+   * - 10
+     - Path lists bound to frames by order alone: ``rst_n`` alone in
+       mid-frame clears both list slots, the stream resumes with the next
+       frame's list, and every later frame is solved with the wrong channel.
+     - moderate
+     - Each list binds to the frame whose sample 0 follows its ``tlast``,
+       within a window that opens after sample 768 of the previous frame. A
+       missing, replaced or malformed list is counted and affects one frame.
+     - testbench runs ``lists`` and ``resets``
+     - open
+   * - 11
+     - The partition area was too small for its registers: about 5,200 scan
+       flip-flops and 13 multipliers leave 0.05 um2 a cell for the rest.
+     - moderate
+     - The partition is sized from its synthesized area at 54% utilization.
+     - first synthesis cell count and area; placed utilization
+     - open
+   * - 12
+     - The cycle count disagrees with the requirements' 51,200 lane-cycles,
+       and the lane count was chosen by cells alone: at 51,200 lane-cycles,
+       two lanes take 25,600 cycles plus fill, over the limit.
+     - moderate
+     - The lane count is chosen first among counts whose schedule meets
+       25,600 cycles with 5% to spare, then by cells.
+     - testbench run ``workload`` (``frame_cycles``)
+     - open

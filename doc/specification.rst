@@ -1,0 +1,371 @@
+Richterite-EQ specification
+===========================
+
+Richterite-EQ is the OTFS LMMSE block equalizer of a high-mobility test
+modem. It is built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V,
+100 C). A frame of 1,024 samples arrives as four subblocks of 256, separated
+by zero guards, so each subblock's time-domain channel matrix ``H`` is lower
+banded with delays 0 to 7 and can be solved alone as
+``x = (H^H H + s2 I)^-1 H^H y``. Four identical hardened partitions each
+solve one subblock of every frame. The top distributes samples and the path
+list, reorders the equalized symbols into frame order, and holds the register
+ring, the memory BIST controller and the TAP.
+
+What is seen at the ports and registers is specified in *Richterite-EQ
+interface*. The fixed-point operations are specified in *Richterite-EQ
+arithmetic*, and the reference model follows them bit for bit.
+
+Numbers that set the design
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+     - Reason
+   * - band half-width
+     - 7 (delays 0 to 7)
+     - a band row of 8 complex 16-bit entries fills two 128-bit words
+   * - paths per frame
+     - 0 to 8
+     - path list format
+   * - air rate
+     - 30.72 Msample/s, one frame every 26,667 ``clk`` cycles
+     - requirements
+   * - schedule limit
+     - 25,600 ``clk`` cycles a subblock (32 Msample/s)
+     - requirements
+   * - lanes per partition
+     - 2
+     - see Lane count
+   * - cell estimate
+     - 25,000 a partition, 12,000 of the top's own
+     - requirements
+   * - partition flip-flops
+     - about 5,700
+     - band window, matched-filter sums, three path lists, solver registers,
+       lanes, boundary
+
+The guard makes the last 7 samples of each transmitted subblock zero, so no
+subblock leaks into the next and ``H`` is 256 x 256. All 256 positions are
+estimated and sent out, so every frame gives 1,024 symbols.
+
+Partition
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+     - Lane operations a subblock
+   * - tap generator
+     - holds the lists, computes the frame scales, runs one phase
+       accumulator per path and turns each phase into a unit phasor; a lane
+       multiplies it by the gain, and paths of equal delay are summed into
+       ``h[n][0..7]``
+     - 8 a sample
+   * - Gram builder
+     - adds ``conj(h[n][a]) h[n][b]`` into the 8-row band window, adds the
+       noise variance on the diagonal, and forms ``z = H^H y`` in place of
+       ``y``
+     - 44 a sample
+   * - Cholesky engine
+     - right-looking banded factor, in place, one row per band word;
+       reciprocal square root of the pivot, scaling of the row, trailing
+       update of the 7 x 7 window
+     - 28 a row
+   * - substitution engine
+     - forward ``U^H w = z``, then back ``U x = w``, each step reading one
+       band row; results overwrite the sample bank
+     - 7 a row each way
+   * - lane bank
+     - two pipelined 16 x 16 complex multiply-accumulate lanes with 40-bit
+       accumulators, shared by all four units, one unit at a time, 4 cycles
+       of latency
+     -
+   * - control
+     - subblock sequencing, ping-pong bank selection, clock-gate enables,
+       status
+     -
+
+The reciprocal square root, the row scaling and the pivot subtraction sit in
+the Cholesky engine, so the recursion from one pivot to the next never waits
+for a lane. That recursion is held to 16 cycles, from the pivot through
+normalization, the 64-entry table with interpolation, the scaling of
+``U[j][1]``, its magnitude squared and the subtraction from the next pivot.
+
+A pivot below the floor of 2^-14 is clamped to the floor and counted, because
+fixed-point rounding can make a nearly singular system lose positive
+definiteness. Saturation anywhere sets a sticky status bit.
+
+Lane count
+~~~~~~~~~~
+
+The lane count is chosen in two steps: first every count in the allowed
+range (2 or 3) whose schedule meets 25,600 cycles with 5% to spare, then
+among those the one whose synthesis comes nearest 25,000 cells. Both counts
+meet the schedule (see Schedule). Two lanes are used, and the synthesized
+cell count is recorded in the run records.
+
+The requirements estimate 51,200 lane-cycles a subblock, about twice the
+26,400 lane operations counted here. The measured frame period replaces both
+estimates and binds.
+
+Schedule
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Cycles a subblock
+   * - taps, Gram and matched filter: 256 samples x 52 operations / 2 lanes
+     - about 6,700
+   * - Cholesky: 256 rows x 18 cycles
+     - about 4,600
+   * - forward and back substitution: 2 x 256 rows x 8 cycles
+     - about 4,100
+   * - output: 256 symbols
+     - 256
+   * - total
+     - about 15,700
+
+A partition holds two sample banks, so the next subblock is received while
+the current one is solved. In sustained operation the frame period is set by
+the solve time of one subblock. The figure ``frame_cycles`` is measured by the
+workload run of the testbench.
+
+Top
+---
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Job
+   * - sample distributor
+     - takes the sample stream, counts samples in the frame, sends samples
+       ``256k`` to ``256k + 255`` to partition ``k``, holds ``tready`` low
+       while the target bank is busy or the core is in reset, and counts
+       framing errors
+   * - path-list broadcast
+     - keeps the list window, checks and counts lists, and registers each
+       beat once for each partition, near that partition
+   * - reorder buffer
+     - four 256 x 64 memories, memory ``k`` holding subblock ``k`` of two
+       frames, two symbols a word; reads in frame order into a 4-entry
+       prefetch FIFO and a skid register that drive the output port
+   * - register ring
+     - an 8-bit ring node on ``ring_clk`` with the configuration and status
+       registers; configuration and status cross to ``clk`` through
+       request and acknowledge handshakes with the data held stable
+   * - MBIST controller
+     - March C- at 800 MHz over all 20 memories in parallel, with a solid
+       and a checkerboard background
+   * - TAP
+     - IEEE 1149.1 controller with a 4-bit instruction register, BYPASS,
+       IDCODE and the MBIST control and status registers
+
+The symbol port is the timing risk of the top. ``m_axis_sym_tready`` arrives
+with 65% of the period used outside, so it drives only the skid register and
+the FIFO read pointer. Memory reads are issued from the FIFO's registered
+credit count, so ``tready`` never reaches a memory pin in the same cycle.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Kit macro
+     - Count
+     - Place
+   * - received samples, ping-pong; the active bank then holds ``z``, ``w``
+       and ``x`` in place
+     - fakeram7_256x32
+     - 2 a partition, 8
+     - partition
+   * - band rows: entries 0 to 3 in one macro, 4 to 7 in the other
+     - fakeram_256x128
+     - 2 a partition, 8
+     - partition
+   * - reorder buffer, two frames
+     - fakeram_256x64
+     - 4
+     - top
+
+Every macro sits behind a wrapper that holds the BIST input multiplexer and
+the read-data comparator. The macros ship a typical view only, so their
+timing carries a 10% derate, and every figure that rests on them is an
+estimate. The kit's simulation models OR each write into the old word, so
+the project has its own model of each macro (a write replaces the word, read
+data holds until the next read) for every simulation.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 1.25 ns; 10 ns in scan shift
+     - partitions, distributor, broadcast, reorder buffer, MBIST controller,
+       core side of the ring handshakes
+   * - ``ring_clk``
+     - 10 ns, asynchronous to ``clk``
+     - ring node and register file
+   * - ``jtag_tck``
+     - 40 ns, asynchronous to ``clk``
+     - TAP
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own domain, with a ``scan_mode`` bypass. Each partition
+synchronizes ``rst_n`` itself. Functional flip-flops on ``clk`` and
+``ring_clk`` have synchronous resets from the synchronizer, because ASAP7 has
+no scan flip-flop with an asynchronous reset, so ``rst_n`` and ``ring_rst_n``
+must be held for a stated number of cycles with their clocks running. TAP
+flip-flops are reset asynchronously by ``jtag_trst_n``, because 1149.1
+requires TRST* to reset the TAP with TCK stopped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``clk`` period
+     - ``scan_en``
+     - ``scan_mode``
+     - MBIST select
+   * - func
+     - 1.25 ns
+     - 0
+     - 0
+     - 0
+   * - scan_shift
+     - 10 ns, with ``ring_clk`` as the same waveform
+     - 1
+     - 1
+     - 0
+   * - scan_capture
+     - 1.25 ns
+     - 0
+     - 1
+     - 0
+   * - mbist
+     - 1.25 ns
+     - 0
+     - 0
+     - 1
+
+Uncertainty is 3% of the period for setup and 10 ps for hold in every mode.
+Every mode is closed at the slow and the fast corner with 5% on-chip
+variation.
+
+Port budgets
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Used outside
+     - Left inside
+   * - samples
+     - 50% of 1.25 ns
+     - 625 ps
+   * - path list
+     - 40%
+     - 750 ps
+   * - symbols and ``m_axis_sym_tready``
+     - 65%
+     - 437 ps
+   * - ring
+     - 45% of 10 ns
+     - 5.5 ns
+   * - TAP
+     - 50% of 40 ns
+     - 20 ns
+
+Every partition input enters a flip-flop and every output leaves one, and
+the top registers the other end, so no path crosses the partition boundary
+combinationally. The boundary split gives 40% of the period to the partition
+and 60% to the top.
+
+Levels and floorplan
+--------------------
+
+There are two levels: ``eq_partition``, hardened once and placed four times
+(``u_partition0`` to ``u_partition3``), and ``eq_top``. A partition routes
+signals on M1 to M6 and its grid ends on M6, where its supply pins are. The
+top routes signals up to M7 and its grid on M8 and M9, with stubs on M7 down
+to the partitions' M6 pins.
+
+The partition is portrait, 1.5:1, sized from its synthesized cell area at
+54% utilization. Each long edge holds one 256 x 128 and one 256 x 32, pins
+facing the middle, the 256 x 32 nearest the pin edge. The lanes sit between
+the two 256 x 128. The tap generator and the Gram builder sit near the pin
+edge and the sample banks. The pin edge is the south edge, with inputs in
+its west half, outputs in its east half and ``clk`` at its middle.
+
+The top puts the partitions in two rows, the north row in R0 and the south
+row mirrored about X, so that every pin edge faces the central horizontal
+channel. That channel carries samples and path lists east from the west pins,
+and symbols to the east region, where the four 256 x 64 stack along the east
+edge with their pins facing west. Ring, TAP and MBIST logic sit at the south
+end of the vertical channel, near their south pins, and ``clk`` enters there.
+
+Top utilization is the top's own cells and macros over the die area less the
+partitions' footprints, and the outline is derived from it. At 52% the
+channels are about 6 to 8 um wide (never over 12) and the east region about
+20 um. Four partitions of 1.5:1 that are never turned by 90 degrees form a
+1.5:1 array, so the aspect ratio cannot fall much below 1.35.
+
+Power
+-----
+
+Static IR drop is held to 3% per rail at 1.25 times the full-load power of
+the sustained workload. Drop is linear in current, so the limit is 2.4% at
+the workload's power, shared as 0.5% inside a partition (from its M6 pins)
+and 1.9% at the top (from bumps at a 50 um pitch per rail on M9 to the
+partitions' pins and the top's cells). Each 256 x 128 counts 2.5 mW and every
+other macro 1.2 mW, all of them active.
+
+Test
+----
+
+There are 20 scan chains. Chain ``i = 5k + c`` runs from ``scan_in[i]``
+through top segment ``i``, a lockup latch on the top's clock tree, partition
+``k``'s chain ``c``, and a lockup latch on partition ``k``'s tree at that
+chain's end, to ``scan_out[i]``. Each partition has five chains of equal
+length and each top segment holds a twentieth of the top's scan flip-flops,
+so all chains agree within a few flip-flops. Chains are stitched in placement
+order after global placement. Flip-flops on ``ring_clk`` form the heads of
+top segments, followed by a lockup latch clocked by ``ring_clk``, because a
+lockup latch only protects a crossing when the launching clock drives it. In
+scan shift ``clk`` and ``ring_clk`` are one 10 ns waveform from the tester,
+so those hops are timed. TAP flip-flops stay out of the chains, since the TAP
+runs the test. Clock gates take ``scan_en`` on their test enable.
+
+MBIST reaches the partition memories through the registered ``bist_*``
+ports. The partition compares its read data locally and returns one fail bit
+for each memory 4 cycles after the read at its pins, from which the
+controller takes the first failing address.
+
+Sign-off
+--------
+
+The levels are ``eq_partition`` and ``eq_top``, each with its own
+configuration and locked limits. The partition is tested where it stands, by
+the top's testbench. The throughput figure is ``frame_cycles``, the
+steady-state ``clk`` cycles between the last symbols of successive frames in
+the sustained workload, held to 25,600 or fewer. The sustained workload
+offers samples and path lists in every cycle, holds ``m_axis_sym_tready``
+high and runs four frames back to back. Its activity also gives the power
+for the IR drop. SLVT share (32% of cells at most), hold-buffer area (under
+10%), utilization, chain balance, skew and flat timing across the hierarchy
+are measured by the project's own scripts.
