@@ -48,19 +48,27 @@ From the active path list (gains ``g_p``, delays ``d_p``, steps ``f_p``, noise
 
 1. ``A_d = sum over paths with d_p = d of (|g_p.re| + |g_p.im|)``, an
    integer up to 2^19.
-2. ``A = max over d of A_d``, ``Z = sum over d of A_d``.
-3. ``sg = max(0, bitlen(A) - 15)``, from 0 to 5.
-4. ``t = max(0, bitlen(Z >> sg) - 15)``, from 0 to 3.
-5. ``sb = 2t + 1``, ``sz = sb + 2``.
+2. ``sg = max(-4, bitlen(max over d of A_d) - 15)``, from -4 to 5.
+3. ``a_d = A_d >> sg`` (a left shift when ``sg`` is negative), each below
+   2^15.
+4. ``s2s = (s2 << 14) >> (2 * sg)``, the noise variance in the units of the
+   Gram accumulators (again a left shift when ``sg`` is negative).
+5. ``E = s2s + sum over d of a_d^2``.
+6. ``sb = max(0, bitlen(E) - 29)``, from 0 to 10.
+7. ``sz = sb + min(sg, 0) + 2``, from -2 to 12.
 
-``sg`` scales the taps so that each tap fits Q1.15. ``sb`` scales the band so
-that every diagonal entry, and so every entry, lies below 1. ``sz`` scales
-``z`` and leaves the solution at a quarter of the symbol scale, so that
-symbols up to magnitude 2 fit Q1.15 inside the solver. The output stage
-multiplies by ``2^(sz - sb - sg) = 2^(2 - sg)``.
+``sg`` scales the taps so that each tap fits Q1.15, and scales a weak channel
+up by as much as 16. ``E`` bounds every diagonal entry of the Gram matrix, so
+``sb`` leaves each band entry at or below a half in Q1.15, which keeps the
+rounding of the diagonal clear of saturation. For a channel scaled down
+(``sg > 0``), ``sz`` leaves the solution at ``2^(sg - 2)`` times the symbol
+scale, which fits Q1.15 because the symbols of a strong channel are small.
+For any other channel it leaves the solution at a quarter of the symbol
+scale, so that symbols up to magnitude 2 fit Q1.15 inside the solver. The
+output stage undoes the factor.
 
-With no paths (``P = 0``) every tap is 0, and the solver runs as usual and
-gives symbols of 0.
+A missing or malformed list is solved as ``P = 0`` with ``s2 = 0xFFFF``, which
+gives symbols of 0, no clamped pivot and no saturation.
 
 Taps
 ----
@@ -119,7 +127,7 @@ complete after sample ``min(a + 7, 255)``. Entries with ``a + j > 255`` are
 
 Completed band row ``a``, stored in the band memory:
 
-* ``B[a][0] = sat16(rnd(Gacc[a][0].re + ((s2 << 14) >> (2 * sg)), 15 + sb))``,
+* ``B[a][0] = sat16(rnd(Gacc[a][0].re + s2s, 15 + sb))``,
   imaginary part 0;
 * ``B[a][j] = sat16(rnd(Gacc[a][j], 15 + sb))`` for ``j = 1 .. 7``.
 
@@ -142,7 +150,8 @@ rows ``j .. j + 7``; a row enters the window as ``W[r][e] = B[r][e] << 15``
    ``fr = f & 1023``,
    ``y = T[idx] - ((D[idx] * fr + 512) >> 10)``, where
    ``T[i] = round(2^14 * sqrt(64 / i))`` for ``i = 16 .. 64`` and
-   ``D[i] = T[i] - T[i + 1]``. ``y`` is unsigned Q2.14 in 2^14 .. 2^15.
+   ``D[i] = T[i] - T[i + 1]``. ``y`` is unsigned Q2.14 in 2^14 .. 2^15 (32,768 occurs, so the
+   multipliers that take ``y`` are unsigned).
 4. The diagonal entry is stored as ``U[j][0] = (y, s)``: the real part holds
    ``y`` as an unsigned 16-bit mantissa and the imaginary part holds ``s``.
    It stands for ``1 / sqrt(p / 2^30) = y * 2^(s - 14)``.
@@ -183,17 +192,22 @@ Output
 
 Symbol ``i`` of the subblock, each part:
 
-* ``sat16(x[i] << (2 - sg))`` for ``sg <= 2``;
+* ``sat16(x[i] << (2 - max(sg, 0)))`` for ``sg <= 2``;
 * ``rnd(x[i], sg - 2)`` for ``sg > 2``.
 
 Bounds
 ------
 
-``|h| <= 1`` by the choice of ``sg``, so each product in the Gram sums is
-below 2^30 and each sum of at most 36 terms fits 37 bits. The diagonal of
-``G`` after scaling is at most ``(Z / 2^(15+sg))^2 + 1 < 2^sb``, so every band
-entry fits Q1.15 and every pivot is below 1. Products in the factor and the
-substitution are below 2^31 (Q2.14 times Q1.15 for the scaling, Q1.15 times
-Q1.15 elsewhere), and at most 28 are summed into an entry that starts below
-2^30, within 40 bits. Saturation in ``w`` and ``x`` can still occur for an
-ill-conditioned channel with a small ``s2``; it is flagged, not prevented.
+``|h| <= 1`` by the choice of ``sg``, so each product in the Gram sums is at
+most 2^31 and each entry, a sum of at most 8 products, stays below 2^34. With
+``s2s`` below 2^38, the diagonal sum fits 40 bits. The diagonal of ``G``
+before scaling is at most ``E``, so every band entry fits Q1.15 and every
+pivot is below a half, up to the rounding of the taps. ``zacc`` stays below
+2^35. Products in the factor and the substitution are at most 2^31 (Q2.14
+times Q1.15 for the scaling, Q1.15 times Q1.15 elsewhere), and at most 28
+are summed into an entry that starts below 2^30, within 40 bits.
+
+The band and ``z`` are 16-bit words, so the relative error of the solution
+grows with the condition number of the Gram matrix, roughly as
+``cond(G) * 2^-15``. Saturation in ``w`` and ``x`` can occur for an
+ill-conditioned channel with a small ``s2``. It is flagged, not prevented.

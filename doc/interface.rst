@@ -5,7 +5,7 @@ Richterite-EQ takes a stream of received samples and one path list per frame,
 and returns one stream of equalized symbols in frame order. A frame is 1,024
 complex samples in four subblocks of 256. This document gives everything that
 can be seen at the ports and in the registers of ``eq_top``. The arithmetic
-that produces each symbol is given in the specification, section Arithmetic.
+that produces each symbol is given in *Richterite-EQ arithmetic*.
 
 Clocks and resets
 -----------------
@@ -65,17 +65,19 @@ The minimum lengths below must be met with the clock running, except for
      - Everything on ``clk`` and ``ring_clk``
 
 While ``rst_n`` is low, and for 8 ``clk`` cycles after it rises,
-``s_axis_smp_tready`` and ``s_axis_path_tready`` are low and
-``m_axis_sym_tvalid`` is low. While ``ring_rst_n`` is low, ``ring_in_valid``
-is ignored and ``ring_out_valid`` is low. A reset of one domain alone never
+``s_axis_smp_tready``, ``s_axis_path_tready`` and ``m_axis_sym_tvalid`` are
+low. They fall as soon as ``rst_n`` falls, without waiting for a clock edge,
+so no transfer completes at an edge at which ``rst_n`` is low. In the same
+way ``ring_out_valid`` is low while ``ring_rst_n`` is low, and
+``ring_in_valid`` is ignored. A reset of one domain alone never
 corrupts the other domains. A configuration or snapshot transfer that a reset
 interrupts is repeated or dropped as described under Register ring.
 
-After ``ring_rst_n`` rises, the ring sends its reset configuration to the
-core once, so the core's copy of ``CONTROL`` follows a ring reset within 40
-``clk`` cycles plus 4 ``ring_clk`` cycles. After ``rst_n`` alone, the core's
-copy of ``CONTROL`` takes its reset value (``ENABLE`` = 1) and is not
-refreshed until the ring writes ``CONTROL`` again.
+The core keeps its own copy of ``CONTROL``, whose reset value has
+``ENABLE`` = 0. The ring sends ``CONTROL`` to the core after ``ring_rst_n``
+rises, and again whenever it sees the core leave reset, so after either reset
+the core's copy equals the ring's register within 16 ``ring_clk`` plus 16
+``clk`` cycles. Until then the core accepts no samples or path lists.
 
 Samples in
 ----------
@@ -165,10 +167,10 @@ followed by ``P`` path beats, with ``tlast`` on the last beat.
      - reserved, write 0
      -
 
-A list is well formed when ``P`` is 8 or less and ``tlast`` arrives on beat
-``P`` (beat 0 being the header). Any other list is malformed: it is
-discarded, it also discards any list received earlier in the same window, and
-it increments ``LISTS_MALFORMED``. Reserved bits are ignored.
+A list ends at its ``tlast`` or at its ninth beat, whichever comes first. It
+is well formed when ``P`` is 8 or less and ``tlast`` arrives on beat ``P``
+(beat 0 being the header). Any other list is malformed. Reserved bits are
+ignored.
 
 Binding to frames
 ~~~~~~~~~~~~~~~~~
@@ -179,31 +181,39 @@ list's ``tlast``. Lists are accepted only in a window:
 * the window for frame ``F + 1`` opens in the cycle after sample 768 of frame
   ``F`` is accepted, and closes when sample 0 of frame ``F + 1`` is accepted;
 * after ``rst_n``, the window for the first frame is open until its sample 0;
-* outside the window ``s_axis_path_tready`` is low, and while a list is in
-  progress sample 0 of the next frame is held off.
+* outside the window ``s_axis_path_tready`` is low;
+* sample 0 of a frame is not accepted while a list is in progress, in a cycle
+  in which a path beat is accepted, or in the two cycles after a ``tlast`` is
+  accepted on the path list.
+
+The source presents each frame's list once, while that frame's window is
+open. A list presented earlier is held off by ``s_axis_path_tready`` only
+outside windows, so a source that offers the next frame's list as soon as
+the previous one is taken must wait for the window itself.
 
 ``s_axis_path_tready`` is also low during reset and while
 ``CONTROL.ENABLE`` is 0.
 
-When the window closes:
+The frame is solved with the last list received in its window if that list
+is well formed. Otherwise, or if no list arrived, it is solved with no paths
+(all its symbols are 0). Each list is counted once:
 
 .. list-table::
    :header-rows: 1
 
-   * - Lists received in the window
-     - The frame is solved with
+   * - Event
      - Counter
-   * - one well-formed list
-     - that list
-     -
-   * - two or more well-formed lists, the last well formed
-     - the last list
-     - ``LISTS_REPLACED`` + 1 for each list replaced
-   * - none, or the last one malformed
-     - no paths (all symbols of the frame are 0)
+   * - a malformed list ends
+     - ``LISTS_MALFORMED`` + 1
+   * - a well-formed list is followed by another list in the same window
+     - ``LISTS_REPLACED`` + 1
+   * - a window closes without a well-formed last list
      - ``LISTS_MISSING`` + 1
 
 A lost, repeated or reset-cleared list therefore affects one frame at most.
+A list cut short by ``rst_n`` is lost, and the beats that follow the reset
+are taken as a new list, which is malformed unless it happens to start with
+a header.
 
 Symbols out
 -----------
@@ -268,9 +278,11 @@ latency of exactly 2 ``ring_clk`` cycles, and acts on packets addressed to it.
      - out
      -
 
-A packet is three bytes, which may have idle cycles between them. The node
-counts bytes from ring reset, so the first valid byte after ``ring_rst_n`` is
-a header.
+A packet is three bytes in consecutive cycles. A cycle with
+``ring_in_valid`` low ends any packet in progress, so the next valid byte is
+always taken as a header. A packet cut short is forwarded as received and
+not acted on. Packets must therefore be separated by at least one idle
+cycle.
 
 .. list-table::
    :header-rows: 1
@@ -381,13 +393,16 @@ Transfers between ring and core
 A write to ``CONTROL`` starts a configuration transfer, and a write of
 ``SNAPSHOT`` or ``CLEAR`` starts a command transfer. Each transfer is a
 four-phase request and acknowledge with the data held stable on the ring side,
-and takes at most 4 ``ring_clk`` plus 4 ``clk`` cycles. Requests that meet
-are handled in this order, each completing before the next starts:
-configuration, clear, snapshot. A write that arrives while the same kind of
-transfer is busy is held and sent after it; only the latest value of
-``CONTROL`` is sent. A snapshot is taken in one ``clk`` cycle, so all
-snapshot registers come from the same cycle. When ``SNAPSHOT`` and ``CLEAR``
-are written together, the clear is done first.
+and takes at most 8 ``ring_clk`` plus 8 ``clk`` cycles. Its busy bit in
+``COMMAND`` falls on the ``ring_clk`` edge at which the ring side sees the
+acknowledge fall. Requests that meet are handled in this order, each
+completing before the next starts: configuration, then command. A write that
+arrives while the same kind of transfer is busy is held and sent after it;
+only the latest value of ``CONTROL`` is sent, and command bits written while
+a command is busy are merged into the next command. A snapshot is taken in
+one ``clk`` cycle, so all snapshot registers come from the same cycle. When
+``SNAPSHOT`` and ``CLEAR`` are in one command, the snapshot is taken and the
+counters are cleared in the same ``clk`` cycle, so no event is lost.
 
 If ``rst_n`` falls during a transfer, the core repeats the acknowledge once
 it leaves reset, so a configuration transfer still completes; a snapshot
@@ -503,7 +518,13 @@ MBIST status register (Capture-DR loads it):
        for a memory that passed
 
 ``SELECT`` and ``START`` reach ``clk`` through synchronizers that ``rst_n``
-clears. Status bits are stable whenever ``DONE`` is 1.
+clears. ``START`` must be set by a later Update-DR than ``SELECT``, because
+the two bits cross separately. Status bits are stable whenever ``DONE`` is 1.
+
+While the synchronized ``SELECT`` is 1, ``s_axis_smp_tready`` and
+``s_axis_path_tready`` are low and no symbols are sent. After ``SELECT``
+returns to 0, ``rst_n`` must be pulsed before functional traffic, because the
+memories and the partitions' state are left undefined.
 
 Memory BIST
 -----------
