@@ -3,7 +3,9 @@ Richterite-EQ design review
 
 Before design work the plan was read against the requirements by reviewers
 who had no part in it. They worked concrete cases through it and reported
-only faults that they could show. The table keeps each fault with its
+only faults that they could show. A second review of the specification, the
+interface and the arithmetic, as first written, followed the same rules; its
+faults are numbered from 13. The table keeps each fault with its
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. The status column says whether that test or run has
 passed on the current design.
@@ -138,4 +140,96 @@ passed on the current design.
      - The lane count is chosen first among counts whose schedule meets
        25,600 cycles with 5% to spare, then by cells.
      - testbench run ``workload`` (``frame_cycles``)
+     - open
+   * - 13
+     - The band scale followed the sum of magnitudes over all delays, which
+       overstates the diagonal up to 16 times for spread channels. Eight
+       paths at delays 0 to 7 with gains (0.25, 0.25): 186 of 256 pivots
+       clamp at 30 dB SNR and the Cholesky scaling saturates.
+     - serious
+     - The band scale follows ``E``, the noise plus the sum of squared
+       per-delay amplitudes, with the diagonal held at or below a half.
+     - model accuracy check, eight paths at delays 0 to 7 (-16 dB before,
+       -34 dB after)
+     - passed (model)
+   * - 14
+     - Weak channels were never scaled up: four paths scaled by 1/16 gave
+       -3.4 dB of accuracy at 40 dB SNR.
+     - serious
+     - The tap scale ``sg`` may go down to -4, scaling the taps and the
+       noise up by as much as 16.
+     - model accuracy check, four paths scaled by 1, 1/4 and 1/16
+     - passed (model)
+   * - 15
+     - The lane operation count, the table size, the number of terms in a
+       Gram sum, a product bound and a cross-reference were wrong in the
+       documents.
+     - minor
+     - Corrected.
+     - none needed
+     - done
+   * - 16
+     - A source that offers the next list as soon as one is taken fills a
+       window with many lists, each replacing the last, so every frame is
+       solved with a later frame's list.
+     - serious
+     - The interface states that each list is presented once, in its
+       frame's window. The workload presents each frame's list when its
+       window opens.
+     - testbench runs ``workload`` and ``lists``
+     - open
+   * - 17
+     - A header with ``tlast`` and sample 0 could be accepted in one cycle,
+       with two possible bindings; a list with a missing ``tlast`` had no
+       end; the counts of a well-formed, malformed, well-formed sequence
+       were not stated.
+     - moderate
+     - Sample 0 is not accepted with a path beat or in the two cycles after
+       a path ``tlast``. A list ends at ``tlast`` or its ninth beat. Each
+       list is counted once.
+     - testbench run ``lists``
+     - open
+   * - 18
+     - After ``rst_n`` alone the core's copy of ``ENABLE`` returned to 1 while
+       the ring still read 0; MBIST select survived ``rst_n``.
+     - moderate
+     - The core's copy resets to 0 and the ring re-sends ``CONTROL`` when the
+       core leaves reset. While MBIST select is set, no traffic is accepted,
+       and ``rst_n`` is required after it clears.
+     - testbench run ``resets``
+     - open
+   * - 19
+     - Ring framing counted bytes from reset and never resynchronized: a
+       ring reset in mid-packet shifted every later packet.
+     - serious
+     - Packet bytes are consecutive, and an idle cycle ends any packet.
+     - testbench run ``ring``
+     - open
+   * - 20
+     - The transfer bound of 4 ``ring_clk`` plus 4 ``clk`` cycles cannot be
+       met by a four-phase handshake through two-flop synchronizers.
+     - serious
+     - The bound is 8 plus 8 cycles.
+     - testbench run ``ring``
+     - open
+   * - 21
+     - ``SNAPSHOT`` and ``CLEAR`` together cleared first and returned zeros.
+     - minor
+     - Together they snapshot and clear in one ``clk`` cycle.
+     - testbench run ``ring``
+     - open
+   * - 22
+     - ``SELECT`` and ``START`` cross separately, so one Update-DR setting
+       both can start nothing.
+     - moderate
+     - ``START`` must follow ``SELECT`` in a later Update-DR.
+     - testbench run ``tap``
+     - open
+   * - 23
+     - Registered ``tready`` and ``tvalid`` stay high for one edge after
+       ``rst_n`` falls, so a transfer completes in reset and is lost.
+     - moderate
+     - The handshake outputs are gated by the asynchronously asserted
+       reset.
+     - testbench run ``resets``
      - open

@@ -93,7 +93,7 @@ Partition
 The reciprocal square root, the row scaling and the pivot subtraction sit in
 the Cholesky engine, so the recursion from one pivot to the next never waits
 for a lane. That recursion is held to 16 cycles, from the pivot through
-normalization, the 64-entry table with interpolation, the scaling of
+normalization, the table of 48 entries with interpolation, the scaling of
 ``U[j][1]``, its magnitude squared and the subtraction from the next pivot.
 
 A pivot below the floor of 2^-14 is clamped to the floor and counted, because
@@ -110,7 +110,7 @@ meet the schedule (see Schedule). Two lanes are used, and the synthesized
 cell count is recorded in the run records.
 
 The requirements estimate 51,200 lane-cycles a subblock, about twice the
-26,400 lane operations counted here. The measured frame period replaces both
+24,064 lane operations counted here (256 x (52 + 28 + 14)). The measured frame period replaces both
 estimates and binds.
 
 Schedule
