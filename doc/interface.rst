@@ -61,7 +61,8 @@ The minimum lengths below must be met with the clock running, except for
    * - ``jtag_trst_n``
      - 40 ns
      - TAP controller (to Test-Logic-Reset), instruction register (to
-       IDCODE), MBIST control register (select and start low)
+       IDCODE), MBIST control register (select and start low); entering
+       Test-Logic-Reset through ``jtag_tms`` clears the same
      - Everything on ``clk`` and ``ring_clk``
 
 While ``rst_n`` is low, and for 8 ``clk`` cycles after it rises,
