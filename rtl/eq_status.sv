@@ -1,0 +1,76 @@
+module eq_status (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             frame_sent,
+  input  logic             framing_error,
+  input  logic             list_missing,
+  input  logic             list_replaced,
+  input  logic             list_malformed,
+  input  logic [3:0][15:0] stat_clamps,
+  input  logic [3:0]       stat_saturated,
+  input  logic             mbist_select,
+  input  logic             clear,
+  input  logic             snapshot,
+  output logic [3:0]       cfg_clear,
+  output logic [119:0]     snapshot_data
+);
+
+  logic [3:0][15:0] clamps_q;
+  logic [3:0]       saturated_q;
+  logic [15:0]      frames;
+  logic [7:0]       framing_errors;
+  logic [7:0]       lists_missing;
+  logic [7:0]       lists_replaced;
+  logic [7:0]       lists_malformed;
+
+  // partition inputs and clear
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clamps_q <= '0;
+      saturated_q <= 4'd0;
+      cfg_clear <= 4'd0;
+    end else begin
+      clamps_q <= stat_clamps;
+      saturated_q <= stat_saturated;
+      cfg_clear <= {4{clear}};
+    end
+  end
+
+  // counters
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      frames <= 16'd0;
+      framing_errors <= 8'd0;
+      lists_missing <= 8'd0;
+      lists_replaced <= 8'd0;
+      lists_malformed <= 8'd0;
+    end else begin
+      if (frame_sent) begin
+        frames <= frames + 16'd1;
+      end
+      if (framing_error & (framing_errors != 8'hFF)) begin
+        framing_errors <= framing_errors + 8'd1;
+      end
+      if (list_missing & (lists_missing != 8'hFF)) begin
+        lists_missing <= lists_missing + 8'd1;
+      end
+      if (list_replaced & (lists_replaced != 8'hFF)) begin
+        lists_replaced <= lists_replaced + 8'd1;
+      end
+      if (list_malformed & (lists_malformed != 8'hFF)) begin
+        lists_malformed <= lists_malformed + 8'd1;
+      end
+    end
+  end
+
+  // snapshot in one cycle
+  // no reset here: the ring side may be sampling these when a core reset
+  // arrives, and only a snapshot loads them
+  always_ff @(posedge clk) begin
+    if (snapshot) begin
+      snapshot_data <= {clamps_q, lists_malformed, lists_replaced, lists_missing, framing_errors, frames,
+                        3'd0, mbist_select, saturated_q};
+    end
+  end
+
+endmodule
