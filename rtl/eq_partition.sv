@@ -183,7 +183,11 @@ module eq_partition (
         end else if (path_last_q) begin
           staging_valid <= (list_beat == staging_count) && (staging_count <= 4'd8);
           list_open <= 1'b0;
-        end else if (list_beat != 4'd15) begin
+        end else if (list_beat == 4'd8) begin
+          // a list ends at its ninth beat even without tlast
+          staging_valid <= 1'b0;
+          list_open <= 1'b0;
+        end else begin
           list_beat <= list_beat + 4'd1;
         end
       end
@@ -693,8 +697,9 @@ module eq_partition (
       stat_clamps <= '0;
       stat_saturated <= 1'b0;
     end else if (cfg_clear_q) begin
-      stat_clamps <= '0;
-      stat_saturated <= 1'b0;
+      // an event in the clear cycle counts after the clear
+      stat_clamps <= {15'd0, cholesky_clamp};
+      stat_saturated <= any_saturated;
     end else begin
       if (cholesky_clamp && (stat_clamps != 16'hffff)) begin
         stat_clamps <= stat_clamps + 16'd1;

@@ -23,39 +23,50 @@ module eq_path_broadcast (
   logic        tready;
   logic        accept;
   logic        tready_next;
+  logic [3:0]  port_beat;
+  logic        port_end;
   logic        in_progress;
+  logic        end_accepted;
   logic [3:0]  path_ready_q;
   logic        input_valid;
   logic [63:0] input_data;
   logic        input_last;
-  logic        header_expected;
-  logic [3:0]  beat_index;
+  logic        input_first;
+  logic        input_end;
+  logic [3:0]  input_index;
   logic [3:0]  path_count;
-  logic [3:0]  current_index;
   logic [3:0]  current_count;
   logic        well_formed;
   logic        list_held;
 
-  // window and port
+  // list framing at the port, a list ends at its tlast or its ninth beat
   assign accept = s_axis_path_tvalid & tready;
-  assign list_busy_next = accept | in_progress;
+  assign port_end = s_axis_path_tlast | (port_beat == 4'd8);
+  assign in_progress = (port_beat != 4'd0);
+
+  // sample 0 waits while a list is open and for two cycles after one ends
+  assign list_busy_next = accept | in_progress | end_accepted;
+
+  // window and port
   assign tready_next = accept_enable & (&path_ready_q) & window_open_next & ~frame_start_slot_next;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tready <= 1'b0;
-      in_progress <= 1'b0;
+      port_beat <= 4'd0;
+      end_accepted <= 1'b0;
       list_seen <= 1'b0;
       path_ready_q <= 4'd0;
     end else begin
       tready <= tready_next;
       path_ready_q <= path_ready;
+      end_accepted <= accept & port_end;
       if (accept) begin
-        in_progress <= ~s_axis_path_tlast;
+        port_beat <= port_end ? 4'd0 : port_beat + 4'd1;
       end
       if (frame_start) begin
         list_seen <= 1'b0;
-      end else if (accept & s_axis_path_tlast) begin
+      end else if (accept & port_end) begin
         list_seen <= 1'b1;
       end
     end
@@ -76,6 +87,9 @@ module eq_path_broadcast (
     if (accept) begin
       input_data <= s_axis_path_tdata;
       input_last <= s_axis_path_tlast;
+      input_first <= ~in_progress;
+      input_end <= port_end;
+      input_index <= port_beat;
     end
   end
 
@@ -98,27 +112,18 @@ module eq_path_broadcast (
   end
 
   // well-formedness
-  assign current_index = header_expected ? 4'd0 : beat_index;
-  assign current_count = header_expected ? input_data[19:16] : path_count;
-  assign well_formed = (current_index == current_count) & (current_count <= 4'd8);
+  assign current_count = input_first ? input_data[19:16] : path_count;
+  assign well_formed = input_last & (input_index == current_count) & (current_count <= 4'd8);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      header_expected <= 1'b1;
-      beat_index <= 4'd0;
-      path_count <= 4'd0;
-    end else if (input_valid) begin
-      header_expected <= input_last;
-      if (header_expected) begin
-        path_count <= input_data[19:16];
-      end
-      if (current_index != 4'd15) begin
-        beat_index <= current_index + 4'd1;
-      end
+    if (input_valid & input_first) begin
+      path_count <= input_data[19:16];
     end
   end
 
   // list counting for the window
+  // the held list follows the partitions' staging list: a first beat drops
+  // it, a well-formed end sets it, sample 0 takes it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       list_held <= 1'b0;
@@ -132,10 +137,14 @@ module eq_path_broadcast (
       if (frame_start) begin
         list_missing <= ~list_held;
         list_held <= 1'b0;
-      end else if (input_valid & input_last) begin
-        list_held <= well_formed;
-        list_replaced <= well_formed & list_held;
-        list_malformed <= ~well_formed;
+      end else if (input_valid) begin
+        list_replaced <= input_first & list_held;
+        list_malformed <= input_end & ~well_formed;
+        if (input_end) begin
+          list_held <= well_formed;
+        end else if (input_first) begin
+          list_held <= 1'b0;
+        end
       end
     end
   end

@@ -37,6 +37,8 @@ module eq_ring_node (
   end
 
   // packet position and ownership
+  // an idle cycle ends any packet, so a packet cut short never reaches byte 2
+  // and is neither written nor answered
   assign header = (byte_index == 2'd0);
   assign hops_left = in_data[5:0] - 6'd1;
 
@@ -45,7 +47,9 @@ module eq_ring_node (
       byte_index <= 2'd0;
       for_this_node <= 1'b0;
       access_write <= 1'b0;
-    end else if (in_valid) begin
+    end else if (~in_valid) begin
+      byte_index <= 2'd0;
+    end else begin
       byte_index <= (byte_index == 2'd2) ? 2'd0 : byte_index + 2'd1;
       if (header) begin
         for_this_node <= ~in_data[6] & (in_data[5:0] == 6'd0);

@@ -9,41 +9,44 @@ module eq_status (
   input  logic [3:0][15:0] stat_clamps,
   input  logic [3:0]       stat_saturated,
   input  logic             mbist_select,
-  input  logic             clear,
+  input  logic             partition_clear,
   input  logic             snapshot,
+  input  logic             clear,
   output logic [3:0]       cfg_clear,
   output logic [119:0]     snapshot_data
 );
 
-  logic [3:0][15:0] clamps_q;
-  logic [3:0]       saturated_q;
-  logic [15:0]      frames;
-  logic [7:0]       framing_errors;
-  logic [7:0]       lists_missing;
-  logic [7:0]       lists_replaced;
-  logic [7:0]       lists_malformed;
+  logic [15:0] frames;
+  logic [7:0]  framing_errors;
+  logic [7:0]  lists_missing;
+  logic [7:0]  lists_replaced;
+  logic [7:0]  lists_malformed;
 
-  // partition inputs and clear
+  // partition clear
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      clamps_q <= '0;
-      saturated_q <= 4'd0;
       cfg_clear <= 4'd0;
     end else begin
-      clamps_q <= stat_clamps;
-      saturated_q <= stat_saturated;
-      cfg_clear <= {4{clear}};
+      cfg_clear <= {4{partition_clear}};
     end
   end
 
   // counters
+  // a clear keeps the event of its own cycle, so with a snapshot in the same
+  // cycle every event lands in exactly one of the two
   always_ff @(posedge clk) begin
-    if (!rst_n || clear) begin
+    if (!rst_n) begin
       frames <= 16'd0;
       framing_errors <= 8'd0;
       lists_missing <= 8'd0;
       lists_replaced <= 8'd0;
       lists_malformed <= 8'd0;
+    end else if (clear) begin
+      frames <= {15'd0, frame_sent};
+      framing_errors <= {7'd0, framing_error};
+      lists_missing <= {7'd0, list_missing};
+      lists_replaced <= {7'd0, list_replaced};
+      lists_malformed <= {7'd0, list_malformed};
     end else begin
       if (frame_sent) begin
         frames <= frames + 16'd1;
@@ -64,12 +67,14 @@ module eq_status (
   end
 
   // snapshot in one cycle
+  // the partition outputs leave flip-flops and load only this register, so
+  // it is their register at this end and lines up with their clear
   // no reset here: the ring side may be sampling these when a core reset
   // arrives, and only a snapshot loads them
   always_ff @(posedge clk) begin
     if (snapshot) begin
-      snapshot_data <= {clamps_q, lists_malformed, lists_replaced, lists_missing, framing_errors, frames,
-                        3'd0, mbist_select, saturated_q};
+      snapshot_data <= {stat_clamps, lists_malformed, lists_replaced, lists_missing, framing_errors, frames,
+                        3'd0, mbist_select, stat_saturated};
     end
   end
 

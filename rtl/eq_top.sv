@@ -64,12 +64,16 @@ module eq_top (
   logic [7:0]       register_wdata;
   logic [7:0]       register_rdata;
   logic             transfer_request;
-  logic [1:0]       transfer_kind;
+  logic             transfer_config;
   logic             transfer_enable;
+  logic             transfer_snapshot;
+  logic             transfer_clear;
   logic             transfer_acknowledge;
+  logic             core_reset_active;
   logic [119:0]     snapshot_data;
-  logic             clear;
+  logic             partition_clear;
   logic             snapshot;
+  logic             clear;
   logic             mbist_select_tck;
   logic             mbist_start_tck;
   logic             mbist_select;
@@ -319,9 +323,12 @@ module eq_top (
     .register_wdata       (register_wdata),
     .register_rdata       (register_rdata),
     .transfer_request     (transfer_request),
-    .transfer_kind        (transfer_kind),
+    .transfer_config      (transfer_config),
     .transfer_enable      (transfer_enable),
+    .transfer_snapshot    (transfer_snapshot),
+    .transfer_clear       (transfer_clear),
     .transfer_acknowledge (transfer_acknowledge),
+    .core_reset_active    (core_reset_active),
     .snapshot_data        (snapshot_data)
   );
 
@@ -329,30 +336,35 @@ module eq_top (
     .clk                  (clk),
     .rst_n                (core_rst_n),
     .transfer_request     (transfer_request),
-    .transfer_kind        (transfer_kind),
+    .transfer_config      (transfer_config),
     .transfer_enable      (transfer_enable),
+    .transfer_snapshot    (transfer_snapshot),
+    .transfer_clear       (transfer_clear),
     .transfer_acknowledge (transfer_acknowledge),
+    .core_reset_active    (core_reset_active),
     .mbist_select         (mbist_select),
     .accept_enable        (accept_enable),
-    .clear                (clear),
-    .snapshot             (snapshot)
+    .partition_clear      (partition_clear),
+    .snapshot             (snapshot),
+    .clear                (clear)
   );
 
   eq_status u_status (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .frame_sent     (frame_sent),
-    .framing_error  (framing_error),
-    .list_missing   (list_missing),
-    .list_replaced  (list_replaced),
-    .list_malformed (list_malformed),
-    .stat_clamps    (stat_clamps),
-    .stat_saturated (stat_saturated),
-    .mbist_select   (mbist_select),
-    .clear          (clear),
-    .snapshot       (snapshot),
-    .cfg_clear      (cfg_clear),
-    .snapshot_data  (snapshot_data)
+    .clk             (clk),
+    .rst_n           (core_rst_n),
+    .frame_sent      (frame_sent),
+    .framing_error   (framing_error),
+    .list_missing    (list_missing),
+    .list_replaced   (list_replaced),
+    .list_malformed  (list_malformed),
+    .stat_clamps     (stat_clamps),
+    .stat_saturated  (stat_saturated),
+    .mbist_select    (mbist_select),
+    .partition_clear (partition_clear),
+    .snapshot        (snapshot),
+    .clear           (clear),
+    .cfg_clear       (cfg_clear),
+    .snapshot_data   (snapshot_data)
   );
 
   // test
