@@ -1,0 +1,262 @@
+import math
+import os
+import sys
+
+import numpy as np
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import eq_model  # noqa: E402
+
+CASES = os.path.join(ROOT, "tests", "cases")
+BEAT_SLOTS = 32
+INFO_WORDS = 16
+NO_SAMPLE = 1024
+HEADER = "// tests/gen_cases.py wrote this file"
+
+
+def q15(value):
+    return max(-32768, min(32767, int(round(value * 32768))))
+
+
+def q16(value):
+    return max(0, min(65535, int(round(value * 65536))))
+
+
+def gain(magnitude, angle=0.0):
+    return q15(magnitude * math.cos(angle)), q15(magnitude * math.sin(angle))
+
+
+class Frame:
+    def __init__(self, s2, paths, samples):
+        self.s2 = s2
+        self.paths = paths
+        self.samples = samples
+        self.lists = [(pack(s2, paths), None)]
+        self.extra_tlast = NO_SAMPLE
+        self.drop_tlast = 0
+        self.hold_beats = 0
+        self.expect_missing = False
+
+    def beats(self):
+        out = []
+        for words, last_at in self.lists:
+            end = len(words) - 1 if last_at is None else last_at
+            out += [(word, index == end) for index, word in enumerate(words[:end + 1])]
+        return out
+
+
+def pack(s2, paths):
+    return eq_model.pack_path_list(s2, paths)
+
+
+def with_reserved(beats, rng):
+    # reserved bits are ignored, so set some of them
+    header = beats[0] | (int(rng.integers(1, 1 << 44)) << 20)
+    rest = [b | (int(rng.integers(1, 1 << 13)) << 51) for b in beats[1:]]
+    return [header] + rest
+
+
+# symbols at 0.5 a part, through the channel, with noise of variance s2
+def channel_samples(s2, paths, rng, headroom=0.9):
+    path_list = {"s2": s2, "paths": paths}
+    blocks = []
+    for k in range(4):
+        H = eq_model.channel_matrix(path_list, k)
+        x = ((rng.integers(0, 2, 256) * 2 - 1) + 1j * (rng.integers(0, 2, 256) * 2 - 1)) / 2
+        noise = (rng.standard_normal(256) + 1j * rng.standard_normal(256)) * math.sqrt(s2 / 2 / 65536)
+        blocks.append(H @ x + noise)
+    y = np.concatenate(blocks)
+    peak = max(np.abs(y.real).max(), np.abs(y.imag).max(), 1e-9)
+    y *= min(1.0, headroom / peak)
+    return [(q15(v.real), q15(v.imag)) for v in y]
+
+
+def noise_samples(rng, scale=0.5):
+    re = rng.uniform(-scale, scale, 1024)
+    im = rng.uniform(-scale, scale, 1024)
+    return [(q15(a), q15(b)) for a, b in zip(re, im)]
+
+
+# one dominant path and weaker echoes
+def well_conditioned(rng):
+    count = int(rng.integers(1, 9))
+    paths = [(*gain(rng.uniform(0.6, 0.8), rng.uniform(0, 2 * math.pi)),
+              int(rng.integers(0, 1024)), 0)]
+    for _ in range(count - 1):
+        paths.append((*gain(rng.uniform(0.02, 0.15), rng.uniform(0, 2 * math.pi)),
+                      int(rng.integers(0, 65536)), int(rng.integers(1, 8))))
+    s2 = q16(rng.uniform(0.005, 0.02))
+    return well_formed_frame(s2, paths, rng)
+
+
+def well_formed_frame(s2, paths, rng):
+    return Frame(s2, paths, channel_samples(s2, paths, rng))
+
+
+def random_channel(rng, count):
+    magnitude = rng.rayleigh(1.0, count)
+    if count:
+        magnitude *= rng.uniform(0.3, 1.6) / magnitude.sum()
+    paths = [(*gain(min(m, 0.999), rng.uniform(0, 2 * math.pi)), int(rng.integers(0, 65536)),
+              int(rng.integers(0, 8))) for m in magnitude]
+    s2 = q16(10 ** rng.uniform(-4, -0.5))
+    frame = Frame(s2, paths, channel_samples(s2, paths, rng) if paths else noise_samples(rng))
+    if rng.integers(0, 2):
+        frame.lists = [(with_reserved(pack(s2, paths), rng), None)]
+    return frame
+
+
+def solve(frame):
+    if frame.expect_missing:
+        path_list = None
+    else:
+        path_list = eq_model.parse_path_list(frame.lists[-1][0])
+        assert path_list is not None and frame.lists[-1][1] is None
+    return eq_model.solve_frame(path_list, frame.samples)
+
+
+def write_case(name, frames, counts):
+    samples, symbols, beats, info = [], [], [], []
+    for frame, (missing, replaced, malformed, framing) in zip(frames, counts):
+        result = solve(frame)
+        samples += [eq_model.pack_word(v) for v in frame.samples]
+        symbols += [eq_model.pack_word(v) for v in result["symbols"]]
+        frame_beats = frame.beats()
+        assert len(frame_beats) <= BEAT_SLOTS
+        beats += [(int(last) << 64) | word for word, last in frame_beats]
+        beats += [0] * (BEAT_SLOTS - len(frame_beats))
+        saturated = sum(int(bool(s)) << k for k, s in enumerate(result["saturated"]))
+        words = [len(frame_beats), frame.extra_tlast, frame.drop_tlast, frame.hold_beats,
+                 missing, replaced, malformed, framing] + list(result["clamps"]) + [saturated]
+        info += words + [0] * (INFO_WORDS - len(words))
+        frame.result = result
+
+    def dump(suffix, values, digits):
+        with open(os.path.join(CASES, f"{name}_{suffix}.hex"), "w") as f:
+            f.write(HEADER + "\n")
+            f.writelines(f"{v:0{digits}x}\n" for v in values)
+
+    dump("samples", samples, 8)
+    dump("symbols", symbols, 8)
+    dump("beats", beats, 17)
+    dump("info", info, 8)
+    clamps = [sum(f.result["clamps"][k] for f in frames) for k in range(4)]
+    print(f"{name:10} {len(frames)} frames, clamps {clamps}, saturated "
+          f"{[f.result['saturated'] for f in frames if any(f.result['saturated'])]}")
+    return frames
+
+
+def plain(frames):
+    return [(0, 0, 0, 0)] * len(frames)
+
+
+def check_clean(frames):
+    for frame in frames:
+        assert not any(frame.result["clamps"])
+        assert any(s != (0, 0) for s in frame.result["symbols"])
+
+
+def workload(rng):
+    return [well_conditioned(rng) for _ in range(4)]
+
+
+def lists(rng):
+    frames = [well_conditioned(rng) for _ in range(7)]
+    counts = []
+
+    # good list, paused after its header so that sample 0 waits for it
+    frames[0].lists = [(with_reserved(pack(frames[0].s2, frames[0].paths), rng), None)]
+    frames[0].hold_beats = 1
+    counts.append((0, 0, 0, 0))
+
+    # good list, then one whose tlast is late and which pauses: both are lost; tlast missing on sample 1023
+    late = pack(frames[1].s2, frames[1].paths[:2])
+    late.append(late[-1] ^ 0x1234)
+    frames[1].lists = [(pack(frames[1].s2, frames[1].paths), None), (late, None)]
+    frames[1].hold_beats = len(frames[1].paths) + 2
+    frames[1].expect_missing = True
+    frames[1].drop_tlast = 1
+    counts.append((1, 0, 1, 1))
+
+    # tlast early, then a good list
+    early = pack(frames[2].s2, (frames[2].paths + [(100, 200, 300, 1)] * 3)[:3])
+    frames[2].lists = [(early, len(early) - 2), (pack(frames[2].s2, frames[2].paths), None)]
+    counts.append((0, 0, 1, 0))
+
+    # no list
+    frames[3].lists = []
+    frames[3].expect_missing = True
+    counts.append((1, 0, 0, 0))
+
+    # two good lists, the second wins; an extra tlast on sample 300
+    decoy = well_conditioned(rng)
+    frames[4].lists = [(pack(decoy.s2, decoy.paths), None), (pack(frames[4].s2, frames[4].paths), None)]
+    frames[4].extra_tlast = 300
+    counts.append((0, 1, 0, 1))
+
+    # P = 9 with tlast on beat 9
+    nine = pack(frames[5].s2, (frames[5].paths * 9)[:9])
+    assert (nine[0] >> 16) & 0xF == 9
+    frames[5].lists = [(nine, None)]
+    frames[5].expect_missing = True
+    counts.append((1, 0, 1, 0))
+
+    counts.append((0, 0, 0, 0))
+    return frames, counts
+
+
+def channels(rng):
+    frames = []
+    frames.append(well_formed_frame(q16(0.02), [(*gain(0.7), 0, 0)], rng))
+    frames.append(well_formed_frame(q16(0.01), [(*gain(0.45, a), 0, 0) for a in (0.0, 0.05, -0.04)], rng))
+    frames.append(well_formed_frame(q16(0.01), [(32767, 0, 0, 3)] * 8, rng))
+
+    # two equal paths drifting apart by one turn a frame cancel near the middle
+    paths = [(*gain(0.5), 0, 2), (*gain(0.5), 64, 2)]
+    frames.append(Frame(0, paths, noise_samples(rng, 0.3)))
+
+    frames.append(well_formed_frame(q16(0.01), [(*gain(0.354), 0, d) for d in range(8)], rng))
+    return frames
+
+
+def random_frames(rng):
+    return [random_channel(rng, count) for count in (3, 8, 0, 1, 5, 8)]
+
+
+def main():
+    os.makedirs(CASES, exist_ok=True)
+
+    frames = write_case("workload", workload(np.random.default_rng(11)), plain(range(4)))
+    check_clean(frames)
+    frames = write_case("stalls", workload(np.random.default_rng(12))[:3], plain(range(3)))
+    check_clean(frames)
+
+    frames, counts = lists(np.random.default_rng(13))
+    write_case("lists", frames, counts)
+    for frame in frames:
+        zero = all(s == (0, 0) for s in frame.result["symbols"])
+        assert zero == frame.expect_missing
+
+    frames = write_case("channels", channels(np.random.default_rng(14)), plain(range(5)))
+    assert any(frames[3].result["clamps"]) and any(frames[3].result["saturated"])
+    assert not any(frames[4].result["saturated"])
+
+    # the first frame of the reset case replaces a list, so that a counter is set early
+    rng = np.random.default_rng(15)
+    frames = [well_conditioned(rng) for _ in range(5)]
+    decoy = well_conditioned(rng)
+    frames[0].lists = [(pack(decoy.s2, decoy.paths), None), (pack(frames[0].s2, frames[0].paths), None)]
+    check_clean(write_case("resets", frames, [(0, 1, 0, 0)] + plain(range(4))))
+
+    for name, seed, count in (("ring", 16, 2), ("tap", 17, 1)):
+        rng = np.random.default_rng(seed)
+        check_clean(write_case(name, [well_conditioned(rng) for _ in range(count)], plain(range(count))))
+
+    write_case("random", random_frames(np.random.default_rng(18)), plain(range(6)))
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
