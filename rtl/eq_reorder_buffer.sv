@@ -220,11 +220,13 @@ module eq_reorder_buffer (
       phase <= 1'b0;
       drain_pointer <= 3'd0;
       frame_sent <= 1'b0;
+      m_axis_sym_tlast <= 1'b0;
     end else begin
       frame_sent <= out_valid & m_axis_sym_tready & m_axis_sym_tlast;
       if (out_load) begin
         out_valid <= ~fifo_empty;
         if (~fifo_empty) begin
+          m_axis_sym_tlast <= phase & head_last;
           phase <= ~phase;
           if (phase) begin
             drain_pointer <= drain_pointer + 3'd1;
@@ -237,7 +239,6 @@ module eq_reorder_buffer (
   always_ff @(posedge clk) begin
     if (out_load & ~fifo_empty) begin
       m_axis_sym_tdata <= phase ? head_data[63:32] : head_data[31:0];
-      m_axis_sym_tlast <= phase & head_last;
     end
   end
 
