@@ -281,9 +281,10 @@ latency of exactly 2 ``ring_clk`` cycles, and acts on packets addressed to it.
 
 A packet is three bytes in consecutive cycles. A cycle with
 ``ring_in_valid`` low ends any packet in progress, so the next valid byte is
-always taken as a header. A packet cut short is forwarded as received and
-not acted on. Packets must therefore be separated by at least one idle
-cycle.
+always taken as a header. A packet cut short is not acted on: no register
+is written and no read data is inserted, although its header leaves by the
+rule below, because the header is sent on before the cut can be seen.
+Packets must therefore be separated by at least one idle cycle.
 
 .. list-table::
    :header-rows: 1

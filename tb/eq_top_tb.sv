@@ -37,7 +37,7 @@ module eq_top_tb;
 
   // ports
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
+  logic rst_n = 1'b1;
   logic [31:0] s_axis_smp_tdata = '0;
   logic s_axis_smp_tvalid = 1'b0;
   logic s_axis_smp_tlast = 1'b0;
@@ -51,13 +51,13 @@ module eq_top_tb;
   wire m_axis_sym_tlast;
   logic m_axis_sym_tready = 1'b0;
   logic ring_clk = 1'b0;
-  logic ring_rst_n = 1'b0;
+  logic ring_rst_n = 1'b1;
   logic [7:0] ring_in_data = '0;
   logic ring_in_valid = 1'b0;
   wire [7:0] ring_out_data;
   wire ring_out_valid;
   logic jtag_tck = 1'b0;
-  logic jtag_trst_n = 1'b0;
+  logic jtag_trst_n = 1'b1;
   logic jtag_tms = 1'b1;
   logic jtag_tdi = 1'b0;
   wire jtag_tdo;
@@ -186,6 +186,14 @@ module eq_top_tb;
     end
   end
 
+  // ready and valid fall with rst_n, before any clock edge
+  always @(negedge rst_n) begin
+    #(period_ns / 8.0);
+    if (checks_on && !rst_n && (s_axis_smp_tready !== 1'b0 || s_axis_path_tready !== 1'b0 || m_axis_sym_tvalid !== 1'b0))
+      fail($sformatf("rst_n low without a clock edge: smp tready %b, path tready %b, sym tvalid %b",
+                     s_axis_smp_tready, s_axis_path_tready, m_axis_sym_tvalid));
+  end
+
   // symbol stream stability
   bit sym_stalled = 1'b0;
   logic [31:0] sym_stalled_data;
@@ -252,32 +260,49 @@ module eq_top_tb;
   longint sample_cycles [0:2047];
   bit window_open = 1'b1;
   bit list_in_progress = 1'b0;
+  int list_beats = 0;
+  int since_tlast = 3;
   bit expect_disabled = 1'b0;
   int beats_accepted = 0;
   int first_transfer = 0;
+  longint first_transfer_time = 0;
 
   always @(posedge clk) begin
     if (!rst_n) begin
       samples_accepted <= 0;
       window_open <= 1'b1;
       list_in_progress <= 1'b0;
+      list_beats <= 0;
+      since_tlast <= 3;
       first_transfer <= 0;
     end else if (checks_on) begin
-      if (first_transfer == 0 && ((s_axis_path_tvalid && s_axis_path_tready === 1'b1)
-                                  || (s_axis_smp_tvalid && s_axis_smp_tready === 1'b1)))
+      bit path_beat;
+      bit sample_zero;
+      path_beat = s_axis_path_tvalid && s_axis_path_tready === 1'b1;
+      sample_zero = s_axis_smp_tvalid && s_axis_smp_tready === 1'b1 && samples_accepted % FRAME == 0;
+      if (first_transfer == 0 && (path_beat || (s_axis_smp_tvalid && s_axis_smp_tready === 1'b1))) begin
         first_transfer <= since_release + 1;
+        first_transfer_time <= longint'($realtime * 1000.0);
+      end
       if (s_axis_path_tready === 1'b1 && !window_open) begin
         fail($sformatf("path tready high outside the window (sample count %0d)", samples_accepted));
       end
       if (s_axis_smp_tready === 1'b1 && samples_accepted % FRAME == 0 && list_in_progress) begin
         fail("sample 0 of a frame offered ready while a path list is partly received");
       end
+      if (sample_zero && path_beat) fail("sample 0 accepted in the same cycle as a path beat");
+      if (sample_zero && since_tlast < 2) fail($sformatf("sample 0 accepted %0d cycles after a path tlast", since_tlast + 1));
       if (expect_disabled && (s_axis_smp_tready === 1'b1 || s_axis_path_tready === 1'b1)) begin
-        fail("ready high while CONTROL.ENABLE is 0");
+        fail("ready high while CONTROL.ENABLE is 0 or MBIST is selected");
       end
-      if (s_axis_path_tvalid && s_axis_path_tready === 1'b1) begin
+      if (expect_disabled && m_axis_sym_tvalid === 1'b1) fail("symbol valid while MBIST is selected");
+      since_tlast <= (path_beat && s_axis_path_tlast) ? 0 : (since_tlast < 3 ? since_tlast + 1 : 3);
+
+      // a list ends at its tlast or at its ninth beat
+      if (path_beat) begin
         beats_accepted <= beats_accepted + 1;
-        list_in_progress <= !s_axis_path_tlast;
+        list_in_progress <= !s_axis_path_tlast && list_beats < 8;
+        list_beats <= (s_axis_path_tlast || list_beats == 8) ? 0 : list_beats + 1;
       end
       if (s_axis_smp_tvalid && s_axis_smp_tready === 1'b1) begin
         if (samples_accepted < 2048) sample_cycles[samples_accepted] <= cycle;
@@ -324,6 +349,7 @@ module eq_top_tb;
   bit abort_traffic = 1'b0;
   bit traffic_busy = 1'b0;
   int frames_started = 0;
+  int windows_opened = 0;
   int lists_sent = 0;
   int holds_reached = 0;
   bit probe_pending = 1'b0;
@@ -354,7 +380,7 @@ module eq_top_tb;
       frame = schedule[i];
       count = info(frame, 0);
       hold = info(frame, 3);
-      wait (abort_traffic || i == 0 || frames_started >= i);
+      wait (abort_traffic || i == 0 || windows_opened >= i);
       for (int b = 0; b < count && !abort_traffic; b++) begin
         if (hold != 0 && b == hold) begin
           @(negedge clk);
@@ -398,6 +424,7 @@ module eq_top_tb;
           frame_accepted(frame);
           frames_started = i + 1;
         end
+        if (!abort_traffic && n == 768) windows_opened = i + 1;
       end
     end
     @(negedge clk);
@@ -408,6 +435,7 @@ module eq_top_tb;
   task automatic traffic();
     traffic_busy = 1'b1;
     frames_started = 0;
+    windows_opened = 0;
     lists_sent = 0;
     holds_reached = 0;
     fork
@@ -439,15 +467,31 @@ module eq_top_tb;
     end
   endtask
 
+  // the core's copy of CONTROL matches the ring's within 16 ring_clk and 16 clk cycles of a reset
+  longint rst_release_time = 0;
+  longint ring_release_time = 0;
+
+  function automatic longint resend_deadline(longint release_time);
+    return release_time + longint'(1000.0 * (160.0 + 16.0 * period_ns));
+  endfunction
+
+  function automatic int cycles_until(longint deadline);
+    longint now;
+    now = longint'($realtime * 1000.0);
+    return deadline > now ? int'((deadline - now) / longint'(1000.0 * period_ns)) + 1 : 1;
+  endfunction
+
   // core reset at its minimum length
   task automatic pulse_rst_n();
     abort_traffic = 1'b1;
     @(negedge clk);
+    #(period_ns / 8.0);
     rst_n = 1'b0;
     s_axis_smp_tvalid = 1'b0;
     s_axis_path_tvalid = 1'b0;
     repeat (16) @(negedge clk);
     rst_n = 1'b1;
+    rst_release_time = longint'($realtime * 1000.0);
     probe_pending = 1'b0;
     wait (!traffic_busy);
     abort_traffic = 1'b0;
@@ -455,63 +499,72 @@ module eq_top_tb;
   endtask
 
   // ring byte monitor
+  // index 0 holds the byte sampled at the last edge, index 1 the one before
   bit ring_checks_on = 1'b0;
-  bit [1:0] pipe_valid = '0;
-  logic [7:0] pipe_data [2];
-  bit [1:0] pipe_read = '0;
-  int ring_byte = 0;
-  bit ring_executed = 1'b0;
-  bit ring_write_access = 1'b0;
+  bit in_valid [2] = '{1'b0, 1'b0};
+  logic [7:0] in_data [2];
+  int in_position [2] = '{-1, -1};
+  logic [7:0] in_header [2];
   int ring_reads = 0;
   logic [7:0] ring_read_data;
   longint ring_cycle = 0;
+
+  function automatic bit addressed(logic [7:0] header);
+    return !header[6] && header[5:0] == 0;
+  endfunction
+
+  // every header leaves by the header rule, even when its packet is cut later
+  function automatic logic [7:0] header_out(logic [7:0] header);
+    if (header[6]) return header;
+    if (addressed(header)) return header | 8'h40;
+    return header - 8'd1;
+  endfunction
 
   always @(posedge ring_clk) begin
     ring_cycle <= ring_cycle + 1;
     if (!ring_rst_n) begin
       if (ring_checks_on && ring_out_valid !== 1'b0) fail("ring_out_valid high in ring reset");
-      pipe_valid = '0;
-      pipe_read = '0;
-      ring_byte = 0;
-      ring_executed = 1'b0;
+      in_valid = '{1'b0, 1'b0};
+      in_position = '{-1, -1};
     end else begin
       if (ring_checks_on) begin
-        if (ring_out_valid !== pipe_valid[1]) begin
-          fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, pipe_valid[1]));
-        end else if (pipe_valid[1] && pipe_read[1]) begin
+        if (ring_out_valid !== in_valid[1]) begin
+          fail($sformatf("ring_out_valid %b, expected %b", ring_out_valid, in_valid[1]));
+        end else if (in_valid[1] && in_position[1] == 2 && addressed(in_header[1]) && !in_header[1][7]) begin
           if ($isunknown(ring_out_data)) fail("ring read data unknown");
           ring_read_data = ring_out_data;
           ring_reads++;
-        end else if (pipe_valid[1] && ring_out_data !== pipe_data[1]) begin
-          fail($sformatf("ring byte out %02h, expected %02h", ring_out_data, pipe_data[1]));
+        end else if (in_valid[1]) begin
+          logic [7:0] want;
+          want = in_position[1] == 0 ? header_out(in_data[1]) : in_data[1];
+          if (ring_out_data !== want) fail($sformatf("ring byte %0d out %02h, expected %02h", in_position[1], ring_out_data, want));
         end
       end
-      pipe_valid[1] = pipe_valid[0];
-      pipe_data[1] = pipe_data[0];
-      pipe_read[1] = pipe_read[0];
-      pipe_valid[0] = ring_in_valid;
-      pipe_read[0] = 1'b0;
-      pipe_data[0] = ring_in_data;
+      in_valid[1] = in_valid[0];
+      in_data[1] = in_data[0];
+      in_position[1] = in_position[0];
+      in_header[1] = in_header[0];
       if (ring_in_valid) begin
-        case (ring_byte)
-          0: begin
-            ring_executed = !ring_in_data[6] && ring_in_data[5:0] == 0;
-            ring_write_access = ring_in_data[7];
-            if (ring_executed) pipe_data[0] = ring_in_data | 8'h40;
-            else if (!ring_in_data[6]) pipe_data[0] = ring_in_data - 8'd1;
-          end
-          2: pipe_read[0] = ring_executed && !ring_write_access;
-          default: ;
-        endcase
-        ring_byte = (ring_byte + 1) % 3;
+        in_position[0] = (in_valid[0] && in_position[0] < 2) ? in_position[0] + 1 : 0;
+        if (in_position[0] == 0) in_header[0] = ring_in_data;
+      end else begin
+        in_position[0] = -1;
       end
+      in_valid[0] = ring_in_valid;
+      in_data[0] = ring_in_data;
     end
+  end
+
+  // ring_out_valid falls with ring_rst_n, before any clock edge
+  always @(negedge ring_rst_n) begin
+    #1;
+    if (ring_checks_on && !ring_rst_n && ring_out_valid !== 1'b0)
+      fail($sformatf("ring_rst_n low without a clock edge: ring_out_valid %b", ring_out_valid));
   end
 
   // ring access
   // the node leaves reset through a synchronizer, so nothing is sent for 4 cycles after the release
   longint ring_quiet_until = 0;
-  longint ring_release_cycle = 0;
 
   task automatic ring_idle();
     @(negedge ring_clk);
@@ -519,31 +572,40 @@ module eq_top_tb;
     ring_in_data = 8'($urandom);
   endtask
 
-  task automatic ring_send(logic [7:0] value, int idle);
+  task automatic ring_send(logic [7:0] value);
     while (ring_cycle < ring_quiet_until) @(posedge ring_clk);
-    repeat (idle) ring_idle();
     @(negedge ring_clk);
     ring_in_data = value;
     ring_in_valid = 1'b1;
     @(posedge ring_clk);
   endtask
 
-  task automatic ring_packet(logic [7:0] header, logic [7:0] address, logic [7:0] data, int idle);
-    ring_send(header, idle);
-    ring_send(address, idle);
-    ring_send(data, idle);
+  // bytes in consecutive cycles, then the idle cycle that separates packets
+  task automatic ring_packet(logic [7:0] header, logic [7:0] address, logic [7:0] data);
+    ring_send(header);
+    ring_send(address);
+    ring_send(data);
     ring_idle();
   endtask
 
+  task automatic ring_cut(logic [7:0] header, logic [7:0] address, int bytes);
+    ring_send(header);
+    if (bytes > 1) ring_send(address);
+    ring_idle();
+  endtask
+
+  longint command_write_time = 0;
+
   task automatic ring_write(logic [7:0] address, logic [7:0] data);
-    ring_packet(8'h80, address, data, 0);
+    ring_packet(8'h80, address, data);
+    if (address == REG_CONTROL || address == REG_COMMAND) command_write_time = longint'($realtime * 1000.0);
   endtask
 
   task automatic ring_read(logic [7:0] address, output logic [7:0] data);
     int count_then;
     longint limit;
     count_then = ring_reads;
-    ring_packet(8'h00, address, 8'($urandom), 0);
+    ring_packet(8'h00, address, 8'($urandom));
     limit = ring_cycle + 8;
     while (ring_reads == count_then && ring_cycle < limit) @(posedge ring_clk);
     if (ring_reads == count_then) begin
@@ -560,16 +622,24 @@ module eq_top_tb;
     if (seen !== want) fail($sformatf("%s: register %02h reads %02h, expected %02h", what, address, seen, want));
   endtask
 
-  // each transfer takes at most 4 ring_clk and 4 clk cycles, so the third poll must find it idle
-  task automatic wait_command_idle(string what);
+  // each transfer takes at most 8 ring_clk and 8 clk cycles from the write; a read that starts
+  // after that is late enough, since its data byte comes two ring_clk cycles after its start.
+  // after a reset the CONTROL resend and a repeated acknowledge get their own time on top.
+  task automatic wait_command_idle(string what, int transfers = 1);
     logic [7:0] status;
-    int polls;
-    polls = 0;
+    longint limit;
+    longint after_reset;
+    longint started;
+    limit = command_write_time + longint'(1000.0 * transfers * (80.0 + 8.0 * period_ns));
+    after_reset = resend_deadline(rst_release_time > ring_release_time ? rst_release_time : ring_release_time)
+                + longint'(1000.0 * (80.0 + 8.0 * period_ns));
+    if (after_reset > limit) limit = after_reset;
     do begin
+      started = longint'($realtime * 1000.0);
       ring_read(REG_COMMAND, status);
-      polls++;
-    end while (status !== 8'h00 && polls < 3);
-    if (status !== 8'h00) fail($sformatf("%s: COMMAND still reads %02h", what, status));
+    end while (status !== 8'h00 && started < limit);
+    if (status !== 8'h00)
+      fail($sformatf("%s: COMMAND reads %02h %0d transfer times after the write", what, status, transfers));
   endtask
 
   task automatic ring_command(logic [7:0] value);
@@ -632,7 +702,7 @@ module eq_top_tb;
     repeat (4) @(negedge ring_clk);
     ring_rst_n = 1'b1;
     ring_quiet_until = ring_cycle + 4;
-    ring_release_cycle = cycle;
+    ring_release_time = longint'($realtime * 1000.0);
   endtask
 
   // TAP, with TCK from the tasks
@@ -755,7 +825,10 @@ module eq_top_tb;
   endtask
 
   // power-on reset
+  // the resets start high and fall after time 0, so that the TAP's asynchronous reset sees an edge
+  // with jtag_tck stopped
   task automatic power_on();
+    #1;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
     jtag_trst_n = 1'b0;
@@ -802,6 +875,23 @@ module eq_top_tb;
       probe_offer(200, accepted);
       if (!accepted) fail($sformatf("%s: empty list still refused with ENABLE = 1", what));
     end
+  endtask
+
+  // a list beat and a sample offered while the ports must stay closed
+  task automatic make_offers();
+    @(negedge clk);
+    s_axis_path_tdata = 64'h0;
+    s_axis_path_tlast = 1'b1;
+    s_axis_path_tvalid = 1'b1;
+    s_axis_smp_tdata = 32'h0;
+    s_axis_smp_tlast = 1'b0;
+    s_axis_smp_tvalid = 1'b1;
+  endtask
+
+  task automatic withdraw_offers();
+    @(negedge clk);
+    s_axis_path_tvalid = 1'b0;
+    s_axis_smp_tvalid = 1'b0;
   endtask
 
   // a malformed list and sample 0 set LISTS_MISSING and LISTS_MALFORMED to 1
@@ -951,20 +1041,35 @@ module eq_top_tb;
     expect_register(REG_CONTROL, 8'h01, "CONTROL upper bits");
 
     // packets for other nodes
-    ring_packet(8'h81, REG_CONTROL, 8'h00, 1);
-    ring_packet(8'h85, REG_COMMAND, 8'h02, 2);
-    ring_packet(8'hBF, REG_CONTROL, 8'h00, 0);
-    ring_packet(8'hC0, REG_CONTROL, 8'h00, 3);
-    ring_packet(8'hFF, REG_COMMAND, 8'h03, 0);
-    ring_packet(8'h40, REG_ID, 8'h12, 1);
-    ring_packet(8'h7F, REG_ID, 8'h34, 0);
-    ring_packet(8'h01, REG_ID, 8'h56, 2);
-    ring_packet(8'h3F, REG_CONTROL, 8'h78, 0);
+    ring_packet(8'h81, REG_CONTROL, 8'h00);
+    ring_packet(8'h85, REG_COMMAND, 8'h02);
+    ring_packet(8'hBF, REG_CONTROL, 8'h00);
+    ring_packet(8'hC0, REG_CONTROL, 8'h00);
+    ring_packet(8'hFF, REG_COMMAND, 8'h03);
+    ring_packet(8'h40, REG_ID, 8'h12);
+    ring_packet(8'h7F, REG_ID, 8'h34);
+    ring_packet(8'h01, REG_ID, 8'h56);
+    ring_packet(8'h3F, REG_CONTROL, 8'h78);
     expect_register(REG_CONTROL, 8'h01, "after packets for other nodes");
     expect_register(REG_COMMAND, 8'h00, "after packets for other nodes");
-    ring_packet(8'h00, REG_ID, 8'h9A, 3);
-    repeat (4) @(posedge ring_clk);
-    if (ring_read_data !== 8'hE7) fail("ID read with idle cycles between bytes");
+
+    // cut packets are forwarded and not acted on; the next valid byte is a header
+    ring_cut(8'h80, REG_CONTROL, 2);
+    ring_write(REG_CONTROL, 8'h00);
+    wait_command_idle("CONTROL 00 after a cut write");
+    expect_register(REG_CONTROL, 8'h00, "CONTROL 00 after a cut write");
+    ring_cut(8'h80, REG_CONTROL, 1);
+    ring_cut(8'h80, REG_CONTROL, 2);
+    ring_cut(8'h00, REG_ID, 2);
+    count_then = ring_reads;
+    ring_cut(8'h00, REG_ID, 1);
+    expect_register(REG_ID, 8'hE7, "read after cut packets");
+    if (ring_reads != count_then + 1) fail($sformatf("%0d read data bytes for one read after cut reads", ring_reads - count_then));
+    ring_cut(8'h80, REG_CONTROL, 2);
+    expect_register(REG_CONTROL, 8'h00, "after cut writes");
+    ring_write(REG_CONTROL, 8'h01);
+    wait_command_idle("CONTROL 01 after cut writes");
+    expect_register(REG_CONTROL, 8'h01, "CONTROL 01 after cut writes");
 
     // ENABLE stops and resumes acceptance
     schedule = '{0, 1};
@@ -991,20 +1096,33 @@ module eq_top_tb;
     if ({snapshot_regs[2], snapshot_regs[1]} < 16'(count_then) || {snapshot_regs[2], snapshot_regs[1]} > 16'(count_now))
       fail($sformatf("FRAMES %0d during traffic, expected %0d to %0d", {snapshot_regs[2], snapshot_regs[1]}, count_then, count_now));
 
-    // clear during traffic, then clear with snapshot
+    // clear during traffic, then snapshot and clear in one command as a frame ends: the frames
+    // counted by the snapshot and after it add up
     clear_counters();
+    wait (symbol_index == FRAME - 24);
+    count_then = frames_out - frames_out_base;
     ring_write(REG_COMMAND, 8'h03);
-    wait_command_idle("clear and snapshot");
+    wait_command_idle("snapshot and clear");
+    count_now = frames_out - frames_out_base;
     read_snapshot();
-    for (int r = 0; r < SNAPSHOT_REGS; r++)
-      if (snapshot_regs[r] !== 8'h00) fail($sformatf("snapshot register %02h is %02h after clear and snapshot", REG_FLAGS + 8'(r), snapshot_regs[r]));
+    if ({snapshot_regs[2], snapshot_regs[1]} < 16'(count_then) || {snapshot_regs[2], snapshot_regs[1]} > 16'(count_now))
+      fail($sformatf("FRAMES %0d from snapshot and clear, expected %0d to %0d", {snapshot_regs[2], snapshot_regs[1]}, count_then, count_now));
+    for (int r = 3; r < SNAPSHOT_REGS; r++)
+      if (snapshot_regs[r] !== 8'h00) fail($sformatf("snapshot register %02h is %02h after snapshot and clear", REG_FLAGS + 8'(r), snapshot_regs[r]));
+    frames_out_base += {snapshot_regs[2], snapshot_regs[1]};
     wait_drain(2);
-    check_counters("after clear during traffic");
+    check_counters("after snapshot and clear during traffic");
+
+    // configuration and command together
+    ring_write(REG_CONTROL, 8'h00);
+    ring_write(REG_COMMAND, 8'h02);
+    wait_command_idle("CONTROL 00 with clear", 2);
+    expect_register(REG_CONTROL, 8'h00, "CONTROL 00 with clear");
 
     // latest CONTROL value wins
     ring_write(REG_CONTROL, 8'h01);
     ring_write(REG_CONTROL, 8'h00);
-    wait_command_idle("CONTROL 01 then 00");
+    wait_command_idle("CONTROL 01 then 00", 2);
     wait_clk(40);
     expect_disabled = 1'b1;
     schedule = '{0};
@@ -1017,11 +1135,21 @@ module eq_top_tb;
     count_then = beats_accepted;
     ring_write(REG_CONTROL, 8'h00);
     ring_write(REG_CONTROL, 8'h01);
-    wait_command_idle("CONTROL 00 then 01");
+    wait_command_idle("CONTROL 00 then 01", 2);
     wait_clk(100);
     if (beats_accepted == count_then) fail("list refused after CONTROL 00 then 01");
     wait_drain(1);
     check_counters("after the last frame");
+
+    // a command written while one is busy is kept: snapshot of the counts, then cleared
+    ring_write(REG_COMMAND, 8'h01);
+    ring_write(REG_COMMAND, 8'h02);
+    wait_command_idle("snapshot then clear", 2);
+    read_snapshot();
+    if ({snapshot_regs[2], snapshot_regs[1]} !== 16'(frames_out - frames_out_base))
+      fail($sformatf("FRAMES %0d from a snapshot followed by a clear, expected %0d", {snapshot_regs[2], snapshot_regs[1]}, frames_out - frames_out_base));
+    clear_expected();
+    check_counters("after a clear written while a snapshot was busy");
   endtask
 
   task automatic run_tap();
@@ -1062,13 +1190,24 @@ module eq_top_tb;
     ir_scan(IR_MBIST_STATUS, captured);
     dr_scan(STATUS_BITS, 192'h0, out);
     if (out[0] !== 1'b0) fail("MBIST DONE set before any run");
+    // Test-Logic-Reset through TMS clears SELECT
     ir_scan(IR_MBIST_CONTROL, captured);
     dr_scan(2, 192'b01, out);
     if (out[1:0] !== 2'b00) fail($sformatf("MBIST control captured %b after reset", out[1:0]));
-    dr_scan(2, 192'b11, out);
+    dr_scan(2, 192'b01, out);
     if (out[1:0] !== 2'b01) fail($sformatf("MBIST control captured %b, expected 01", out[1:0]));
+    tap_idle_by_tms();
+    ir_scan(IR_MBIST_CONTROL, captured);
+    dr_scan(2, 192'b01, out);
+    if (out[1:0] !== 2'b00) fail($sformatf("MBIST control captured %b after Test-Logic-Reset through TMS", out[1:0]));
+
+    // ports closed while SELECT is 1
+    expect_disabled = 1'b1;
+    make_offers();
     snapshot();
     if (snapshot_regs[0] !== 8'h10) fail($sformatf("FLAGS %02h with MBIST selected", snapshot_regs[0]));
+    dr_scan(2, 192'b11, out);
+    if (out[1:0] !== 2'b01) fail($sformatf("MBIST control captured %b, expected 01", out[1:0]));
 
     ir_scan(IR_MBIST_STATUS, captured);
     for (int poll = 0; poll < 4; poll++) begin
@@ -1081,6 +1220,8 @@ module eq_top_tb;
     if (out[181:0] !== 182'h1) fail("MBIST status not stable after DONE");
 
     ir_scan(IR_MBIST_CONTROL, captured);
+    expect_disabled = 1'b0;
+    withdraw_offers();
     dr_scan(2, 192'b00, out);
     if (out[1:0] !== 2'b11) fail($sformatf("MBIST control captured %b, expected 11", out[1:0]));
     dr_scan(2, 192'b00, out);
@@ -1102,9 +1243,7 @@ module eq_top_tb;
   // rst_n across a configuration transfer
   task automatic resets_config_loop();
     bit accepted;
-    int kept;
-    kept = 0;
-    for (int offset = 0; offset <= 56; offset += offset < 40 ? 1 : 4) begin
+    for (int offset = 0; offset <= 88; offset += offset < 40 ? 1 : 4) begin
       ring_write(REG_CONTROL, 8'h01);
       wait_command_idle("CONTROL 01");
       probe_finish($sformatf("offset %0d", offset));
@@ -1112,13 +1251,9 @@ module eq_top_tb;
       repeat (offset) @(posedge clk);
       pulse_rst_n();
       wait_command_idle($sformatf("CONTROL write cut by rst_n at offset %0d", offset));
-      wait_clk(10);
-      probe_offer(64, accepted);
-      if (!accepted) kept++;
-      if (offset <= 1 && accepted) fail($sformatf("CONTROL 00 lost when rst_n fell %0d cycles after the write", offset));
-      if (offset >= 48 && !accepted) fail($sformatf("CONTROL 00 kept after rst_n %0d cycles after the write", offset));
+      probe_offer(cycles_until(resend_deadline(rst_release_time)) + 64, accepted);
+      if (accepted) fail($sformatf("list accepted after rst_n %0d cycles after CONTROL 00 was written", offset));
     end
-    $display("CONTROL write kept through rst_n at %0d offsets", kept);
     ring_write(REG_CONTROL, 8'h01);
     wait_command_idle("CONTROL 01");
     probe_finish("after the CONTROL loop");
@@ -1133,7 +1268,7 @@ module eq_top_tb;
     int cleared;
     cleared = 0;
     pulse_rst_n();
-    for (int offset = 0; offset <= 56; offset += offset < 40 ? 1 : 4) begin
+    for (int offset = 0; offset <= 88; offset += offset < 40 ? 1 : 4) begin
       make_counters();
       ring_write(REG_COMMAND, 8'h01);
       repeat (offset) @(posedge clk);
@@ -1149,7 +1284,8 @@ module eq_top_tb;
                        offset, missing, malformed, framing, replaced));
       if (missing === 8'd0) cleared++;
       if (offset <= 1 && missing !== 8'd0) fail($sformatf("snapshot at offset %0d returned pre-reset counters", offset));
-      if (offset >= 48 && missing !== 8'd1) fail($sformatf("snapshot at offset %0d lost the counters", offset));
+      if (offset * period_ns > 80.0 + 8.0 * period_ns + 10.0 && missing !== 8'd1)
+        fail($sformatf("snapshot at offset %0d lost the counters", offset));
     end
     $display("snapshot returned cleared counters at %0d offsets", cleared);
   endtask
@@ -1165,9 +1301,8 @@ module eq_top_tb;
       ring_write(REG_CONTROL, 8'h00);
       repeat (offset) @(posedge ring_clk);
       ring_reset();
-      wait_clk(48);
-      probe_offer(64, accepted);
-      if (!accepted) fail($sformatf("ENABLE not restored after ring reset at ring offset %0d", offset));
+      probe_offer(cycles_until(resend_deadline(ring_release_time)), accepted);
+      if (!accepted) fail($sformatf("ENABLE not restored within the resend time of a ring reset at ring offset %0d", offset));
       expect_register(REG_CONTROL, 8'h01, "CONTROL after ring reset");
       wait_command_idle("after ring reset");
       ring_write(REG_CONTROL, 8'h00);
@@ -1221,19 +1356,37 @@ module eq_top_tb;
     snapshot();
     if (snapshot_regs[5] !== 8'd1) fail("LISTS_REPLACED lost by a ring reset");
 
-    // core reset during symbols, ENABLE written 0
+    // core reset during symbols with CONTROL 0 written before: traffic waits for CONTROL 1
     wait (frames_out == 0 && symbol_index >= 300);
     ring_write(REG_CONTROL, 8'h00);
     wait_command_idle("CONTROL 00");
     pulse_rst_n();
+    expect_disabled = 1'b1;
     schedule = '{3};
     start_traffic();
     expect_register(REG_CONTROL, 8'h00, "CONTROL after rst_n");
-    wait_drain(1);
-    $display("first transfer after rst_n at clk edge %0d after the release", first_transfer);
-    check_counters("frame after rst_n");
+    wait_clk(cycles_until(resend_deadline(rst_release_time)) + 200);
+    if (first_transfer != 0) fail("transfer accepted after rst_n with CONTROL 0");
+    expect_disabled = 1'b0;
     ring_write(REG_CONTROL, 8'h01);
     wait_command_idle("CONTROL 01");
+    wait_drain(1);
+    check_counters("frame after rst_n and CONTROL 01");
+
+    // core reset alone with CONTROL 1: traffic resumes within the resend time
+    schedule = '{1};
+    start_traffic();
+    wait (frames_started == 1);
+    pulse_rst_n();
+    schedule = '{2};
+    start_traffic();
+    while (first_transfer == 0 && longint'($realtime * 1000.0) < resend_deadline(rst_release_time) + 1000000) @(posedge clk);
+    $display("first transfer after rst_n at clk edge %0d after the release", first_transfer);
+    if (first_transfer == 0 || first_transfer_time > resend_deadline(rst_release_time) + longint'(1000.0 * period_ns))
+      fail($sformatf("first transfer after rst_n %0d ps after the release, later than 16 ring_clk and 16 clk cycles",
+                     first_transfer_time - rst_release_time));
+    wait_drain(1);
+    check_counters("frame after rst_n with CONTROL 1");
 
     // ring reset resends CONTROL
     pulse_rst_n();
@@ -1242,9 +1395,9 @@ module eq_top_tb;
     probe_offer(100, accepted);
     if (accepted) fail("empty list accepted with ENABLE = 0");
     ring_reset();
-    probe_offer(int'(ring_release_cycle + 40 + 32 + 2 - cycle), accepted);
+    probe_offer(cycles_until(resend_deadline(ring_release_time)), accepted);
     if (!accepted) begin
-      fail("ENABLE not restored within 40 clk and 4 ring_clk of the ring reset");
+      fail("ENABLE not restored within 16 ring_clk and 16 clk cycles of the ring reset");
       probe_finish("after ring reset");
     end
 

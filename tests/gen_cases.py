@@ -28,6 +28,35 @@ def gain(magnitude, angle=0.0):
     return q15(magnitude * math.cos(angle)), q15(magnitude * math.sin(angle))
 
 
+# a list ends at its tlast or at its ninth beat, whichever comes first
+def split_lists(beats):
+    lists, current = [], []
+    for word, last in beats:
+        current.append((word, last))
+        if last or len(current) == 9:
+            lists.append(current)
+            current = []
+    if current:
+        lists.append(current)
+    return lists
+
+
+def well_formed(words_and_lasts):
+    count = (words_and_lasts[0][0] >> 16) & 0xF
+    return count <= 8 and len(words_and_lasts) == count + 1 and words_and_lasts[-1][1]
+
+
+# counters of one window, and the list the frame is solved with
+def window_result(beats):
+    lists = split_lists(beats)
+    formed = [well_formed(words) for words in lists]
+    malformed = formed.count(False)
+    replaced = sum(1 for index in range(len(lists) - 1) if formed[index])
+    if lists and formed[-1]:
+        return 0, replaced, malformed, [word for word, _ in lists[-1]]
+    return 1, replaced, malformed, None
+
+
 class Frame:
     def __init__(self, s2, paths, samples):
         self.s2 = s2
@@ -109,18 +138,18 @@ def random_channel(rng, count):
 
 
 def solve(frame):
-    if frame.expect_missing:
-        path_list = None
-    else:
-        path_list = eq_model.parse_path_list(frame.lists[-1][0])
-        assert path_list is not None and frame.lists[-1][1] is None
-    return eq_model.solve_frame(path_list, frame.samples)
+    missing, replaced, malformed, words = window_result(frame.beats())
+    assert bool(missing) == frame.expect_missing
+    path_list = eq_model.parse_path_list(words) if words else None
+    return eq_model.solve_frame(path_list, frame.samples), (missing, replaced, malformed)
 
 
 def write_case(name, frames, counts):
     samples, symbols, beats, info = [], [], [], []
-    for frame, (missing, replaced, malformed, framing) in zip(frames, counts):
-        result = solve(frame)
+    for frame, stated in zip(frames, counts):
+        result, (missing, replaced, malformed) = solve(frame)
+        framing = int(frame.extra_tlast != NO_SAMPLE) | frame.drop_tlast
+        assert stated is None or stated == (missing, replaced, malformed, framing), (name, stated)
         samples += [eq_model.pack_word(v) for v in frame.samples]
         symbols += [eq_model.pack_word(v) for v in result["symbols"]]
         frame_beats = frame.beats()
@@ -152,6 +181,19 @@ def plain(frames):
     return [(0, 0, 0, 0)] * len(frames)
 
 
+# P = 9 sent as ten beats: nine beats end the first list, the tenth is a list of its own
+def ninth_beat_frame(rng, tenth_count):
+    frame = well_conditioned(rng)
+    paths = (frame.paths * 9)[:9]
+    gain_re, gain_im, step, delay = paths[8]
+    paths[8] = (gain_re, (gain_im & ~0xF) | tenth_count, step, delay)
+    nine = pack(frame.s2, paths)
+    assert (nine[0] >> 16) & 0xF == 9 and (nine[9] >> 16) & 0xF == tenth_count
+    frame.lists = [(nine, None)]
+    frame.expect_missing = tenth_count != 0
+    return frame
+
+
 def check_clean(frames):
     for frame in frames:
         assert not any(frame.result["clamps"])
@@ -171,14 +213,15 @@ def lists(rng):
     frames[0].hold_beats = 1
     counts.append((0, 0, 0, 0))
 
-    # good list, then one whose tlast is late and which pauses: both are lost; tlast missing on sample 1023
+    # good list, then one whose tlast is late and which pauses: the good one is replaced and the
+    # late one is malformed; tlast missing on sample 1023
     late = pack(frames[1].s2, frames[1].paths[:2])
     late.append(late[-1] ^ 0x1234)
     frames[1].lists = [(pack(frames[1].s2, frames[1].paths), None), (late, None)]
     frames[1].hold_beats = len(frames[1].paths) + 2
     frames[1].expect_missing = True
     frames[1].drop_tlast = 1
-    counts.append((1, 0, 1, 1))
+    counts.append((1, 1, 1, 1))
 
     # tlast early, then a good list
     early = pack(frames[2].s2, (frames[2].paths + [(100, 200, 300, 1)] * 3)[:3])
@@ -196,12 +239,13 @@ def lists(rng):
     frames[4].extra_tlast = 300
     counts.append((0, 1, 0, 1))
 
-    # P = 9 with tlast on beat 9
-    nine = pack(frames[5].s2, (frames[5].paths * 9)[:9])
-    assert (nine[0] >> 16) & 0xF == 9
-    frames[5].lists = [(nine, None)]
-    frames[5].expect_missing = True
-    counts.append((1, 0, 1, 0))
+    # P = 9 with tlast on beat 9, the tenth beat a malformed list of one beat
+    frames[5] = ninth_beat_frame(rng, 3)
+    counts.append((1, 0, 2, 0))
+
+    # the same with a tenth beat that reads as a well-formed header with P = 0
+    frames.insert(6, ninth_beat_frame(rng, 0))
+    counts.append((0, 0, 1, 0))
 
     counts.append((0, 0, 0, 0))
     return frames, counts
@@ -237,7 +281,8 @@ def main():
     write_case("lists", frames, counts)
     for frame in frames:
         zero = all(s == (0, 0) for s in frame.result["symbols"])
-        assert zero == frame.expect_missing
+        words = window_result(frame.beats())[3]
+        assert zero == (words is None or (words[0] >> 16) & 0xF == 0)
 
     frames = write_case("channels", channels(np.random.default_rng(14)), plain(range(5)))
     assert any(frames[3].result["clamps"]) and any(frames[3].result["saturated"])
