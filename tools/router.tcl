@@ -1,0 +1,3 @@
+# no limit asks for crosstalk buffers, and at this size they crowd the routes;
+# the setting is kept in the database for every later stage
+set_signoff_parts -noise_cures 0
