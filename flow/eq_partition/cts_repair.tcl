@@ -1,0 +1,76 @@
+set block [ord::get_db_block]
+
+# each memory gets a buffer of its own beside its clock pin, driven from the net that
+# feeds the nearest leaf of the ungated register tree, so that it is clocked with the
+# registers; a leaf behind a clock gate would stop the memory with it, and the pin's
+# load on a leaf itself slows that leaf's edges
+proc ungated {block net} {
+  set root [[$block findBTerm clk] getNet]
+  while {$net ne $root} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} continue
+  set net [[$inst findITerm CLK] getNet]
+  if {$net ne "NULL" && [$net getName] ni $leaves && [ungated $block $net]} {
+    lappend leaves [$net getName]
+  }
+}
+
+set core [$block getCoreArea]
+set middle [expr {([$core xMin] + [$core xMax]) / 2}]
+set reach [ord::microns_to_dbu 4]
+set count 0
+foreach memory $::memory_clocks {
+  lassign $memory inst root
+  set pin [$inst findITerm clk]
+  if {$root ne [[$block findBTerm clk] getNet]} {
+    $pin connect $root
+    continue
+  }
+  lassign [$pin getAvgXY] found px py
+  set best ""
+  foreach name $leaves {
+    set driver [[$block findNet $name] getFirstOutput]
+    lassign [[$driver getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $driver
+      set best_distance $distance
+    }
+  }
+
+  set leaf [$best getInst]
+  set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_memory$count]
+  set net [odb::dbNet_create $block clknet_memory$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  set x [expr {$px < $middle ? $px + $reach : $px - $reach}]
+  $buffer setLocation $x $py
+  $buffer setPlacementStatus PLACED
+  puts "[$inst getName] clocked beside [$leaf getName]"
+  incr count
+}
+global_connect
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+read_sdc $::env(PARTITION_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min

@@ -1,0 +1,13 @@
+# outline from the synthesized area
+export CORE_UTILIZATION  = 54
+export CORE_ASPECT_RATIO = 1.5
+export CORE_MARGIN       = 0.54
+
+# macros, taps and grid
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export PDN_TCL             = $(FLOW_DIR)/grid.tcl
+
+# scan flip-flops
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_flops.tcl
