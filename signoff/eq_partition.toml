@@ -52,6 +52,11 @@ what = "latch"
 names = ["scan_lockup*"]
 reason = "lockup latches at the chain ends, on the partition's clock"
 
+[[allow]]
+what = "unread_input"
+names = ["path_data[51]", "path_data[52]", "path_data[53]", "path_data[54]", "path_data[55]", "path_data[56]", "path_data[57]", "path_data[58]", "path_data[59]", "path_data[60]", "path_data[61]", "path_data[62]", "path_data[63]"]
+reason = "reserved bits of a path beat, which the interface says are ignored"
+
 # resets
 [[crossing]]
 scheme = "reset"
