@@ -42,10 +42,9 @@ Numbers that set the design
    * - cell estimate
      - 25,000 a partition, 12,000 of the top's own
      - requirements
-   * - partition flip-flops
-     - about 5,700
-     - band window, matched-filter sums, three path lists, solver registers,
-       lanes, boundary
+   * - partition, synthesized
+     - 51,847 cells, 11,586 flip-flops, 11,203 um2 with the memories
+     - first synthesis of the partition (see the run records)
 
 The guard makes the last 7 samples of each transmitted subblock zero, so no
 subblock leaks into the next and ``H`` is 256 x 256. All 256 positions are
@@ -99,6 +98,20 @@ normalization, the table of 48 entries with interpolation, the scaling of
 A pivot below the floor of 2^-14 is clamped to the floor and counted, because
 fixed-point rounding can make a nearly singular system lose positive
 definiteness. Saturation anywhere sets a sticky status bit.
+
+Size against the estimate
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The partition synthesizes to about twice the requirements' estimate of
+25,000 cells, and its flip-flops to about twice the planned 5,200. The
+larger shares are the Gram window with the matched-filter sums (about 3,300
+flip-flops), a separate 40-bit window in the Cholesky engine (about 2,400),
+the lanes, which carry the 80-bit accumulator operand through their four
+stages (about 1,400), and three path lists (about 1,500). Sharing one window
+between the Gram builder and the Cholesky engine, and adding the
+accumulator only in the lanes' last stage, would remove about 3,000
+flip-flops. Neither was done, so the die of each partition is about 1.4
+times the planned area, and the top grows with it.
 
 Lane count
 ~~~~~~~~~~
@@ -306,7 +319,7 @@ top routes signals up to M7 and its grid on M8 and M9, with stubs on M7 down
 to the partitions' M6 pins.
 
 The partition is portrait, 1.5:1, sized from its synthesized cell area at
-54% utilization. Each long edge holds one 256 x 128 and one 256 x 32, pins
+54% utilization, which gives 119.1 x 178.1 um. Each long edge holds one 256 x 128 and one 256 x 32, pins
 facing the middle, the 256 x 32 nearest the pin edge. The lanes sit between
 the two 256 x 128. The tap generator and the Gram builder sit near the pin
 edge and the sample banks. The pin edge is the south edge, with inputs in
