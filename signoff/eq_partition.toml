@@ -32,6 +32,11 @@ model = ["tb/models/fakeram7_256x32.v"]
 name = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.v"]
 
+# the top's reorder memories, which the bench's top holds
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
 # boundary budget: the top registers both ends, so 60% of the period is outside
 [[timing.port]]
 name = "*"
