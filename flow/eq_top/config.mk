@@ -1,0 +1,77 @@
+TOP_FLOW_DIR := $(dir $(abspath $(lastword $(MAKEFILE_LIST))))
+PROJECT_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
+
+export DESIGN_NAME = eq_top
+export DESIGN_NICKNAME = eq_top
+export PLATFORM = asap7
+
+# partition views, from the routed partition
+export PARTITION_MASTER = eq_partition
+PARTITION_VIEWS ?= $(PROJECT_ROOT)/build/handoff/eq_partition
+export PARTITION_LEF = $(PARTITION_VIEWS)/eq_partition.lef
+export PARTITION_SLOW_LIB = $(PARTITION_VIEWS)/eq_partition_slow.lib
+export PARTITION_FAST_LIB = $(PARTITION_VIEWS)/eq_partition_fast.lib
+export ADDITIONAL_GDS = $(PARTITION_VIEWS)/eq_partition.gds
+
+# netlist and constraints
+export VERILOG_FILES = $(RESULTS_DIR)/1_2_yosys.v
+export SDC_FILE = $(PROJECT_ROOT)/constraints/eq_top/flow.sdc
+export TOP_SDC_FILE = $(SDC_FILE)
+
+# libraries and corners
+export ASAP7_USE_VT = LVT RVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(PARTITION_LEF) $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_SLOW_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_FAST_LIB)
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_SLOW_LIB)
+
+# floorplan: the outline comes from these settings and the synthesized areas
+export TOP_UTILIZATION = 52
+export TOP_EAST_REGION = 20
+# the channels carry the partitions' ports to the top's logic. At 6.5 um the router found 1,078 nets to take
+# through the central channel past the eastern partitions, on 544 tracks, so the channels are held at the
+# widest the specification allows, a whole number of row pairs under 12 um.
+export TOP_CHANNEL_MIN = 11.88
+export TOP_CHANNEL_MAX = 12
+export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_replace.tcl
+export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
+# the stock macro step puts soft blockages of its own halo around every macro, which would fill the channels
+export MACRO_PLACE_HALO = 1.08 1.08
+export PARTITION_HALO = 1.08
+export SRAM_HALO = 1.08
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+
+# pins
+export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
+export IO_PLACER_H = M4 M6
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+
+# power grid
+export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export SCAN_CHAINS = 20
+
+# clock tree
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
+export TOP_PARTITION_CLOCK_DEPTH = 2
+export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 15
+export SETUP_SLACK_MARGIN = 0
+
+# wires
+export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,94 @@
+set block [ord::get_db_block]
+set root [[$block findBTerm clk] getNet]
+
+# clock nets by depth below the port
+set depth [dict create [$root getName] 0]
+set leaves {}
+set queue [list $root]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set level [dict get $depth [$net getName]]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      incr registers
+      continue
+    }
+    set next [[$inst findITerm Y] getNet]
+    if {$next eq "NULL" || [dict exists $depth [$next getName]]} continue
+    dict set depth [$next getName] [expr {$level + 1}]
+    lappend queue $next
+  }
+  if {$registers > 0 && $level > 0} { lappend leaves $net }
+}
+puts "clock: [llength $leaves] leaf nets, [dict size $depth] nets in all"
+
+proc nearest_driver {nets x y} {
+  set best ""
+  set best_distance 0
+  foreach net $nets {
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+# memories on the leaf nearest their clock pin
+# partitions on a buffer of their own, fed from high in the tree
+# a partition's own tree already delays its registers, and its views count that into every arc; clocking it
+# from a leaf would add the top's tree on top and turn each of its inputs into a hold repair
+set upper {}
+dict for {name level} $depth {
+  if {$level == $::env(TOP_PARTITION_CLOCK_DEPTH)} { lappend upper [$block findNet $name] }
+}
+set held [open $::env(RESULTS_DIR)/macro_clock_pins.txt]
+set count 0
+foreach line [split [string trim [read $held]] \n] {
+  lassign $line inst_name pin
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin]
+  lassign [$iterm getAvgXY] found x y
+  if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
+    set net [nearest_driver $leaves $x $y]
+    $iterm connect $net
+    puts "clock: $inst_name/$pin on [$net getName]"
+    continue
+  }
+  set source [nearest_driver $upper $x $y]
+  set driver [[$source getFirstOutput] getInst]
+  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_partition$count]
+  set net [odb::dbNet_create $block clknet_partition$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $source
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  set die [$block getDieArea]
+  set step [ord::microns_to_dbu 2]
+  set by [expr {$y > ([$die yMax] / 2) ? $y - $step : $y + $step}]
+  $buffer setLocation $x $by
+  $buffer setPlacementStatus PLACED
+  puts "clock: $inst_name/$pin on [$net getName], from [$source getName] at depth $::env(TOP_PARTITION_CLOCK_DEPTH)"
+  incr count
+}
+close $held
+global_connect
+
+# port budgets against the built tree
+set ::clock_tree_built 1
+source $::env(TOP_SDC_FILE)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+report_worst_slack -max
+report_worst_slack -min
