@@ -1,8 +1,11 @@
 include tools/tools.mk
+include tools/equivalence.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 OPENROAD := openroad
+PYTHON ?= /usr/bin/python3
+NETLIST_PYTHON ?= $(PYTHON)
 
 .PHONY: FORCE
 FORCE:
@@ -25,3 +28,53 @@ env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp PYTHON_EXE="$$PYTHON_EXE" PDK_ROO
 endef
 
 include $(wildcard flow/*/rules.mk)
+
+# the routed netlists and chain reports of the top, where its flow leaves them
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_CHAIN_REPORT ?= $(TOP_REPORTS)/scan_chains.txt
+
+include tests/netlist.mk
+include ci.mk
+
+.PHONY: views signoff
+
+# hand-off views of both levels
+LEVELS := eq_partition eq_top
+HANDOFF := $(BUILD)/handoff
+HANDOFF_CORNERS := slow fast
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .v .spef)
+TOP_VIEWS_RULE := $(shell grep -ls '^views-eq_top *:' $(wildcard flow/*/rules.mk))
+
+views: views-eq_partition
+ifeq ($(TOP_VIEWS_RULE),)
+	@echo "views: no rule views-eq_top in flow/eq_top/rules.mk, so the top has no views"; exit 1
+else
+	$(MAKE) --no-print-directory views-eq_top
+endif
+	@missing=0; \
+	for file in $(foreach level,$(LEVELS),$(call handoff_files,$(level))); do \
+	  if [ ! -s $$file ]; then echo "views: missing $$file"; missing=1; fi; \
+	done; \
+	for level in $(LEVELS); do \
+	  if ! ls $(HANDOFF)/$$level/sdc/*.sdc > /dev/null 2>&1; then echo "views: no SDC in $(HANDOFF)/$$level/sdc"; missing=1; fi; \
+	done; \
+	test $$missing -eq 0
+
+# every level rebuilt from nothing to GDS, then the sign-off and the netlist simulations;
+# the checks after the rebuild all run, and any failure fails the target
+SIGNOFF_CHECKS := $(addprefix signoff-,$(LEVELS)) scan-eq_partition xcheck-eq_partition \
+  scan-eq_top mbist-eq_top tap-eq_top xcheck-eq_top
+
+.PHONY: $(addprefix signoff-,$(LEVELS))
+
+signoff:
+	rm -rf $(addprefix $(BUILD)/,$(LEVELS) handoff netlist signoff)
+	$(MAKE) --no-print-directory views $(TOP_PARTITION_TYPICAL)/eq_partition_typical.lib
+	@failed=0; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "FAILED: $$check"; failed=1; }; \
+	done; \
+	test $$failed -eq 0
+
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*

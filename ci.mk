@@ -1,0 +1,70 @@
+CI_OUT := $(BUILD)/ci
+PARTITION_REPORTS := $(PARTITION_BUILD)/reports/asap7/eq_partition/base
+PARTITION_SETTINGS := $(addprefix $(PARTITION_FLOW)/,config.mk floorplan.mk place.mk cts.mk route.mk)
+
+CI_STEPS := ci-model ci-function-top ci-mutants-top ci-function-partition ci-mutants-partition \
+  ci-place ci-floorplan ci-early-partition ci-equivalence ci-early-top
+
+.PHONY: ci $(CI_STEPS)
+
+# every step runs, timed, and the last line counts them
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step < /dev/null; then passed=$$((passed + 1)); result=passed; \
+	  else failed=$$((failed + 1)); result=FAILED; fi; \
+	  echo "== $$step $$result in $$(($$(date +%s) - start)) s"; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# model, tables and test cases
+ci-model:
+	$(PYTHON) model/test_model.py
+	$(PYTHON) model/check_accuracy.py
+	mkdir -p $(CI_OUT)/tables
+	$(PYTHON) model/gen_tables.py $(CI_OUT)/tables
+	cmp $(CI_OUT)/tables/eq_phasor_table.sv rtl/eq_phasor_table.sv
+	cmp $(CI_OUT)/tables/eq_rsqrt_table.sv rtl/eq_rsqrt_table.sv
+	$(PYTHON) tests/gen_cases.py
+	git diff --exit-code --stat tests/cases
+
+# sources, bench and coverage of each level; mutants apart, since they take longest
+ci-function-top:
+	signoff run -j $(THREADS) signoff/eq_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/eq_top-function
+
+ci-mutants-top:
+	signoff run -j $(THREADS) signoff/eq_top.toml --only mutants --out $(CI_OUT)/eq_top-mutants
+
+ci-function-partition:
+	signoff run -j $(THREADS) signoff/eq_partition.toml --only lock,design,bench,coverage --out $(CI_OUT)/eq_partition-function
+
+ci-mutants-partition:
+	signoff run -j $(THREADS) signoff/eq_partition.toml --only mutants --out $(CI_OUT)/eq_partition-mutants
+
+# the partition through global placement, held to its constraints, macros and supplies
+ci-place: place-eq_partition
+	$(partition_orfs) run RUN_SCRIPT=$(abspath flow/common/check_placed.tcl) CHECK_STAGE=3_place \
+	  CHECK_SDC=$(abspath constraints/eq_partition/layout.sdc) RUN_LOG_NAME_STEM=check_placed \
+	  > $(PARTITION_BUILD)/check_placed.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL) ' $(PARTITION_BUILD)/check_placed.log; \
+	  if [ $$status -ne 0 ]; then tail -3 $(PARTITION_BUILD)/check_placed.log; exit 1; fi
+
+# floorplan and scan targets of the placed partition
+ci-floorplan: place-eq_partition
+	$(PYTHON) flow/common/check_floorplan.py --level partition $(addprefix --config ,$(PARTITION_SETTINGS)) \
+	  $(foreach vt,L R SL,--lef $(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach m,$(PARTITION_MACROS),--lef $(ASAP7_LEFS)/$(m).lef) \
+	  --chains $(PARTITION_REPORTS)/scan_chains.txt $(PARTITION_RESULTS)/3_place.def
+
+ci-early-partition: place-eq_partition
+	signoff run -j $(THREADS) signoff/eq_partition.toml --early $(PARTITION_RESULTS)/3_place.def \
+	  --out $(CI_OUT)/eq_partition-early
+
+ci-equivalence: equivalence-eq_partition
+
+# the top reads the partition by its views, so the partition goes through to them first
+ci-early-top: views-eq_partition
+	$(MAKE) --no-print-directory $(TOP_BUILD)/synth/netlist.v $(TOP_PARTITION_TYPICAL)/eq_partition_typical.lib
+	signoff run -j $(THREADS) signoff/eq_top.toml --early $(TOP_BUILD)/synth/netlist.v --out $(CI_OUT)/eq_top-early
