@@ -98,11 +98,10 @@ class Report:
             self.failures += 1
 
 
-def check_utilization(report, design, sizes, settings, level):
+def utilization(design, sizes, partition, level):
     dbu = design["dbu"]
     die = design["die"]
     die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
-    partition = settings.get("PARTITION_MASTER", "eq_partition")
     cell_area = 0.0
     partition_area = 0.0
     missing = set()
@@ -118,13 +117,18 @@ def check_utilization(report, design, sizes, settings, level):
             partition_area += area
         else:
             cell_area += area
+    return 100 * cell_area / (die_area - partition_area), missing
+
+
+def check_utilization(report, design, sizes, settings, level):
+    partition = settings.get("PARTITION_MASTER", "eq_partition")
+    measured, missing = utilization(design, sizes, partition, level)
     report.check("lef", not missing, "every placed master has a size" if not missing
                  else f"no LEF size for {', '.join(sorted(missing)[:5])}")
     target = float(settings.get("UTILIZATION_TARGET")
                    or settings["TOP_UTILIZATION" if level == "top" else "CORE_UTILIZATION"])
-    utilization = 100 * cell_area / (die_area - partition_area)
-    report.check("utilization", abs(utilization - target) <= UTILIZATION_TOLERANCE,
-                 f"{utilization:.1f}% of the area outside the partitions, target {target:.0f}% "
+    report.check("utilization", abs(measured - target) <= UTILIZATION_TOLERANCE,
+                 f"{measured:.1f}% of the area outside the partitions, target {target:.0f}% "
                  f"within {UTILIZATION_TOLERANCE:.0f} points")
 
 

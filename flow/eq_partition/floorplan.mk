@@ -1,5 +1,8 @@
-# outline from the synthesized area
-export CORE_UTILIZATION  = 54
+# outline from the synthesized area: scan flip-flops, the clock tree and
+# repair added 22% to the cell area of the first layout, so 46% of the
+# synthesized area leaves the routed partition at the 54% target
+export UTILIZATION_TARGET = 54
+export CORE_UTILIZATION  = 46
 export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN       = 0.54
 

@@ -30,8 +30,12 @@ place_macro -macro_name $bank_east -location [list [expr {$x1 - $bank_width}] $y
 place_macro -macro_name $band_west -location [list $x0 [expr {$y1 - $band_height}]] -orientation MY
 place_macro -macro_name $band_east -location [list [expr {$x1 - $band_width}] [expr {$y1 - $band_height}]] -orientation R0
 
+# halos keep standard cells off the macro edges
+set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_X)]
 foreach name [list $bank_west $bank_east $band_west $band_east] {
-  [$block findInst $name] setPlacementStatus FIRM
+  set inst [$block findInst $name]
+  $inst setPlacementStatus FIRM
+  odb::dbBox_create $inst $halo $halo $halo $halo
 }
 
 # keep cells back from the pin side, where the macro's pins need the tracks

@@ -161,3 +161,30 @@ picture-eq_partition:
 report-eq_partition:
 	$(partition_orfs) run RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/report.tcl) \
 	  REPORT_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=report_$(or $(STAGE),3_place)
+
+# equivalence of the placed netlist, chains stitched, with the RTL
+# the check refuses a path through a link, so it runs in the build folder's real path
+PARTITION_EQUIVALENCE := $(PARTITION_BUILD)/equivalence
+PARTITION_DESIGN := designs/eq_partition.json
+partition_design = $(shell $(PYTHON) -c 'import json; d = json.load(open("$(PARTITION_DESIGN)")); print(" ".join($(1)))')
+PARTITION_EQUIVALENCE_RTL = $(call partition_design,d["files"])
+PARTITION_CLOCKS = $(call partition_design,[c["port"] for c in d["clocks"]])
+PARTITION_SCAN_OUTPUTS := scan_out
+PARTITION_TEST_CONSTANTS := scan_en=0
+PARTITION_EQUIVALENCE_LIBS = $(call slow_libs,L R SL) $(foreach m,$(PARTITION_MACROS),$(ASAP7_LIBS)/$(m).lib)
+
+.PHONY: equivalence-eq_partition
+
+equivalence-eq_partition: $(PARTITION_RESULTS)/3_place.odb
+	rm -rf $(PARTITION_EQUIVALENCE)
+	mkdir -p $(PARTITION_EQUIVALENCE)/inputs
+	real=$$(realpath $(PARTITION_EQUIVALENCE)); \
+	  env DATABASE=$$(realpath $(PARTITION_RESULTS)/3_place.odb) NETLIST=$$real/inputs/netlist.v \
+	  REMOVE_OUTPUTS='$(PARTITION_SCAN_OUTPUTS)' $(router) flow/common/write_netlist.tcl \
+	  > $$real/write_netlist.log 2>&1 || { tail $$real/write_netlist.log; exit 1; }
+	$(call equivalence_reference,$(PARTITION_EQUIVALENCE),eq_partition,$(PARTITION_EQUIVALENCE_LIBS), \
+	  $(PARTITION_SCAN_OUTPUTS),$(PARTITION_EQUIVALENCE_RTL)) > $(PARTITION_EQUIVALENCE)/reference.log 2>&1 \
+	  || { tail $(PARTITION_EQUIVALENCE)/reference.log; exit 1; }
+	$(call equivalence_job,$(PARTITION_EQUIVALENCE),eq_partition,$(PARTITION_EQUIVALENCE_LIBS), \
+	  $(PARTITION_CLOCKS),$(PARTITION_TEST_CONSTANTS),$(realpath $(PARTITION_BUILD)/synth/stages))
+	$(call equivalence_check,$$(realpath $(PARTITION_EQUIVALENCE)))
