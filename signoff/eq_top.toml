@@ -1,4 +1,4 @@
-include = "signoff/eq_top.limits.toml"
+include = ["signoff/eq_top.limits.toml", "signoff/eq_top_bumps.toml"]
 design = "design.json"
 
 [files]
