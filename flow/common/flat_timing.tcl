@@ -1,0 +1,160 @@
+proc fail {message} {
+  puts "flat timing: $message"
+  exit 1
+}
+
+proc corner_file {pattern corner} {
+  string map [list CORNER $corner] $pattern
+}
+
+proc need {path} {
+  if {![file isfile $path] || [file size $path] == 0} { fail "missing input $path" }
+  return $path
+}
+
+proc slack_ps {min_max} {
+  set slack [sta::worst_slack_cmd $min_max]
+  if {$slack > 1e-3} { return none }
+  format %.1f [expr {$slack * 1e12}]
+}
+
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set top $::env(FLAT_TOP)
+set master $::env(FLAT_PARTITION)
+set out $::env(FLAT_OUT)
+file mkdir $out
+
+# inputs
+need $::env(FLAT_SDC)
+need $::env(FLAT_TOP_NETLIST)
+need $::env(FLAT_PARTITION_NETLIST)
+set top_spef [need [corner_file $::env(FLAT_TOP_SPEF) $corner]]
+set partition_spef [need [corner_file $::env(FLAT_PARTITION_SPEF) $corner]]
+set libs [concat $::env(FLAT_LIBS) $::env(FLAT_MEMORY_LIBS)]
+if {![llength $::env(FLAT_LIBS)]} { fail "no Liberty files for corner $corner" }
+foreach lib $libs { need $lib }
+
+# libraries
+# the kit's Liberty puts timing groups on output pins, which would give thousands of warnings
+suppress_msg 1212
+foreach lib $libs { read_liberty $lib }
+
+# both levels, the partition as a module
+read_verilog $::env(FLAT_TOP_NETLIST)
+read_verilog $::env(FLAT_PARTITION_NETLIST)
+link_design -no_black_boxes $top
+
+set partitions [get_cells -quiet -filter "ref_name == $master" *]
+if {![llength $partitions]} { fail "no instance of $master in $top" }
+foreach partition $partitions {
+  if {![get_property $partition is_hierarchical]} {
+    fail "[get_full_name $partition] is linked as a library cell, not as the module $master"
+  }
+}
+puts "flat timing: $mode $corner, [llength $partitions] copies of $master: [lsort [lmap partition $partitions { get_full_name $partition }]]"
+
+# parasitics, each copy of the partition at its own path
+# read_spef -corner starts the corner's parasitics afresh with each file, so the files go without it,
+# into the one set that a session of one corner uses
+read_spef $top_spef
+foreach partition $partitions {
+  read_spef -path [get_full_name $partition] $partition_spef
+}
+
+# constraints of the mode, from the project's root
+set ::clock_tree_built 1
+read_sdc $::env(FLAT_SDC)
+foreach clock [all_clocks] {
+  if {![$clock is_virtual]} { set_propagated_clock $clock }
+}
+
+# port budgets count from the mean arrival at the top's own registers, which a flat
+# netlist moves by the partitions' trees, so the top's sign-off judges them and this
+# run judges the paths between registers and memories only
+set_false_path -from [all_inputs -no_clocks]
+set_false_path -to [all_outputs]
+
+# the top's constraints derate only the top's memories, so every memory gets its derate here
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+foreach lib $::env(FLAT_MEMORY_LIBS) {
+  set memories [get_lib_cells -quiet [file rootname [file tail $lib]]/*]
+  if {[llength $memories]} {
+    set_timing_derate -cell_delay -early 0.90 $memories
+    set_timing_derate -cell_delay -late 1.10 $memories
+  }
+}
+
+# the SDC's port loads reach the timer only with the top's parasitics read after them
+read_spef $top_spef
+report_parasitic_annotation -report_unannotated > $out/annotation.rpt
+
+# a driver without parasitics counts only where it has a load; a net that enters a partition counts as
+# partial, since each level's file holds its own side of it
+set unannotated 0
+set partial 0
+set section ""
+set report [open $out/annotation.rpt]
+foreach line [split [read $report] \n] {
+  if {[regexp {^Found (\d+) partially unannotated} $line -> partial]} {
+    set section partial
+  } elseif {[regexp {^Found \d+ unannotated} $line]} {
+    set section none
+  } elseif {$section eq "none" && [regexp {^ (\S+)$} $line -> name]} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      incr unannotated
+      continue
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} { incr unannotated }
+  }
+}
+close $report
+
+# boundary pins, clocks aside
+set boundary {}
+foreach pin [get_pins -of_objects $partitions] {
+  if {![sta::is_clock $pin]} { lappend boundary $pin }
+}
+
+# timing
+set failed 0
+set summary [open $out/summary.txt w]
+set setup [slack_ps max]
+set hold [slack_ps min]
+report_checks -path_delay max -group_path_count 20 -format end > $out/setup.rpt
+report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $out/setup.rpt
+report_checks -path_delay min -group_path_count 20 -format end > $out/hold.rpt
+report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $out/hold.rpt
+
+# paths through the partitions' pins
+set crossing {}
+foreach min_max {max min} label {setup hold} {
+  set ends [find_timing_paths -path_delay $min_max -through $boundary -group_path_count 1]
+  dict set crossing $label [expr {[llength $ends] ? [format %.1f [expr {[[lindex $ends 0] slack] * 1e12}]] : "none"}]
+  report_checks -path_delay $min_max -through $boundary -group_path_count 20 -format end > $out/boundary_$label.rpt
+  report_checks -path_delay $min_max -through $boundary -digits 1 >> $out/boundary_$label.rpt
+}
+foreach slack [list $setup $hold [dict get $crossing setup] [dict get $crossing hold]] {
+  if {[string is double -strict $slack] && $slack < 0} { set failed 1 }
+}
+
+# unconstrained endpoints
+check_setup -unconstrained_endpoints -verbose > $out/unconstrained.rpt
+set unconstrained 0
+set report [open $out/unconstrained.rpt]
+foreach line [split [read $report] \n] {
+  regexp {(\d+) unconstrained endpoint} $line -> unconstrained
+}
+close $report
+set line [format "%-13s %-3s setup %8s  hold %8s  boundary setup %8s  hold %8s  unconstrained %d  unannotated %d  partial %d" \
+  $mode $corner $setup $hold [dict get $crossing setup] [dict get $crossing hold] $unconstrained $unannotated $partial]
+puts $line
+puts $summary $line
+close $summary
+
+if {$unannotated} { fail "$mode $corner: $unannotated loaded drivers have no parasitics; see $out/annotation.rpt" }
+if {$failed} { fail "$mode $corner has negative slack; see $out" }
+exit 0

@@ -1,0 +1,56 @@
+STA ?= sta
+
+# the kit's files of one corner (SS, FF) for the given thresholds
+kit_libs = $(foreach vt,$(1), \
+  $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_$(vt)VT_$(2)_nldm_220122.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_OA_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
+  $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
+
+.PHONY: flat-timing targets
+
+# flat timing of both levels, one session for each mode and corner
+# a sign-off run leaves OUT/layout/final.v and OUT/parasitics/CORNER.spef, where CORNER stands for the corner's name
+FLAT := $(BUILD)/flat
+FLAT_MODES ?= func scan_shift scan_capture mbist
+FLAT_CORNERS ?= SS FF
+FLAT_SDC_DIR ?= constraints/eq_top
+FLAT_TOP_NETLIST ?= $(BUILD)/signoff/eq_top/layout/final.v
+FLAT_PARTITION_NETLIST ?= $(BUILD)/signoff/eq_partition/layout/final.v
+FLAT_TOP_SPEF ?= $(BUILD)/signoff/eq_top/parasitics/CORNER.spef
+FLAT_PARTITION_SPEF ?= $(BUILD)/signoff/eq_partition/parasitics/CORNER.spef
+FLAT_JOBS ?= 2
+FLAT_THREADS ?= 3
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode)@$(corner)))
+flat_mode = $(word 1,$(subst @, ,$*))
+flat_corner = $(word 2,$(subst @, ,$*))
+
+flat_env = env FLAT_TOP=eq_top FLAT_PARTITION=eq_partition \
+  FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
+  FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
+  FLAT_MEMORY_LIBS='$(foreach m,$(PARTITION_MACROS) $(TOP_MEMORY),$(ASAP7_LIBS)/$(m).lib)'
+
+flat-timing:
+	@$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(addprefix flat-timing-,$(FLAT_RUNS)); status=$$?; \
+	  cat $(foreach run,$(FLAT_RUNS),$(FLAT)/$(subst @,/,$(run))/summary.txt) 2> /dev/null; exit $$status
+
+flat-timing-%:
+	@rm -rf $(FLAT)/$(flat_mode)/$(flat_corner) && mkdir -p $(FLAT)/$(flat_mode)/$(flat_corner)
+	@$(flat_env) FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_LIBS='$(strip $(call kit_libs,L R SL,$(flat_corner)))' \
+	  FLAT_SDC=$(FLAT_SDC_DIR)/$(flat_mode).sdc FLAT_OUT=$(FLAT)/$(flat_mode)/$(flat_corner) \
+	  $(STA) -no_splash -threads $(FLAT_THREADS) -exit flow/common/flat_timing.tcl > $(FLAT)/$(flat_mode)/$(flat_corner).log 2>&1 \
+	  || { grep '^flat timing: ' $(FLAT)/$(flat_mode)/$(flat_corner).log | tail -1; exit 1; }
+
+# the specification's layout targets of both levels
+TARGETS_PARTITION_DEF ?= $(BUILD)/signoff/eq_partition/layout/final.def
+TARGETS_TOP_DEF ?= $(BUILD)/signoff/eq_top/layout/final.def
+TARGETS_PARTITION_CHAINS ?= $(PARTITION_BUILD)/reports/asap7/eq_partition/base/scan_chains.txt
+TARGETS_TOP_CHAINS ?= $(TOP_CHAIN_REPORT)
+
+targets:
+	$(PYTHON) flow/common/targets.py --partition-def $(TARGETS_PARTITION_DEF) --top-def $(TARGETS_TOP_DEF) \
+	  $(foreach vt,L R SL,--partition-lef $(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach m,$(PARTITION_MACROS),--partition-lef $(ASAP7_LEFS)/$(m).lef) \
+	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(TOP_LEFS)),--top-lef $(lef)) \
+	  --partition-chains $(TARGETS_PARTITION_CHAINS) --top-chains $(TARGETS_TOP_CHAINS)

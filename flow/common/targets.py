@@ -1,0 +1,342 @@
+import argparse
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from check_floorplan import UTILIZATION_TOLERANCE, utilization  # noqa: E402
+
+# the specification's targets
+SLVT_SHARE_MAX = 32.0
+HOLD_AREA_MAX = 10.0
+UTILIZATION = {"partition": 54.0, "top": 52.0}
+CHANNEL_MAX = 12.0
+PARTITION_ASPECT = 1.5
+TOP_ASPECT = (1.35, 1.5)
+CHAIN_COUNT = 20
+CHAIN_SPREAD = 0.05
+
+# rows and sites round the outline, so the partition's aspect is held to 1% of 1.5
+ASPECT_TOLERANCE = 0.01
+
+# repair names each buffer it inserts for hold holdN and marks it SOURCE TIMING
+HOLD_BUFFER = re.compile(r"hold\d+$")
+THRESHOLD = re.compile(r"_ASAP7_75t_(SL|L|R)$")
+
+
+class MissingInput(Exception):
+    pass
+
+
+def need(path):
+    if not path or not os.path.isfile(path) or os.path.getsize(path) == 0:
+        raise MissingInput(f"missing {path}")
+    return path
+
+
+def read_lef(paths):
+    masters = {}
+    for path in paths:
+        name = None
+        for line in open(need(path)):
+            words = line.split()
+            if len(words) >= 2 and words[0] == "MACRO":
+                name = words[1]
+                masters[name] = {"class": None, "size": None}
+            elif name and words[:1] == ["CLASS"]:
+                masters[name]["class"] = " ".join(words[1:]).rstrip(" ;")
+            elif name and len(words) >= 4 and words[0] == "SIZE":
+                masters[name]["size"] = (float(words[1]), float(words[3]))
+            elif name and words == ["END", name]:
+                name = None
+    return masters
+
+
+def read_components(path):
+    design = {"components": {}, "name": None}
+    inside = False
+    statement = ""
+    for line in open(need(path)):
+        words = line.split()
+        if not words:
+            continue
+        if not inside:
+            if words[0] == "DESIGN":
+                design["name"] = words[1]
+            elif words[0] == "UNITS":
+                design["dbu"] = float(words[3])
+            elif words[0] == "DIEAREA":
+                numbers = [float(word) for word in re.findall(r"-?\d+\.?\d*", line)]
+                design["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif words[0] == "COMPONENTS":
+                inside = True
+            continue
+        if words[:2] == ["END", "COMPONENTS"]:
+            break
+        statement += " " + line.strip()
+        if not statement.rstrip().endswith(";"):
+            continue
+        fields = statement.split()
+        component = {"master": fields[2], "source": None, "place": None}
+        match = re.search(r"\+ SOURCE (\w+)", statement)
+        if match:
+            component["source"] = match.group(1)
+        match = re.search(r"\+ (?:PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\S+)", statement)
+        if match:
+            component["place"] = (int(match.group(1)), int(match.group(2)), match.group(3))
+        design["components"][fields[1]] = component
+        statement = ""
+    if "die" not in design or "dbu" not in design or not design["components"]:
+        raise MissingInput(f"{path} has no outline or no components")
+    return design
+
+
+def die_size(design):
+    die = design["die"]
+    return (die[2] - die[0]) / design["dbu"], (die[3] - die[1]) / design["dbu"]
+
+
+class Table:
+    def __init__(self):
+        self.rows = []
+
+    def add(self, level, target, measured, passed, source):
+        self.rows.append((level, target, measured, "pass" if passed else "FAIL", source))
+
+    def missing(self, level, target, error):
+        self.rows.append((level, target, str(error), "FAIL", "missing input"))
+
+    def print(self):
+        header = ("level", "target", "measured", "result", "source")
+        widths = [max(len(str(row[i])) for row in self.rows + [header]) for i in range(4)]
+        for row in [header] + self.rows:
+            print("  ".join(str(value).ljust(width) for value, width in zip(row, widths)) + "  " + row[4])
+
+    def failures(self):
+        return sum(row[3] == "FAIL" for row in self.rows)
+
+
+def cell_figures(design, masters):
+    cells = 0
+    slvt = 0
+    area = 0.0
+    hold_area = 0.0
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise MissingInput(f"no LEF for {component['master']}")
+        if master["class"] != "CORE":
+            continue
+        width, height = master["size"]
+        cells += 1
+        area += width * height
+        match = THRESHOLD.search(component["master"])
+        if match and match.group(1) == "SL":
+            slvt += 1
+        if HOLD_BUFFER.match(name) and component["source"] == "TIMING":
+            hold_area += width * height
+    if not cells:
+        raise MissingInput("no standard cells in the layout")
+    return 100.0 * slvt / cells, cells, 100.0 * hold_area / area
+
+
+def check_cells(table, level, design, masters, source):
+    slvt, cells, hold = cell_figures(design, masters)
+    table.add(level, f"SLVT share of cells <= {SLVT_SHARE_MAX:.0f}%", f"{slvt:.1f}% of {cells} cells",
+              slvt <= SLVT_SHARE_MAX, source)
+    table.add(level, f"hold-buffer area < {HOLD_AREA_MAX:.0f}% of cell area", f"{hold:.1f}%",
+              hold < HOLD_AREA_MAX, source)
+
+
+def check_utilization(table, level, design, masters, partition, source):
+    sizes = {name: master["size"] for name, master in masters.items() if master["size"]}
+    measured, missing = utilization(design, sizes, partition, level)
+    if missing:
+        raise MissingInput(f"no LEF size for {', '.join(sorted(missing)[:5])}")
+    target = UTILIZATION[level]
+    table.add(level, f"utilization {target:.0f}% within {UTILIZATION_TOLERANCE:.0f} points", f"{measured:.1f}%",
+              abs(measured - target) <= UTILIZATION_TOLERANCE, source)
+
+
+def footprints(top, partition, size):
+    dbu = top["dbu"]
+    boxes = {}
+    for name, component in top["components"].items():
+        if component["master"] != partition:
+            continue
+        if not component["place"]:
+            raise MissingInput(f"{name} is not placed")
+        x, y, orientation = component["place"]
+        width, height = size if orientation in ("N", "S", "FN", "FS") else size[::-1]
+        boxes[name] = (x / dbu, y / dbu, x / dbu + width, y / dbu + height)
+    if not boxes:
+        raise MissingInput(f"no {partition} placed at the top")
+    return boxes
+
+
+def channels(boxes):
+    found = []
+    names = sorted(boxes)
+    for first in names:
+        for second in names:
+            if first >= second:
+                continue
+            a, b = boxes[first], boxes[second]
+            for low, high in ((0, 2), (1, 3)):
+                across = 1 - low
+                overlap = min(a[across + 2], b[across + 2]) - max(a[across], b[across])
+                gap = max(b[low] - a[high], a[low] - b[high])
+                if overlap <= 0 or gap < 0:
+                    continue
+                start, end = sorted((a[high], b[low]) if b[low] >= a[high] else (b[high], a[low]))
+                between = any(boxes[other][low] < end and boxes[other][high] > start
+                              and min(boxes[other][across + 2], a[across + 2], b[across + 2])
+                              > max(boxes[other][across], a[across], b[across])
+                              for other in names if other not in (first, second))
+                if not between:
+                    found.append((gap, first, second))
+    return found
+
+
+def overlaps(boxes):
+    names = sorted(boxes)
+    return [(first, second) for first in names for second in names if first < second
+            and min(boxes[first][2], boxes[second][2]) > max(boxes[first][0], boxes[second][0])
+            and min(boxes[first][3], boxes[second][3]) > max(boxes[first][1], boxes[second][1])]
+
+
+def check_channels(table, top, partition, size, source):
+    boxes = footprints(top, partition, size)
+    crossed = overlaps(boxes)
+    if crossed:
+        table.add("top", "partitions apart", ", ".join(f"{a} overlaps {b}" for a, b in crossed[:3]), False, source)
+    found = channels(boxes)
+    if not found:
+        table.add("top", f"channel width <= {CHANNEL_MAX:.0f} um", "no channel between partitions", False, source)
+        return
+    widest = max(found)
+    narrowest = min(found)
+    table.add("top", f"channel width <= {CHANNEL_MAX:.0f} um",
+              f"{narrowest[0]:.2f} to {widest[0]:.2f} um ({widest[1]}, {widest[2]})",
+              widest[0] <= CHANNEL_MAX and narrowest[0] > 0, source)
+
+
+def check_partition_aspect(table, design, source):
+    width, height = die_size(design)
+    aspect = height / width
+    table.add("partition", f"aspect {PARTITION_ASPECT}:1 within {100 * ASPECT_TOLERANCE:.0f}%",
+              f"{aspect:.3f} ({width:.2f} x {height:.2f} um)",
+              abs(aspect / PARTITION_ASPECT - 1) <= ASPECT_TOLERANCE, source)
+
+
+def check_top_aspect(table, design, source):
+    width, height = die_size(design)
+    aspect = max(width, height) / min(width, height)
+    low, high = TOP_ASPECT
+    table.add("top", f"aspect {low} to {high}", f"{aspect:.3f} ({width:.2f} x {height:.2f} um)",
+              low <= aspect <= high, source)
+
+
+def check_outline(table, partition_design, lef_size, source):
+    width, height = die_size(partition_design)
+    same = abs(width - lef_size[0]) < 1e-3 and abs(height - lef_size[1]) < 1e-3
+    table.add("top", "partition abstract matches the partition's layout",
+              f"abstract {lef_size[0]:.3f} x {lef_size[1]:.3f}, layout {width:.3f} x {height:.3f} um", same, source)
+
+
+def partition_chain_lengths(path):
+    lengths = {}
+    for line in open(need(path)):
+        words = line.split()
+        if len(words) == 2 and words[0].isdigit():
+            lengths[int(words[0])] = lengths.get(int(words[0]), 0) + 1
+    if not lengths:
+        raise MissingInput(f"no chains in {path}")
+    return lengths
+
+
+def check_chains(table, top_path, partition_path, partitions, source):
+    inside = partition_chain_lengths(partition_path)
+    lengths = []
+    unknown = []
+    for line in open(need(top_path)):
+        words = line.split()
+        if not words or words[0] != "chain":
+            continue
+        match = re.match(r"(\S+)/scan_in\[(\d+)\]$", words[4])
+        if not match or match.group(1) not in partitions or int(match.group(2)) not in inside:
+            unknown.append(words[1])
+            continue
+        lengths.append(int(words[3]) + inside[int(match.group(2))])
+    if unknown:
+        table.add("top", "chains end in a partition chain", f"chains {', '.join(unknown[:5])} do not", False, source)
+    table.add("top", f"{CHAIN_COUNT} chains", f"{len(lengths)} chains", len(lengths) == CHAIN_COUNT, source)
+    if lengths:
+        spread = (max(lengths) - min(lengths)) / max(lengths)
+        table.add("top", f"chains within {100 * CHAIN_SPREAD:.0f}% of the longest",
+                  f"{min(lengths)} to {max(lengths)} flip-flops, {100 * spread:.1f}% below the longest",
+                  spread <= CHAIN_SPREAD, source)
+
+
+def guarded(table, level, target, step):
+    try:
+        step()
+    except (MissingInput, OSError) as error:
+        table.missing(level, target, error)
+
+
+def main():
+    parser = argparse.ArgumentParser(description="the specification's layout targets of both levels")
+    parser.add_argument("--partition-def", required=True)
+    parser.add_argument("--top-def", required=True)
+    parser.add_argument("--partition-lef", action="append", default=[], help="LEF files of the partition's masters")
+    parser.add_argument("--top-lef", action="append", default=[], help="LEF files of the top's masters")
+    parser.add_argument("--partition-chains", required=True, help="the partition's scan chain report")
+    parser.add_argument("--top-chains", required=True, help="the top's scan chain report")
+    args = parser.parse_args()
+
+    table = Table()
+    partition = {}
+    top = {}
+    guarded(table, "partition", "layout", lambda: partition.update(read_components(args.partition_def)))
+    guarded(table, "top", "layout", lambda: top.update(read_components(args.top_def)))
+    partition_masters = {}
+    top_masters = {}
+    guarded(table, "partition", "LEF", lambda: partition_masters.update(read_lef(args.partition_lef)))
+    guarded(table, "top", "LEF", lambda: top_masters.update(read_lef(args.top_lef)))
+
+    if partition and partition_masters:
+        source = args.partition_def
+        guarded(table, "partition", "SLVT share and hold buffers",
+                lambda: check_cells(table, "partition", partition, partition_masters, source))
+        guarded(table, "partition", "utilization",
+                lambda: check_utilization(table, "partition", partition, partition_masters, None, source))
+        check_partition_aspect(table, partition, source)
+
+    if top and top_masters:
+        source = args.top_def
+        name = partition.get("name")
+        guarded(table, "top", "SLVT share and hold buffers", lambda: check_cells(table, "top", top, top_masters, source))
+        if name and top_masters.get(name, {}).get("size"):
+            size = top_masters[name]["size"]
+            check_outline(table, partition, size, f"{source}, {args.partition_def}")
+            guarded(table, "top", "utilization", lambda: check_utilization(table, "top", top, top_masters, name, source))
+            guarded(table, "top", "channel width", lambda: check_channels(table, top, name, size, source))
+            boxes = {}
+            guarded(table, "top", "partitions placed", lambda: boxes.update(footprints(top, name, size)))
+            if boxes:
+                guarded(table, "top", "chain balance",
+                        lambda: check_chains(table, args.top_chains, args.partition_chains, set(boxes),
+                                             f"{args.top_chains}, {args.partition_chains}"))
+        else:
+            table.missing("top", "utilization, channels and chains", f"no LEF size for the partition {name}")
+        check_top_aspect(table, top, source)
+
+    table.print()
+    failures = table.failures()
+    print(f"{failures} of {len(table.rows)} targets missed" if failures else f"all {len(table.rows)} targets met")
+    sys.exit(1 if failures else 0)
+
+
+if __name__ == "__main__":
+    main()
