@@ -968,9 +968,10 @@ module eq_top_tb;
 
   task automatic run_lists();
     load_case("lists");
-    schedule = '{0, 1, 2, 3, 4, 5, 6};
+    // the last list follows a one-beat list that ends at its header's tlast
+    schedule = '{0, 1, 2, 3, 4, 5, 6, 7};
     start_traffic();
-    wait_drain(7);
+    wait_drain(8);
     check_counters("after the list cases");
   endtask
 

@@ -247,7 +247,9 @@ def lists(rng):
     frames.insert(6, ninth_beat_frame(rng, 0))
     counts.append((0, 0, 1, 0))
 
-    counts.append((0, 0, 0, 0))
+    # a header alone, P = 0 with tlast, closes its list; the good list after it replaces it
+    frames[7].lists = [(pack(frames[7].s2, []), None), (pack(frames[7].s2, frames[7].paths), None)]
+    counts.append((0, 1, 0, 0))
     return frames, counts
 
 
