@@ -31,9 +31,10 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION
 export TOP_UTILIZATION = 52
 export TOP_EAST_REGION = 20
 # the channels carry the partitions' ports to the top's logic. At 6.5 um the router found 1,078 nets to take
-# through the central channel past the eastern partitions, on 544 tracks, so the channels are held at the
-# widest the specification allows, a whole number of row pairs under 12 um.
-export TOP_CHANNEL_MIN = 11.88
+# through the central channel past the eastern partitions, on 544 tracks, so the channels are held near the
+# widest the specification allows. The die's height is rounded up to whole row pairs, which adds up to
+# 0.54 um to the channel (12.34 um at 11.88), so the setting is one row pair lower.
+export TOP_CHANNEL_MIN = 11.34
 export TOP_CHANNEL_MAX = 12
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
