@@ -1,0 +1,134 @@
+Richterite-EQ verification
+==========================
+
+The design is checked against a bit-exact reference model, by a
+self-checking testbench written from the interface and arithmetic documents,
+by simulations of the final netlists, and by the sign-off command at each
+level. This document lists what each check covers and what it leaves out.
+
+Reference model
+---------------
+
+``model/eq_model.py`` follows *Richterite-EQ arithmetic* step by step.
+``model/test_model.py`` checks its packing, list parsing, tables, scales,
+factor and substitution. ``model/check_accuracy.py`` compares it with a
+double-precision LMMSE solution on 27 channels, among them every channel of
+the design review, and fails on a case worse than -30 dB, or than the
+rounding floor of 16-bit band words (``cond(G) * 2^-15`` plus 6 dB) for an
+ill-conditioned channel, or -20 dB with clamped pivots. Every case passes;
+the worst well-conditioned case is eight paths at delays 0 to 7, at -34 dB.
+
+Testbench
+---------
+
+``tb/eq_top_tb.sv`` drives ``eq_top`` only at its ports and checks every
+symbol against the model's output in ``tests/cases/``, which
+``tests/gen_cases.py`` writes. The partitions are tested where they stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Covers
+   * - ``workload``
+     - four frames back to back, input offered in every cycle, output never
+       stalled; prints ``FIGURE frame_cycles``
+   * - ``stalls``
+     - random gaps on both inputs and random ``m_axis_sym_tready``
+   * - ``lists``
+     - missing, replaced and malformed lists, lists ended at the ninth beat,
+       a framing error; the counters through a snapshot
+   * - ``channels``
+     - the design review's channels, clamped pivots, saturation flags
+   * - ``resets``
+     - each reset alone and all together at their minimum lengths, in
+       mid-traffic and at every offset of a transfer between the clocks;
+       the ports' fall in reset and the first cycle after
+   * - ``ring``
+     - every register, forwarding latency, hop counts, cut packets,
+       snapshot and clear during traffic
+   * - ``tap``
+     - TRST with TCK stopped, IDCODE, BYPASS, IR capture, an MBIST run
+       through the TAP on clean memories
+   * - ``random``, two seeds
+     - random channels and stalls
+
+The sign-off command runs the bench on the RTL, on the synthesized netlist
+and on the final netlist of each level from three random starts and from
+all ones, measures coverage (99.2% of lines and 98.7% of branches at the
+partition) and draws mutants.
+
+Mutants
+-------
+
+Both draws pass their bars. These survivors remain, with the reason that no
+further test was written:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Change
+     - Reason
+   * - ``eq_ring_node``, ``access_write``
+     - the update inverted on every byte
+     - the register is read only on a packet's third byte, after two
+       updates, so no output changes
+   * - ``eq_mbist_controller``, ``address_delay[6]``
+     - stuck at 1
+     - stored only when a memory fails; the memory models never fail in
+       the signed-off bench, and the final-netlist MBIST simulation with a
+       planted fault covers the path
+   * - ``eq_gram``, ``back_final``
+     - a range bound stuck
+     - drops the saturation flag of band entries that the band scale keeps
+       below half of full scale (the model's largest over 46 extreme
+       channels was 16,382 of 32,767)
+   * - ``eq_saturate`` in the Cholesky engine, lane 1
+     - one input bit stuck
+     - only lane 0 carries the operations whose saturation this detector
+       reports
+   * - partition draw: ``eq_substitution`` (two), ``eq_gram`` (two),
+       ``eq_frame_scales`` (one)
+     - see the sign-off report
+     - not analysed
+
+Final-netlist simulations
+-------------------------
+
+``tests/netlist.mk`` runs these on the routed netlists with the kit's cell
+models and the project's memory models:
+
+* scan shift through every chain, with chain lengths and inversions traced
+  from the netlist;
+* the MBIST run through the TAP, clean and with a stuck bit planted in one
+  memory, which must be reported with its memory and first failing address;
+* the TAP's IDCODE, BYPASS and IR capture after TRST with TCK stopped;
+* a four-state simulation in which no control output is unknown after
+  reset.
+
+Equivalence
+-----------
+
+CI proves the placed partition's netlist, with its chains stitched and
+``scan_en`` held at 0, equal to the RTL. The sign-off command proves each
+level's final netlist equal to its synthesized netlist and matches it with
+the RTL.
+
+Timing across levels
+--------------------
+
+``make flat-timing`` times both levels flat: the top's final netlist linked
+with the partition's as a module, the top's parasitics and each partition
+copy's at its instance path, and the top's constraints of each mode, with 5%
+derates (10% on the memories) and propagated clocks, in one session for each
+mode and corner. It fails on a missing input, a loaded net without
+parasitics or any negative slack. Port budgets count from the mean clock
+arrival at the top's own registers, which a flat netlist moves, so the flat
+run leaves port paths to the top's sign-off and judges the paths between
+registers and memories.
+
+``make targets`` measures the specification's layout targets that the
+sign-off leaves out, from both levels' final layouts: SLVT share, hold-buffer
+area (the repair step's ``holdN`` instances), utilization, channel width,
+aspect and the balance of the 20 chains.
