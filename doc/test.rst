@@ -47,8 +47,120 @@ order. The scan flip-flops of the kit have an inverting output, so a chain
 may invert its data; the chain table gives each chain's length and whether
 ``scan_out`` carries the inverse of what was shifted in.
 
-The chain table is produced from the final netlists by the chain tracer of
-the netlist simulations and is recorded in the run records.
+The table below was traced from the final netlists of both levels by the
+chain tracer of the netlist simulations (``tb/netlist/trace_chains.py``), and
+the scan shift simulation passed 512 bits through every chain. A chain shifts
+by one flip-flop a cycle, so ``scan_out`` shows the first bit shifted in after
+as many cycles as the chain has flip-flops.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Partition and its chain
+     - Flip-flops
+     - Lockup latches
+     - ``scan_out`` inverted
+   * - 0
+     - 0, 0
+     - 2,421
+     - 2
+     - yes
+   * - 1
+     - 0, 1
+     - 2,422
+     - 2
+     - no
+   * - 2
+     - 0, 2
+     - 2,421
+     - 2
+     - yes
+   * - 3
+     - 0, 3
+     - 2,422
+     - 2
+     - no
+   * - 4
+     - 0, 4
+     - 2,420
+     - 3
+     - no
+   * - 5
+     - 1, 0
+     - 2,422
+     - 2
+     - no
+   * - 6
+     - 1, 1
+     - 2,421
+     - 2
+     - yes
+   * - 7
+     - 1, 2
+     - 2,422
+     - 2
+     - no
+   * - 8
+     - 1, 3
+     - 2,421
+     - 2
+     - yes
+   * - 9
+     - 1, 4
+     - 2,421
+     - 2
+     - yes
+   * - 10
+     - 2, 0
+     - 2,422
+     - 3
+     - no
+   * - 11
+     - 2, 1
+     - 2,421
+     - 2
+     - yes
+   * - 12
+     - 2, 2
+     - 2,421
+     - 2
+     - yes
+   * - 13
+     - 2, 3
+     - 2,422
+     - 2
+     - no
+   * - 14
+     - 2, 4
+     - 2,420
+     - 2
+     - no
+   * - 15
+     - 3, 0
+     - 2,422
+     - 2
+     - no
+   * - 16
+     - 3, 1
+     - 2,422
+     - 2
+     - no
+   * - 17
+     - 3, 2
+     - 2,422
+     - 2
+     - no
+   * - 18
+     - 3, 3
+     - 2,421
+     - 2
+     - yes
+   * - 19
+     - 3, 4
+     - 2,421
+     - 2
+     - yes
 
 Memory BIST
 -----------
