@@ -50,15 +50,26 @@ dict for {name level} $depth {
 }
 set held [open $::env(RESULTS_DIR)/macro_clock_pins.txt]
 set count 0
+set memory_count 0
 foreach line [split [string trim [read $held]] \n] {
   lassign $line inst_name pin
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
   lassign [$iterm getAvgXY] found x y
   if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
-    set net [nearest_driver $leaves $x $y]
+    # a memory's pin on a leaf slows that leaf's edges at its registers, so the memory gets a buffer of
+    # its own, beside its pin and fed from the net that feeds the nearest leaf
+    set leaf [[[nearest_driver $leaves $x $y] getFirstOutput] getInst]
+    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_memory$memory_count]
+    set net [odb::dbNet_create $block clknet_memory$memory_count]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
     $iterm connect $net
+    $buffer setLocation [expr {$x - [ord::microns_to_dbu 4]}] $y
+    $buffer setPlacementStatus PLACED
     puts "clock: $inst_name/$pin on [$net getName]"
+    incr memory_count
     continue
   }
   set source [nearest_driver $upper $x $y]
