@@ -8,7 +8,7 @@ interface and the arithmetic, as first written, followed the same rules; its
 faults are numbered from 13. The table keeps each fault with its
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. The status column says whether that test or run has
-passed on the current design.
+passed on the current design, as recorded in the run records.
 
 .. list-table::
    :header-rows: 1
@@ -30,7 +30,7 @@ passed on the current design.
        pivot itself is not stored.
      - model accuracy check against double-precision LMMSE over gains and
        ``s2`` down to the pivot floor; testbench run ``channels``
-     - open
+     - passed
    * - 2
      - Three paths at delay 0, gain 0.45 each, nearly in phase: the tap
        (1.25) and the Gram diagonal (1.83) saturate. Eight paths at delays 0
@@ -41,7 +41,7 @@ passed on the current design.
        undone on the output.
      - model accuracy check and testbench run ``channels`` with eight paths
        at one delay, eight at delays 0 to 7, and in-phase full-scale gains
-     - open
+     - passed
    * - 3
      - The kit's memory models OR each write into the old word and start
        unknown: March C- writes 0 over X and reads X, so all 20 memories
@@ -51,7 +51,7 @@ passed on the current design.
        holds) is used in every simulation and named to sign-off.
      - MBIST simulation on the final netlist, clean and with a planted
        fault; testbench run ``tap``
-     - open
+     - passed
    * - 4
      - The lockup latch after the ``ring_clk`` flip-flops was on the ``clk``
        tree. With 55 to 150 ps of skew between the trees against about 40 ps
@@ -62,7 +62,7 @@ passed on the current design.
        so the hop is timed.
      - scan-shift hold at the fast corner in sign-off; shift simulation
        through every chain on the final netlist
-     - open
+     - passed
    * - 5
      - Status counters crossed to ``ring_clk`` bit by bit: a counter stepping
        from 0x0FF to 0x100 while sampled reads 0x1FF or 0x000, and a
@@ -72,7 +72,7 @@ passed on the current design.
        handshake, and the counters stay on ``clk``.
      - crossings check with the handshake as a qualified scheme; testbench
        runs ``ring`` and ``lists`` read counters during traffic
-     - open
+     - passed
    * - 6
      - At the air rate the last symbols of successive frames come 26,667
        cycles apart, over the 25,600 limit, though the design meets it.
@@ -81,7 +81,7 @@ passed on the current design.
        high and runs four frames.
      - testbench run ``workload`` prints ``frame_cycles``; the goal
        ``bench_frame_cycles``
-     - open
+     - passed
    * - 7
      - TDO from the falling edge cannot meet the 50% budget: launched at
        20 ns with 20 ns used outside and 1.2 ns of uncertainty, the slack is
@@ -91,7 +91,7 @@ passed on the current design.
        integration notes give the chip's falling-edge TDO stage.
      - sign-off slack on ``jtag_tdo`` in every mode and corner; testbench
        run ``tap``
-     - open
+     - passed
    * - 8
      - With a synchronous TAP reset, ``jtag_trst_n`` does nothing while TCK
        is stopped: the TAP, its instruction and the MBIST control keep their
@@ -103,7 +103,7 @@ passed on the current design.
        clears.
      - four-state simulation with TCK stopped; testbench run ``resets``
        with traffic after TRST alone
-     - open
+     - passed
    * - 9
      - The first outline of 230 x 300 um cannot reach 52% at the top: the
        top's content of about 4,550 um2 over 16,000 um2 of channels gives
@@ -114,7 +114,7 @@ passed on the current design.
        keep the nets in the central channel to about 230.
      - the floorplan check's utilization and aspect report; global route
        with zero overflow
-     - open
+     - missed, see the open items
    * - 10
      - Path lists bound to frames by order alone: ``rst_n`` alone in
        mid-frame clears both list slots, the stream resumes with the next
@@ -124,14 +124,14 @@ passed on the current design.
        within a window that opens after sample 768 of the previous frame. A
        missing, replaced or malformed list is counted and affects one frame.
      - testbench runs ``lists`` and ``resets``
-     - open
+     - passed
    * - 11
      - The partition area was too small for its registers: about 5,200 scan
        flip-flops and 13 multipliers leave 0.05 um2 a cell for the rest.
      - moderate
      - The partition is sized from its synthesized area at 54% utilization.
      - first synthesis cell count and area; placed utilization
-     - open
+     - passed
    * - 12
      - The cycle count disagrees with the requirements' 51,200 lane-cycles,
        and the lane count was chosen by cells alone: at 51,200 lane-cycles,
@@ -140,7 +140,7 @@ passed on the current design.
      - The lane count is chosen first among counts whose schedule meets
        25,600 cycles with 5% to spare, then by cells.
      - testbench run ``workload`` (``frame_cycles``)
-     - open
+     - passed
    * - 13
      - The band scale followed the sum of magnitudes over all delays, which
        overstates the diagonal up to 16 times for spread channels. Eight
@@ -177,7 +177,7 @@ passed on the current design.
        frame's window. The workload presents each frame's list when its
        window opens.
      - testbench runs ``workload`` and ``lists``
-     - open
+     - passed
    * - 17
      - A header with ``tlast`` and sample 0 could be accepted in one cycle,
        with two possible bindings; a list with a missing ``tlast`` had no
@@ -188,7 +188,7 @@ passed on the current design.
        a path ``tlast``. A list ends at ``tlast`` or its ninth beat. Each
        list is counted once.
      - testbench run ``lists``
-     - open
+     - passed
    * - 18
      - After ``rst_n`` alone the core's copy of ``ENABLE`` returned to 1 while
        the ring still read 0; MBIST select survived ``rst_n``.
@@ -197,34 +197,34 @@ passed on the current design.
        core leaves reset. While MBIST select is set, no traffic is accepted,
        and ``rst_n`` is required after it clears.
      - testbench run ``resets``
-     - open
+     - passed
    * - 19
      - Ring framing counted bytes from reset and never resynchronized: a
        ring reset in mid-packet shifted every later packet.
      - serious
      - Packet bytes are consecutive, and an idle cycle ends any packet.
      - testbench run ``ring``
-     - open
+     - passed
    * - 20
      - The transfer bound of 4 ``ring_clk`` plus 4 ``clk`` cycles cannot be
        met by a four-phase handshake through two-flop synchronizers.
      - serious
      - The bound is 8 plus 8 cycles.
      - testbench run ``ring``
-     - open
+     - passed
    * - 21
      - ``SNAPSHOT`` and ``CLEAR`` together cleared first and returned zeros.
      - minor
      - Together they snapshot and clear in one ``clk`` cycle.
      - testbench run ``ring``
-     - open
+     - passed
    * - 22
      - ``SELECT`` and ``START`` cross separately, so one Update-DR setting
        both can start nothing.
      - moderate
      - ``START`` must follow ``SELECT`` in a later Update-DR.
      - testbench run ``tap``
-     - open
+     - passed
    * - 23
      - Registered ``tready`` and ``tvalid`` stay high for one edge after
        ``rst_n`` falls, so a transfer completes in reset and is lost.
@@ -232,4 +232,4 @@ passed on the current design.
      - The handshake outputs are gated by the asynchronously asserted
        reset.
      - testbench run ``resets``
-     - open
+     - passed

@@ -1,0 +1,68 @@
+Runs
+====
+
+Each row is a run that decided something. Slacks are the worst over every
+mode and corner, from sign-off where a sign-off run was made and from the
+flow's final report otherwise.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - Setup WNS
+     - TNS
+     - Hold
+     - Overflow
+     - DRC
+     - Area
+     - Record
+   * - eq_partition 1
+     - whole sign-off, PASS
+     - +27.2 ps
+     - 0
+     - +6.75 ps
+     - 0 after repair
+     - 0
+     - 119.1 x 178.1 um, 63%
+     - ``eq_partition_1.rst``
+   * - eq_partition 2
+     - whole sign-off, PASS
+     - +24.2 ps
+     - 0
+     - +6.54 ps
+     - 0 after repair
+     - 0
+     - 128.9 x 192.8 um, 53%
+     - ``eq_partition_2.rst``
+   * - eq_top 1 to 5
+     - routed; slack, electrical and clocks checks
+     - +79.7 ps
+     - 0
+     - +9.4 ps
+     - 1 edge, routed clean
+     - 0 router
+     - 270.0 x 368.3 um
+     - ``eq_top_1.rst`` to ``eq_top_5.rst``
+   * - eq_top 6
+     - whole sign-off, FAIL (5 checks)
+     - -16.9 ps
+     - -16.9 ps
+     - +13.5 ps
+     - 0
+     - 0
+     - 289.2 x 397.4 um
+     - ``eq_top_6.rst``
+   * - eq_top 7
+     - TOP7_STAGE
+     - TOP7_WNS
+     - TOP7_TNS
+     - TOP7_HOLD
+     - 0
+     - TOP7_DRC
+     - 289.2 x 397.4 um
+     - ``eq_top_7.rst``
+
+The sign-off reports' summaries are kept beside the records
+(``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the
+final-netlist scan, MBIST, TAP and unknown-value simulations.

@@ -11,7 +11,37 @@ IEEE 1149.1 TAP. Scan, MBIST and the TAP are built in.
 
 ![eq_top](runs/eq_top_6_final.png)
 
-STATUS_TABLE
+## Status
+
+The partition is signed off: its whole sign-off run gave SIGNOFF PASS.
+The top is not signed off yet. Its first whole run failed five checks,
+which were then fixed as described in `runs/eq_top_6.rst`, and its
+utilization target is missed for a reason given in `signoff/pending`.
+TOP_STATUS
+
+| Target | Specification | Measured | Source |
+|---|---|---|---|
+| core clock at SS, 0.63 V, 100 C | 800 MHz | partition setup +24 ps, hold +6.5 ps; top TOP_SLACK | sign-off, all four modes, SS and FF |
+| ring and TCK clocks | 100 MHz, 25 MHz, asynchronous | met at both levels | sign-off |
+| scan shift | 100 MHz | met, hold +9 ps at FF | sign-off |
+| throughput | 25,600 cycles a frame at most | 14,859 | testbench workload, `frame_cycles` |
+| accuracy against double-precision LMMSE | none stated | -34 to -75 dB on well-conditioned channels | `model/check_accuracy.py` |
+| partition outline | 1.5:1, SRAMs on the long edges | 128.9 x 192.8 um, 1.496 | targets report |
+| top outline, channels | near square, channels of 12 um at most | 289.2 x 397.4 um (1.37), 11.8 um | targets report |
+| utilization | 54% partition, 52% top | 53.1% partition, 28.9% top (missed) | sign-off, targets report |
+| layers | partition M6, top M7, M8 and M9 for power | as specified | sign-off routing check |
+| SLVT share | 32% of cells at most | 5.1% partition, 0% top | targets report |
+| hold buffers | under 10% of cell area | 2.9% partition, 5.7% top | targets report |
+| static IR drop | 0.5% inside a partition, 1.9% at the top | 0.15% partition, TOP_IR top | sign-off, workload power |
+| workload power | | 27.2 mW a partition, TOP_POWER the top with the partitions | sign-off |
+| scan | 20 chains within 5%, lockup latches | 2,420 to 2,422 flip-flops, 0.1% | chain tracer, scan simulation |
+| MBIST and TAP | pass/fail and first address through the TAP | clean run passes, planted fault reported | final-netlist simulation |
+| cells | about 25,000 a partition, 112,000 placed in all | 51,843 a partition, 215,039 at both levels | synthesis, sign-off |
+
+Figures come from commit FIGURES_COMMIT and the runs recorded in `runs/`.
+The partition is about twice the requirements' cell estimate; the
+specification explains why (section Size against the estimate).
+
 
 ## Layout of the repository
 
@@ -27,6 +57,12 @@ STATUS_TABLE
 | `runs/` | run table, run records, layout pictures, report excerpts |
 | `tools/` | the make include, synthesis script and notes for the tools that run each step |
 
+## Tools
+
+The tools that run each step, with their versions, are listed in
+`tools/README.rst`. The `signoff` command installed on the machine is the
+project's sign-off; only SIGNOFF PASS at every level counts as signed off.
+
 ## Building
 
 The flow needs the machine's installed tools: the synthesis, place-and-route,
@@ -36,7 +72,7 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 
 | Command | Result |
 |---|---|
-| `make ci` | the checks that run on every change (the test command) |
+| `make ci` | the checks that run on every change; this is the test command |
 | `make route-eq_partition` | the partition through detailed routing |
 | `make views-eq_partition` | the partition's hand-off views for the top |
 | `make route-eq_top` | the top through detailed routing |
