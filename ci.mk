@@ -51,12 +51,13 @@ ci-place: place-eq_partition
 	  grep -E '^(PASS|FAIL) ' $(PARTITION_BUILD)/check_placed.log; \
 	  if [ $$status -ne 0 ]; then tail -3 $(PARTITION_BUILD)/check_placed.log; exit 1; fi
 
-# floorplan and scan targets of the placed partition
-ci-floorplan: place-eq_partition
+# floorplan and scan targets of the routed partition: the specification's 54% counts the clock tree
+# and repair, and the top's early check needs the routed partition's views anyway
+ci-floorplan: finish-eq_partition
 	$(PYTHON) flow/common/check_floorplan.py --level partition $(addprefix --config ,$(PARTITION_SETTINGS)) \
 	  $(foreach vt,L R SL,--lef $(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 	  $(foreach m,$(PARTITION_MACROS),--lef $(ASAP7_LEFS)/$(m).lef) \
-	  --chains $(PARTITION_REPORTS)/scan_chains.txt $(PARTITION_RESULTS)/3_place.def
+	  --chains $(PARTITION_REPORTS)/scan_chains.txt $(PARTITION_RESULTS)/6_final.def
 
 ci-early-partition: place-eq_partition
 	signoff run -j $(THREADS) signoff/eq_partition.toml --early $(PARTITION_RESULTS)/3_place.def \
