@@ -65,7 +65,8 @@ ci-early-partition: place-eq_partition
 
 ci-equivalence: equivalence-eq_partition
 
-# the top reads the partition by its views, so the partition goes through to them first
+# the top reads the partition by its views, so the partition goes through to them first; the top is
+# placed, because its scan outputs are tied low until the chains are stitched
 ci-early-top: views-eq_partition
-	$(MAKE) --no-print-directory $(TOP_BUILD)/synth/netlist.v $(TOP_PARTITION_TYPICAL)/eq_partition_typical.lib
-	signoff run -j $(THREADS) signoff/eq_top.toml --early $(TOP_BUILD)/synth/netlist.v --out $(CI_OUT)/eq_top-early
+	$(MAKE) --no-print-directory place-eq_top $(TOP_PARTITION_TYPICAL)/eq_partition_typical.lib
+	signoff run -j $(THREADS) signoff/eq_top.toml --early $(TOP_RESULTS)/3_place.def --out $(CI_OUT)/eq_top-early

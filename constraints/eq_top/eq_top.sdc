@@ -59,8 +59,9 @@ set_output_delay {*}$clk_outside -clock_fall -min 0 [get_ports {scan_out[*]}]
 if {!$chains_shifting} {
   # the tester reads scan_out only while the chains shift, so outside shift its setup carries no data
   set_false_path -setup -to [get_ports {scan_out[*]}]
-  # scan_en is held at 0 outside shift, so no flip-flop takes its scan input and scan_in's setup carries no data
-  set_false_path -setup -from [get_ports {scan_in[*]}]
+  # scan_en is held at 0 outside shift, so no flip-flop takes its scan input; the paths into ring_clk
+  # flip-flops still cross clocks and keep a bound, one ring_clk period, and their hold check
+  set_max_delay -from [get_ports {scan_in[*]}] $ring_clk_period
 }
 set test_controls [get_ports {scan_en scan_mode}]
 set_input_delay {*}$clk_outside -max [expr {0.20 * $clk_period}] $test_controls
