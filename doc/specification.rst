@@ -318,8 +318,10 @@ signals on M1 to M6 and its grid ends on M6, where its supply pins are. The
 top routes signals up to M7 and its grid on M8 and M9, with stubs on M7 down
 to the partitions' M6 pins.
 
-The partition is portrait, 1.5:1, sized from its synthesized cell area at
-54% utilization, which gives 119.1 x 178.1 um. Each long edge holds one 256 x 128 and one 256 x 32, pins
+The partition is portrait, 1.5:1, sized so that it stands at 54% once
+routed. Scan flip-flops, the clock tree and repair add about 22% to the
+synthesized cell area, so the outline is set at 46% of the synthesized area,
+which gives 128.9 x 192.8 um and 53% when routed. Each long edge holds one 256 x 128 and one 256 x 32, pins
 facing the middle, the 256 x 32 nearest the pin edge. The lanes sit between
 the two 256 x 128. The tap generator and the Gram builder sit near the pin
 edge and the sample banks. The pin edge is the south edge, with inputs in
@@ -337,6 +339,13 @@ partitions' footprints, and the outline is derived from it. At 52% the
 channels are about 6 to 8 um wide (never over 12) and the east region about
 20 um. Four partitions of 1.5:1 that are never turned by 90 degrees form a
 1.5:1 array, so the aspect ratio cannot fall much below 1.35.
+
+With the partitions at twice their planned area and the top's own logic at
+about a third of its estimate, 52% cannot be reached: the top's cells and
+memories take about 4,500 um2, and the channels that route (11.8 um, since
+6.5 um overflowed in the central channel) with the east region leave
+15,500 um2 around the partitions. The die is 289.2 x 397.4 um, an aspect of
+1.37, and the utilization outside the partitions is 29%.
 
 Power
 -----
