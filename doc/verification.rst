@@ -126,7 +126,10 @@ mode and corner. It fails on a missing input, a loaded net without
 parasitics or any negative slack. Port budgets count from the mean clock
 arrival at the top's own registers, which a flat netlist moves, so the flat
 run leaves port paths to the top's sign-off and judges the paths between
-registers and memories.
+registers and memories. On the signed-off layouts it meets setup in func
+and scan_shift at SS and FF, and misses hold by 6.1 ps at FF on the MBIST
+address paths from the top into a partition, which each level alone passes;
+this is open, and scan_capture and mbist were not run flat.
 
 ``make targets`` measures the specification's layout targets that the
 sign-off leaves out, from both levels' final layouts: SLVT share, hold-buffer

@@ -54,12 +54,12 @@ flow's final report otherwise.
      - 289.2 x 397.4 um
      - ``eq_top_6.rst``
    * - eq_top 7
-     - TOP7_STAGE
-     - TOP7_WNS
-     - TOP7_TNS
-     - TOP7_HOLD
+     - whole sign-off, PASS
+     - +91.6 ps func (0 ps latch hop in shift)
      - 0
-     - TOP7_DRC
+     - +14.2 ps
+     - 0
+     - 0
      - 289.2 x 397.4 um
      - ``eq_top_7.rst``
 

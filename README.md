@@ -13,15 +13,18 @@ IEEE 1149.1 TAP. Scan, MBIST and the TAP are built in.
 
 ## Status
 
-The partition is signed off: its whole sign-off run gave SIGNOFF PASS.
-The top is not signed off yet. Its first whole run failed five checks,
-which were then fixed as described in `runs/eq_top_6.rst`, and its
-utilization target is missed for a reason given in `signoff/pending`.
-TOP_STATUS
+Both levels are signed off: the last whole sign-off run of each gave
+SIGNOFF PASS (`runs/eq_partition_2_signoff.txt`, `runs/eq_top_7_signoff.txt`),
+and the final-netlist scan, MBIST, TAP and unknown-value simulations pass
+(`runs/netlist_simulations.txt`). Two of the project's own checks are open
+and listed in `signoff/pending`: the top's utilization of 29% against 52%,
+which the partitions' size and the routable channel width rule out, and
+flat timing across both levels, which misses hold by 6.1 ps at FF on MBIST
+address paths into a partition until a hold ECO at the top is done.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 800 MHz | partition setup +24 ps, hold +6.5 ps; top TOP_SLACK | sign-off, all four modes, SS and FF |
+| core clock at SS, 0.63 V, 100 C | 800 MHz, flat across levels too | partition setup +24 ps, hold +6.5 ps; top setup +91.6 ps, hold +14.2 ps; flat hold -6.1 ps at FF (open) | sign-off, all four modes, SS and FF; flat timing, func and scan_shift |
 | ring and TCK clocks | 100 MHz, 25 MHz, asynchronous | met at both levels | sign-off |
 | scan shift | 100 MHz | met, hold +9 ps at FF | sign-off |
 | throughput | 25,600 cycles a frame at most | 14,859 | testbench workload, `frame_cycles` |
@@ -32,13 +35,13 @@ TOP_STATUS
 | layers | partition M6, top M7, M8 and M9 for power | as specified | sign-off routing check |
 | SLVT share | 32% of cells at most | 5.1% partition, 0% top | targets report |
 | hold buffers | under 10% of cell area | 2.9% partition, 5.7% top | targets report |
-| static IR drop | 0.5% inside a partition, 1.9% at the top | 0.15% partition, TOP_IR top | sign-off, workload power |
-| workload power | | 27.2 mW a partition, TOP_POWER the top with the partitions | sign-off |
+| static IR drop | 0.5% inside a partition, 1.9% at the top | 0.15% partition, 1.82% top | sign-off, workload power |
+| workload power | | 27.2 mW a partition, 125.9 mW the top with the partitions | sign-off |
 | scan | 20 chains within 5%, lockup latches | 2,420 to 2,422 flip-flops, 0.1% | chain tracer, scan simulation |
 | MBIST and TAP | pass/fail and first address through the TAP | clean run passes, planted fault reported | final-netlist simulation |
 | cells | about 25,000 a partition, 112,000 placed in all | 51,843 a partition, 215,039 at both levels | synthesis, sign-off |
 
-Figures come from commit FIGURES_COMMIT and the runs recorded in `runs/`.
+Figures come from the layouts and runs of commit 65d4d17, recorded in `runs/`; later commits change only documents and records.
 The partition is about twice the requirements' cell estimate; the
 specification explains why (section Size against the estimate).
 
