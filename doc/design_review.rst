@@ -233,3 +233,56 @@ passed on the current design, as recorded in the run records.
        reset.
      - testbench run ``resets``
      - passed
+   * - 24
+     - TCK stopped and TRST never asserted: the TAP's MBIST select may
+       power up at 1, and after ``rst_n`` the synchronizer hands every
+       memory to the BIST.
+     - serious
+     - None yet. The fix is to clear the TAP's MBIST control register with
+       ``rst_n`` as well as ``jtag_trst_n``.
+     - a four-state simulation with the register starting at 1 and TCK
+       stopped (not written)
+     - open
+   * - 25
+     - ``rst_n`` alone in mid-frame while the source carries on: the
+       distributor counts from 0 again, so every later frame is split at the
+       wrong sample until the source restarts a frame.
+     - moderate
+     - None yet. The interface frames by count and only flags a misplaced
+       ``tlast``; realigning on ``tlast`` with zero fill is the fix proposed.
+     - testbench run ``resets`` restarts the source at a frame, so it does
+       not show the case
+     - open
+   * - 26
+     - A lost list: a partition pairing lists with frames in order would
+       solve every later frame with the next frame's list.
+     - serious
+     - Each partition copies its staging list when a subblock starts and
+       takes "no list" when the window closed empty, so one frame is
+       affected.
+     - testbench run ``lists``
+     - passed
+   * - 27
+     - A source that offers every list at once fills a window with lists.
+     - moderate
+     - As fault 16.
+     - testbench runs ``workload`` and ``lists``
+     - passed
+   * - 28
+     - One path of gain 0.99, ``s2`` = 0.05, ``y`` = 0.9: ``w`` saturates
+       when ``z`` is not scaled with the band.
+     - serious
+     - The revised scales keep the solution at a quarter of the symbol
+       scale (``sz = sb + 2`` for such a channel).
+     - model accuracy check on one-path channels; this exact case was not
+       run
+     - passed (model)
+   * - 29
+     - Valid and ready registered at both ends of the partition boundary
+       lose beats in flight when ready falls.
+     - moderate
+     - The partition's readies mean room for a whole subblock, the sender
+       never looks at them within one, and the path port's ready falls only
+       in reset.
+     - testbench runs ``stalls`` and ``workload``
+     - passed

@@ -309,6 +309,21 @@ the top registers the other end, so no path crosses the partition boundary
 combinationally. The boundary split gives 40% of the period to the partition
 and 60% to the top.
 
+Partition boundary
+~~~~~~~~~~~~~~~~~~
+
+Because both ends of every boundary signal are registered, the partition's
+ready outputs are levels that give room for a whole subblock. The top
+starts a subblock of 256 samples to partition ``k`` only when it sees
+``smp_ready`` high, and sends all 256 without looking at it again. Path-list
+beats go to all four partitions at once, with the same latency from the
+top's ports as the samples, and ``path_ready`` falls only in reset. A
+partition starts a subblock's 256 symbols only when it sees ``sym_ready``
+high and sends them one a cycle. The partition checks each list itself,
+keeps it in a staging list, and copies it (or "no list") into the list of
+the sample bank that receives the subblock's first sample. ``bist_fail``
+returns 4 cycles after a read at the partition's pins.
+
 Levels and floorplan
 --------------------
 

@@ -16,11 +16,13 @@ IEEE 1149.1 TAP. Scan, MBIST and the TAP are built in.
 Both levels are signed off: the last whole sign-off run of each gave
 SIGNOFF PASS (`runs/eq_partition_2_signoff.txt`, `runs/eq_top_7_signoff.txt`),
 and the final-netlist scan, MBIST, TAP and unknown-value simulations pass
-(`runs/netlist_simulations.txt`). Two of the project's own checks are open
-and listed in `signoff/pending`: the top's utilization of 29% against 52%,
-which the partitions' size and the routable channel width rule out, and
-flat timing across both levels, which misses hold by 6.1 ps at FF on MBIST
-address paths into a partition until a hold ECO at the top is done.
+(`runs/netlist_simulations.txt`). Four items are open and listed in `signoff/pending`: the top's utilization
+of 29% against 52%, which the partitions' size and the routable channel
+width rule out; flat timing across both levels, which misses hold by 6.1 ps
+at FF on MBIST address paths into a partition until a hold ECO at the top
+is done; an unreset TAP that can power up with MBIST select set; and frame
+realignment after a core reset in mid-frame (design review, faults 24 and
+25).
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
@@ -40,6 +42,9 @@ address paths into a partition until a hold ECO at the top is done.
 | scan | 20 chains within 5%, lockup latches | 2,420 to 2,422 flip-flops, 0.1% | chain tracer, scan simulation |
 | MBIST and TAP | pass/fail and first address through the TAP | clean run passes, planted fault reported | final-netlist simulation |
 | cells | about 25,000 a partition, 112,000 placed in all | 51,843 a partition, 215,039 at both levels | synthesis, sign-off |
+
+The RTL is frozen at commit 58e0429, its last change. The die of the partition is 128.9 x 192.8 um and of the top
+289.2 x 397.4 um.
 
 Figures come from the layouts and runs of commit 65d4d17, recorded in `runs/`; later commits change only documents and records.
 The partition is about twice the requirements' cell estimate; the
