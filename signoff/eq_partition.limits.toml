@@ -25,3 +25,7 @@ name = "clk"
 modes = ["func", "scan_capture", "mbist"]
 period_ns = 1.25
 uncertainty_ns = [0.01, 0.0375]
+
+[[goal]]
+figure = "die_area_um2"            # 54% of the routed partition's 13,200 um2 of cells and macros at RTL freeze
+max = 24440

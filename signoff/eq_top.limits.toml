@@ -80,3 +80,7 @@ load_ff = 10
 [[goal]]
 figure = "bench_frame_cycles"      # FIGURE frame_cycles of the sustained workload
 max = 25600
+
+[[goal]]
+figure = "die_area_um2"            # 52% of 57,270 um2, every cell and macro of both levels at RTL freeze
+max = 110100
