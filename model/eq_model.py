@@ -345,6 +345,44 @@ def solve_frame(path_list, samples1024):
             "saturated_stages": saturated_stages}
 
 
+# sample framing
+
+FRAME = 1024
+WINDOW_OPENS_AT = 769
+
+
+class SampleFramer:
+    def __init__(self):
+        self.samples = []
+        self.discarding = False
+        self.discarded = 0
+
+    # the path-list window is open before sample 0, while discarding, and after sample 768
+    def window_open(self):
+        return not self.samples or len(self.samples) >= WINDOW_OPENS_AT
+
+    def push(self, word, last):
+        if self.discarding:
+            self.discarded += 1
+            self.discarding = not last
+            return None
+        self.samples.append(word)
+        if not last and len(self.samples) < FRAME:
+            return None
+        received = len(self.samples)
+        frame = {"samples": self.samples + [0] * (FRAME - received), "received": received,
+                 "flagged": received < FRAME or not last}
+        self.samples = []
+        self.discarding = not last
+        return frame
+
+
+def frame_stream(stream):
+    framer = SampleFramer()
+    frames = [framer.push(word, last) for word, last in stream]
+    return [frame for frame in frames if frame]
+
+
 # floating-point reference
 
 def channel_matrix(path_list, partition_index):

@@ -177,6 +177,50 @@ def test_missing_list():
     assert result["clamps"] == [256] * 4
 
 
+def stream_of(lengths, tlast=True):
+    stream = []
+    for index, length in enumerate(lengths):
+        words = [(index << 16) | n for n in range(length)]
+        stream += [(word, tlast and n == length - 1) for n, word in enumerate(words)]
+    return stream
+
+
+def test_framing():
+    frames = m.frame_stream(stream_of([1024, 1024]))
+    assert [f["flagged"] for f in frames] == [False, False]
+    assert frames[1]["samples"] == [(1 << 16) | n for n in range(1024)]
+
+    # early tlast and a lost sample: the rest is zeros, the next frame aligned
+    for length in (700, 1023, 1):
+        frames = m.frame_stream(stream_of([length, 1024, 1024]))
+        assert [(f["flagged"], f["received"]) for f in frames] == [(True, length), (False, 1024), (False, 1024)]
+        assert frames[0]["samples"][length - 1:] == [length - 1] + [0] * (1024 - length)
+        assert frames[1]["samples"][0] == 1 << 16
+
+    # late tlast: six samples discarded
+    framer = m.SampleFramer()
+    frames = [f for f in (framer.push(w, last) for w, last in stream_of([1030, 1024])) if f]
+    assert [f["flagged"] for f in frames] == [True, False] and framer.discarded == 6
+    assert frames[0]["samples"] == list(range(1024)) and frames[1]["samples"][0] == 1 << 16
+
+    # tlast missing: the next frame is discarded up to its tlast
+    stream = stream_of([1024], tlast=False) + stream_of([1024, 1024, 1024])[1024:]
+    frames = m.frame_stream(stream)
+    assert [f["flagged"] for f in frames] == [True, False]
+    assert frames[1]["samples"][0] == 2 << 16
+
+    # window before sample 0, while discarding and after sample 768
+    framer = m.SampleFramer()
+    opens = [framer.window_open()]
+    for word, last in stream_of([1024], tlast=False) + [(0, False), (0, True)]:
+        framer.push(word, last)
+        opens.append(framer.window_open())
+    assert opens[:770] == [True] + [False] * 768 + [True] and all(opens[770:])
+
+    # an unfinished frame is not returned
+    assert len(m.frame_stream(stream_of([1024]) + [(5, False)] * 500)) == 1
+
+
 def test_flat_channel():
     path_list = {"s2": 66, "paths": [(16384, 0, 0, 0)]}
     samples = [(8192, -4096)] * 1024
