@@ -88,7 +88,9 @@
       "+test=ring",
       "+test=tap",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=framing",
+      "+test=realign"
     ]
   },
   "spec": "doc/specification.rst",

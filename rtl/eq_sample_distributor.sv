@@ -20,10 +20,20 @@ module eq_sample_distributor (
 );
 
   logic        tready;
+  logic        fill;
+  logic        fill_ready;
+  logic        discard;
   logic        accept;
+  logic        take;
+  logic        store;
   logic [9:0]  count;
   logic [9:0]  count_plus;
   logic [9:0]  count_next;
+  logic        count_end;
+  logic        tlast_early;
+  logic        tlast_missing;
+  logic        fill_next;
+  logic        discard_next;
   logic        frame_first_now;
   logic        frame_first_plus;
   logic        subblock_first_now;
@@ -33,22 +43,24 @@ module eq_sample_distributor (
   logic        frame_first_next;
   logic        subblock_first_next;
   logic        bank_free_next;
+  logic        bank_open_next;
   logic        path_first;
   logic        frame_start_allowed;
   logic        tready_next;
+  logic        fill_ready_next;
   logic [3:0]  smp_ready_q;
   logic        input_valid;
   logic [31:0] input_data;
-  logic        input_last;
   logic [9:0]  input_index;
-  logic        input_index_end;
-  logic        tlast_mismatch;
-  logic        frame_error_seen;
+
+  // stored samples: taken from the port, or zeros filled after an early tlast
+  assign accept = s_axis_smp_tvalid & tready;
+  assign take = accept & ~discard;
+  assign store = take | fill_ready;
 
   // next sample predicates, both cases precomputed from registers
-  assign accept = s_axis_smp_tvalid & tready;
   assign count_plus = count + 10'd1;
-  assign count_next = accept ? count_plus : count;
+  assign count_next = store ? count_plus : count;
 
   assign frame_first_now = (count == 10'd0);
   assign frame_first_plus = (count_plus == 10'd0);
@@ -57,10 +69,20 @@ module eq_sample_distributor (
   assign window_now = frame_first_now | (count > 10'd768);
   assign window_plus = frame_first_plus | (count_plus > 10'd768);
 
-  assign frame_first_next = accept ? frame_first_plus : frame_first_now;
-  assign subblock_first_next = accept ? subblock_first_plus : subblock_first_now;
-  assign window_open_next = accept ? window_plus : window_now;
+  assign frame_first_next = store ? frame_first_plus : frame_first_now;
+  assign subblock_first_next = store ? subblock_first_plus : subblock_first_now;
+  assign window_open_next = store ? window_plus : window_now;
   assign bank_free_next = smp_ready_q[count_next[9:8]];
+  assign bank_open_next = ~subblock_first_next | bank_free_next;
+
+  // frame end
+  // a tlast before sample 1023 starts the zero fill; sample 1023 without
+  // tlast ends the frame and discards the port up to the next tlast
+  assign count_end = (count == 10'd1023);
+  assign tlast_early = take & s_axis_smp_tlast & ~count_end;
+  assign tlast_missing = take & ~s_axis_smp_tlast & count_end;
+  assign fill_next = tlast_early | (fill & ~(fill_ready & count_end));
+  assign discard_next = tlast_missing | (discard & ~(accept & s_axis_smp_tlast));
 
   // sample 0 against a path list
   // the first list offered in a window goes ahead of a sample 0 offered with
@@ -68,19 +90,27 @@ module eq_sample_distributor (
   assign path_first = path_offered & (~list_seen | ~s_axis_smp_tvalid);
   assign frame_start_allowed = ~list_busy_next & ~path_first;
 
+  // discarded samples wait for nothing but the enable
   assign tready_next = accept_enable
-                     & (~subblock_first_next | bank_free_next)
-                     & (~frame_first_next | frame_start_allowed);
-  assign frame_start_slot_next = tready_next & frame_first_next;
-  assign frame_start = accept & frame_first_now;
+                     & (discard_next
+                        | (~fill_next & bank_open_next & (~frame_first_next | frame_start_allowed)));
+  assign fill_ready_next = accept_enable & fill_next & bank_open_next;
+  assign frame_start_slot_next = tready_next & frame_first_next & ~discard_next;
+  assign frame_start = take & frame_first_now;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tready <= 1'b0;
+      fill <= 1'b0;
+      fill_ready <= 1'b0;
+      discard <= 1'b0;
       count <= 10'd0;
       smp_ready_q <= 4'd0;
     end else begin
       tready <= tready_next;
+      fill <= fill_next;
+      fill_ready <= fill_ready_next;
+      discard <= discard_next;
       count <= count_next;
       smp_ready_q <= smp_ready;
     end
@@ -93,14 +123,13 @@ module eq_sample_distributor (
     if (!rst_n) begin
       input_valid <= 1'b0;
     end else begin
-      input_valid <= accept;
+      input_valid <= store;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (accept) begin
-      input_data <= s_axis_smp_tdata;
-      input_last <= s_axis_smp_tlast;
+    if (store) begin
+      input_data <= fill_ready ? 32'd0 : s_axis_smp_tdata;
       input_index <= count;
     end
   end
@@ -123,24 +152,12 @@ module eq_sample_distributor (
     end
   end
 
-  // framing errors, one per frame
-  assign input_index_end = (input_index == 10'd1023);
-  assign tlast_mismatch = input_last ^ input_index_end;
-
+  // framing errors, one for each frame ended early or late
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      frame_error_seen <= 1'b0;
       framing_error <= 1'b0;
     end else begin
-      framing_error <= 1'b0;
-      if (input_valid) begin
-        if (input_index_end) begin
-          framing_error <= frame_error_seen | tlast_mismatch;
-          frame_error_seen <= 1'b0;
-        end else if (tlast_mismatch) begin
-          frame_error_seen <= 1'b1;
-        end
-      end
+      framing_error <= tlast_early | tlast_missing;
     end
   end
 

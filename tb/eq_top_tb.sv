@@ -3,7 +3,7 @@
 module eq_top_tb;
 
   localparam int FRAME = 1024;
-  localparam int MAX_FRAMES = 8;
+  localparam int MAX_FRAMES = 16;
   localparam int BEAT_SLOTS = 32;
   localparam int INFO_WORDS = 16;
   localparam int HOLD_PAUSE = 600;
@@ -255,6 +255,55 @@ module eq_top_tb;
     end
   end
 
+  // frame position by the interface's rule: an early tlast ends the frame and the rest is filled
+  // while tready is low, and a sample 1023 without tlast discards the port up to the next tlast
+  int frame_position = 0;
+  bit discarding = 1'b0;
+  longint fill_end_cycle = 0;
+  longint window_cycle = 0;
+  int fill_from = -1;
+  longint early_tlast_cycle = 0;
+
+  function automatic bit tlast_early();
+    return s_axis_smp_tvalid && s_axis_smp_tready === 1'b1 && s_axis_smp_tlast && !discarding
+           && frame_position < FRAME - 1;
+  endfunction
+
+  // one filled sample a cycle at most, so ready and the window wait at least that long
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      frame_position <= 0;
+      discarding <= 1'b0;
+      fill_end_cycle <= 0;
+      window_cycle <= 0;
+      fill_from <= -1;
+    end else if (checks_on) begin
+      if (s_axis_smp_tready === 1'b1 && cycle < fill_end_cycle) begin
+        fail($sformatf("sample tready high %0d cycles before the fill can end", fill_end_cycle - cycle));
+      end
+      if (s_axis_smp_tvalid && s_axis_smp_tready === 1'b1) begin
+        if (discarding) begin
+          discarding <= !s_axis_smp_tlast;
+        end else if (tlast_early()) begin
+          fill_from <= frame_position;
+          early_tlast_cycle <= cycle;
+          frame_position <= 0;
+          fill_end_cycle <= cycle + FRAME - frame_position;
+          if (frame_position < 768) window_cycle <= cycle + 769 - frame_position;
+        end else if (frame_position == FRAME - 1) begin
+          frame_position <= 0;
+          discarding <= !s_axis_smp_tlast;
+        end else begin
+          frame_position <= frame_position + 1;
+        end
+        if (fill_from >= 0 && !discarding) begin
+          $display("tlast on sample %0d, next sample %0d cycles later", fill_from, cycle - early_tlast_cycle);
+          fill_from <= -1;
+        end
+      end
+    end
+  end
+
   // acceptance, window and list progress
   int samples_accepted = 0;
   longint sample_cycles [0:2047];
@@ -279,15 +328,15 @@ module eq_top_tb;
       bit path_beat;
       bit sample_zero;
       path_beat = s_axis_path_tvalid && s_axis_path_tready === 1'b1;
-      sample_zero = s_axis_smp_tvalid && s_axis_smp_tready === 1'b1 && samples_accepted % FRAME == 0;
+      sample_zero = s_axis_smp_tvalid && s_axis_smp_tready === 1'b1 && frame_position == 0 && !discarding;
       if (first_transfer == 0 && (path_beat || (s_axis_smp_tvalid && s_axis_smp_tready === 1'b1))) begin
         first_transfer <= since_release + 1;
         first_transfer_time <= longint'($realtime * 1000.0);
       end
-      if (s_axis_path_tready === 1'b1 && !window_open) begin
+      if (s_axis_path_tready === 1'b1 && (!window_open || cycle < window_cycle)) begin
         fail($sformatf("path tready high outside the window (sample count %0d)", samples_accepted));
       end
-      if (s_axis_smp_tready === 1'b1 && samples_accepted % FRAME == 0 && list_in_progress) begin
+      if (s_axis_smp_tready === 1'b1 && frame_position == 0 && !discarding && list_in_progress) begin
         fail("sample 0 of a frame offered ready while a path list is partly received");
       end
       if (sample_zero && path_beat) fail("sample 0 accepted in the same cycle as a path beat");
@@ -307,8 +356,8 @@ module eq_top_tb;
       if (s_axis_smp_tvalid && s_axis_smp_tready === 1'b1) begin
         if (samples_accepted < 2048) sample_cycles[samples_accepted] <= cycle;
         samples_accepted <= samples_accepted + 1;
-        if (samples_accepted % FRAME == 0) window_open <= 1'b0;
-        if (samples_accepted % FRAME == 768) window_open <= 1'b1;
+        if (frame_position == 0 && !discarding) window_open <= 1'b0;
+        if ((frame_position == 768 && !discarding) || tlast_early()) window_open <= 1'b1;
       end
     end
   end
@@ -1440,6 +1489,107 @@ module eq_top_tb;
     check_counters("frame after all resets");
   endtask
 
+  // stream runs: one source stream with a misplaced tlast or a core reset in it; bit 32 of an
+  // entry is tlast, bit 33 offers the next list after the sample, bit 34 pulses rst_n before the
+  // sample, bit 35 ends the stream and holds the number of lists, bit 36 pauses the source
+  // before the sample
+  localparam int STREAM_WORDS = MAX_FRAMES * FRAME;
+  localparam int STREAM_PAUSE = 6000;
+
+  logic [36:0] stream_mem [0:STREAM_WORDS-1];
+  int stream_offers = 0;
+  int stream_lists = 0;
+  int stream_lists_sent = 0;
+
+  task automatic load_stream(string name);
+    load_case(name);
+    $readmemh({"tests/cases/", name, "_stream.hex"}, stream_mem);
+    stream_lists = 0;
+    for (int i = 0; i < STREAM_WORDS; i++) begin
+      if (stream_mem[i][35] === 1'b1) begin
+        stream_lists = int'(stream_mem[i][15:0]);
+        break;
+      end
+    end
+    if (stream_lists == 0) fail({"no end in the stream of case ", name});
+  endtask
+
+  // the frames before the one in progress leave and are counted, then rst_n falls with the
+  // source still offering its next sample
+  task automatic stream_reset(logic [36:0] entry);
+    @(negedge clk);
+    s_axis_smp_tvalid = 1'b0;
+    wait (expected_frames.size() <= 1);
+    check_counters("before rst_n in mid-frame");
+    @(negedge clk);
+    #(period_ns / 8.0);
+    rst_n = 1'b0;
+    s_axis_smp_tdata = entry[31:0];
+    s_axis_smp_tlast = entry[32];
+    s_axis_smp_tvalid = 1'b1;
+    repeat (16) @(negedge clk);
+    rst_n = 1'b1;
+    rst_release_time = longint'($realtime * 1000.0);
+    clear_expected();
+  endtask
+
+  task automatic stream_sample_driver();
+    int block_frame;
+    block_frame = 0;
+    wait (stream_lists_sent > 0);
+    for (int i = 0; i < STREAM_WORDS && stream_mem[i][35] !== 1'b1; i++) begin
+      if (stream_mem[i][34]) stream_reset(stream_mem[i]);
+      if (stream_mem[i][36]) begin
+        @(negedge clk);
+        s_axis_smp_tvalid = 1'b0;
+        wait_clk(STREAM_PAUSE);
+      end
+      @(negedge clk);
+      s_axis_smp_tdata = stream_mem[i][31:0];
+      s_axis_smp_tlast = stream_mem[i][32];
+      s_axis_smp_tvalid = 1'b1;
+      do @(posedge clk); while (s_axis_smp_tready !== 1'b1);
+      if (frame_position == 0 && !discarding) begin
+        frame_accepted(block_frame);
+        block_frame++;
+      end
+      if (stream_mem[i][33]) stream_offers++;
+    end
+    @(negedge clk);
+    s_axis_smp_tvalid = 1'b0;
+    s_axis_smp_tlast = 1'b0;
+  endtask
+
+  task automatic stream_list_driver();
+    for (int k = 0; k < stream_lists; k++) begin
+      wait (stream_offers >= k);
+      for (int b = 0; b < BEAT_SLOTS; b++) begin
+        @(negedge clk);
+        s_axis_path_tdata = beats_mem[k*BEAT_SLOTS + b][63:0];
+        s_axis_path_tlast = beats_mem[k*BEAT_SLOTS + b][64];
+        s_axis_path_tvalid = 1'b1;
+        do @(posedge clk); while (s_axis_path_tready !== 1'b1);
+        if (s_axis_path_tlast) break;
+      end
+      @(negedge clk);
+      s_axis_path_tvalid = 1'b0;
+      s_axis_path_tlast = 1'b0;
+      stream_lists_sent = k + 1;
+    end
+  endtask
+
+  task automatic run_stream(string name);
+    load_stream(name);
+    stream_offers = 0;
+    stream_lists_sent = 0;
+    fork
+      stream_sample_driver();
+      stream_list_driver();
+    join
+    wait_drain(4);
+    check_counters({"after the ", name, " stream"});
+  endtask
+
   // main
 
   int watchdog_us = 0;
@@ -1459,6 +1609,8 @@ module eq_top_tb;
       "ring": run_ring();
       "tap": run_tap();
       "random": run_random();
+      "framing": run_stream("framing");
+      "realign": run_stream("realign");
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(100);

@@ -214,14 +214,13 @@ def lists(rng):
     counts.append((0, 0, 0, 0))
 
     # good list, then one whose tlast is late and which pauses: the good one is replaced and the
-    # late one is malformed; tlast missing on sample 1023
+    # late one is malformed
     late = pack(frames[1].s2, frames[1].paths[:2])
     late.append(late[-1] ^ 0x1234)
     frames[1].lists = [(pack(frames[1].s2, frames[1].paths), None), (late, None)]
     frames[1].hold_beats = len(frames[1].paths) + 2
     frames[1].expect_missing = True
-    frames[1].drop_tlast = 1
-    counts.append((1, 1, 1, 1))
+    counts.append((1, 1, 1, 0))
 
     # tlast early, then a good list
     early = pack(frames[2].s2, (frames[2].paths + [(100, 200, 300, 1)] * 3)[:3])
@@ -233,11 +232,10 @@ def lists(rng):
     frames[3].expect_missing = True
     counts.append((1, 0, 0, 0))
 
-    # two good lists, the second wins; an extra tlast on sample 300
+    # two good lists, the second wins
     decoy = well_conditioned(rng)
     frames[4].lists = [(pack(decoy.s2, decoy.paths), None), (pack(frames[4].s2, frames[4].paths), None)]
-    frames[4].extra_tlast = 300
-    counts.append((0, 1, 0, 1))
+    counts.append((0, 1, 0, 0))
 
     # P = 9 with tlast on beat 9, the tenth beat a malformed list of one beat
     frames[5] = ninth_beat_frame(rng, 3)
@@ -271,6 +269,142 @@ def random_frames(rng):
     return [random_channel(rng, count) for count in (3, 8, 0, 1, 5, 8)]
 
 
+# stream cases: one source stream with misplaced tlast or a core reset in it, cut into frames
+# by the rule of the interface, with each source frame's list offered after its sample 768
+# or its tlast, whichever comes first
+STREAM_TLAST = 1 << 32
+STREAM_OFFER = 1 << 33
+STREAM_RESET = 1 << 34
+STREAM_END = 1 << 35
+STREAM_PAUSE = 1 << 36
+LIST_OFFER_AFTER = 768
+
+
+def source_entries(index, frame, plan, pause):
+    words = [eq_model.pack_word(v) for v in frame.samples]
+    kind, where = plan
+    if kind == "lost":
+        words = words[:where] + words[where + 1:]
+    elif kind == "short":
+        words = words[:where]
+    elif kind == "long":
+        words = words + words[:where]
+    last = len(words) - 1
+    entries = []
+    for n, word in enumerate(words):
+        flags = 0
+        if n == last and kind != "untagged":
+            flags |= STREAM_TLAST
+        if n == min(LIST_OFFER_AFTER, last):
+            flags |= STREAM_OFFER
+        if kind == "reset" and n == where:
+            flags |= STREAM_RESET
+        if n == pause:
+            flags |= STREAM_PAUSE
+        entries.append((index, n, word | flags))
+    return entries
+
+
+def stream_case(name, rng, plans, pauses=None):
+    sources = [well_conditioned(rng) for _ in plans]
+    entries = []
+    for index, (frame, plan) in enumerate(zip(sources, plans)):
+        entries += source_entries(index, frame, plan, (pauses or {}).get(index))
+
+    framer = eq_model.SampleFramer()
+    offered = [0]
+    window = []
+    blocks = []
+    current = None
+    for index, n, entry in entries:
+        if entry & STREAM_RESET:
+            framer = eq_model.SampleFramer()
+            window = []
+            current = None
+        if offered and framer.window_open():
+            window += offered
+            offered = []
+        if not framer.discarding and not framer.samples:
+            current = {"source": index, "start": n, "lists": window, "frame": None}
+            blocks.append(current)
+            window = []
+        frame = framer.push(entry & 0xFFFFFFFF, bool(entry & STREAM_TLAST))
+        if frame:
+            current["frame"] = frame
+        if entry & STREAM_OFFER and index + 1 < len(sources):
+            offered.append(index + 1)
+        if offered and framer.window_open():
+            window += offered
+            offered = []
+
+    samples, symbols, info = [], [], []
+    for block in blocks:
+        beats = []
+        for index in block["lists"]:
+            beats += sources[index].beats()
+        missing, replaced, malformed, words = window_result(beats)
+        path_list = eq_model.parse_path_list(words) if words else None
+        frame = block["frame"]
+        data = frame["samples"] if frame else [0] * eq_model.FRAME
+        result = eq_model.solve_frame(path_list, data)
+        framing = int(bool(frame and frame["flagged"]))
+        clean = frame and not framing and block["start"] == 0 and block["lists"][-1:] == [block["source"]]
+        if clean:
+            assert data == [eq_model.pack_word(v) for v in sources[block["source"]].samples]
+            assert result["symbols"] == solve(sources[block["source"]])[0]["symbols"]
+        block["clean"] = bool(clean)
+        block["result"] = result
+        samples += data
+        symbols += [eq_model.pack_word(v) for v in result["symbols"]]
+        saturated = sum(int(bool(v)) << k for k, v in enumerate(result["saturated"]))
+        words = [0, 0, 0, 0, missing, replaced, malformed, framing] + list(result["clamps"]) + [saturated]
+        info += words + [0] * (INFO_WORDS - len(words))
+
+    beats = []
+    for frame in sources:
+        frame_beats = frame.beats()
+        beats += [(int(last) << 64) | word for word, last in frame_beats]
+        beats += [0] * (BEAT_SLOTS - len(frame_beats))
+
+    def dump(suffix, values, digits):
+        with open(os.path.join(CASES, f"{name}_{suffix}.hex"), "w") as f:
+            f.write(HEADER + "\n")
+            f.writelines(f"{v:0{digits}x}\n" for v in values)
+
+    dump("stream", [entry for _, _, entry in entries] + [STREAM_END | len(sources)], 10)
+    dump("samples", samples, 8)
+    dump("symbols", symbols, 8)
+    dump("beats", beats, 17)
+    dump("info", info, 8)
+    summary = [("clean" if b["clean"] else f"s{b['source']}@{b['start']}")
+               + ("+F" if b["frame"] and b["frame"]["flagged"] else "") for b in blocks]
+    print(f"{name:10} {len(entries)} samples, {len(blocks)} frames: {' '.join(summary)}")
+    return blocks
+
+
+def framing(rng):
+    plans = [("lost", 500), ("clean", 0), ("clean", 0), ("short", 700), ("clean", 0), ("clean", 0),
+             ("long", 6), ("clean", 0), ("clean", 0), ("untagged", 0), ("clean", 0), ("clean", 0),
+             ("clean", 0)]
+    # a pause before subblock 3 of source frame 0 leaves partition 3 behind the others, so the fill
+    # after the early tlast of frame 3 reaches its subblock 3 before that partition has a free bank
+    blocks = stream_case("framing", rng, plans, {0: 768})
+    flagged = [b["source"] for b in blocks if b["frame"]["flagged"]]
+    assert flagged == [0, 3, 6, 9], flagged
+    assert [b["source"] for b in blocks if b["clean"]] == [1, 2, 4, 5, 7, 8, 11, 12]
+    assert sum(1 for b in blocks if b["clean"]) == len(blocks) - 4
+
+
+def realign(rng):
+    plans = [("reset", 400), ("clean", 0), ("clean", 0), ("reset", 900), ("clean", 0), ("clean", 0),
+             ("clean", 0)]
+    blocks = stream_case("realign", rng, plans)
+    assert [b["clean"] for b in blocks] == [False, False, True, True, False, False, False, True, True]
+    for b in (blocks[1], blocks[5], blocks[6]):
+        assert all(v == (0, 0) for v in b["result"]["symbols"])
+    assert blocks[1]["frame"]["received"] == 624 and blocks[5]["frame"]["received"] == 124
+
+
 def main():
     os.makedirs(CASES, exist_ok=True)
 
@@ -302,6 +436,9 @@ def main():
         check_clean(write_case(name, [well_conditioned(rng) for _ in range(count)], plain(range(count))))
 
     write_case("random", random_frames(np.random.default_rng(18)), plain(range(6)))
+
+    framing(np.random.default_rng(19))
+    realign(np.random.default_rng(20))
     return 0
 
 
