@@ -248,11 +248,15 @@ passed on the current design, as recorded in the run records.
        distributor counts from 0 again, so every later frame is split at the
        wrong sample until the source restarts a frame.
      - moderate
-     - None yet. The interface frames by count and only flags a misplaced
-       ``tlast``; realigning on ``tlast`` with zero fill is the fix proposed.
-     - testbench run ``resets`` restarts the source at a frame, so it does
-       not show the case
-     - open
+     - The distributor realigns on ``tlast``. An early ``tlast`` ends the
+       frame, whose rest is filled with zeros; a sample 1,023 without
+       ``tlast`` ends the frame, and samples are discarded up to the next
+       ``tlast``. Both flag the frame, which is still solved and sent whole.
+       After the reset at sample 400 one frame is flagged and the next is
+       aligned.
+     - testbench runs ``realign`` (``rst_n`` at samples 400 and 900) and
+       ``framing`` (lost sample, short frame, late and missing ``tlast``)
+     - passed
    * - 26
      - A lost list: a partition pairing lists with frames in order would
        solve every later frame with the next frame's list.

@@ -106,21 +106,78 @@ AXI4-Stream, 32 bits, on ``clk``.
      - Expected on the last sample (1,023) of each frame
 
 Samples are counted from 0 after reset. Sample ``256k + n`` of a frame is
-sample ``n`` of subblock ``k`` and goes to partition ``k``. Frames are
-delimited by the count alone. A frame in which ``tlast`` is missing on sample
-1,023, or present on any other sample, increments ``FRAMING_ERRORS``; the
-count is not resynchronized.
+sample ``n`` of subblock ``k`` and goes to partition ``k``. A frame normally
+ends at sample 1,023, which carries ``tlast``. A misplaced ``tlast`` ends the
+frame as follows, so that the next frame starts after the source's next
+``tlast``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Typical cause
+     - Action
+   * - ``tlast`` on sample ``c`` below 1,023
+     - a short frame, a lost sample, ``rst_n`` in mid-frame
+     - The frame ends at sample ``c``. Samples ``c + 1`` to 1,023 are filled
+       with zeros inside the block while ``s_axis_smp_tready`` is low. The
+       frame is flagged.
+   * - no ``tlast`` on sample 1,023
+     - a late or lost ``tlast``, an extra sample
+     - The frame ends at sample 1,023 and is flagged. The samples that follow
+       are discarded, up to and including the next sample with ``tlast``.
+
+A flagged frame is solved and sent like any other, from its samples as
+received and filled, as 1,024 symbols with ``tlast`` in frame order. Every
+frame that the block starts therefore leaves as one whole frame, and the
+output stays aligned frame by frame. ``FRAMING_ERRORS`` counts flagged frames,
+once each. Discarded samples form no frame and are not counted. Note that a
+``tlast`` lost from a frame of the right length costs the next frame as well,
+since the block discards it while waiting for a ``tlast``.
+
+Filled samples are samples of their frame in every respect: they are stored
+at most one per cycle, wait for a free bank at a subblock start, and count
+toward the path-list window (see Binding to frames).
 
 ``s_axis_smp_tready`` is low while any of these holds:
 
 * the core is in reset, or within 8 cycles of its release;
 * ``CONTROL.ENABLE`` is 0;
+* the block is filling a frame after an early ``tlast``;
 * the next sample starts a subblock and the target partition has no free
   sample bank (each partition holds two);
 * the next sample is sample 0 of a frame and a path list is partly received.
 
-The sustained rate is set by the partitions (see Throughput). Samples are
-accepted one per cycle while banks are free.
+While the block discards, only the first two apply. The sustained rate is set
+by the partitions (see Throughput). Samples are accepted one per cycle while
+banks are free.
+
+Reset in mid-frame
+~~~~~~~~~~~~~~~~~~
+
+``rst_n`` clears the count and both path lists of every partition, while a
+source may carry on from where it was held. Take ``rst_n`` while the source
+offers sample 400 of its frame ``F``. The block takes that sample as its
+sample 0, and the source's ``tlast`` on sample 1,023 arrives at the block's
+sample 623, an early ``tlast``. The block fills samples 624 to 1,023 with
+zeros, flags the frame, and takes the source's frame ``F + 1`` as its next
+frame, aligned. At the symbol port:
+
+* The symbols of every frame in flight at the reset are lost, including the
+  rest of a frame that was being sent.
+* One frame of 1,024 symbols follows for samples 400 to 1,023 of ``F``. Its
+  list was cleared by the reset, and its window closes at its sample 0,
+  before the source offers the list of ``F + 1``. It is therefore solved with
+  no paths: every symbol is 0, and ``LISTS_MISSING`` and ``FRAMING_ERRORS``
+  count one each.
+* Frame ``F + 1`` and every frame after it are exact. The list of ``F + 1``,
+  offered after the source's sample 768 of ``F``, waits until the window
+  opens during the fill.
+
+A reset after sample 768 of ``F`` can also clear the list of ``F + 1``, which
+the block may have taken before the reset. Frame ``F + 1`` is then solved
+with no paths as well (counted in ``LISTS_MISSING`` but not flagged), and
+``F + 2`` is the first exact frame.
 
 Path list in
 ------------
@@ -181,6 +238,11 @@ list's ``tlast``. Lists are accepted only in a window:
 
 * the window for frame ``F + 1`` opens in the cycle after sample 768 of frame
   ``F`` is accepted, and closes when sample 0 of frame ``F + 1`` is accepted;
+* a filled sample counts as accepted, so after an early ``tlast`` before
+  sample 768 the window opens during the fill;
+* discarded samples do not count, so the window stays open while the block
+  discards, and lists taken then bind to the frame that starts after the
+  discard;
 * after ``rst_n``, the window for the first frame is open until its sample 0;
 * outside the window ``s_axis_path_tready`` is low;
 * sample 0 of a frame is not accepted while a list is in progress, in a cycle
@@ -240,10 +302,10 @@ AXI4-Stream, 32 bits, on ``clk``.
      - out
      - On symbol 1,023 of each frame
 
-Symbols leave in frame order, 1,024 for every frame whose samples were
-accepted, symbol ``i`` being the estimate of the transmitted sample at
-position ``i``. The output of a frame starts once all four subblocks are
-solved. ``m_axis_sym_tdata``, ``tvalid`` and ``tlast`` leave registers;
+Symbols leave in frame order, 1,024 for every frame that the block starts
+(flagged frames included), symbol ``i`` being the estimate of the transmitted
+sample at position ``i``. The output of a frame starts once all four
+subblocks are solved. ``m_axis_sym_tdata``, ``tvalid`` and ``tlast`` leave registers;
 ``m_axis_sym_tready`` reaches only registers.
 
 Throughput
@@ -362,7 +424,8 @@ ignored.
      - ``FRAMING_ERRORS``
      - r, snapshot
      - 0
-     - Saturates at 255
+     - Frames flagged for a misplaced ``tlast`` (see Samples in), saturates
+       at 255
    * - 0x07
      - ``LISTS_MISSING``
      - r, snapshot

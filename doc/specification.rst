@@ -161,8 +161,9 @@ Top
    * - sample distributor
      - takes the sample stream, counts samples in the frame, sends samples
        ``256k`` to ``256k + 255`` to partition ``k``, holds ``tready`` low
-       while the target bank is busy or the core is in reset, and counts
-       framing errors
+       while the target bank is busy or the core is in reset, ends a frame
+       early at ``tlast`` with a zero fill or discards after a missing
+       ``tlast``, and counts framing errors
    * - path-list broadcast
      - keeps the list window, checks and counts lists, and registers each
        beat once for each partition, near that partition

@@ -36,8 +36,8 @@ symbol against the model's output in ``tests/cases/``, which
    * - ``stalls``
      - random gaps on both inputs and random ``m_axis_sym_tready``
    * - ``lists``
-     - missing, replaced and malformed lists, lists ended at the ninth beat,
-       a framing error; the counters through a snapshot
+     - missing, replaced and malformed lists, lists ended at the ninth beat;
+       the counters through a snapshot
    * - ``channels``
      - the design review's channels, clamped pivots, saturation flags
    * - ``resets``
@@ -52,6 +52,13 @@ symbol against the model's output in ``tests/cases/``, which
        through the TAP on clean memories
    * - ``random``, two seeds
      - random channels and stalls
+   * - ``framing``
+     - a lost sample, a short frame whose zero fill waits for a bank, a
+       late ``tlast`` and a missing one, each followed by two clean frames;
+       ``tready`` and the list window held through the fill
+   * - ``realign``
+     - ``rst_n`` at samples 400 and 900 of a frame with the source carrying
+       on, each followed by two clean frames
 
 The sign-off command runs the bench on the RTL, on the synthesized netlist
 and on the final netlist of each level from three random starts and from
