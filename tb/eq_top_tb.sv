@@ -1578,6 +1578,22 @@ module eq_top_tb;
     end
   endtask
 
+  // CONTROL.ENABLE at 0 holds the discard as well
+  task automatic hold_discard();
+    int count_then;
+    wait (discarding);
+    ring_write(REG_CONTROL, 8'h00);
+    wait_command_idle("CONTROL 00 while discarding");
+    if (!discarding) fail("the discard ended before CONTROL 00 took effect");
+    expect_disabled = 1'b1;
+    count_then = samples_accepted;
+    wait_clk(300);
+    if (samples_accepted != count_then) fail("samples discarded with ENABLE = 0");
+    expect_disabled = 1'b0;
+    ring_write(REG_CONTROL, 8'h01);
+    wait_command_idle("CONTROL 01 while discarding");
+  endtask
+
   task automatic run_stream(string name);
     load_stream(name);
     stream_offers = 0;
@@ -1585,6 +1601,7 @@ module eq_top_tb;
     fork
       stream_sample_driver();
       stream_list_driver();
+      if (name == "framing") hold_discard();
     join
     wait_drain(4);
     check_counters({"after the ", name, " stream"});

@@ -383,16 +383,18 @@ def stream_case(name, rng, plans, pauses=None):
 
 
 def framing(rng):
-    plans = [("lost", 500), ("clean", 0), ("clean", 0), ("short", 700), ("clean", 0), ("clean", 0),
-             ("long", 6), ("clean", 0), ("clean", 0), ("untagged", 0), ("clean", 0), ("clean", 0),
+    plans = [("untagged", 0), ("clean", 0), ("clean", 0), ("clean", 0), ("short", 700), ("clean", 0),
+             ("clean", 0), ("lost", 500), ("clean", 0), ("clean", 0), ("long", 6), ("clean", 0),
              ("clean", 0)]
     # a pause before subblock 3 of source frame 0 leaves partition 3 behind the others, so the fill
-    # after the early tlast of frame 3 reaches its subblock 3 before that partition has a free bank
+    # after the early tlast of frame 4 reaches its subblock 3 before that partition has a free bank
     blocks = stream_case("framing", rng, plans, {0: 768})
     flagged = [b["source"] for b in blocks if b["frame"]["flagged"]]
-    assert flagged == [0, 3, 6, 9], flagged
-    assert [b["source"] for b in blocks if b["clean"]] == [1, 2, 4, 5, 7, 8, 11, 12]
-    assert sum(1 for b in blocks if b["clean"]) == len(blocks) - 4
+    assert flagged == [0, 4, 7, 10], flagged
+    assert [b["source"] for b in blocks if b["clean"]] == [2, 3, 5, 6, 8, 9, 11, 12]
+
+    # the list of frame 2 is taken while frame 1 is discarded and replaces that of frame 1
+    assert blocks[1]["source"] == 2 and blocks[1]["lists"] == [1, 2]
 
 
 def realign(rng):
