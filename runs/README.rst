@@ -62,6 +62,15 @@ flow's final report otherwise.
      - 0
      - 289.2 x 397.4 um
      - ``eq_top_7.rst``
+   * - eq_top RTL, frame realignment
+     - design, bench, coverage and mutants checks, PASS; no layout
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``frame_realignment.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the
