@@ -7,18 +7,18 @@ did not, and every later frame was split at the wrong sample (design review,
 fault 25). The distributor now ends a frame at an early ``tlast`` and fills
 the rest with zeros, and after a sample 1,023 without ``tlast`` it discards
 up to the next ``tlast``. The rule is given in the interface, under Samples
-in. The fill reuses the frame count, so no counter and no new path from the
-count is added. Only the RTL of the top changed; the partition is untouched.
+in. The fill reuses the frame count, so no counter is added. Only the RTL of the top changed; the partition is untouched.
 
 The model gained the same framing (``SampleFramer`` in
 ``model/eq_model.py``), and ``tests/gen_cases.py`` cuts two source streams
 with it into the expected frames. The ``framing`` run sends a missing
-``tlast`` (the next source frame is discarded, and its list, taken while the
-block discards, binds to the frame after it), a short frame of 700 samples
+``tlast`` (the next source frame is discarded, and the list offered while
+the block discards replaces that frame's list and binds to the frame after
+it), a short frame of 700 samples
 whose fill must wait for partition 3's bank, a lost sample and a late
 ``tlast`` of six extra samples, each followed by two clean frames. The
 ``realign`` run pulses ``rst_n`` at samples 400 and 900 of a frame with the
-source holding its sample. Both runs print where each early ``tlast`` landed:
+source holding its sample, and prints where each early ``tlast`` landed:
 
 ::
 
