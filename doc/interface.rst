@@ -133,7 +133,9 @@ frame that the block starts therefore leaves as one whole frame, and the
 output stays aligned frame by frame. ``FRAMING_ERRORS`` counts flagged frames,
 once each. Discarded samples form no frame and are not counted. Note that a
 ``tlast`` lost from a frame of the right length costs the next frame as well,
-since the block discards it while waiting for a ``tlast``.
+since the block discards it while waiting for a ``tlast``. A stray ``tlast``
+inside a frame of the right length splits it into two flagged frames, the
+second ending at the source's own ``tlast``.
 
 Filled samples are samples of their frame in every respect: they are stored
 at most one per cycle, wait for a free bank at a subblock start, and count
