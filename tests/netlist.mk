@@ -77,7 +77,8 @@ scan-eq_partition scan-eq_top: scan-%: $(NETLIST_CELLS)
 	  $(foreach report,$(wildcard $(if $(filter eq_top,$*),$(TOP_CHAIN_REPORT),$(PARTITION_CHAIN_REPORT))),--report $(report)) \
 	  --out $(NETLIST_BUILD)/$*/chains.hex --list $(NETLIST_BUILD)/$*/chains.txt
 	$(call file_list,$*,$(NETLIST_BUILD)/$*/scan.f,$(NETLIST_MEMORIES),tb/netlist/scan_shift_tb.sv)
-	$(call netlist_simulation,scan_shift_tb,$(NETLIST_BUILD)/$*/scan.f,$(call level_define,$*) +chains=$(NETLIST_BUILD)/$*/chains.hex)
+	$(call netlist_simulation,scan_shift_tb,$(NETLIST_BUILD)/$*/scan.f,$(call level_define,$*) +chains=$(NETLIST_BUILD)/$*/chains.hex \
+	  +measured=$(NETLIST_BUILD)/$*/measured.txt)
 
 # memory test through the TAP: clean, then with one stuck bit
 mbist-eq_top: $(NETLIST_CELLS)
@@ -103,3 +104,5 @@ xcheck-eq_partition xcheck-eq_top: xcheck-%: $(NETLIST_CELLS)
 	$(call netlist_check,$*)
 	$(call file_list,$*,$(NETLIST_BUILD)/$*/xcheck.f,$(NETLIST_MEMORIES),tb/netlist/x_check_tb.sv)
 	$(call netlist_simulation,x_check_tb,$(NETLIST_BUILD)/$*/xcheck.f,$(call level_define,$*))
+
+include tests/chain_description.mk

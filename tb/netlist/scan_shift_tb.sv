@@ -8,6 +8,7 @@ module scan_shift_tb;
   localparam int CHAINS = 5;
 `endif
   localparam int MAX_CYCLES = 1 << 16;
+  localparam int MATCH_BITS = 64;
 
   logic              clk = 1'b0;
   logic              scan_en;
@@ -20,13 +21,18 @@ module scan_shift_tb;
   logic              inverted [CHAINS];
   logic [15:0]       lfsr [CHAINS];
   logic              history [CHAINS][MAX_CYCLES];
+  logic              observed [CHAINS][MAX_CYCLES];
+  int                measured [CHAINS];
+  logic              measured_inverted [CHAINS];
   int                check_bits;
   int                cycles;
   int                longest;
   int                shortest;
   int                checked;
   int                errors;
+  int                length_errors;
   string             file;
+  string             measured_file;
 
 `ifdef TOP_LEVEL
   wire [31:0] m_axis_sym_tdata;
@@ -153,6 +159,7 @@ module scan_shift_tb;
       end
       #4;
       for (int c = 0; c < CHAINS; c++) begin
+        observed[c][n] = scan_out[c];
         if (n >= length[c] && n < length[c] + check_bits) begin
           checked++;
           if (scan_out[c] !== (history[c][n - length[c]] ^ inverted[c])) begin
@@ -167,12 +174,54 @@ module scan_shift_tb;
       #1 clk = 1'b1;
       #5 clk = 1'b0;
     end
+
+    // lengths from the shifted data alone, for the chain description to compare with
+    length_errors = 0;
+    for (int c = 0; c < CHAINS; c++) begin
+      measured[c] = 0;
+      for (int delay = 1; delay + MATCH_BITS <= cycles && measured[c] == 0; delay++) begin
+        for (int polarity = 0; polarity < 2 && measured[c] == 0; polarity++) begin
+          bit matched;
+          matched = 1'b1;
+          for (int n = delay; n < cycles && matched; n++) begin
+            matched = observed[c][n] === (history[c][n - delay] ^ polarity[0]);
+          end
+          if (matched) begin
+            measured[c] = delay;
+            measured_inverted[c] = polarity[0];
+          end
+        end
+      end
+      if (measured[c] == 0) begin
+        length_errors++;
+        $display("chain %0d: scan_out matches no delay of scan_in", c);
+      end else if (measured[c] != length[c] || measured_inverted[c] != inverted[c]) begin
+        length_errors++;
+        $display("chain %0d: measured %0d flip-flops, inverted %b; described %0d, inverted %b", c,
+                 measured[c], measured_inverted[c], length[c], inverted[c]);
+      end
+    end
+    if ($value$plusargs("measured=%s", measured_file)) begin
+      int handle;
+      handle = $fopen(measured_file, "w");
+      if (handle == 0) begin
+        $fatal(1, "cannot write %s", measured_file);
+      end
+      for (int c = 0; c < CHAINS; c++) begin
+        if (measured[c] != 0) begin
+          $fdisplay(handle, "%0d %0d %0d", c, measured[c], measured_inverted[c]);
+        end
+      end
+      $fclose(handle);
+    end
+
     if (checked != CHAINS * check_bits) begin
       $error("checked %0d bits, expected %0d", checked, CHAINS * check_bits);
-    end else if (errors != 0) begin
-      $error("scan shift: %0d of %0d bits wrong", errors, checked);
+    end else if (errors != 0 || length_errors != 0) begin
+      $error("scan shift: %0d of %0d bits wrong, %0d chains measured otherwise than described", errors,
+             checked, length_errors);
     end else begin
-      $display("scan shift: %0d chains, %0d bits each after %0d to %0d flip-flops, all right",
+      $display("scan shift: %0d chains, %0d bits each after %0d to %0d flip-flops, all right and measured as described",
                CHAINS, check_bits, shortest, longest);
     end
     $finish;
