@@ -4,9 +4,19 @@ module mbist_tb;
 
   localparam int          MEMORIES = 20;
   localparam int          STATUS_LENGTH = 182;
+  localparam logic [3:0]  IR_CAPTURE = 4'b0001;
   localparam logic [3:0]  MBIST_CONTROL = 4'b1000;
   localparam logic [3:0]  MBIST_STATUS = 4'b1001;
-  localparam int          POLLS = 40;
+  localparam int          POLLS = 100;
+
+  // clk cycles from the update of START to DONE: two synchronizer stages, the start edge,
+  // March C- on 256 words with both backgrounds, and 8 cycles for the last reads to return
+  localparam int          OPERATIONS = 2 * (256 + 4 * 2 * 256 + 256);
+  localparam int          RUN_CYCLES = 2 + 1 + OPERATIONS + 8;
+
+  // the status read that a tester without a polling loop makes, in TCK cycles after
+  // loading MBIST_STATUS; done must show by then
+  localparam int          FIXED_WAIT = 160;
 
   logic       clk = 1'b0;
   logic       ring_clk = 1'b0;
@@ -25,10 +35,14 @@ module mbist_tb;
   wire [19:0] scan_out;
 
   logic [STATUS_LENGTH-1:0] status;
+  logic [STATUS_LENGTH-1:0] want_status;
   int                       fault_memory;
   int                       fault_address;
   int                       errors = 0;
   int                       polls;
+  int                       clk_count = 0;
+  int                       tck_count = 0;
+  int                       edge_clock [$];
 
   always #0.625 clk = ~clk;
   always #5 ring_clk = ~ring_clk;
@@ -66,27 +80,44 @@ module mbist_tb;
     .scan_out           (scan_out)
   );
 
+  always @(posedge clk) clk_count++;
+
+  // clk count at every rising edge of tck
   task automatic tck_cycle(logic tms, logic tdi);
     jtag_tms = tms;
     jtag_tdi = tdi;
     #10 jtag_tck = 1'b1;
+    edge_clock.push_back(clk_count);
+    tck_count++;
     #20 jtag_tck = 1'b0;
     #10;
   endtask
 
+  task automatic check(bit condition, string message);
+    if (!condition) begin
+      errors++;
+      $display("%s", message);
+    end
+  endtask
+
+  // from Run-Test/Idle back to Run-Test/Idle; Shift-IR shows the captured 0001
   task automatic load_instruction(logic [3:0] instruction);
+    logic [3:0] captured;
     tck_cycle(1'b1, 1'b0);
     tck_cycle(1'b1, 1'b0);
     tck_cycle(1'b0, 1'b0);
     tck_cycle(1'b0, 1'b0);
     for (int i = 0; i < 4; i++) begin
+      captured[i] = jtag_tdo;
       tck_cycle(i == 3, instruction[i]);
     end
     tck_cycle(1'b1, 1'b0);
     tck_cycle(1'b0, 1'b0);
+    check(captured === IR_CAPTURE, $sformatf("loading %b: IR captured %b, expected %b", instruction, captured,
+                                              IR_CAPTURE));
   endtask
 
-  // tdo shows bit i before the edge that shifts in bit i
+  // tdo shows bit i before the edge that shifts in bit i; the last edge updates
   task automatic shift_data(int length, logic [STATUS_LENGTH-1:0] data_in,
                             output logic [STATUS_LENGTH-1:0] data_out);
     data_out = '0;
@@ -101,18 +132,31 @@ module mbist_tb;
     tck_cycle(1'b0, 1'b0);
   endtask
 
-  task automatic check(bit condition, string message);
-    if (!condition) begin
-      errors++;
-      $display("%s", message);
-    end
+  // DONE alone: capture, read bit 0 in Shift-DR, and leave; returns the capture edge
+  task automatic poll_done(output logic done, output int capture_edge);
+    tck_cycle(1'b1, 1'b0);
+    tck_cycle(1'b0, 1'b0);
+    tck_cycle(1'b0, 1'b0);
+    capture_edge = tck_count;
+    done = jtag_tdo;
+    tck_cycle(1'b1, 1'b0);
+    tck_cycle(1'b1, 1'b0);
+    tck_cycle(1'b0, 1'b0);
   endtask
 
   initial begin
-    logic [STATUS_LENGTH-1:0] ignored;
-    logic [19:0]              fail_flags;
-    logic [19:0]              want_flags;
-    bit                       faulty;
+    logic [STATUS_LENGTH-1:0] control;
+    logic                     done;
+    logic                     faulty;
+    int                       first_tck;
+    int                       first_clk;
+    int                       start_edge;
+    int                       status_edge;
+    int                       capture_edge;
+    int                       last_low_edge;
+    int                       first_high_edge;
+    int                       earliest;
+    int                       latest;
 
     faulty = $value$plusargs("fault_memory=%d", fault_memory);
     if (faulty && !$value$plusargs("fault_address=%d", fault_address)) begin
@@ -121,47 +165,98 @@ module mbist_tb;
     if (faulty && (fault_memory < 0 || fault_memory >= MEMORIES)) begin
       $fatal(1, "+fault_memory=%0d is not a memory", fault_memory);
     end
+    want_status = 182'd1;
+    if (faulty) begin
+      want_status[1] = 1'b1;
+      want_status[2 + fault_memory] = 1'b1;
+      want_status[22 + 8*fault_memory +: 8] = 8'(fault_address);
+    end
 
-    // resets
+    // step 1: jtag_trst_n with tck stopped
     #20 jtag_trst_n = 1'b0;
     #40 jtag_trst_n = 1'b1;
+
+    // step 2: rst_n with clk running
     repeat (32) @(posedge clk);
     #0.1 rst_n = 1'b1;
     repeat (64) @(posedge clk);
+    first_tck = tck_count;
+    first_clk = clk_count;
+
+    // step 3: Run-Test/Idle
     tck_cycle(1'b0, 1'b0);
 
-    // select, then start in a later update
+    // step 4: MBIST_CONTROL
     load_instruction(MBIST_CONTROL);
-    shift_data(2, 182'b01, ignored);
+
+    // step 5: SELECT
+    shift_data(2, 182'b01, control);
+    check(control[1:0] === 2'b00, $sformatf("control read %b before SELECT, expected 00", control[1:0]));
     repeat (40) @(posedge clk);
     check(s_axis_smp_tready === 1'b0 && s_axis_path_tready === 1'b0,
           $sformatf("ready high while MBIST is selected: %b %b", s_axis_smp_tready, s_axis_path_tready));
-    shift_data(2, 182'b11, ignored);
-    check(ignored[1:0] === 2'b01, $sformatf("control register read %b, expected 01", ignored[1:0]));
 
-    // poll status until done
+    // step 6: START, in a later update than SELECT
+    shift_data(2, 182'b11, control);
+    start_edge = tck_count;
+    check(control[1:0] === 2'b01, $sformatf("control read %b before START, expected 01", control[1:0]));
+
+    // step 7: MBIST_STATUS
     load_instruction(MBIST_STATUS);
-    status = '0;
+    status_edge = tck_count;
+
+    // step 8: poll DONE
+    last_low_edge = 0;
+    first_high_edge = 0;
     for (polls = 1; polls <= POLLS; polls++) begin
-      shift_data(STATUS_LENGTH, '0, status);
-      if (status[0] === 1'b1) begin
+      poll_done(done, capture_edge);
+      if (done === 1'b1) begin
+        first_high_edge = capture_edge;
         break;
       end
+      check(done === 1'b0, $sformatf("DONE read %b in poll %0d", done, polls));
+      last_low_edge = capture_edge;
+    end
+    check(first_high_edge != 0, $sformatf("DONE not set after %0d polls", POLLS));
+    check(last_low_edge != 0, "DONE already set at the first poll");
+
+    // the capture takes done as it stood two tck edges earlier
+    if (first_high_edge != 0 && last_low_edge != 0) begin
+      earliest = edge_clock[last_low_edge - 3] - edge_clock[start_edge - 1];
+      latest = edge_clock[first_high_edge - 3] - edge_clock[start_edge - 1];
+      check(RUN_CYCLES > earliest && RUN_CYCLES <= latest,
+            $sformatf("DONE rose between clk cycles %0d and %0d after START, expected at %0d",
+                      earliest, latest, RUN_CYCLES));
+      check(first_high_edge - status_edge <= FIXED_WAIT + 3,
+            $sformatf("DONE first read %0d tck cycles after the status load, later than a read after %0d idle",
+                      first_high_edge - status_edge, FIXED_WAIT));
+      $display("mbist: START updated at tck %0d, DONE rose between clk cycles %0d and %0d after it (%0d computed), first read at tck %0d",
+               start_edge - first_tck, earliest, latest, RUN_CYCLES, first_high_edge - first_tck);
     end
 
-    check(status[0] === 1'b1, $sformatf("DONE not set after %0d polls", POLLS));
-    check(!$isunknown(status), $sformatf("status has unknown bits: %h", status));
-    fail_flags = status[21:2];
-    want_flags = faulty ? 20'd1 << fault_memory : 20'd0;
+    // step 9: status
+    shift_data(STATUS_LENGTH, '0, status);
+    check(status === want_status, $sformatf("status read %h, expected %h", status, want_status));
+    check(status[0] === 1'b1, "DONE is 0 in the status read");
     check(status[1] === faulty, $sformatf("FAIL is %b, expected %b", status[1], faulty));
-    check(fail_flags === want_flags, $sformatf("fail flags %b, expected %b", fail_flags, want_flags));
     for (int m = 0; m < MEMORIES; m++) begin
-      logic [7:0] address;
-      logic [7:0] want;
-      address = status[22 + 8*m +: 8];
-      want = (faulty && m == fault_memory) ? 8'(fault_address) : 8'd0;
-      check(address === want, $sformatf("memory %0d: first failing address %0d, expected %0d", m, address, want));
+      check(status[2 + m] === want_status[2 + m] && status[22 + 8*m +: 8] === want_status[22 + 8*m +: 8],
+            $sformatf("memory %0d: fail flag %b at address %0d, expected %b at %0d", m, status[2 + m],
+                      status[22 + 8*m +: 8], want_status[2 + m], want_status[22 + 8*m +: 8]));
     end
+
+    // step 10: release the memories
+    load_instruction(MBIST_CONTROL);
+    shift_data(2, 182'b00, control);
+    check(control[1:0] === 2'b11, $sformatf("control read %b before release, expected 11", control[1:0]));
+    $display("mbist: sequence of %0d tck cycles and %0d clk cycles, status %h",
+             tck_count - first_tck, clk_count - first_clk, status);
+
+    // step 11: rst_n before functional use
+    #0.1 rst_n = 1'b0;
+    repeat (16) @(posedge clk);
+    #0.1 rst_n = 1'b1;
+    repeat (16) @(posedge clk);
 
     if (errors != 0) begin
       $error("mbist: %0d checks failed", errors);

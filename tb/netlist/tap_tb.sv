@@ -4,6 +4,8 @@ module tap_tb;
 
   localparam logic [31:0] IDCODE_VALUE = 32'h1EA07001;
   localparam logic [3:0]  IR_CAPTURE = 4'b0001;
+  localparam int          IR_LENGTH = 4;
+  localparam int          SHIFT_BITS = 256;
 
   logic       clk = 1'b0;
   logic       ring_clk = 1'b0;
@@ -80,7 +82,8 @@ module tap_tb;
   endtask
 
   // from Run-Test/Idle through Shift, shift, and on to Run-Test/Idle
-  task automatic shift(bit instruction, int length, logic [63:0] data_in, output logic [63:0] data_out,
+  task automatic shift(bit instruction, int length, logic [SHIFT_BITS-1:0] data_in,
+                       output logic [SHIFT_BITS-1:0] data_out,
                        input bit check_enable = 1'b0);
     logic tdo;
     data_out = '0;
@@ -112,8 +115,37 @@ module tap_tb;
     end
   endtask
 
+  // the number of stages between tdi and tdo, from a pattern shifted through
+  function automatic int delay_of(logic [SHIFT_BITS-1:0] data_in, logic [SHIFT_BITS-1:0] data_out, int length);
+    for (int d = 1; d + 8 <= length; d++) begin
+      bit matched;
+      matched = 1'b1;
+      for (int i = 0; i + d < length; i++) begin
+        if (data_out[i + d] !== data_in[i]) begin
+          matched = 1'b0;
+        end
+      end
+      if (matched) begin
+        return d;
+      end
+    end
+    return -1;
+  endfunction
+
+  // register length of an instruction code, as documented
+  function automatic int register_length(logic [3:0] code);
+    case (code)
+      4'b0001: return 32;
+      4'b1000: return 2;
+      4'b1001: return 182;
+      default: return 1;
+    endcase
+  endfunction
+
   initial begin
-    logic [63:0] seen;
+    logic [SHIFT_BITS-1:0] seen;
+    logic [SHIFT_BITS-1:0] pattern;
+    logic [15:0]           lfsr;
     logic        tdo;
     int          delay;
     bit          matched;
@@ -131,6 +163,11 @@ module tap_tb;
     // instruction register captures 0001
     shift(1'b1, 4, 64'hF, seen, 1'b1);
     expect_equal(seen[3:0], IR_CAPTURE, "IR capture");
+
+    // instruction register length, ending on 1111
+    shift(1'b1, 16, 16'hF0A5, seen);
+    expect_equal(seen[3:0], IR_CAPTURE, "IR capture in a long shift");
+    expect_equal(delay_of(16'hF0A5, seen, 16), IR_LENGTH, "IR length");
 
     // bypass: capture 0, then one stage between tdi and tdo
     shift(1'b1, 4, 64'hF, seen);
@@ -168,6 +205,35 @@ module tap_tb;
       $display("BYPASS: delay of %0d stages, expected 1 (tdo %h)", delay, seen[39:0]);
     end
 
+    // data register length and capture under every code; the pattern ends on 00 so that
+    // MBIST_CONTROL is left cleared
+    lfsr = 16'hACE1;
+    for (int i = 0; i < SHIFT_BITS; i++) begin
+      pattern[i] = lfsr[0];
+      lfsr = {lfsr[0] ^ lfsr[2] ^ lfsr[3] ^ lfsr[5], lfsr[15:1]};
+    end
+    pattern[SHIFT_BITS-1 -: 2] = 2'b00;
+    for (int code = 0; code < 16; code++) begin
+      int length;
+      shift(1'b1, 4, 64'(code), seen);
+      shift(1'b0, SHIFT_BITS, pattern, seen, 1'b1);
+      length = register_length(4'(code));
+      expect_equal(delay_of(pattern, seen, SHIFT_BITS), length, $sformatf("register length under %b", 4'(code)));
+      if (code == 1) begin
+        expect_equal(seen[31:0], IDCODE_VALUE, "IDCODE capture");
+      end else if (code == 8) begin
+        expect_equal(seen[1:0], 2'b00, "MBIST_CONTROL capture after reset");
+      end else if (code == 9) begin
+        checks++;
+        if (seen[181:0] !== '0) begin
+          errors++;
+          $display("MBIST_STATUS capture before any run: read %h, expected 0", seen[181:0]);
+        end
+      end else begin
+        expect_equal(seen[0], 1'b0, $sformatf("bypass capture under %b", 4'(code)));
+      end
+    end
+
     // idcode again by instruction
     shift(1'b1, 4, 64'h1, seen);
     shift(1'b0, 32, 64'd0, seen);
@@ -185,7 +251,8 @@ module tap_tb;
     end else if (errors != 0) begin
       $error("tap: %0d of %0d checks failed", errors, checks);
     end else begin
-      $display("tap: IDCODE %h, IR capture %b, BYPASS one stage, %0d checks", IDCODE_VALUE, IR_CAPTURE, checks);
+      $display("tap: IDCODE %h, IR of %0d bits capturing %b, registers of 32, 2, 182 and 1 bits under 0001, 1000, 1001 and the other codes, BYPASS one stage, %0d checks",
+               IDCODE_VALUE, IR_LENGTH, IR_CAPTURE, checks);
     end
     $finish;
   end
