@@ -80,7 +80,7 @@ scan-eq_partition scan-eq_top: scan-%: $(NETLIST_CELLS)
 	$(call netlist_simulation,scan_shift_tb,$(NETLIST_BUILD)/$*/scan.f,$(call level_define,$*) +chains=$(NETLIST_BUILD)/$*/chains.hex \
 	  +measured=$(NETLIST_BUILD)/$*/measured.txt)
 
-# memory test through the TAP: clean, then with one stuck bit
+# memory test through the TAP: clean and polling, then with one stuck bit and a fixed wait
 mbist-eq_top: $(NETLIST_CELLS)
 	$(call netlist_check,eq_top)
 	$(call file_list,eq_top,$(NETLIST_BUILD)/eq_top/mbist.f,$(NETLIST_MEMORIES),tb/netlist/mbist_tb.sv)
@@ -91,7 +91,7 @@ mbist-eq_top: $(NETLIST_CELLS)
 	$(call netlist_simulation,mbist_tb,$(NETLIST_BUILD)/eq_top/mbist_stuck.f, \
 	  +stuck_memory=$(MBIST_FAULT_INSTANCE) +stuck_address=$(MBIST_FAULT_ADDRESS) \
 	  +stuck_bit=$(MBIST_FAULT_BIT) +stuck_value=$(MBIST_FAULT_VALUE) \
-	  +fault_memory=$(MBIST_FAULT_MEMORY) +fault_address=$(MBIST_FAULT_ADDRESS))
+	  +fault_memory=$(MBIST_FAULT_MEMORY) +fault_address=$(MBIST_FAULT_ADDRESS) +fixed_wait)
 
 # IDCODE, instruction capture and bypass
 tap-eq_top: $(NETLIST_CELLS)

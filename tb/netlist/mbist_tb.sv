@@ -148,6 +148,7 @@ module mbist_tb;
     logic [STATUS_LENGTH-1:0] control;
     logic                     done;
     logic                     faulty;
+    bit                       fixed_wait;
     int                       first_tck;
     int                       first_clk;
     int                       start_edge;
@@ -159,6 +160,7 @@ module mbist_tb;
     int                       latest;
 
     faulty = $value$plusargs("fault_memory=%d", fault_memory);
+    fixed_wait = $test$plusargs("fixed_wait");
     if (faulty && !$value$plusargs("fault_address=%d", fault_address)) begin
       $fatal(1, "+fault_memory needs +fault_address");
     end
@@ -192,46 +194,50 @@ module mbist_tb;
     // step 5: SELECT
     shift_data(2, 182'b01, control);
     check(control[1:0] === 2'b00, $sformatf("control read %b before SELECT, expected 00", control[1:0]));
-    repeat (40) @(posedge clk);
-    check(s_axis_smp_tready === 1'b0 && s_axis_path_tready === 1'b0,
-          $sformatf("ready high while MBIST is selected: %b %b", s_axis_smp_tready, s_axis_path_tready));
 
     // step 6: START, in a later update than SELECT
     shift_data(2, 182'b11, control);
     start_edge = tck_count;
     check(control[1:0] === 2'b01, $sformatf("control read %b before START, expected 01", control[1:0]));
+    check(s_axis_smp_tready === 1'b0 && s_axis_path_tready === 1'b0,
+          $sformatf("ready high while MBIST is selected: %b %b", s_axis_smp_tready, s_axis_path_tready));
 
     // step 7: MBIST_STATUS
     load_instruction(MBIST_STATUS);
     status_edge = tck_count;
 
-    // step 8: poll DONE
-    last_low_edge = 0;
-    first_high_edge = 0;
-    for (polls = 1; polls <= POLLS; polls++) begin
-      poll_done(done, capture_edge);
-      if (done === 1'b1) begin
-        first_high_edge = capture_edge;
-        break;
+    // step 8: poll DONE, or wait as a tester without a polling loop does
+    polls = 0;
+    if (fixed_wait) begin
+      repeat (FIXED_WAIT) tck_cycle(1'b0, 1'b0);
+    end else begin
+      last_low_edge = 0;
+      first_high_edge = 0;
+      for (polls = 1; polls <= POLLS; polls++) begin
+        poll_done(done, capture_edge);
+        if (done === 1'b1) begin
+          first_high_edge = capture_edge;
+          break;
+        end
+        check(done === 1'b0, $sformatf("DONE read %b in poll %0d", done, polls));
+        last_low_edge = capture_edge;
       end
-      check(done === 1'b0, $sformatf("DONE read %b in poll %0d", done, polls));
-      last_low_edge = capture_edge;
-    end
-    check(first_high_edge != 0, $sformatf("DONE not set after %0d polls", POLLS));
-    check(last_low_edge != 0, "DONE already set at the first poll");
+      check(first_high_edge != 0, $sformatf("DONE not set after %0d polls", POLLS));
+      check(last_low_edge != 0, "DONE already set at the first poll");
 
-    // the capture takes done as it stood two tck edges earlier
-    if (first_high_edge != 0 && last_low_edge != 0) begin
-      earliest = edge_clock[last_low_edge - 3] - edge_clock[start_edge - 1];
-      latest = edge_clock[first_high_edge - 3] - edge_clock[start_edge - 1];
-      check(RUN_CYCLES > earliest && RUN_CYCLES <= latest,
-            $sformatf("DONE rose between clk cycles %0d and %0d after START, expected at %0d",
-                      earliest, latest, RUN_CYCLES));
-      check(first_high_edge - status_edge <= FIXED_WAIT + 3,
-            $sformatf("DONE first read %0d tck cycles after the status load, later than a read after %0d idle",
-                      first_high_edge - status_edge, FIXED_WAIT));
-      $display("mbist: START updated at tck %0d, DONE rose between clk cycles %0d and %0d after it (%0d computed), first read at tck %0d",
-               start_edge - first_tck, earliest, latest, RUN_CYCLES, first_high_edge - first_tck);
+      // the capture takes done as it stood two tck edges earlier
+      if (first_high_edge != 0 && last_low_edge != 0) begin
+        earliest = edge_clock[last_low_edge - 3] - edge_clock[start_edge - 1];
+        latest = edge_clock[first_high_edge - 3] - edge_clock[start_edge - 1];
+        check(RUN_CYCLES > earliest && RUN_CYCLES <= latest,
+              $sformatf("DONE rose between clk cycles %0d and %0d after START, expected at %0d",
+                        earliest, latest, RUN_CYCLES));
+        check(first_high_edge - status_edge <= FIXED_WAIT + 3,
+              $sformatf("DONE first read %0d tck cycles after the status load, later than a read after %0d idle",
+                        first_high_edge - status_edge, FIXED_WAIT));
+        $display("mbist: START updated at tck %0d, DONE rose between clk cycles %0d and %0d after it (%0d computed), first read at tck %0d",
+                 start_edge - first_tck, earliest, latest, RUN_CYCLES, first_high_edge - first_tck);
+      end
     end
 
     // step 9: status
@@ -239,6 +245,8 @@ module mbist_tb;
     check(status === want_status, $sformatf("status read %h, expected %h", status, want_status));
     check(status[0] === 1'b1, "DONE is 0 in the status read");
     check(status[1] === faulty, $sformatf("FAIL is %b, expected %b", status[1], faulty));
+    check(s_axis_smp_tready === 1'b0 && s_axis_path_tready === 1'b0,
+          $sformatf("ready high while MBIST is selected: %b %b", s_axis_smp_tready, s_axis_path_tready));
     for (int m = 0; m < MEMORIES; m++) begin
       check(status[2 + m] === want_status[2 + m] && status[22 + 8*m +: 8] === want_status[22 + 8*m +: 8],
             $sformatf("memory %0d: fail flag %b at address %0d, expected %b at %0d", m, status[2 + m],
@@ -261,10 +269,13 @@ module mbist_tb;
     if (errors != 0) begin
       $error("mbist: %0d checks failed", errors);
     end else if (faulty) begin
-      $display("mbist: done after %0d polls, memory %0d alone failed, first at address %0d",
-               polls, fault_memory, fault_address);
+      $display("mbist: done %s, memory %0d alone failed, first at address %0d",
+               fixed_wait ? $sformatf("after a wait of %0d tck cycles", FIXED_WAIT) : $sformatf("after %0d polls", polls),
+               fault_memory, fault_address);
     end else begin
-      $display("mbist: done after %0d polls, all %0d memories passed", polls, MEMORIES);
+      $display("mbist: done %s, all %0d memories passed",
+               fixed_wait ? $sformatf("after a wait of %0d tck cycles", FIXED_WAIT) : $sformatf("after %0d polls", polls),
+               MEMORIES);
     end
     $finish;
   end
