@@ -2,9 +2,7 @@ Richterite-EQ production test
 =============================
 
 The block has full scan on ``clk`` and ``ring_clk``, a memory BIST over all
-20 memories, and an IEEE 1149.1 TAP that runs the BIST. This document gives
-what a test program needs: the scan modes and chains, and the BIST procedure
-through the TAP.
+20 memories, and an IEEE 1149.1 TAP that runs the BIST.
 
 Scan
 ----
@@ -25,169 +23,284 @@ enable, so every gated register shifts.
    * - scan shift
      - 1
      - 1
-     - 100 MHz
+     - 100 MHz (10 ns)
      - the same waveform as ``clk``
    * - scan capture
      - 1
      - 0
-     - up to 800 MHz
-     - the same waveform as ``clk``
+     - up to 800 MHz (1.25 ns)
+     - up to 100 MHz (10 ns)
 
-With ``scan_mode`` at 1 the reset synchronizers are bypassed, so ``rst_n``
-and ``ring_rst_n`` act directly and must be held high during shift and
-capture unless the pattern tests them. ``jtag_trst_n`` must be held low to
-keep the TAP, and with it the MBIST select, inactive.
+Shift protocol
+~~~~~~~~~~~~~~
+
+The tester holds these inputs for the whole scan test:
+
+* ``scan_mode`` at 1. The reset synchronizers are then bypassed, so ``rst_n``
+  and ``ring_rst_n`` act directly on the registers.
+* ``rst_n`` and ``ring_rst_n`` high, unless a pattern tests them.
+* ``jtag_trst_n`` low and ``jtag_tck`` stopped, which keeps the TAP in
+  Test-Logic-Reset and the MBIST select at 0.
+
+To shift, ``scan_en`` is set to 1 and ``clk`` and ``ring_clk`` are driven
+with one 10 ns waveform from the tester, because the chains cross between the
+two clocks and that crossing is timed only as one domain. ``scan_in`` is
+applied before each rising edge. Each rising edge moves every chain by one
+flip-flop. The lockup latches are transparent while their clock is low, so
+they add no cycle. The last element of every chain is a lockup latch on its
+partition's tree of ``clk``, which passes the bit on at the falling edge, so
+``scan_out`` is strobed while ``clk`` is high. After as many rising edges as
+the chain has flip-flops, ``scan_out`` shows the first bit shifted in. A chain
+marked inverted in the table below delivers the inverse of every bit applied
+at ``scan_in``.
+
+To capture, ``scan_en`` is set to 0 for the capture cycle, and ``clk`` is
+pulsed at up to 800 MHz and ``ring_clk`` at up to 100 MHz. Paths between the
+two clocks have no hold check in capture, because the clocks are
+asynchronous in operation, so a capture cycle pulses only one of them.
+``scan_en`` then returns to 1 before the next shift edge.
+
+Chains
+~~~~~~
 
 There are 20 chains. Chain ``i = 5k + c`` runs from ``scan_in[i]`` through a
-segment of the top's flip-flops, a lockup latch on the top's clock tree,
-chain ``c`` of partition ``k``, and a lockup latch on partition ``k``'s tree,
-to ``scan_out[i]``. Segments that start with ``ring_clk`` flip-flops have a
-lockup latch on ``ring_clk`` after them. Flip-flops are stitched in placement
-order. The scan flip-flops of the kit have an inverting output, so a chain
-may invert its data; the chain table gives each chain's length and whether
-``scan_out`` carries the inverse of what was shifted in.
+segment of the top's flip-flops, a lockup latch on the top's tree of
+``clk``, chain ``c`` of partition ``k``, and a lockup latch on partition
+``k``'s tree of ``clk``, to ``scan_out[i]``. Where a top segment starts with
+``ring_clk`` flip-flops, a lockup latch on ``ring_clk`` follows them.
+Flip-flops are stitched in placement order. The kit's scan flip-flop has an
+inverting output alone, so a chain may invert its data.
 
-The table below was traced from the final netlists of both levels by the
-chain tracer of the netlist simulations (``tb/netlist/trace_chains.py``), and
-the scan shift simulation passed 512 bits through every chain. A chain shifts
-by one flip-flop a cycle, so ``scan_out`` shows the first bit shifted in after
-as many cycles as the chain has flip-flops.
+.. include:: scan_chains.inc
+
+Test access port
+----------------
+
+The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
+boundary-scan register. ``jtag_tms`` and ``jtag_tdi`` are sampled on the
+rising edge of ``jtag_tck`` and ``jtag_tdo`` changes after it (the chip's
+pad stage moves it to the falling edge). ``jtag_tck`` runs at up to 25 MHz.
+Capture-IR loads 0001, and Test-Logic-Reset or ``jtag_trst_n`` selects
+IDCODE. Every register shifts least significant bit first.
 
 .. list-table::
    :header-rows: 1
 
-   * - Chain
-     - Partition and its chain
-     - Flip-flops
-     - Lockup latches
-     - ``scan_out`` inverted
+   * - Code
+     - Instruction
+     - Data register
+     - Length
+     - Capture-DR loads
+   * - 0000
+     - EXTEST
+     - bypass
+     - 1
+     - 0
+   * - 0001
+     - IDCODE
+     - identification
+     - 32
+     - 0x1EA07001
+   * - 0010
+     - SAMPLE/PRELOAD
+     - bypass
+     - 1
+     - 0
+   * - 1000
+     - MBIST_CONTROL
+     - MBIST control
+     - 2
+     - the register's current value
+   * - 1001
+     - MBIST_STATUS
+     - MBIST status, capture only
+     - 182
+     - the status
+   * - 1111, and every other code
+     - BYPASS
+     - bypass
+     - 1
+     - 0
+
+The IDCODE holds version 1 in bits 31:28, part number 0xEA07 in bits 27:12,
+a manufacturer field of 0 in bits 11:1, which chip integration replaces, and
+1 in bit 0.
+
+.. list-table:: MBIST control register (Update-DR loads it)
+   :header-rows: 1
+
+   * - Bit
+     - Field
+     - Description
    * - 0
-     - 0, 0
-     - 2,421
-     - 2
-     - yes
+     - ``SELECT``
+     - Gives all 20 memories to the MBIST controller
    * - 1
-     - 0, 1
-     - 2,422
-     - 2
-     - no
-   * - 2
-     - 0, 2
-     - 2,421
-     - 2
-     - yes
-   * - 3
-     - 0, 3
-     - 2,422
-     - 2
-     - no
-   * - 4
-     - 0, 4
-     - 2,420
-     - 3
-     - no
-   * - 5
-     - 1, 0
-     - 2,422
-     - 2
-     - no
-   * - 6
-     - 1, 1
-     - 2,421
-     - 2
-     - yes
-   * - 7
-     - 1, 2
-     - 2,422
-     - 2
-     - no
-   * - 8
-     - 1, 3
-     - 2,421
-     - 2
-     - yes
-   * - 9
-     - 1, 4
-     - 2,421
-     - 2
-     - yes
-   * - 10
-     - 2, 0
-     - 2,422
-     - 3
-     - no
-   * - 11
-     - 2, 1
-     - 2,421
-     - 2
-     - yes
-   * - 12
-     - 2, 2
-     - 2,421
-     - 2
-     - yes
-   * - 13
-     - 2, 3
-     - 2,422
-     - 2
-     - no
-   * - 14
-     - 2, 4
-     - 2,420
-     - 2
-     - no
-   * - 15
-     - 3, 0
-     - 2,422
-     - 2
-     - no
-   * - 16
-     - 3, 1
-     - 2,422
-     - 2
-     - no
-   * - 17
-     - 3, 2
-     - 2,422
-     - 2
-     - no
-   * - 18
-     - 3, 3
-     - 2,421
-     - 2
-     - yes
-   * - 19
-     - 3, 4
-     - 2,421
-     - 2
-     - yes
+     - ``START``
+     - A rising edge while ``SELECT`` is 1 starts a run
+
+.. list-table:: MBIST status register
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Description
+   * - 0
+     - ``DONE``
+     - The last run has finished
+   * - 1
+     - ``FAIL``
+     - Any memory failed in the last run
+   * - ``2 + m``
+     - fail flag of memory ``m``
+     - Memory ``m`` failed
+   * - ``22 + 8m`` to ``29 + 8m``
+     - first failing address of memory ``m``
+     - 0 for a memory that passed
+
+The memories are numbered in this order, which is also the order of their
+flags and addresses in the status register:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory ``m``
+     - Memory
+     - Fail flag
+     - First failing address
+   * - ``4k``, ``k`` = 0 to 3
+     - partition ``k``, sample bank 0 (256 x 32)
+     - bit ``2 + 4k``
+     - bits ``22 + 32k`` to ``29 + 32k``
+   * - ``4k + 1``
+     - partition ``k``, sample bank 1 (256 x 32)
+     - bit ``3 + 4k``
+     - bits ``30 + 32k`` to ``37 + 32k``
+   * - ``4k + 2``
+     - partition ``k``, band rows, entries 0 to 3 (256 x 128)
+     - bit ``4 + 4k``
+     - bits ``38 + 32k`` to ``45 + 32k``
+   * - ``4k + 3``
+     - partition ``k``, band rows, entries 4 to 7 (256 x 128)
+     - bit ``5 + 4k``
+     - bits ``46 + 32k`` to ``53 + 32k``
+   * - ``16 + k``
+     - reorder buffer, subblock ``k`` (256 x 64)
+     - bit ``18 + k``
+     - bits ``150 + 8k`` to ``157 + 8k``
 
 Memory BIST
 -----------
 
-The BIST runs March C- with a solid and then a checkerboard background on
-all 20 memories in parallel at the ``clk`` frequency. A run takes under
-5,200 ``clk`` cycles. The memory numbering and the status register layout are
-given in *Richterite-EQ interface*, sections TAP and Memory BIST.
+The BIST runs March C-, ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0),
+with a solid and then a checkerboard background, on all 20 memories in
+parallel at the ``clk`` frequency. Each of the 256 words of a memory sees 10
+operations in each background, so a run makes 5,120 operations a memory,
+one in every ``clk`` cycle.
 
-A run through the TAP:
+``SELECT`` and ``START`` reach ``clk`` through two-flop synchronizers that
+``rst_n`` clears, so ``START`` must be set by a later Update-DR than
+``SELECT``. After ``rst_n`` the controller takes the memories only once it
+has seen ``SELECT`` low. A TAP that powers up unreset with ``jtag_tck``
+stopped can hold ``SELECT`` at 1, and this keeps it from taking the memories
+at the end of ``rst_n``. The sequence below meets the rule, because
+``jtag_trst_n`` clears ``SELECT`` before ``rst_n`` is released.
 
-1. Hold ``rst_n`` low, then release it, with ``clk`` running. Stop
-   functional traffic.
-2. Pulse ``jtag_trst_n`` low, or hold ``jtag_tms`` high for five ``jtag_tck``
-   cycles.
-3. Load instruction 1000 (MBIST_CONTROL) and shift 01 into the data register
-   (``SELECT`` = 1).
-4. Shift 11 into the same data register (``START`` = 1). ``START`` must
-   follow ``SELECT`` in a later Update-DR.
-5. Wait at least 5,200 ``clk`` cycles, then load instruction 1001
-   (MBIST_STATUS) and shift out 182 bits. Repeat until ``DONE`` (bit 0) is
-   1.
-6. ``FAIL`` (bit 1) is 0 when every memory passed. Otherwise bits 21:2 name
-   the failing memories, and bits ``22 + 8m`` upward hold the first failing
-   address of memory ``m``.
-7. Shift 00 into MBIST_CONTROL and pulse ``rst_n`` before functional use.
+Procedure
+~~~~~~~~~
 
-The BIST was simulated on the final netlist with clean memories and with a
-stuck bit planted in one memory at a time, which it reported with the right
-memory and first failing address (see the run records).
+With ``scan_mode`` and ``scan_en`` at 0, ``clk`` at 800 MHz, ``ring_clk``
+running and functional traffic stopped:
+
+1. Pulse ``jtag_trst_n`` low for at least 40 ns. ``jtag_tck`` may be
+   stopped.
+2. Hold ``rst_n`` low for at least 16 ``clk`` cycles, then release it.
+3. Give one ``jtag_tck`` cycle with ``jtag_tms`` at 0, to Run-Test/Idle.
+4. Load MBIST_CONTROL (1000). Shift-IR shifts out 0001.
+5. Shift 01 into the data register (``SELECT`` = 1). It shifts out 00.
+   ``s_axis_smp_tready`` and ``s_axis_path_tready`` stay low from here on.
+6. Shift 11 into the data register (``START`` = 1). It shifts out 01.
+7. Load MBIST_STATUS (1001).
+8. Poll ``DONE``: go through Select-DR-Scan and Capture-DR to Shift-DR,
+   read ``jtag_tdo``, which is ``DONE``, and return through Exit1-DR and
+   Update-DR to Run-Test/Idle. A poll takes 6 ``jtag_tck`` cycles. Repeat
+   until ``DONE`` is 1. A tester without a polling loop instead waits 160
+   ``jtag_tck`` cycles in Run-Test/Idle, then goes on to step 9.
+9. Shift out the 182 bits of the status register and check them against the
+   expected values below.
+10. Load MBIST_CONTROL and shift in 00. It shifts out 11.
+11. Pulse ``rst_n`` for at least 16 ``clk`` cycles before functional use,
+    because the memories and the partitions' state are left undefined.
+
+A register scan from Run-Test/Idle back to Run-Test/Idle takes the
+register's length plus 5 ``jtag_tck`` cycles, and an instruction load 10.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Result
+     - ``DONE``
+     - ``FAIL``
+     - Fail flags
+     - Addresses
+     - Status register
+   * - every memory passed
+     - 1
+     - 0
+     - all 0
+     - all 0
+     - 0x1
+   * - memory 6 failed, first at address 90 (example)
+     - 1
+     - 1
+     - bit 8 alone
+     - 90 in bits 77:70, others 0
+     - 0x16800000000000000103
+
+Run length
+~~~~~~~~~~
+
+``DONE`` rises 5,131 ``clk`` cycles after the Update-DR that sets
+``START``: 2 synchronizer stages, 1 cycle to start, the 5,120 operations and
+8 cycles in which the last reads return their fail bits. That is 6.41 us at
+800 MHz, or 160.3 ``jtag_tck`` cycles at 25 MHz. ``DONE`` reaches the status
+register through a two-flop synchronizer on ``jtag_tck``, so a Capture-DR
+sees it 2 ``jtag_tck`` cycles later. At 25 MHz and 800 MHz the capture must
+therefore come at least 163 ``jtag_tck`` cycles after that Update-DR, and
+step 8's wait of 160 cycles after the 10 of step 7 and the 3 of the status
+scan's start gives 173.
+
+The final-netlist MBIST simulation (``make mbist-eq_top``, on the netlists
+of the chain table) follows steps 1 to 11 with ``jtag_tck`` at 25 MHz and
+``clk`` at 800 MHz, once with clean memories and polling in step 8, and once
+with bit 77 of address 90 stuck at 1 in memory 6 (partition 1, band rows,
+entries 0 to 3) and the fixed wait. It checks every value that steps 4 to 10
+give above, and the whole status word.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Computed
+     - Clean run, polling
+     - Stuck bit, fixed wait
+   * - ``clk`` cycles from the Update-DR of ``START`` to ``DONE``
+     - 5,131
+     - between 4,960 and 5,152, bracketed by the polls
+     - not measured
+   * - polls until ``DONE`` reads 1
+     - 26
+     - 26
+     - none
+   * - ``jtag_tck`` cycles of steps 3 to 10
+     - 395 polling, 399 with the wait
+     - 395
+     - 399
+   * - ``clk`` cycles over steps 3 to 10
+     - 32 for each ``jtag_tck`` cycle
+     - 12,640
+     - 12,768
+   * - status register
+     - 0x1 clean, 0x16800000000000000103 with the stuck bit
+     - 0x1
+     - 0x16800000000000000103

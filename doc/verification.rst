@@ -107,12 +107,22 @@ Final-netlist simulations
 models and the project's memory models:
 
 * scan shift through every chain, with chain lengths and inversions traced
-  from the netlist;
-* the MBIST run through the TAP, clean and with a stuck bit planted in one
-  memory, which must be reported with its memory and first failing address;
-* the TAP's IDCODE, BYPASS and IR capture after TRST with TCK stopped;
+  from the netlist, which the bench also measures from the shifted data;
+* the MBIST run through the TAP in the steps of the test procedure, clean
+  with polling and with a stuck bit planted in one memory and a fixed wait,
+  checking every read-back value and the whole status word, which must name
+  the memory and its first failing address;
+* the TAP's IDCODE, BYPASS and IR capture after TRST with TCK stopped, and
+  the length of the instruction register and of the data register under
+  each of the 16 codes;
 * a four-state simulation in which no control output is unknown after
   reset.
+
+``make chain-description`` runs both scan simulations and then traces the
+chains again into the chain table of *Richterite-EQ production test*,
+section Scan. It fails where a chain cannot be traced, or where its length or
+polarity, or that of the partition chain inside it, differs from what the
+simulations measured.
 
 Equivalence
 -----------
