@@ -201,10 +201,10 @@ one in every ``clk`` cycle.
 ``SELECT`` and ``START`` reach ``clk`` through two-flop synchronizers that
 ``rst_n`` clears, so ``START`` must be set by a later Update-DR than
 ``SELECT``. After ``rst_n`` the controller takes the memories only once it
-has seen ``SELECT`` low. A TAP that powers up unreset with ``jtag_tck``
-stopped can hold ``SELECT`` at 1, and this keeps it from taking the memories
-at the end of ``rst_n``. The sequence below meets the rule, because
-``jtag_trst_n`` clears ``SELECT`` before ``rst_n`` is released.
+has seen ``SELECT`` low. This keeps a TAP that powers up unreset, with
+``jtag_tck`` stopped and ``SELECT`` at 1, from taking the memories when
+``rst_n`` ends. The procedure below meets the rule, because ``jtag_trst_n``
+clears ``SELECT`` before ``rst_n`` is released.
 
 Procedure
 ~~~~~~~~~
@@ -218,7 +218,8 @@ running and functional traffic stopped:
 3. Give one ``jtag_tck`` cycle with ``jtag_tms`` at 0, to Run-Test/Idle.
 4. Load MBIST_CONTROL (1000). Shift-IR shifts out 0001.
 5. Shift 01 into the data register (``SELECT`` = 1). It shifts out 00.
-   ``s_axis_smp_tready`` and ``s_axis_path_tready`` stay low from here on.
+   ``s_axis_smp_tready`` and ``s_axis_path_tready`` stay low while
+   ``SELECT`` is 1.
 6. Shift 11 into the data register (``START`` = 1). It shifts out 01.
 7. Load MBIST_STATUS (1001).
 8. Poll ``DONE``: go through Select-DR-Scan and Capture-DR to Shift-DR,
