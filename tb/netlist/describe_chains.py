@@ -124,14 +124,13 @@ def describe(elements):
     segments = []
     latches = []
     inverters = 0
-    for element in elements:
-        role, name, cell, scope, clock = element
+    for role, name, _, scope, clock in elements:
         if role == "inverter":
             inverters += 1
         elif role == "flop":
             key = (scope, clock[0])
             if not segments or segments[-1]["key"] != key or segments[-1]["closed"]:
-                segments.append({"key": key, "flops": 0, "inverters": 0, "closed": False})
+                segments.append({"key": key, "flops": 0, "closed": False})
             segments[-1]["flops"] += 1
         elif role == "latch":
             latches.append({"name": name, "scope": scope, "clock": clock, "after": len(segments) - 1})
@@ -222,6 +221,10 @@ def main():
     measured_partition = read_measured(args.measured_partition)
     if sorted(measured_top) != list(range(count)):
         raise ChainError(f"the top's scan simulation measured chains {sorted(measured_top)}, the netlist has {count}")
+    high, low = modules[args.partition].widths.get("scan_out", (0, 0))
+    if sorted(measured_partition) != list(range(abs(high - low) + 1)):
+        raise ChainError(f"the partition's scan simulation measured chains {sorted(measured_partition)}, "
+                         f"the netlist has {abs(high - low) + 1}")
 
     walker = Walker(modules, args.top)
     summary = []
@@ -235,6 +238,7 @@ def main():
             failed = True
             continue
         segments, latches, flops, inverted = describe(elements)
+        agrees = True
         if not segments:
             print(f"chain {chain}: no flip-flops", file=sys.stderr)
             failed = True
@@ -261,13 +265,16 @@ def main():
                 print(f"chain {chain}: {scope} chain {partition_chain} traced as {flops_inside} flip-flops, "
                       f"inverted {inverted_inside}; the partition's scan simulation measured {want}",
                       file=sys.stderr)
-                failed = True
+                agrees = False
 
         if measured_top[chain] != (flops, inverted):
             print(f"chain {chain}: traced as {flops} flip-flops, inverted {inverted}; the top's scan "
                   f"simulation measured {measured_top[chain][0]}, inverted {measured_top[chain][1]}",
                   file=sys.stderr)
+            agrees = False
+        if not agrees:
             failed = True
+            continue
 
         parts = [f"{segment_name(s, partition_chain)}: {number(s['flops'])}" for s in segments]
         clocks = []
