@@ -1,7 +1,7 @@
 CHAIN_DESCRIPTION := doc/scan_chains.inc
 
-# chain table of the test document, traced from both netlists and held against the lengths
-# that the scan simulations measured; the simulations run first, one after the other
+# the test document's chain table, traced from both netlists and held against the lengths
+# that both scan simulations measure first
 .PHONY: chain-description
 chain-description: $(NETLIST_CELLS)
 	rm -f $(NETLIST_BUILD)/eq_partition/measured.txt $(NETLIST_BUILD)/eq_top/measured.txt

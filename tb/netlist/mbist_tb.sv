@@ -14,8 +14,7 @@ module mbist_tb;
   localparam int          OPERATIONS = 2 * (256 + 4 * 2 * 256 + 256);
   localparam int          RUN_CYCLES = 2 + 1 + OPERATIONS + 8;
 
-  // the status read that a tester without a polling loop makes, in TCK cycles after
-  // loading MBIST_STATUS; done must show by then
+  // idle tck cycles after loading MBIST_STATUS, for a tester without a polling loop
   localparam int          FIXED_WAIT = 160;
 
   logic       clk = 1'b0;
@@ -100,7 +99,7 @@ module mbist_tb;
     end
   endtask
 
-  // from Run-Test/Idle back to Run-Test/Idle; Shift-IR shows the captured 0001
+  // from Run-Test/Idle back to Run-Test/Idle, checking the captured 0001
   task automatic load_instruction(logic [3:0] instruction);
     logic [3:0] captured;
     tck_cycle(1'b1, 1'b0);
@@ -117,7 +116,7 @@ module mbist_tb;
                                               IR_CAPTURE));
   endtask
 
-  // tdo shows bit i before the edge that shifts in bit i; the last edge updates
+  // tdo shows bit i before the edge that shifts in bit i
   task automatic shift_data(int length, logic [STATUS_LENGTH-1:0] data_in,
                             output logic [STATUS_LENGTH-1:0] data_out);
     data_out = '0;
@@ -132,7 +131,7 @@ module mbist_tb;
     tck_cycle(1'b0, 1'b0);
   endtask
 
-  // DONE alone: capture, read bit 0 in Shift-DR, and leave; returns the capture edge
+  // DONE alone, read in Shift-DR after the capture edge
   task automatic poll_done(output logic done, output int capture_edge);
     tck_cycle(1'b1, 1'b0);
     tck_cycle(1'b0, 1'b0);

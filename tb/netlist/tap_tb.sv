@@ -205,8 +205,8 @@ module tap_tb;
       $display("BYPASS: delay of %0d stages, expected 1 (tdo %h)", delay, seen[39:0]);
     end
 
-    // data register length and capture under every code; the pattern ends on 00 so that
-    // MBIST_CONTROL is left cleared
+    // data register length and capture under every code
+    // the pattern ends on 00 to leave MBIST_CONTROL cleared
     lfsr = 16'hACE1;
     for (int i = 0; i < SHIFT_BITS; i++) begin
       pattern[i] = lfsr[0];
