@@ -333,14 +333,17 @@ signals on M1 to M6 and its grid ends on M6, where its supply pins are. The
 top routes signals up to M7 and its grid on M8 and M9, with stubs on M7 down
 to the partitions' M6 pins.
 
-The partition is portrait, 1.5:1, sized so that it stands at 54% once
-routed. Scan flip-flops, the clock tree and repair add about 22% to the
-synthesized cell area, so the outline is set at 46% of the synthesized area,
-which gives 128.9 x 192.8 um and 53% when routed. Each long edge holds one 256 x 128 and one 256 x 32, pins
-facing the middle, the 256 x 32 nearest the pin edge. The lanes sit between
-the two 256 x 128. The tap generator and the Gram builder sit near the pin
-edge and the sample banks. The pin edge is the south edge, with inputs in
-its west half, outputs in its east half and ``clk`` at its middle.
+The partition is portrait, 1.5:1, at 54% utilization once routed (standard
+cells and macros, taps, fill and decaps apart, over the die). The routed
+partition holds about 13,200 um2 of cells and macros, so its die may take
+24,440 um2 at most. The outline is set on the site and row grid at 2,360 sites
+by 708 rows, which gives 127.44 x 191.16 um (24,361 um2), and the core stands
+0.54 um inside every edge. Run eq_partition 3 routed it at 54.5%. Each long
+edge holds one 256 x 128 and one 256 x 32, pins facing the middle, the
+256 x 32 nearest the pin edge. The lanes sit between the two 256 x 128. The
+tap generator and the Gram builder sit near the pin edge and the sample banks.
+The pin edge is the south edge, with inputs in its west half, outputs in its
+east half and ``clk`` at its middle.
 
 The top puts the partitions in two rows, the north row in R0 and the south
 row mirrored about X, so that every pin edge faces the central horizontal

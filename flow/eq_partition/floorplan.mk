@@ -1,10 +1,10 @@
-# outline from the synthesized area: scan flip-flops, the clock tree and
-# repair added 22% to the cell area of the first layout, so 46% of the
-# synthesized area leaves the routed partition at the 54% target
+# outline on the site and row grid
+# The specification's die goal of 24,440 um2 is 54% of about 13,200 um2 of
+# cells and macros. The die is 2,360 sites by 708 rows (127.44 x 191.16 um,
+# 1.5:1, 24,361 um2), and the core stands 0.54 um inside every edge.
 export UTILIZATION_TARGET = 54
-export CORE_UTILIZATION  = 46
-export CORE_ASPECT_RATIO = 1.5
-export CORE_MARGIN       = 0.54
+export DIE_AREA  = 0 0 127.44 191.16
+export CORE_AREA = 0.54 0.54 126.90 190.62
 
 # macros, taps and grid
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl
