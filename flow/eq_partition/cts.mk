@@ -6,6 +6,8 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_memories.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 
-# hold reads a few ps worse in the top's flat timing than in the partition alone
-export HOLD_SLACK_MARGIN  = 8
+# Repair keeps 20 ps of hold in hand. The global route's estimate reads the input
+# ports' hold paths about 12 ps better than the final extraction, and the top's flat
+# timing reads hold inside the partition a few ps worse again than the partition alone.
+export HOLD_SLACK_MARGIN  = 20
 export SETUP_SLACK_MARGIN = 0
