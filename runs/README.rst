@@ -35,6 +35,15 @@ flow's final report otherwise.
      - 0
      - 128.9 x 192.8 um, 53%
      - ``eq_partition_2.rst``
+   * - eq_partition 3
+     - routed; slack, electrical, ir, clocks, placement, goals, drc, grid, routing and macros checks
+     - +28.6 ps
+     - 0
+     - +10.1 ps
+     - 1 edge, routed clean
+     - 0
+     - 127.44 x 191.16 um, 54.5%
+     - ``eq_partition_3.rst``
    * - eq_top 1 to 5
      - routed; slack, electrical and clocks checks
      - +79.7 ps
