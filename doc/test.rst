@@ -177,7 +177,8 @@ A run through the TAP:
 2. Pulse ``jtag_trst_n`` low, or hold ``jtag_tms`` high for five ``jtag_tck``
    cycles.
 3. Load instruction 1000 (MBIST_CONTROL) and shift 01 into the data register
-   (``SELECT`` = 1).
+   (``SELECT`` = 1). A ``SELECT`` that is already 1 when ``rst_n`` rises is
+   ignored until it has been 0, which step 2 ensures.
 4. Shift 11 into the same data register (``START`` = 1). ``START`` must
    follow ``SELECT`` in a later Update-DR.
 5. Wait at least 5,200 ``clk`` cycles, then load instruction 1001

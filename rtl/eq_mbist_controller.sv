@@ -24,6 +24,8 @@ module eq_mbist_controller (
 
   logic             select_sync;
   logic             start_sync;
+  logic             armed;
+  logic             select_armed;
   logic             run_request;
   logic             run_request_q;
   logic             running;
@@ -44,8 +46,12 @@ module eq_mbist_controller (
   logic [19:0]      fail_in;
   logic [19:0][7:0] fail_address;
 
+  // select is honoured only once it has been seen low since rst_n, because a TAP left unreset
+  // with jtag_tck stopped can power up with select at 1; its synchronizer resets to 1 so that
+  // the reset value never counts as that low
   eq_sync #(
-    .WIDTH (2)
+    .WIDTH       (2),
+    .RESET_VALUE (2'b01)
   ) u_control_sync (
     .clk      (clk),
     .rst_n    (rst_n),
@@ -53,10 +59,20 @@ module eq_mbist_controller (
     .sync_out ({start_sync, select_sync})
   );
 
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (~select_sync) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign select_armed = select_sync & armed;
+
   // run on a rising edge of start while selected
   // the two bits cross on separate flops, so they are taken as one request;
   // a start raised together with select still starts a run
-  assign run_request = start_sync & select_sync;
+  assign run_request = start_sync & select_armed;
 
   // march c-: up(w0) up(r0,w1) up(r1,w0) down(r0,w1) down(r1,w0) up(r0)
   assign two_ops = (element != 3'd0) & (element != 3'd5);
@@ -79,9 +95,9 @@ module eq_mbist_controller (
       second_op <= 1'b0;
       status_done <= 1'b0;
     end else begin
-      select <= select_sync;
+      select <= select_armed;
       run_request_q <= run_request;
-      if (~select_sync) begin
+      if (~select_armed) begin
         running <= 1'b0;
       end else if (run_request & ~run_request_q & ~running) begin
         running <= 1'b1;
@@ -129,9 +145,9 @@ module eq_mbist_controller (
       bist_address <= 8'd0;
       bist_pattern <= 2'd0;
     end else begin
-      bist_enable <= select_sync;
-      bist_read <= select_sync & running & ~draining & ~op_write;
-      bist_write <= select_sync & running & ~draining & op_write;
+      bist_enable <= select_armed;
+      bist_read <= select_armed & running & ~draining & ~op_write;
+      bist_write <= select_armed & running & ~draining & op_write;
       bist_address <= address;
       bist_pattern <= {background, op_value};
     end
