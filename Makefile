@@ -34,6 +34,7 @@ TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TOP_CHAIN_REPORT ?= $(TOP_REPORTS)/scan_chains.txt
 
 include tests/netlist.mk
+include tests/probes.mk
 include ci.mk
 
 .PHONY: views signoff
@@ -63,7 +64,7 @@ endif
 # every level rebuilt from nothing to GDS, then the sign-off and the netlist simulations;
 # the checks after the rebuild all run, and any failure fails the target
 SIGNOFF_CHECKS := $(addprefix signoff-,$(LEVELS)) scan-eq_partition xcheck-eq_partition \
-  scan-eq_top mbist-eq_top tap-eq_top xcheck-eq_top
+  scan-eq_top mbist-eq_top tap-eq_top xcheck-eq_top xcheck-tap-eq_top
 
 .PHONY: $(addprefix signoff-,$(LEVELS))
 

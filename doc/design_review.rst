@@ -238,11 +238,15 @@ passed on the current design, as recorded in the run records.
        power up at 1, and after ``rst_n`` the synchronizer hands every
        memory to the BIST.
      - serious
-     - None yet. The fix is to clear the TAP's MBIST control register with
-       ``rst_n`` as well as ``jtag_trst_n``.
-     - a four-state simulation with the register starting at 1 and TCK
-       stopped (not written)
-     - open
+     - After ``rst_n`` the MBIST controller takes ``SELECT`` only once it
+       has seen it at 0, and the select synchronizer resets to 1 so that
+       the reset value is never taken for a 0. Everything stays on ``clk``,
+       so no reset crosses into ``jtag_tck``.
+     - bench run ``probe-tap-power-up`` (TAP never reset, select and start
+       at 1, workload frames); netlist run ``xcheck-tap-eq_top`` (four-state,
+       the same registers loaded with 1, TCK stopped)
+     - passed on the RTL and the synthesized top; the routed top is still
+       to run
    * - 25
      - ``rst_n`` alone in mid-frame while the source carries on: the
        distributor counts from 0 again, so every later frame is split at the

@@ -55,10 +55,10 @@ $(if $(filter netlist mixed,$($(1)_VIEW)),$(call require_netlists,$(call level_n
 endef
 
 .PHONY: scan-eq_partition scan-eq_top mbist-eq_top tap-eq_top xcheck-eq_partition xcheck-eq_top \
-  netlist-eq_partition netlist-eq_top
+  xcheck-tap-eq_top netlist-eq_partition netlist-eq_top
 
 netlist-eq_partition: scan-eq_partition xcheck-eq_partition
-netlist-eq_top: scan-eq_top mbist-eq_top tap-eq_top xcheck-eq_top
+netlist-eq_top: scan-eq_top mbist-eq_top tap-eq_top xcheck-eq_top xcheck-tap-eq_top
 
 # cell models of every threshold flavor, the project's clock gate in place of the kit's
 $(NETLIST_CELLS): tb/netlist/cell_library.py tb/models/ICGx1_ASAP7_75t_R.v $(wildcard $(NETLIST_KIT)/*.v)
@@ -103,3 +103,17 @@ xcheck-eq_partition xcheck-eq_top: xcheck-%: $(NETLIST_CELLS)
 	$(call netlist_check,$*)
 	$(call file_list,$*,$(NETLIST_BUILD)/$*/xcheck.f,$(NETLIST_MEMORIES),tb/netlist/x_check_tb.sv)
 	$(call netlist_simulation,x_check_tb,$(NETLIST_BUILD)/$*/xcheck.f,$(call level_define,$*))
+
+# the same with the TAP never reset, jtag_tck stopped and its MBIST select and start registers
+# at 1: MBIST select stays 0 after rst_n; the registers are found by their RTL names
+TAP_UNRESET_REGISTERS := TAP_SELECT=u_tap.mbist_select TAP_START=u_tap.mbist_start \
+  MBIST_SELECT=u_mbist.select MBIST_ENABLE=u_mbist.bist_enable
+
+xcheck-tap-eq_top: $(NETLIST_CELLS)
+	$(call netlist_check,eq_top)
+	$(NETLIST_PYTHON) tb/netlist/register_names.py --top eq_top \
+	  $(if $(filter rtl,$(eq_top_VIEW)),,--netlist $(TOP_NETLIST)) \
+	  $(addprefix --register ,$(TAP_UNRESET_REGISTERS)) --out $(NETLIST_BUILD)/eq_top/tap_unreset/registers.svh
+	$(call file_list,eq_top,$(NETLIST_BUILD)/eq_top/xcheck_tap.f,$(NETLIST_MEMORIES),tb/netlist/x_check_tb.sv)
+	$(call netlist_simulation,x_check_tb,$(NETLIST_BUILD)/eq_top/xcheck_tap.f,+define+TOP_LEVEL +define+TAP_UNRESET \
+	  +incdir+$(NETLIST_BUILD)/eq_top/tap_unreset)

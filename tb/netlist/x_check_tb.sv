@@ -10,6 +10,11 @@ module x_check_tb;
   int   cycle = 0;
   int   errors = 0;
   bit   checking = 1'b0;
+`ifdef TAP_UNRESET
+  `include "registers.svh"
+  int   select_cycles = 0;
+  int   select_errors = 0;
+`endif
 
   always #0.625 clk = ~clk;
 
@@ -17,7 +22,11 @@ module x_check_tb;
   logic       ring_clk = 1'b0;
   logic       ring_rst_n = 1'b0;
   logic       jtag_tck = 1'b0;
+`ifdef TAP_UNRESET
+  logic       jtag_trst_n = 1'b1;
+`else
   logic       jtag_trst_n = 1'b0;
+`endif
   wire        s_axis_smp_tready;
   wire        s_axis_path_tready;
   wire [31:0] m_axis_sym_tdata;
@@ -30,7 +39,9 @@ module x_check_tb;
   wire [19:0] scan_out;
 
   always #5 ring_clk = ~ring_clk;
+`ifndef TAP_UNRESET
   always #20 jtag_tck = ~jtag_tck;
+`endif
 
   eq_top dut (
     .clk                (clk),
@@ -65,9 +76,16 @@ module x_check_tb;
     .scan_out           (scan_out)
   );
 
+`ifdef TAP_UNRESET
+  // an unreset TAP drives jtag_tdo_en from an unknown state
+  wire [4:0] control = {s_axis_smp_tready, s_axis_path_tready, m_axis_sym_tvalid, m_axis_sym_tlast,
+                        ring_out_valid};
+  localparam string NAMES = "s_axis_smp_tready s_axis_path_tready m_axis_sym_tvalid m_axis_sym_tlast ring_out_valid";
+`else
   wire [5:0] control = {s_axis_smp_tready, s_axis_path_tready, m_axis_sym_tvalid, m_axis_sym_tlast,
                         ring_out_valid, jtag_tdo_en};
   localparam string NAMES = "s_axis_smp_tready s_axis_path_tready m_axis_sym_tvalid m_axis_sym_tlast ring_out_valid jtag_tdo_en";
+`endif
 `else
   wire        smp_ready;
   wire        path_ready;
@@ -117,7 +135,9 @@ module x_check_tb;
   // resets held with every clock running, then released
   initial begin
 `ifdef TOP_LEVEL
+`ifndef TAP_UNRESET
     #100 jtag_trst_n = 1'b1;
+`endif
 `endif
     repeat (RESET_CYCLES) @(posedge clk);
     #0.2 rst_n = 1'b1;
@@ -137,8 +157,63 @@ module x_check_tb;
     end else begin
       $display("x check: %0d cycles after reset, no unknown control output (%s)", cycle, NAMES);
     end
+`ifdef TAP_UNRESET
+    if (select_cycles == 0) begin
+      $error("no cycle of MBIST select was checked");
+    end else if (select_errors != 0) begin
+      $error("tap power-up: MBIST select or enable not 0 in %0d of %0d cycles after rst_n", select_errors, select_cycles);
+    end else begin
+      $display("tap power-up: MBIST select and enable 0 in %0d cycles after rst_n, TAP select register at 1",
+               select_cycles);
+    end
+`endif
     $finish;
   end
+
+`ifdef TAP_UNRESET
+  // TAP select and start registers powered up at 1, with TRST high and jtag_tck stopped;
+  // a clock edge on the flip-flop alone loads them, so the netlist needs no state deposit
+  initial begin
+`ifdef TAP_SELECT_VARIABLE
+    force `TAP_SELECT_VARIABLE = 1'b1;
+    force `TAP_START_VARIABLE = 1'b1;
+    #1;
+    release `TAP_SELECT_VARIABLE;
+    release `TAP_START_VARIABLE;
+`else
+    force `TAP_SELECT_D = 1'b1;
+    force `TAP_START_D = 1'b1;
+    force `TAP_SELECT_CLK = 1'b0;
+    force `TAP_START_CLK = 1'b0;
+    #1;
+    force `TAP_SELECT_CLK = 1'b1;
+    force `TAP_START_CLK = 1'b1;
+    #1;
+    release `TAP_SELECT_D;
+    release `TAP_START_D;
+    release `TAP_SELECT_CLK;
+    release `TAP_START_CLK;
+`endif
+    #1;
+    if (`TAP_SELECT_VALUE !== 1'b1 || `TAP_START_VALUE !== 1'b1)
+      $error("TAP select and start registers read %b %b after loading 1", `TAP_SELECT_VALUE, `TAP_START_VALUE);
+  end
+
+  always @(negedge clk) begin
+    if (checking) begin
+      select_cycles++;
+      if (`TAP_SELECT_VALUE !== 1'b1) begin
+        select_errors++;
+        if (select_errors <= 5) $display("cycle %0d after reset: TAP select register %b", select_cycles, `TAP_SELECT_VALUE);
+      end
+      if (`MBIST_SELECT_VALUE !== 1'b0 || `MBIST_ENABLE_VALUE !== 1'b0) begin
+        select_errors++;
+        if (select_errors <= 5)
+          $display("cycle %0d after reset: MBIST select %b, enable %b", select_cycles, `MBIST_SELECT_VALUE, `MBIST_ENABLE_VALUE);
+      end
+    end
+  end
+`endif
 
   always @(negedge clk) begin
     if (checking) begin
