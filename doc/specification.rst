@@ -94,6 +94,10 @@ the Cholesky engine, so the recursion from one pivot to the next never waits
 for a lane. That recursion is held to 16 cycles, from the pivot through
 normalization, the table of 48 entries with interpolation, the scaling of
 ``U[j][1]``, its magnitude squared and the subtraction from the next pivot.
+It measures 14 cycles in every row: 9 from the pivot to the scaled
+``U[j][1]`` and 5 through its magnitude squared to the next pivot. The
+figure comes from a monitor on every partition's Cholesky engine in the
+workload run (``make probe-pivot``, 1,020 loops, 14 cycles each).
 
 A pivot below the floor of 2^-14 is clamped to the floor and counted, because
 fixed-point rounding can make a nearly singular system lose positive
@@ -132,23 +136,33 @@ Schedule
 .. list-table::
    :header-rows: 1
 
-   * - Phase
+   * - Step
      - Cycles a subblock
-   * - taps, Gram and matched filter: 256 samples x 52 operations / 2 lanes
-     - about 6,700
-   * - Cholesky: 256 rows x 18 cycles
-     - about 4,600
-   * - forward and back substitution: 2 x 256 rows x 8 cycles
-     - about 4,100
-   * - output: 256 symbols
-     - 256
-   * - total
-     - about 15,700
+   * - setup: two passes over the path lists for the frame scales
+     - 142
+   * - taps, Gram and matched filter: 264 slots x 26 cycles (52 operations
+       a sample on 2 lanes), with the last slot cut short
+     - 6,850
+   * - Cholesky: 263 rows (7 of them lead-in) x 14 cycles
+     - 3,686
+   * - forward and back substitution: 522 rows x 8 cycles
+     - 4,180
+   * - solve, and one idle cycle before the next
+     - 14,858 + 1
 
-A partition holds two sample banks, so the next subblock is received while
-the current one is solved. In sustained operation the frame period is set by
-the solve time of one subblock. The figure ``frame_cycles`` is measured by the
-workload run of the testbench.
+The figures were measured by the step and pivot monitors in the workload run
+(``make probe-pivot``). A partition holds two sample banks, so the next
+subblock is received, and the previous one sent out, while the current one
+is solved. In sustained operation the frame period is therefore the solve
+time of one subblock, and the testbench's workload run measures
+``frame_cycles`` at 14,859.
+
+A Cholesky row lasts 14 cycles because the pivot loop does. Within it the
+two lanes issue the row's 27 window updates in 27 of their 28 slots, the
+band word of the previous row is written in phase 1 and the next eight rows
+are read in phases 2 to 9, and the seven scaled entries of the row leave the
+scaler in phases 8 to 13 and 0. The diagonal update ``|U[j][1]|^2`` is the
+28th operation of a row, and it runs in the engine rather than in a lane.
 
 Top
 ---

@@ -3,9 +3,21 @@ PROBE_BUILD := $(BUILD)/probes
 PROBE_RTL = tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) $(NETLIST_RTL) tb/eq_top_tb.sv
 PROBE_PERIOD := +period_ns=1.25
 
-.PHONY: probes probe-tap-power-up
+.PHONY: probes probe-pivot probe-tap-power-up
 
-probes: probe-tap-power-up
+probes: probe-pivot probe-tap-power-up
+
+# pivot to pivot in every partition's Cholesky engine, within 16 cycles, and the length of
+# each solve step
+probe-pivot:
+	@mkdir -p $(PROBE_BUILD)
+	@printf '%s\n' $(PROBE_RTL) tb/eq_pivot_monitor.sv tb/eq_step_monitor.sv > $(PROBE_BUILD)/pivot.f
+	$(call netlist_simulation,eq_top_tb,$(PROBE_BUILD)/pivot.f,+test=workload $(PROBE_PERIOD)) \
+	  > $(PROBE_BUILD)/pivot.log 2>&1; status=$$?; \
+	  grep -E '^(PIVOT|STEPS|ERROR|BENCH)' $(PROBE_BUILD)/pivot.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(PROBE_BUILD)/pivot.log && \
+	  test $$(grep -c '^PIVOT .*u_partition[0-3]\.u_cholesky' $(PROBE_BUILD)/pivot.log) -eq 4 && \
+	  test $$(grep -c '^STEPS .*u_partition[0-3]\.' $(PROBE_BUILD)/pivot.log) -eq 4
 
 # the TAP never reset, with its MBIST select and start at 1: frames exact, memories in mission mode
 probe-tap-power-up:
