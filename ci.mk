@@ -23,6 +23,7 @@ ci:
 ci-model:
 	$(PYTHON) model/test_model.py
 	$(PYTHON) model/check_accuracy.py
+	$(PYTHON) model/schedule.py
 	mkdir -p $(CI_OUT)/tables
 	$(PYTHON) model/gen_tables.py $(CI_OUT)/tables
 	cmp $(CI_OUT)/tables/eq_phasor_table.sv rtl/eq_phasor_table.sv

@@ -122,8 +122,18 @@ Lane count
 
 The lane count is chosen in two steps: first every count in the allowed
 range (2 or 3) whose schedule meets 25,600 cycles with 5% to spare, then
-among those the one whose synthesis comes nearest 25,000 cells. Both counts
-meet the schedule (see Schedule). Two lanes are used, and the synthesized
+among those the one whose synthesis comes nearest 25,000 cells. The
+schedule model (``model/schedule.py``, run in CI) takes each step's rows at
+the longer of their lane operations spread over the lanes and their
+recursion, and adds the setup, the fills and the handshakes as the RTL's
+counters give them. For two lanes it gives 14,859 cycles, the measured frame
+period, and it must stay within 50 cycles of it. For three lanes it predicts
+12,755 cycles: only the Gram slot shortens (52 operations in 18 cycles),
+while the Cholesky and substitution rows stay at their 14- and 8-cycle
+recursions. Both counts therefore meet 24,320 cycles. The three-lane figure
+is a prediction, since no three-lane design was built, simulated or
+synthesized. Two lanes are used, because a third lane only adds cells to a
+partition that already synthesizes to about twice 25,000. The synthesized
 cell count is recorded in the run records.
 
 The requirements estimate 51,200 lane-cycles a subblock, about twice the
