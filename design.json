@@ -88,7 +88,8 @@
       "+test=ring",
       "+test=tap",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=headroom"
     ]
   },
   "spec": "doc/specification.rst",

@@ -278,9 +278,11 @@ passed on the current design, as recorded in the run records.
      - serious
      - The revised scales keep the solution at a quarter of the symbol
        scale (``sz = sb + 2`` for such a channel).
-     - model accuracy check on one-path channels; this exact case was not
-       run
-     - passed (model)
+     - model accuracy check and testbench run ``headroom``, each with this
+       channel and every sample at 0.9 and at 0.9 + 0.9j
+     - passed: -59.8 dB against double precision for both samples, no
+       clamp and no saturation flag in any stage; the RTL's symbols match
+       the model bit for bit
    * - 29
      - Valid and ready registered at both ends of the partition boundary
        lose beats in flight when ready falls.

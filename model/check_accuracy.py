@@ -62,8 +62,8 @@ def frame_samples(path_list, seed):
     return [(q15(v.real), q15(v.imag)) for v in y]
 
 
-def measure(path_list, seed):
-    y = frame_samples(path_list, seed)
+def measure(path_list, seed, samples=None):
+    y = frame_samples(path_list, seed) if samples is None else samples
     result = eq_model.solve_frame(path_list, y)
     reference = np.concatenate([eq_model.lmmse_float(path_list, y[256 * k:256 * (k + 1)], k)
                                 for k in range(4)])
@@ -102,18 +102,28 @@ def cases():
         yield f"sweep s2 {s2 / 65536:.6f}, weak first path", s2, echo
 
 
+# near full-scale input on one strong path, every sample the same
+def directed_cases():
+    for sample in ((0.9, 0.0), (0.9, 0.9)):
+        yield (f"headroom, gain 0.99, s2 0.05, y {sample[0]}{sample[1]:+}j", 3277,
+               [(*gain(0.99), 0, 0)], [(q15(sample[0]), q15(sample[1]))] * 1024)
+
+
 def main():
     failed = 0
     clamped_sweep = False
     print(f"{'case':52} {'error dB':>8} {'clamps':>12}  saturated in")
-    for seed, (name, s2, paths) in enumerate(cases()):
+    random_cases = ((name, s2, paths, None) for name, s2, paths in cases())
+    for seed, (name, s2, paths, samples) in enumerate([*random_cases, *directed_cases()]):
         path_list = {"s2": s2, "paths": paths}
-        error_db, result = measure(path_list, seed)
+        error_db, result = measure(path_list, seed, samples)
         clamps = sum(result["clamps"])
         stages = sorted(set(sum(result["saturated_stages"], [])))
 
         # the bounds keep taps and band in range, and the factor too unless a pivot clamps
         forbidden = {"taps", "gram"} | (set() if clamps else {"cholesky"})
+        if samples is not None:
+            forbidden |= {"forward", "back", "output"}
         limit = max(LIMIT_DB, condition_db(path_list) + ROUNDING_FLOOR_DB + MARGIN_DB)
         if clamps:
             limit = max(limit, LIMIT_CLAMPED_DB)

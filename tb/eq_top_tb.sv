@@ -1014,6 +1014,15 @@ module eq_top_tb;
     check_counters("after random frames");
   endtask
 
+  // one strong path with every sample near full scale: symbols exact, no clamp, no saturation
+  task automatic run_headroom();
+    load_case("headroom");
+    schedule = '{0, 1};
+    start_traffic();
+    wait_drain(2);
+    check_counters("after the headroom frames");
+  endtask
+
   task automatic run_ring();
     logic [7:0] seen;
     int count_then;
@@ -1456,6 +1465,7 @@ module eq_top_tb;
       "lists": run_lists();
       "channels": run_channels();
       "resets": run_resets();
+      "headroom": run_headroom();
       "ring": run_ring();
       "tap": run_tap();
       "random": run_random();

@@ -267,6 +267,14 @@ def channels(rng):
     return frames
 
 
+# one strong path and every sample near full scale, for the headroom of z and w
+def headroom():
+    frames = []
+    for sample in ((0.9, 0.0), (0.9, 0.9)):
+        frames.append(Frame(q16(0.05), [(*gain(0.99), 0, 0)], [(q15(sample[0]), q15(sample[1]))] * 1024))
+    return frames
+
+
 def random_frames(rng):
     return [random_channel(rng, count) for count in (3, 8, 0, 1, 5, 8)]
 
@@ -289,6 +297,9 @@ def main():
     frames = write_case("channels", channels(np.random.default_rng(14)), plain(range(5)))
     assert any(frames[3].result["clamps"]) and any(frames[3].result["saturated"])
     assert not any(frames[4].result["saturated"])
+
+    frames = write_case("headroom", headroom(), plain(range(2)))
+    assert not any(any(frame.result["saturated"]) or any(frame.result["clamps"]) for frame in frames)
 
     # the first frame of the reset case replaces a list, so that a counter is set early
     rng = np.random.default_rng(15)
