@@ -3,9 +3,9 @@ PROBE_BUILD := $(BUILD)/probes
 PROBE_RTL = tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) $(NETLIST_RTL) tb/eq_top_tb.sv
 PROBE_PERIOD := +period_ns=1.25
 
-.PHONY: probes probe-pivot probe-tap-power-up
+.PHONY: probes probe-pivot probe-tap-power-up probe-gram-writes mutant-proofs
 
-probes: probe-pivot probe-tap-power-up
+probes: probe-pivot probe-tap-power-up probe-gram-writes
 
 # pivot to pivot in every partition's Cholesky engine, within 16 cycles, and the length of
 # each solve step
@@ -28,3 +28,24 @@ probe-tap-power-up:
 	  grep -E '^(TAP power-up|ERROR|BENCH)' $(PROBE_BUILD)/tap_power_up.log; \
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(PROBE_BUILD)/tap_power_up.log && \
 	  grep -q '^TAP power-up: [1-9][0-9]* cycles checked' $(PROBE_BUILD)/tap_power_up.log
+
+# the Gram write-backs before a row is complete, over every run of the bench: none may pass 16 bits
+probe-gram-writes:
+	@mkdir -p $(PROBE_BUILD)/gram
+	@printf '%s\n' $(PROBE_RTL) tb/eq_gram_write_monitor.sv > $(PROBE_BUILD)/gram/files.f
+	@failed=0; run=0; \
+	while read -r line; do \
+	  run=$$((run + 1)); \
+	  $(call netlist_simulation,eq_top_tb,$(PROBE_BUILD)/gram/files.f,$$line $(PROBE_PERIOD)) \
+	    > $(PROBE_BUILD)/gram/run$$run.log 2>&1 || failed=1; \
+	  grep -q '^BENCH PASS' $(PROBE_BUILD)/gram/run$$run.log || failed=1; \
+	  test $$(grep -c '^GRAM .* 0 beyond 16 bits' $(PROBE_BUILD)/gram/run$$run.log) -eq 4 || failed=1; \
+	  echo "$$line: $$(grep -c '^GRAM .* 0 beyond 16 bits' $(PROBE_BUILD)/gram/run$$run.log) of 4 partitions within 16 bits"; \
+	done < tb/runs.txt; \
+	grep -h '^GRAM' $(PROBE_BUILD)/gram/run*.log | sed 's/.*largest \([0-9]*\).*/\1/' | sort -n | tail -1 | \
+	  xargs printf 'largest write-back before the last: %s of 32767\n'; \
+	test $$failed -eq 0
+
+# survivors of the partition's mutant draw shown equivalent to the design
+mutant-proofs:
+	$(PYTHON) tests/proofs/prove.py --out $(BUILD)/proofs

@@ -1,0 +1,103 @@
+import argparse
+import subprocess
+import sys
+from pathlib import Path
+
+ROOT = Path(__file__).resolve().parents[2]
+HERE = Path(__file__).resolve().parent
+RTL = ROOT / "rtl"
+
+# survivors of the partition's mutant draw that no input can tell apart from the design;
+# each proof must pass, and fail once its checker is given a real difference
+PROOFS = {
+    "substitution_row": {
+        "mutant": "rtl/eq_substitution.sv:127, bit 1 of 10'sd257 inverted in band_read",
+        "top": "eq_substitution",
+        "rtl": ["eq_substitution.sv", "eq_scale.sv", "eq_saturate.sv", "eq_round_sat.sv", "eq_clock_gate.sv"],
+        "check": "substitution_row.sv",
+        "engine": "smtbmc yices",
+        "depth": 12,
+        "bad": ("row <= 10'sd259", "row <= 10'sd256"),
+    },
+    "gram_slot_taps": {
+        "mutant": "rtl/eq_gram.sv:143, sample[4] stuck at 1 in slot_taps",
+        "top": "eq_gram",
+        "rtl": ["eq_gram.sv", "eq_clock_gate.sv"],
+        "check": "gram_slot_taps.sv",
+        "engine": "smtbmc yices",
+        "depth": 2,
+        "bad": ("9'd16", "9'd256"),
+    },
+    "frame_scales_reset": {
+        "mutant": "rtl/eq_frame_scales.sv:170, reset of amplitude_valid lost",
+        "top": "frame_scales_reset",
+        "rtl": ["eq_frame_scales.sv", "eq_reset_sync.sv"],
+        "check": "frame_scales_reset.sv",
+        "engine": "smtbmc yices",
+        "depth": 6,
+        "bad": (".scan_mode   (1'b0)", ".scan_mode   (1'b1)"),
+    },
+    "lane_tags": {
+        "mutant": "rtl/eq_substitution.sv:290, lane 0 tag 4 compare stuck at 0 in partial",
+        "top": "eq_partition",
+        "rtl": None,
+        "check": "lane_tags.sv",
+        "engine": "abc pdr",
+        "depth": 20,
+        "bad": ("reset_cycles >= 4'd8", "reset_cycles >= 4'd0"),
+    },
+}
+
+
+def partition_files():
+    import json
+    design = json.loads((ROOT / "designs" / "eq_partition.json").read_text())
+    return [ROOT / name for name in design["files"]]
+
+
+def run(name, spec, out, bad):
+    folder = out / (name + ("_bad" if bad else ""))
+    folder.mkdir(parents=True, exist_ok=True)
+    check = (HERE / spec["check"]).read_text()
+    if bad:
+        old, new = spec["bad"]
+        if old not in check:
+            raise SystemExit(f"{name}: the bad variant's text {old!r} is not in {spec['check']}")
+        check = check.replace(old, new, 1)
+    (folder / spec["check"]).write_text(check)
+    rtl = partition_files() if spec["rtl"] is None else [RTL / f for f in spec["rtl"]]
+    files = [str(f) for f in rtl] + [str(HERE / "formal_icg.v"), str(folder / spec["check"])]
+    (folder / "proof.sby").write_text(
+        "[options]\nmode prove\ndepth {depth}\n\n[engines]\n{engine}\n\n[script]\n"
+        "read_verilog -formal {memories}\nread_slang --top {top} {files}\nprep -top {top}\n".format(
+            depth=spec["depth"], engine=spec["engine"], top=spec["top"], memories=HERE / "formal_memories.v",
+            files=" ".join(files)))
+    result = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True)
+    (folder / "sby.log").write_text(result.stdout + result.stderr)
+    status = "PASS" if result.returncode == 0 and "DONE (PASS" in result.stdout else \
+             "FAIL" if "DONE (FAIL" in result.stdout else \
+             "UNKNOWN" if "DONE (UNKNOWN" in result.stdout else "ERROR"
+    return status
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", required=True)
+    parser.add_argument("names", nargs="*")
+    args = parser.parse_args()
+    out = Path(args.out).resolve()
+    failed = 0
+    for name in args.names or PROOFS:
+        spec = PROOFS[name]
+        proved = run(name, spec, out, bad=False)
+        refuted = run(name, spec, out, bad=True)
+        # the real difference may lie beyond the unrolled depth, so an undecided result also refutes
+        good = proved == "PASS" and refuted != "PASS"
+        failed += not good
+        print(f"{name:20} proof {proved}, with a real difference {refuted}: "
+              f"{'equivalent' if good else 'NOT SHOWN'} ({spec['mutant']})")
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
