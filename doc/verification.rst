@@ -12,11 +12,19 @@ Reference model
 ``model/eq_model.py`` follows *Richterite-EQ arithmetic* step by step.
 ``model/test_model.py`` checks its packing, list parsing, tables, scales,
 factor and substitution. ``model/check_accuracy.py`` compares it with a
-double-precision LMMSE solution on 27 channels, among them every channel of
-the design review, and fails on a case worse than -30 dB, or than the
-rounding floor of 16-bit band words (``cond(G) * 2^-15`` plus 6 dB) for an
-ill-conditioned channel, or -20 dB with clamped pivots. Every case passes;
-the worst well-conditioned case is eight paths at delays 0 to 7, at -34 dB.
+double-precision LMMSE solution on 27 channels with random symbols, among
+them every channel of the design review, and fails on a case worse than
+-30 dB, or than the rounding floor of 16-bit band words (``cond(G) * 2^-15``
+plus 6 dB) for an ill-conditioned channel, or -20 dB with clamped pivots.
+Two directed cases follow, the review's headroom channel (one path of gain
+0.99, ``s2`` = 0.05) with every sample at 0.9 and at 0.9 + 0.9j, which also
+fail on saturation in any stage. Every case passes; the worst
+well-conditioned case is eight paths at delays 0 to 7, at -34 dB, and both
+headroom cases reach -59.8 dB with no saturation.
+
+``model/schedule.py`` gives the frame period for a lane count from each solve
+step's rows and fails when its two-lane figure is more than 50 cycles from
+the measured 14,859 (see *Richterite-EQ specification*, Lane count).
 
 Testbench
 ---------
@@ -52,17 +60,56 @@ symbol against the model's output in ``tests/cases/``, which
        through the TAP on clean memories
    * - ``random``, two seeds
      - random channels and stalls
+   * - ``headroom``
+     - the review's headroom channel with every sample near full scale; no
+       clamp and no saturation flag
 
 The sign-off command runs the bench on the RTL, on the synthesized netlist
 and on the final netlist of each level from three random starts and from
 all ones, measures coverage (99.2% of lines and 98.7% of branches at the
 partition) and draws mutants.
 
+Bench runs with monitors
+------------------------
+
+The sign-off bench may not look inside the design, so ``tests/probes.mk``
+runs the same testbench in the simulator with monitors bound into it or
+forces applied from a second top module. Each fails on its own finding and
+on anything but ``BENCH PASS``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Checks
+     - Result
+   * - ``probe-pivot``
+     - the workload run, with every pivot of every partition's Cholesky
+       engine within 16 cycles of the previous one, and the length of each
+       solve step
+     - 1,020 loops in each partition, all 14 cycles; steps of 142, 6,850,
+       3,686 and 4,180 cycles; a copy of the engine with 17-cycle rows
+       fails
+   * - ``probe-tap-power-up``
+     - the workload run with ``jtag_trst_n`` held high, ``jtag_tck``
+       stopped and the TAP's MBIST select and start registers forced to 1
+       at time 0: exact frames, and MBIST select and every memory enable at
+       0 after ``rst_n``
+     - passes on 62,790 cycles; fails on the RTL before the select was
+       armed
+   * - ``probe-gram-writes``
+     - every run, with the Gram write-backs before a row is complete held
+       within 16 bits after rounding
+     - 1,294,593 write-backs, the largest 19,946 of 32,767; a copy with
+       the band shift 2 bits short fails
+
 Mutants
 -------
 
-Both draws pass their bars. These survivors remain, with the reason that no
-further test was written:
+Both draws pass their bars on the current RTL: the top's with 26 of 30 and
+20 of 20 caught, the partition's with 27 of 30 and 18 of 20. The sign-off
+command counts the four mutants proved below as survivors, because its own
+proof did not finish on them. The survivors and their answers:
 
 .. list-table::
    :header-rows: 1
@@ -88,10 +135,36 @@ further test was written:
      - one input bit stuck
      - only lane 0 carries the operations whose saturation this detector
        reports
-   * - partition draw: ``eq_substitution`` (two), ``eq_gram`` (two),
-       ``eq_frame_scales`` (one)
-     - see the sign-off report
-     - not analysed
+   * - partition, ``eq_substitution`` line 127, ``band_read``
+     - bit 1 of the back limit 257 inverted (259)
+     - equivalent: the row never passes 257 while going back (proof
+       ``substitution_row``)
+   * - partition, ``eq_gram`` line 143, ``slot_taps``
+     - ``sample[4]`` stuck at 1
+     - equivalent: ``(sample | 16) <= 255`` equals ``sample <= 255`` for
+       every 9-bit value (proof ``gram_slot_taps``)
+   * - partition, ``eq_frame_scales`` line 170, ``amplitude_valid``
+     - reset lost
+     - equivalent: the value loaded in reset reaches ``square_valid`` only
+       after a reset of one edge, which the reset synchronizer never gives
+       (proof ``frame_scales_reset``)
+   * - partition, ``eq_substitution`` line 290, ``partial``
+     - lane 0's compare with tag 4 stuck at 0
+     - equivalent: no unit issues tag 4 on lane 0 (proof ``lane_tags``, on
+       the whole partition)
+   * - partition, ``eq_gram`` line 228, ``back_final``
+     - the range 28 to 35 stuck at 1 on lane 1
+     - would flag saturation for a write-back before the last of a row;
+       in every run such write-backs stay below 61% of full scale
+       (``probe-gram-writes``), so no run can catch it. Not proved, and it
+       stays a survivor.
+
+``make mutant-proofs`` runs the four proofs (``tests/proofs``) with
+SymbiYosys on the RTL as it stands. Each checker asserts that the original
+and the mutated expression agree wherever the mutant could act, and each
+proof must fail once the checker is given a real difference. The clock
+gates are modelled as always open there, because no register that the
+properties read is on a gated clock, and the memories return free data.
 
 Final-netlist simulations
 -------------------------
@@ -105,7 +178,13 @@ models and the project's memory models:
   memory, which must be reported with its memory and first failing address;
 * the TAP's IDCODE, BYPASS and IR capture after TRST with TCK stopped;
 * a four-state simulation in which no control output is unknown after
-  reset.
+  reset;
+* the same with the TAP never reset, ``jtag_tck`` stopped and its MBIST
+  select and start flip-flops loaded with 1 (found by their RTL names), in
+  which MBIST select and the memory enables stay 0 after ``rst_n``. It
+  failed on the routed top built before the fix (select 1 in 711 of 716
+  cycles) and passes on the synthesized netlist of the fixed RTL. The
+  routed top with the fix was not yet run.
 
 Equivalence
 -----------

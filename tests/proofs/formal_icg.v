@@ -1,4 +1,3 @@
-// clock gate for the proofs: the properties proved here read no gated register
 module ICGx1_ASAP7_75t_R (
   output wire GCLK,
   input  wire ENA,
@@ -6,6 +5,7 @@ module ICGx1_ASAP7_75t_R (
   input  wire CLK
 );
 
+  // always open: no register that the proved properties read is on a gated clock
   assign GCLK = CLK;
 
 endmodule

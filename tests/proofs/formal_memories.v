@@ -1,4 +1,3 @@
-// memories for the proofs: read data is free in every cycle
 module fakeram7_256x32 (
   output wire [31:0] rd_out,
   input  wire [7:0]  addr_in,
@@ -8,6 +7,7 @@ module fakeram7_256x32 (
   input  wire        ce_in
 );
 
+  // read data free in every cycle
   (* anyseq *) reg [31:0] value;
   assign rd_out = value;
 
