@@ -109,7 +109,7 @@ Mutants
 Both draws pass their bars on the current RTL: the top's with 26 of 30 and
 20 of 20 caught, the partition's with 27 of 30 and 18 of 20. The sign-off
 command counts the four mutants proved below as survivors, because its own
-proof did not finish on them. The survivors and their answers:
+proof did not show them equivalent. The survivors and their answers:
 
 .. list-table::
    :header-rows: 1
