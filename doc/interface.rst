@@ -526,9 +526,9 @@ the two bits cross separately. Status bits are stable whenever ``DONE`` is 1.
 After ``rst_n`` rises, the MBIST controller ignores ``SELECT`` until it has
 seen it at 0. A TAP that powers up without ``jtag_trst_n`` and with
 ``jtag_tck`` stopped can hold ``SELECT`` at 1, and the rule keeps such a TAP
-from taking the memories from functional traffic. ``SELECT`` must therefore be loaded
-after ``rst_n`` has been released, following a 0 from ``jtag_trst_n``,
-Test-Logic-Reset or an Update-DR of 00.
+from taking the memories from functional traffic. ``SELECT`` must therefore
+be loaded after ``rst_n`` has been released, following a 0 from
+``jtag_trst_n``, Test-Logic-Reset or an Update-DR of 00.
 
 While the synchronized ``SELECT`` is 1, ``s_axis_smp_tready`` and
 ``s_axis_path_tready`` are low and no symbols are sent. After ``SELECT``
