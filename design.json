@@ -90,7 +90,8 @@
       "+test=random +seed=2",
       "+test=random +seed=3",
       "+test=framing",
-      "+test=realign"
+      "+test=realign",
+      "+test=headroom"
     ]
   },
   "spec": "doc/specification.rst",
