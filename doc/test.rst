@@ -76,135 +76,22 @@ inverting output alone, so a chain may invert its data.
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register and no
-boundary-scan register. ``jtag_tms`` and ``jtag_tdi`` are sampled on the
-rising edge of ``jtag_tck`` and ``jtag_tdo`` changes after it (the chip's
-pad stage moves it to the falling edge). ``jtag_tck`` runs at up to 25 MHz.
-Capture-IR loads 0001, and Test-Logic-Reset or ``jtag_trst_n`` selects
-IDCODE. Every register shifts least significant bit first.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Code
-     - Instruction
-     - Data register
-     - Length
-     - Capture-DR loads
-   * - 0000
-     - EXTEST
-     - bypass
-     - 1
-     - 0
-   * - 0001
-     - IDCODE
-     - identification
-     - 32
-     - 0x1EA07001
-   * - 0010
-     - SAMPLE/PRELOAD
-     - bypass
-     - 1
-     - 0
-   * - 1000
-     - MBIST_CONTROL
-     - MBIST control
-     - 2
-     - the register's current value
-   * - 1001
-     - MBIST_STATUS
-     - MBIST status, capture only
-     - 182
-     - the status
-   * - 1111, and every other code
-     - BYPASS
-     - bypass
-     - 1
-     - 0
-
-The IDCODE holds version 1 in bits 31:28, part number 0xEA07 in bits 27:12,
-a manufacturer field of 0 in bits 11:1, which chip integration replaces, and
-1 in bit 0.
-
-.. list-table:: MBIST control register (Update-DR loads it)
-   :header-rows: 1
-
-   * - Bit
-     - Field
-     - Description
-   * - 0
-     - ``SELECT``
-     - Gives all 20 memories to the MBIST controller
-   * - 1
-     - ``START``
-     - A rising edge while ``SELECT`` is 1 starts a run
-
-.. list-table:: MBIST status register
-   :header-rows: 1
-
-   * - Bits
-     - Field
-     - Description
-   * - 0
-     - ``DONE``
-     - The last run has finished
-   * - 1
-     - ``FAIL``
-     - Any memory failed in the last run
-   * - ``2 + m``
-     - fail flag of memory ``m``
-     - Memory ``m`` failed
-   * - ``22 + 8m`` to ``29 + 8m``
-     - first failing address of memory ``m``
-     - 0 for a memory that passed
-
-The memories are numbered in this order, which is also the order of their
-flags and addresses in the status register:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Memory ``m``
-     - Memory
-     - Fail flag
-     - First failing address
-   * - ``4k``, ``k`` = 0 to 3
-     - partition ``k``, sample bank 0 (256 x 32)
-     - bit ``2 + 4k``
-     - bits ``22 + 32k`` to ``29 + 32k``
-   * - ``4k + 1``
-     - partition ``k``, sample bank 1 (256 x 32)
-     - bit ``3 + 4k``
-     - bits ``30 + 32k`` to ``37 + 32k``
-   * - ``4k + 2``
-     - partition ``k``, band rows, entries 0 to 3 (256 x 128)
-     - bit ``4 + 4k``
-     - bits ``38 + 32k`` to ``45 + 32k``
-   * - ``4k + 3``
-     - partition ``k``, band rows, entries 4 to 7 (256 x 128)
-     - bit ``5 + 4k``
-     - bits ``46 + 32k`` to ``53 + 32k``
-   * - ``16 + k``
-     - reorder buffer, subblock ``k`` (256 x 64)
-     - bit ``18 + k``
-     - bits ``150 + 8k`` to ``157 + 8k``
+The TAP, its instructions, the MBIST control and status registers and the
+order of the memories in the status register are specified in
+*Richterite-EQ interface*, sections TAP and Memory BIST. Every register
+shifts least significant bit first. Capture-DR loads the IDCODE 0x1EA07001
+under IDCODE, 0 into the bypass register, the current value of the MBIST
+control register under MBIST_CONTROL and the status under MBIST_STATUS.
+Chip integration replaces the IDCODE's manufacturer field (bits 11:1).
 
 Memory BIST
 -----------
 
-The BIST runs March C-, ⇕(w0) ⇑(r0,w1) ⇑(r1,w0) ⇓(r0,w1) ⇓(r1,w0) ⇕(r0),
-with a solid and then a checkerboard background, on all 20 memories in
-parallel at the ``clk`` frequency. Each of the 256 words of a memory sees 10
-operations in each background, so a run makes 5,120 operations a memory,
-one in every ``clk`` cycle.
-
-``SELECT`` and ``START`` reach ``clk`` through two-flop synchronizers that
-``rst_n`` clears, so ``START`` must be set by a later Update-DR than
-``SELECT``. After ``rst_n`` the controller takes the memories only once it
-has seen ``SELECT`` low. This keeps a TAP that powers up unreset, with
-``jtag_tck`` stopped and ``SELECT`` at 1, from taking the memories when
-``rst_n`` ends. The procedure below meets the rule, because ``jtag_trst_n``
-clears ``SELECT`` before ``rst_n`` is released.
+A run makes the 5,120 March C- operations of every memory, one in every
+``clk`` cycle, on all 20 memories in parallel. The procedure below meets the
+controller's rule that ``SELECT`` is honoured only after it has been seen at
+0 since ``rst_n``, because ``jtag_trst_n`` clears ``SELECT`` before ``rst_n``
+is released.
 
 Procedure
 ~~~~~~~~~
