@@ -32,6 +32,14 @@ def read_straps(path, layer):
     return die, {name: sorted(xs) for name, xs in straps.items()}
 
 
+def count(length):
+    return int((length - BUMP_PITCH / 2) // BUMP_PITCH) + 1
+
+
+def margin(length):
+    return (length - (count(length) - 1) * BUMP_PITCH - BUMP_PITCH / 2) / 2
+
+
 def main():
     parser = argparse.ArgumentParser(description="print the bump feed points of the supply nets for power.sources")
     parser.add_argument("def_file", help="a DEF with the power grid")
@@ -47,9 +55,11 @@ def main():
             raise SystemExit(f"no {args.layer} straps of {net} in {args.def_file}")
 
         # each rail's bumps lie 50 um apart, the two rails staggered by half a pitch both ways
+        # The array is centred on the die, so both rails keep as many columns and rows as the die allows.
+        # Anchored at a corner, a die under about 287.5 um wide drops a column of the second rail.
         offset = BUMP_PITCH / 2 * index
-        columns = [die[0] + BUMP_PITCH / 4 + offset + BUMP_PITCH * k for k in range(int(width // BUMP_PITCH) + 1)]
-        rows = [die[1] + BUMP_PITCH / 4 + offset + BUMP_PITCH * k for k in range(int(height // BUMP_PITCH) + 1)]
+        columns = [die[0] + margin(width) + offset + BUMP_PITCH * k for k in range(count(width))]
+        rows = [die[1] + margin(height) + offset + BUMP_PITCH * k for k in range(count(height))]
         points = []
         for column in columns:
             if column > die[2]:

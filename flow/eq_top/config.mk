@@ -27,15 +27,19 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_25
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_FAST_LIB)
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PARTITION_SLOW_LIB)
 
-# floorplan: the outline comes from these settings and the synthesized areas
+# floorplan: the outline comes from the partitions' size and these channel widths
 export TOP_UTILIZATION = 52
-export TOP_EAST_REGION = 20
-# the channels carry the partitions' ports to the top's logic. At 6.5 um the router found 1,078 nets to take
-# through the central channel past the eastern partitions, on 544 tracks, so the channels are held near the
-# widest the specification allows. The die's height is rounded up to whole row pairs, which adds up to
-# 0.54 um to the channel (12.34 um at 11.88), so the setting is one row pair lower.
-export TOP_CHANNEL_MIN = 11.34
 export TOP_CHANNEL_MAX = 12
+# about 287 nets cross the central channel east of the vertical one; it routed at 11.88 um and overflowed at 6.48
+export TOP_CHANNEL_HORIZONTAL = 11.88
+# no net runs in the vertical channel, since the south ports reach the central channel on M7 over the south row,
+# so it is as wide as the two partition halos
+export TOP_CHANNEL_VERTICAL = 2.2
+# each memory's pins on its west edge need the strip between its halo and the partition's
+export TOP_EAST_REGION = 19.6
+# the south row stands one row pair above the south edge, where the south ports' M7 runs can step east or
+# west to their tracks; no layer runs that way over a partition
+export TOP_SOUTH_STRIP = 0.54
 export POST_FLOORPLAN_TCL = $(TOP_FLOW_DIR)/scan_replace.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/macro_place.tcl
 # the stock macro step puts soft blockages of its own halo around every macro, which would fill the channels
@@ -50,6 +54,7 @@ export IO_CONSTRAINTS = $(TOP_FLOW_DIR)/pins.tcl
 export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
+export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/south_pins.tcl
 
 # power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
@@ -57,6 +62,7 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/south_buffers.tcl
 export SCAN_CHAINS = 20
 
 # clock tree
@@ -72,6 +78,9 @@ export SETUP_SLACK_MARGIN = 0
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/south_align.tcl
+# the global router's cell on this platform, as its route guides show
+export TOP_ROUTE_CELL = 0.57
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl

@@ -23,15 +23,21 @@ set memories [lsort -dictionary $memories]
 set master [[$block findInst [lindex $partitions 0]] getMaster]
 set partition_width [expr {double([$master getWidth]) / $dbu}]
 set partition_height [expr {double([$master getHeight]) / $dbu}]
-set channel [expr {$die_height - 2 * $partition_height}]
-set east_column [expr {$partition_width + $channel}]
-set north_row [expr {$partition_height + $channel}]
+set vertical [expr {ceil($::env(TOP_CHANNEL_VERTICAL) / 0.054) * 0.054}]
+set east_column [expr {$partition_width + $vertical}]
+set north_row [expr {$die_height - $partition_height}]
+set south_row [expr {ceil($::env(TOP_SOUTH_STRIP) / 0.540) * 0.540}]
 set places [list \
   [list 0 $north_row R0] [list $east_column $north_row R0] \
-  [list 0 0 MX] [list $east_column 0 MX]]
+  [list 0 $south_row MX] [list $east_column $south_row MX]]
 foreach name $partitions place $places {
   lassign $place x y orientation
   place_macro -macro_name $name -location [list $x $y] -orientation $orientation
+}
+
+# no rows in the south strip, which only M7 could reach
+foreach row [$block getRows] {
+  if {[lindex [$row getOrigin] 1] < round($south_row * $dbu)} { odb::dbRow_destroy $row }
 }
 
 # memories

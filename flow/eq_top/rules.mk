@@ -24,6 +24,10 @@ TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 TOP_LEFS := $(ASAP7_LEFS)/asap7_tech_1x_201209.lef $(foreach vt,L R,$(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(ASAP7_LEFS)/$(TOP_MEMORY).lef $(TOP_PARTITION_VIEWS)/eq_partition.lef
 
+# the partition's own masters, for its cell and macro area
+TOP_PARTITION_CONTENT_LEFS := $(foreach vt,L R SL,$(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach m,$(PARTITION_MACROS),$(ASAP7_LEFS)/$(m).lef)
+
 top_orfs = $(call orfs,eq_top) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS))
 
@@ -63,13 +67,16 @@ synth-eq_top: $(TOP_RESULTS)/1_synth.odb
 
 # floorplan: outline from the measured areas, then partitions, memories, taps, grid and scan flip-flops
 $(TOP_STAMPS)/floorplan: $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/outline.tcl \
-  $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_common.tcl \
+  $(TOP_PARTITION_VIEWS)/eq_partition.v $(TOP_FLOW)/partition_content.py $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_common.tcl \
   $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/wire_rc.tcl $(wildcard tools/router.tcl) FORCE
 	$(call stamp,$^,$(TOP_DONT_USE) $(TOP_THREADS) $(ROUTER_FLOW_VARS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	rm -f $(TOP_BUILD)/outline.txt
+	$(PYTHON) $(TOP_FLOW)/partition_content.py $(TOP_PARTITION_VIEWS)/eq_partition.v \
+	  $(foreach lef,$(TOP_PARTITION_CONTENT_LEFS),--lef $(lef)) > $(TOP_BUILD)/partition_content.txt
 	$(top_orfs) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/outline.tcl) OUTLINE=$(abspath $(TOP_BUILD))/outline.txt \
+	  PARTITION_CONTENT=$$(cat $(TOP_BUILD)/partition_content.txt) \
 	  RUN_LOG_NAME_STEM=2_0_outline > $(TOP_BUILD)/outline.log 2>&1 || { tail $(TOP_BUILD)/outline.log; exit 1; }
 	grep '^outline:' $(TOP_BUILD)/outline.log
 	$(top_orfs) do-floorplan DIE_AREA="$$(cat $(TOP_BUILD)/outline.txt)" CORE_AREA="$$(cat $(TOP_BUILD)/outline.txt)"
@@ -78,7 +85,8 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 floorplan-eq_top: $(TOP_RESULTS)/2_floorplan.odb
 
 # placement: chains stitched after the first global placement
-$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW)/scan_stitch.tcl FORCE
+$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW)/scan_stitch.tcl \
+  $(TOP_FLOW)/south_pins.tcl $(TOP_FLOW)/south_tracks.tcl $(TOP_FLOW)/south_buffers.tcl FORCE
 	$(call stamp,$^,$(TOP_THREADS))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
@@ -98,7 +106,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 cts-eq_top: $(TOP_RESULTS)/4_cts.odb
 
 # global route and repair
-$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb FORCE
+$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/south_align.tcl $(TOP_FLOW)/south_tracks.tcl FORCE
 	$(call stamp,$^,$(TOP_THREADS))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
@@ -167,7 +175,8 @@ early-eq_top: $(TOP_RESULTS)/3_place.odb $(TOP_PARTITION_TYPICAL)/eq_partition_t
 # floorplan, pins and chains of the placed top
 check-floorplan-eq_top: $(TOP_RESULTS)/3_place.odb
 	$(PYTHON_EXE) flow/common/check_floorplan.py --level top --config $(TOP_FLOW)/config.mk \
-	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(TOP_LEFS)),--lef $(lef)) \
+	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(TOP_LEFS)) $(TOP_PARTITION_CONTENT_LEFS),--lef $(lef)) \
+	  --partition-def $(TOP_PARTITION_VIEWS)/eq_partition.def \
 	  --chains $(TOP_REPORTS)/scan_chains.txt --partition-chain-length $$(awk '$$1 == 0' $(PARTITION_BUILD)/reports/asap7/eq_partition/base/scan_chains.txt | wc -l) \
 	  $(TOP_RESULTS)/3_place.def
 
