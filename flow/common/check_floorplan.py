@@ -97,39 +97,75 @@ class Report:
         if not passed:
             self.failures += 1
 
+    def note(self, name, detail):
+        print(f"INFO  {name}: {detail}")
 
-def utilization(design, sizes, partition, level):
-    dbu = design["dbu"]
-    die = design["die"]
-    die_area = (die[2] - die[0]) * (die[3] - die[1]) / dbu / dbu
+
+PHYSICAL_ONLY = ("TAPCELL", "FILLER", "DECAP")
+
+
+def content(design, sizes, partition=None):
+    """cells and macros of a layout, taps, fill and decaps apart, with the partitions counted apart"""
     cell_area = 0.0
-    partition_area = 0.0
+    partitions = []
     missing = set()
     for component in design["components"].values():
         master = component["master"]
         if master not in sizes:
             missing.add(master)
             continue
-        if master.startswith(("TAPCELL", "FILLER", "DECAP")):
+        if master.startswith(PHYSICAL_ONLY):
             continue
-        area = sizes[master][0] * sizes[master][1]
-        if master == partition and level == "top":
-            partition_area += area
+        if master == partition:
+            partitions.append(sizes[master][0] * sizes[master][1])
         else:
-            cell_area += area
-    return 100 * cell_area / (die_area - partition_area), missing
+            cell_area += sizes[master][0] * sizes[master][1]
+    return cell_area, partitions, missing
 
 
-def check_utilization(report, design, sizes, settings, level):
-    partition = settings.get("PARTITION_MASTER", "eq_partition")
-    measured, missing = utilization(design, sizes, partition, level)
-    report.check("lef", not missing, "every placed master has a size" if not missing
-                 else f"no LEF size for {', '.join(sorted(missing)[:5])}")
+def die_area(design):
+    die = design["die"]
+    return (die[2] - die[0]) * (die[3] - die[1]) / design["dbu"] / design["dbu"]
+
+
+def utilization(design, sizes):
+    cell_area, _, missing = content(design, sizes)
+    return 100 * cell_area / die_area(design), missing
+
+
+def top_utilization(top, top_sizes, partition, partition_content):
+    """the die as a whole, the partitions' own cells and macros included, and the top's own density in the
+    area outside the partitions"""
+    cell_area, partitions, missing = content(top, top_sizes, partition)
+    if not partitions:
+        missing.add(partition)
+    area = die_area(top)
+    whole = 100 * (cell_area + len(partitions) * partition_content) / area
+    channels = 100 * cell_area / (area - sum(partitions))
+    return whole, channels, {"die": area, "top": cell_area, "partitions": len(partitions),
+                             "partition": partition_content}, missing
+
+
+def check_utilization(report, design, sizes, settings, level, partition_design=None):
     target = float(settings.get("UTILIZATION_TARGET")
                    or settings["TOP_UTILIZATION" if level == "top" else "CORE_UTILIZATION"])
+    if level == "partition":
+        measured, missing = utilization(design, sizes)
+        detail = f"{measured:.1f}% of the die"
+    else:
+        partition = settings.get("PARTITION_MASTER", "eq_partition")
+        inside, _, missing = content(partition_design, sizes)
+        measured, channels, areas, more = top_utilization(design, sizes, partition, inside)
+        missing |= more
+        detail = (f"{measured:.1f}% of the die ({areas['top']:.0f} um2 of the top and {areas['partitions']} x "
+                  f"{areas['partition']:.0f} um2 in the partitions over {areas['die']:.0f} um2)")
+    report.check("lef", not missing, "every placed master has a size" if not missing
+                 else f"no LEF size for {', '.join(sorted(missing)[:5])}")
     report.check("utilization", abs(measured - target) <= UTILIZATION_TOLERANCE,
-                 f"{measured:.1f}% of the area outside the partitions, target {target:.0f}% "
-                 f"within {UTILIZATION_TOLERANCE:.0f} points")
+                 f"{detail}, target {target:.0f}% within {UTILIZATION_TOLERANCE:.0f} points")
+    if level == "top":
+        report.note("channel density", f"{channels:.1f}% of the area outside the partitions holds the top's own "
+                    "cells and macros")
 
 
 def check_macros(report, design, sizes, settings, level):
@@ -248,6 +284,7 @@ def main():
     parser.add_argument("--lef", action="append", default=[], help="LEF files for the sizes of the masters")
     parser.add_argument("--chains", help="scan chain report of the stitching step")
     parser.add_argument("--partition-chain-length", type=int, default=0)
+    parser.add_argument("--partition-def", help="the partition's layout, whose cells and macros the top counts")
     args = parser.parse_args()
 
     settings = {}
@@ -257,7 +294,10 @@ def main():
     sizes = read_lef_sizes(args.lef)
     report = Report()
 
-    check_utilization(report, design, sizes, settings, args.level)
+    if args.level == "top" and not args.partition_def:
+        parser.error("the top's utilization needs --partition-def")
+    partition_design = read_def(args.partition_def) if args.level == "top" else None
+    check_utilization(report, design, sizes, settings, args.level, partition_design)
     check_macros(report, design, sizes, settings, args.level)
     check_pins(report, design, args.level)
     if args.chains:

@@ -4,7 +4,7 @@ import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_floorplan import UTILIZATION_TOLERANCE, utilization  # noqa: E402
+from check_floorplan import UTILIZATION_TOLERANCE, content, top_utilization, utilization  # noqa: E402
 
 # the specification's targets
 SLVT_SHARE_MAX = 32.0
@@ -103,6 +103,9 @@ class Table:
     def add(self, level, target, measured, passed, source):
         self.rows.append((level, target, measured, "pass" if passed else "FAIL", source))
 
+    def info(self, level, target, measured, source):
+        self.rows.append((level, target, measured, "info", source))
+
     def missing(self, level, target, error):
         self.rows.append((level, target, str(error), "FAIL", "missing input"))
 
@@ -148,14 +151,31 @@ def check_cells(table, level, design, masters, source):
               hold < HOLD_AREA_MAX, source)
 
 
-def check_utilization(table, level, design, masters, partition, source):
-    sizes = {name: master["size"] for name, master in masters.items() if master["size"]}
-    measured, missing = utilization(design, sizes, partition, level)
+def sizes_of(masters):
+    return {name: master["size"] for name, master in masters.items() if master["size"]}
+
+
+def check_utilization(table, level, design, masters, source):
+    measured, missing = utilization(design, sizes_of(masters))
     if missing:
         raise MissingInput(f"no LEF size for {', '.join(sorted(missing)[:5])}")
     target = UTILIZATION[level]
     table.add(level, f"utilization {target:.0f}% within {UTILIZATION_TOLERANCE:.0f} points", f"{measured:.1f}%",
               abs(measured - target) <= UTILIZATION_TOLERANCE, source)
+
+
+def check_top_utilization(table, top, top_masters, name, partition, partition_masters, source):
+    inside, _, missing = content(partition, sizes_of(partition_masters))
+    if missing:
+        raise MissingInput(f"no LEF size for {', '.join(sorted(missing)[:5])}")
+    measured, channels, areas, missing = top_utilization(top, sizes_of(top_masters), name, inside)
+    if missing:
+        raise MissingInput(f"no LEF size for {', '.join(sorted(missing)[:5])}")
+    target = UTILIZATION["top"]
+    table.add("top", f"utilization of the die {target:.0f}% within {UTILIZATION_TOLERANCE:.0f} points",
+              f"{measured:.1f}% ({areas['top']:.0f} + {areas['partitions']} x {areas['partition']:.0f} um2 "
+              f"over {areas['die']:.0f} um2)", abs(measured - target) <= UTILIZATION_TOLERANCE, source)
+    table.info("top", "top's own density outside the partitions", f"{channels:.1f}%", source)
 
 
 def footprints(top, partition, size):
@@ -310,7 +330,7 @@ def main():
         guarded(table, "partition", "SLVT share and hold buffers",
                 lambda: check_cells(table, "partition", partition, partition_masters, source))
         guarded(table, "partition", "utilization",
-                lambda: check_utilization(table, "partition", partition, partition_masters, None, source))
+                lambda: check_utilization(table, "partition", partition, partition_masters, source))
         check_partition_aspect(table, partition, source)
 
     if top and top_masters:
@@ -320,7 +340,9 @@ def main():
         if name and top_masters.get(name, {}).get("size"):
             size = top_masters[name]["size"]
             check_outline(table, partition, size, f"{source}, {args.partition_def}")
-            guarded(table, "top", "utilization", lambda: check_utilization(table, "top", top, top_masters, name, source))
+            guarded(table, "top", "utilization",
+                    lambda: check_top_utilization(table, top, top_masters, name, partition, partition_masters,
+                                                  f"{source}, {args.partition_def}"))
             guarded(table, "top", "channel width", lambda: check_channels(table, top, name, size, source))
             boxes = {}
             guarded(table, "top", "partitions placed", lambda: boxes.update(footprints(top, name, size)))
@@ -334,7 +356,8 @@ def main():
 
     table.print()
     failures = table.failures()
-    print(f"{failures} of {len(table.rows)} targets missed" if failures else f"all {len(table.rows)} targets met")
+    counted = sum(row[3] != "info" for row in table.rows)
+    print(f"{failures} of {counted} targets missed" if failures else f"all {counted} targets met")
     sys.exit(1 if failures else 0)
 
 
