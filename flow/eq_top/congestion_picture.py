@@ -4,6 +4,7 @@ import struct
 import zlib
 
 SCALE = 3
+MARK = 3.0
 COLOURS = {
     "background": (20, 20, 28),
     "partition": (70, 110, 150),
@@ -86,6 +87,7 @@ def main():
     parser.add_argument("congestion", help="the global router's congestion report")
     parser.add_argument("picture")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--macros-only", action="store_true", help="leave the standard cells and pins out")
     args = parser.parse_args()
 
     layout = read_layout(args.def_file)
@@ -108,13 +110,15 @@ def main():
         if size[0] > 10:
             kind = "partition" if size[0] > 60 else "memory"
             fill(x / dbu, y / dbu, x / dbu + size[0], y / dbu + size[1], COLOURS[kind])
-        else:
+        elif not args.macros_only:
             fill(x / dbu, y / dbu, x / dbu + size[0], y / dbu + size[1], COLOURS["cell"])
     for (x0, y0, x1, y1), load in read_congestion(args.congestion):
-        # overflowing gcells from orange at just over capacity to red at twice it and more
+        # overflowing cells from orange at just over capacity to red at twice it and more, each drawn at least
+        # MARK um wide so that a single one shows
         share = min(1.0, max(0.0, load - 1.0))
-        fill(x0, y0, x1, y1, (255, int(160 * (1 - share)), 0))
-    for x, y in layout["pins"]:
+        grow = max(0.0, (MARK - (x1 - x0)) / 2)
+        fill(x0 - grow, y0 - grow, x1 + grow, y1 + grow, (255, int(160 * (1 - share)), 0))
+    for x, y in [] if args.macros_only else layout["pins"]:
         fill(x / dbu - 0.4, y / dbu - 0.4, x / dbu + 0.4, y / dbu + 0.4, COLOURS["pin"])
     write_png(args.picture, width, height, pixels)
 

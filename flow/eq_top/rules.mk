@@ -85,7 +85,7 @@ $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 floorplan-eq_top: $(TOP_RESULTS)/2_floorplan.odb
 
 # placement: chains stitched after the first global placement
-$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW)/scan_stitch.tcl \
+$(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/scan_stitch.tcl \
   $(TOP_FLOW)/south_pins.tcl $(TOP_FLOW)/south_tracks.tcl $(TOP_FLOW)/south_buffers.tcl FORCE
 	$(call stamp,$^,$(TOP_THREADS))
 
