@@ -36,8 +36,24 @@ def count(length):
     return int((length - BUMP_PITCH / 2) // BUMP_PITCH) + 1
 
 
-def margin(length):
-    return (length - (count(length) - 1) * BUMP_PITCH - BUMP_PITCH / 2) / 2
+def column_plan(width, straps, nets):
+    """the first rail and the west margin that keep every rail's columns on the die with the least step to a
+    strap of its own rail"""
+    best = None
+    for first in range(len(nets)):
+        order = nets[first:] + nets[:first]
+        for tenth in range(int(BUMP_PITCH / 2 * 10) + 1):
+            start = tenth / 10
+            columns = {net: [start + BUMP_PITCH / 2 * index + BUMP_PITCH * k for k in range(count(width))]
+                       for index, net in enumerate(order)}
+            if any(column > width for xs in columns.values() for column in xs):
+                continue
+            step = max(min(abs(strap - column) for strap in straps[net]) for net, xs in columns.items() for column in xs)
+            if best is None or step < best[0]:
+                best = (step, columns)
+    if best is None:
+        raise SystemExit("no bump columns fit the die")
+    return best[1]
 
 
 def main():
@@ -50,16 +66,20 @@ def main():
     die, straps = read_straps(args.def_file, args.layer)
     width = die[2] - die[0]
     height = die[3] - die[1]
-    for index, net in enumerate(args.nets):
+    for net in args.nets:
         if net not in straps:
             raise SystemExit(f"no {args.layer} straps of {net} in {args.def_file}")
+    plans = column_plan(width, {net: [x - die[0] for x in straps[net]] for net in args.nets}, args.nets)
+    for index, net in enumerate(args.nets):
 
         # each rail's bumps lie 50 um apart, the two rails staggered by half a pitch both ways
-        # The array is centred on the die, so both rails keep as many columns and rows as the die allows.
-        # Anchored at a corner, a die under about 287.5 um wide drops a column of the second rail.
+        # Both rails keep as many columns as the die allows, and the array is anchored where every column lies
+        # nearest a strap of its own rail. Anchored at the west corner with VDD first, a die under about
+        # 287.5 um wide drops a column of VSS; centred, VDD's columns move off the east region's memories.
         offset = BUMP_PITCH / 2 * index
-        columns = [die[0] + margin(width) + offset + BUMP_PITCH * k for k in range(count(width))]
-        rows = [die[1] + margin(height) + offset + BUMP_PITCH * k for k in range(count(height))]
+        columns = [die[0] + column for column in plans[net]]
+        rows = [die[1] + (height - (count(height) - 1) * BUMP_PITCH - BUMP_PITCH / 2) / 2 + offset + BUMP_PITCH * k
+                for k in range(count(height))]
         points = []
         for column in columns:
             if column > die[2]:

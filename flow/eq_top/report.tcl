@@ -40,3 +40,18 @@ foreach inst [$block getInsts] {
 dict for {vt n} $counts { puts [format "cells %s: %d (%.1f%%)" $vt $n [expr {100.0 * $n / $cells}]] }
 puts [format "cell area %.0f um2, hold buffers %.1f%%" $area [expr {100.0 * $hold_area / $area}]]
 report_design_area
+
+# south ports: worst slew on each unbuffered M7 run over the south row, at the port and at its cell
+set die [$block getDieArea]
+set rows {}
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getBBox] yMin] > [$die yMin] || [$bterm getNet] eq "NULL"} continue
+  set worst 0.0
+  foreach pin [concat [get_ports [$bterm getName]] [get_pins -of_objects [get_nets [[$bterm getNet] getName]]]] {
+    set worst [expr {max($worst, [get_property $pin slew_max])}]
+  }
+  lappend rows [list [$bterm getName] $worst]
+}
+foreach row [lsort -real -decreasing -index 1 $rows] {
+  puts [format "south port %-18s worst slew %.1f" {*}$row]
+}
