@@ -286,3 +286,65 @@ passed on the current design, as recorded in the run records.
        in reset.
      - testbench runs ``stalls`` and ``workload``
      - passed
+   * - 30
+     - With the ring node, TAP and MBIST controller at the south end of a
+       5.5 um vertical channel, about 201 nets (4 x 17 ``bist_*``, 17 memory
+       test nets, 4 x 18 ``cfg_*`` and ``stat_*``, 42 scan, ``clk``,
+       ``rst_n``) cross a cut south of the central channel on about 251
+       usable tracks, and a 6.48 um channel overflowed at the crossing. A
+       cell in the channel cannot reach M7 over a partition.
+     - serious
+     - The south ports stand on M7 along the south edge and run north over
+       the south row to the cells that they meet, placed in the central
+       channel above them. The vertical channel is the two halos wide and
+       carries only the three clocks. The south row stands 0.54 um above the
+       edge so that the ports' runs can step to their tracks.
+     - global route and sign-off slack and electrical on the south ports,
+       run eq_top 10
+     - open: slack and electrical passed, and the global route ends with
+       four cells one track over the router's adjusted capacity, none short
+       of free tracks
+   * - 31
+     - Bumps anchored at one corner at a 50 um pitch: at 279.5 um wide the
+       second rail falls from six columns (48 bumps) to five (40), and the
+       drop scales to about 2.18% against 1.9%.
+     - serious
+     - The bump array is anchored where both rails keep their columns, each
+       column nearest a strap of its own rail. Static IR is run on each new
+       outline before it is kept. Centring alone is not enough: it moved
+       VDD off the east region's memories (2.74%).
+     - sign-off ir on the layout of run eq_top 10
+     - passed (1.67% VDD, 1.52% VSS)
+   * - 32
+     - An east region of 18.7 um leaves no strip for the memories' pins:
+       16.72 um of memory and 1.08 um halos on both sides take 18.88 um, the
+       139 pins on each memory's west edge reach only through the strip, and
+       a 3.28 um strip already peaked at 95%.
+     - moderate
+     - The east region is held at 19.6 um.
+     - global route of run eq_top 10, tightest cell 98% in the east strip
+     - passed; as built the strip is 19.56 um, since the partitions snap to
+       a 0.048 um grid
+   * - 33
+     - 287 nets cross the central channel east of the vertical channel, not
+       230. At 11.88 um the worst spot was 98% at 1.78 times the mean, so
+       10.5 um would peak near 111%.
+     - serious
+     - The central channel stays at 11.88 um. No narrower width was tried,
+       since the 11.88 um route still has cells at their capacity.
+     - global route and congestion picture of run eq_top 10
+     - open: three of fault 30's four cells over capacity lie in this
+       channel
+   * - 34
+     - The outline's example figures were off the grid and inconsistent:
+       4 x 13,200 + 4,490 is 57,290 um2, not 57,270; 127.7 x 191.5 um is
+       over 24,440 um2; rounding to row pairs put the example at
+       110,180 um2; its aspect of 1.41 was called as near square as allowed.
+     - minor
+     - The specification derives the outline from the measured content and
+       the widths of each channel, rounded to the row and site grid, and
+       holds the aspect between 1.35 and 1.5 with utilization binding. The
+       targets report measures the die's utilization, channels and aspect
+       on the final layout.
+     - targets report on the layout of run eq_top 10
+     - passed (51.5%, 109,223 um2, aspect 1.427)

@@ -346,21 +346,67 @@ The top puts the partitions in two rows, the north row in R0 and the south
 row mirrored about X, so that every pin edge faces the central horizontal
 channel. That channel carries samples and path lists east from the west pins,
 and symbols to the east region, where the four 256 x 64 stack along the east
-edge with their pins facing west. Ring, TAP and MBIST logic sit at the south
-end of the vertical channel, near their south pins, and ``clk`` enters there.
+edge with their pins facing west. The partitions block M1 to M6, and above
+them M7 carries only the grid's stubs (0.544 um wide, two in every 5.4 um),
+so most M7 tracks over a partition are free.
 
-Top utilization is the top's own cells and macros over the die area less the
-partitions' footprints, and the outline is derived from it. At 52% the
-channels are about 6 to 8 um wide (never over 12) and the east region about
-20 um. Four partitions of 1.5:1 that are never turned by 90 degrees form a
-1.5:1 array, so the aspect ratio cannot fall much below 1.35.
+The ring, TAP, scan and reset ports stand on M7 along the south edge and run
+north on M7 over the south row to the central channel, where the cell that
+each port meets is placed directly above its pin. The west column's scan
+outputs stand below it, next to the lockup latches beside those partitions'
+pins, and every other south port stands below the east column, so that none
+crosses the cut at the vertical channel. The ring node, the TAP and the
+MBIST controller are placed in the central channel just east of the
+crossing. ``clk``, ``ring_clk`` and ``jtag_tck`` enter at the foot of the
+vertical channel and run up it on M7, because the tree builder puts each
+root buffer beside its port and a buffer beside a pin over the south row
+would be moved into the east region. The south row stands one row pair
+(0.54 um) above the south edge, in a strip without rows, where a port's run
+can step east or west to its track, since no layer runs that way over a
+partition.
 
-With the partitions at twice their planned area and the top's own logic at
-about a third of its estimate, 52% cannot be reached: the top's cells and
-memories take about 4,500 um2, and the channels that route (11.8 um, since
-6.5 um overflowed in the central channel) with the east region leave
-15,500 um2 around the partitions. The die is 289.2 x 397.4 um, an aspect of
-1.37, and the utilization outside the partitions is 29%.
+Top utilization is the utilization of the die as a whole: every standard
+cell and macro of both levels, those inside the four partitions included,
+over the die area. Taps, fill and decaps are left out at both levels. The
+top's own cells and memories over the die less the partitions' footprints
+are reported beside it for information. The requirement sets the outline at
+52% with channels of 12 um at most, and four partitions of 1.5:1 that are
+never turned give an aspect ratio between 1.35 and 1.5.
+
+For partitions of ``w`` x ``h`` the die is ``2w + c_v + E`` wide and
+``2h + c_h + s`` high, each width rounded to the site and row grid. Each
+width follows its own demand:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Width
+     - Setting
+     - Reason
+   * - central channel ``c_h``
+     - 11.88 um
+     - about 287 nets cross it east of the vertical channel; it overflowed
+       at 6.48 um, and at 11.88 um its busiest cells are at their capacity
+   * - vertical channel ``c_v``
+     - 2.2 um
+     - the two partitions' halos of 1.08 um; only the three clocks run along
+       it
+   * - east region ``E``
+     - 19.6 um
+     - a 256 x 64 (16.72 um) with its halo and the partition's halo, and the
+       strip that carries each memory's 139 pins on its west edge
+   * - south strip ``s``
+     - 0.54 um
+     - the steps of the south ports' runs to their tracks
+
+The partitions snap to a 0.048 um grid, so the vertical channel is 2.26 um
+as built and the east region 19.56 um. With the partition at 127.44 x
+191.16 um the die is 276.70 x 394.74 um (109,223 um2), at an aspect of 1.43.
+The routed top of run eq_top 10 holds 4 x 12,948 um2 in the partitions and
+4,500 um2 of its own cells and memories, 51.5% of the die, and the top's own
+density outside the partitions is 38.2%. The bump array is anchored where
+each rail keeps six columns and eight rows, every column nearest a strap of
+its own rail, and static IR is run on each new outline before it is kept.
 
 Power
 -----

@@ -62,6 +62,42 @@ flow's final report otherwise.
      - 0
      - 289.2 x 397.4 um
      - ``eq_top_7.rst``
+   * - eq_top 8
+     - global route, FAIL
+     - not timed
+     -
+     -
+     - 123,476 tracks
+     -
+     - 276.7 x 394.2 um, 51.2% of the die
+     - ``eq_top_8.rst``
+   * - eq_top 9
+     - global route, FAIL
+     - not timed
+     -
+     -
+     - 233,379 tracks
+     -
+     - 276.7 x 394.2 um, 51.2% of the die
+     - ``eq_top_9.rst``
+   * - eq_top 10
+     - routed; slack, electrical, clocks and ir checks
+     - +56.2 ps func
+     - 0
+     - +9.7 ps
+     - 4 cells one track over
+     - 0 router
+     - 276.7 x 394.7 um, 51.5% of the die
+     - ``eq_top_10.rst``
+   * - eq_top 11
+     - global route
+     - not timed
+     -
+     -
+     - 7 cells one track over
+     -
+     - 276.7 x 394.7 um
+     - ``eq_top_11.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the
