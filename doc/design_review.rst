@@ -323,8 +323,8 @@ passed on the current design, as recorded in the run records.
      - moderate
      - The east region is held at 19.6 um.
      - global route of run eq_top 10, tightest cell 98% in the east strip
-     - passed; as built the strip is 19.56 um, since the partitions snap to
-       a 0.048 um grid
+     - passed; as built the region is 19.56 um, since the partitions snap
+       to a 0.048 um grid (19.53 um in run eq_top 7)
    * - 33
      - 287 nets cross the central channel east of the vertical channel, not
        230. At 11.88 um the worst spot was 98% at 1.78 times the mean, so

@@ -84,7 +84,7 @@ every column lies nearest a strap of its own rail (VDD 18.5 to 268.5 um, VSS
      - 289.17 x 397.44 um, 114,928 um2
      - 276.70 x 394.74 um, 109,223 um2 (goal 110,100)
    * - channels (central, vertical, east region)
-     - 11.80, 11.83, 19.6 um
+     - 11.80, 11.83, 19.53 um
      - 11.88, 2.26, 19.56 um as built
    * - utilization of the die, routed
      - 48.9%
@@ -124,5 +124,5 @@ shift setup of 0 ps is the latch-to-latch hop between a ``ring_clk`` and a
 ``clk`` lockup latch, as in eq_top 7. The floorplan check and the targets
 report pass. DRC, LVS, the whole sign-off, flat timing and the final-netlist
 simulations were not run on this layout. The partitions snap to a 0.048 um
-grid, so the vertical channel is 2.26 um and the east region 0.04 um short
-of its 19.6 um.
+grid, so the vertical channel is 2.26 um and the east region 19.56 um, 0.04 um
+short of its setting and 0.03 um wider than in eq_top 7.

@@ -32,7 +32,7 @@ buffers on 677 nets, and the router's total wire length doubled.
      - 289.17 x 397.44 um, 114,928 um2
      - 276.70 x 394.20 um, 109,074 um2
    * - channels (central, vertical, east)
-     - 11.80, 11.83, 19.6 um
+     - 11.80, 11.83, 19.53 um
      - 11.88, 2.21, 19.6 um
    * - utilization of the die
      - 48.9% (routed)
