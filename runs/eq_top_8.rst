@@ -33,7 +33,7 @@ buffers on 677 nets, and the router's total wire length doubled.
      - 276.70 x 394.20 um, 109,074 um2
    * - channels (central, vertical, east)
      - 11.80, 11.83, 19.53 um
-     - 11.88, 2.21, 19.6 um
+     - 11.88, 2.26, 19.56 um as built
    * - utilization of the die
      - 48.9% (routed)
      - 51.2% (synthesized content)
