@@ -90,11 +90,11 @@ flow's final report otherwise.
      - 276.7 x 394.7 um, 51.5% of the die
      - ``eq_top_10.rst``
    * - eq_top 11
-     - global route, three settings
+     - global route, five changes
      - not timed
      -
      -
-     - 4 to 10 cells one track over
+     - 4 to 11 cells one track over
      -
      - 276.7 x 394.7 um
      - ``eq_top_11.rst``
