@@ -63,8 +63,10 @@ endif
 
 # every level rebuilt from nothing to GDS, then the sign-off and the netlist simulations;
 # the checks after the rebuild all run, and any failure fails the target
-SIGNOFF_CHECKS := $(addprefix signoff-,$(LEVELS)) scan-eq_partition xcheck-eq_partition \
-  scan-eq_top mbist-eq_top tap-eq_top xcheck-eq_top xcheck-tap-eq_top
+# chain-description runs the scan shift of both levels; flat timing and the targets read the sign-off's layouts
+SIGNOFF_CHECKS := $(addprefix signoff-,$(LEVELS)) chain-description xcheck-eq_partition \
+  mbist-eq_top tap-eq_top xcheck-eq_top xcheck-tap-eq_top flat-timing targets check-floorplan-eq_top
+SIGNOFF_ARGS ?= --record
 
 .PHONY: $(addprefix signoff-,$(LEVELS))
 
@@ -78,4 +80,4 @@ signoff:
 	test $$failed -eq 0
 
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml --out $(BUILD)/signoff/$*
+	signoff run $(SIGNOFF_ARGS) signoff/$*.toml --out $(BUILD)/signoff/$*
