@@ -17,3 +17,11 @@ simulate = $(SIMULATOR) sim
 # equivalence
 EQUIVALENCE := eqcheck
 check_equivalence = $(EQUIVALENCE) --config
+
+# flat timing across the levels: the router's timer joins each net's parasitics at the partitions'
+# pins, where OpenSTA keeps only the top's side of a net that crosses them
+FLAT_TIMER := $(ROUTER)
+
+# the router's own checks at the end of the top's timing ECO
+ROUTER_ECO_VARS := ROUTE_CHECK_TCL=$(abspath tools/route_check.tcl)
+ROUTER_ECO_FILES := tools/route_check.tcl
