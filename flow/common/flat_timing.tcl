@@ -15,7 +15,7 @@ proc need {path} {
 proc slack_ps {min_max} {
   set slack [sta::worst_slack_cmd $min_max]
   if {$slack > 1e-3} { return none }
-  format %.1f [expr {$slack * 1e12}]
+  format %.1f [expr {$slack * 1e12 + 0.0}]
 }
 
 set mode $::env(FLAT_MODE)
@@ -69,9 +69,9 @@ foreach clock [all_clocks] {
   if {![$clock is_virtual]} { set_propagated_clock $clock }
 }
 
-# port budgets count from the mean arrival at the top's own registers, which a flat
-# netlist moves by the partitions' trees, so the top's sign-off judges them and this
-# run judges the paths between registers and memories only
+# port budgets count from the mean clock arrival at the top's own registers, and a flat netlist adds
+# the partitions' later registers to that mean. Timed flat, outputs then miss hold that the top's
+# sign-off meets, so the ports stay the top's own check
 set_false_path -from [all_inputs -no_clocks]
 set_false_path -to [all_outputs]
 
@@ -90,17 +90,21 @@ foreach lib $::env(FLAT_MEMORY_LIBS) {
 read_spef $top_spef
 report_parasitic_annotation -report_unannotated > $out/annotation.rpt
 
-# a driver without parasitics counts only where it has a load; a net that enters a partition counts as
-# partial, since each level's file holds its own side of it
+# a driver without parasitics counts only where it has a load. A net that crosses a partition's pin
+# must have both levels' parts joined, or it is partial: OpenSTA kept only the top's part of such
+# nets, which made the paths across the boundary fast
 set unannotated 0
 set partial 0
 set section ""
+set sections 0
 set report [open $out/annotation.rpt]
 foreach line [split [read $report] \n] {
   if {[regexp {^Found (\d+) partially unannotated} $line -> partial]} {
     set section partial
+    incr sections
   } elseif {[regexp {^Found \d+ unannotated} $line]} {
     set section none
+    incr sections
   } elseif {$section eq "none" && [regexp {^ (\S+)$} $line -> name]} {
     set pin [sta::find_pin $name]
     if {$pin eq "NULL"} {
@@ -112,12 +116,7 @@ foreach line [split [read $report] \n] {
   }
 }
 close $report
-
-# boundary pins, clocks aside
-set boundary {}
-foreach pin [get_pins -of_objects $partitions] {
-  if {![sta::is_clock $pin]} { lappend boundary $pin }
-}
+if {$sections != 2} { fail "$out/annotation.rpt has $sections of its two counts" }
 
 # timing
 set failed 0
@@ -128,6 +127,23 @@ report_checks -path_delay max -group_path_count 20 -format end > $out/setup.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold.rpt
 report_checks -path_delay min -fields {slew cap fanout} -digits 1 >> $out/hold.rpt
+
+# boundary pins, as the leaf pins on each port's net inside the partition, since paths never
+# pass through a module's pin; clocks aside
+set boundary {}
+set clock_ports 0
+foreach port [get_pins -of_objects $partitions] {
+  set inside [get_pins -quiet -of_objects [get_nets -quiet [get_full_name $port]]]
+  if {![llength $inside]} continue
+  if {[llength [get_property [lindex $inside 0] clocks]]} {
+    incr clock_ports
+    continue
+  }
+  lappend boundary {*}$inside
+}
+if {$clock_ports < [llength $partitions] || ![llength $boundary]} {
+  fail "$clock_ports clock ports and [llength $boundary] boundary pins found in [llength $partitions] partitions"
+}
 
 # paths through the partitions' pins
 set crossing {}
@@ -141,20 +157,48 @@ foreach slack [list $setup $hold [dict get $crossing setup] [dict get $crossing 
   if {[string is double -strict $slack] && $slack < 0} { set failed 1 }
 }
 
-# unconstrained endpoints
+# unconstrained endpoints, each accounted for by class
 check_setup -unconstrained_endpoints -verbose > $out/unconstrained.rpt
 set unconstrained 0
+set endpoints {}
 set report [open $out/unconstrained.rpt]
 foreach line [split [read $report] \n] {
-  regexp {(\d+) unconstrained endpoint} $line -> unconstrained
+  if {[regexp {There (?:is|are) (\d+) unconstrained endpoint} $line -> unconstrained]} continue
+  if {[regexp {^\s+(\S+)$} $line -> name]} { lappend endpoints $name }
 }
 close $report
-set line [format "%-13s %-3s setup %8s  hold %8s  boundary setup %8s  hold %8s  unconstrained %d  unannotated %d  partial %d" \
-  $mode $corner $setup $hold [dict get $crossing setup] [dict get $crossing hold] $unconstrained $unannotated $partial]
+if {$unconstrained != [llength $endpoints]} {
+  fail "$out/unconstrained.rpt lists [llength $endpoints] of $unconstrained endpoints"
+}
+
+# an endpoint whose every startpoint is an input port lost its paths to the port exception above
+set input_ports [lmap port [all_inputs -no_clocks] { get_full_name $port }]
+set from_ports 0
+set unexplained {}
+foreach name $endpoints {
+  set starts [lmap pin [get_fanin -to [get_pins $name] -startpoints_only -flat] { get_full_name $pin }]
+  set outside 0
+  foreach start $starts {
+    if {$start ni $input_ports} { incr outside }
+  }
+  if {[llength $starts] && !$outside} {
+    incr from_ports
+  } else {
+    lappend unexplained $name
+  }
+}
+set classes "ports $from_ports, unexplained [llength $unexplained]"
+
+set line [format "%-13s %-3s setup %8s  hold %8s  boundary setup %8s  hold %8s  unconstrained %d (%s)  unannotated %d  partial %d" \
+  $mode $corner $setup $hold [dict get $crossing setup] [dict get $crossing hold] $unconstrained $classes $unannotated $partial]
 puts $line
 puts $summary $line
 close $summary
 
 if {$unannotated} { fail "$mode $corner: $unannotated loaded drivers have no parasitics; see $out/annotation.rpt" }
+if {$partial} { fail "$mode $corner: $partial drivers have parasitics in part; see $out/annotation.rpt" }
+if {[llength $unexplained]} {
+  fail "$mode $corner: [llength $unexplained] unconstrained endpoints of no known class, such as [lrange $unexplained 0 4]"
+}
 if {$failed} { fail "$mode $corner has negative slack; see $out" }
 exit 0

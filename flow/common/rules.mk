@@ -1,5 +1,3 @@
-STA ?= sta
-
 # the kit's files of one corner (SS, FF) for the given thresholds
 kit_libs = $(foreach vt,$(1), \
   $(ASAP7_LIBS)/asap7sc7p5t_AO_$(vt)VT_$(2)_nldm_211120.lib.gz \
@@ -39,7 +37,7 @@ flat-timing-%:
 	@rm -rf $(FLAT)/$(flat_mode)/$(flat_corner) && mkdir -p $(FLAT)/$(flat_mode)/$(flat_corner)
 	@$(flat_env) FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_LIBS='$(strip $(call kit_libs,L R SL,$(flat_corner)))' \
 	  FLAT_SDC=$(FLAT_SDC_DIR)/$(flat_mode).sdc FLAT_OUT=$(FLAT)/$(flat_mode)/$(flat_corner) \
-	  $(STA) -no_splash -threads $(FLAT_THREADS) -exit flow/common/flat_timing.tcl > $(FLAT)/$(flat_mode)/$(flat_corner).log 2>&1 \
+	  $(FLAT_TIMER) -no_splash -threads $(FLAT_THREADS) -exit flow/common/flat_timing.tcl > $(FLAT)/$(flat_mode)/$(flat_corner).log 2>&1 \
 	  || { grep '^flat timing: ' $(FLAT)/$(flat_mode)/$(flat_corner).log | tail -1; exit 1; }
 
 # the specification's layout targets of both levels
