@@ -136,7 +136,7 @@ views-eq_partition: $(PARTITION_RESULTS)/6_final.odb
 	  sed '/set_driving_cell/d' constraints/eq_partition/$$sdc > $(PARTITION_BUILD)/views_sdc/$$sdc; done
 	for corner in slow fast; do \
 	  $(partition_orfs) run CORNERS=$$corner RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/views.tcl) \
-	    VIEW_DIR=$(abspath $(PARTITION_VIEWS)) VIEW_SDC=$(abspath $(PARTITION_BUILD))/views_sdc/func.sdc \
+	    VIEW_DIR=$(abspath $(PARTITION_VIEWS)) VIEW_SDC=$(abspath $(PARTITION_BUILD))/views_sdc/layout.sdc \
 	    RUN_LOG_NAME_STEM=views_$$corner || exit 1; \
 	done
 	cp $(PARTITION_RESULTS)/6_final.v $(PARTITION_VIEWS)/eq_partition.v

@@ -7,7 +7,9 @@ set views $::env(VIEW_DIR)
 read_db $::env(RESULTS_DIR)/6_final.odb
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
-# the top's own drivers stand in the top's timing, so the constraints here have none
+# the top's own drivers stand in the top's timing, so the constraints here have none. They are the
+# layout's, which hold no test control by case analysis: func's left bist_enable, scan_en and scan_mode
+# without arcs, and the top never timed its paths into them
 set ::clock_tree_built 1
 read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
