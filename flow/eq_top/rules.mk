@@ -187,3 +187,4 @@ report-eq_top:
 	$(top_orfs) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/report.tcl) \
 	  REPORT_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=report_$(or $(STAGE),3_place) \
 	  > $(TOP_BUILD)/report_$(or $(STAGE),3_place).log 2>&1
+include $(TOP_FLOW)/eco.mk

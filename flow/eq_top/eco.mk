@@ -1,0 +1,21 @@
+# timing ECO on the routed top, from the partitions' current views and the routed parasitics;
+# the stock finish runs first, then again on the repaired database, so that the final database,
+# netlist, parasitics, DEF and GDS all come from it
+TOP_ECO := $(TOP_RESULTS)/6_eco.odb
+
+$(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco.mk \
+  $(TOP_FLOW)/config.mk $(TOP_PARTITION_FILES) $(ROUTER_ECO_FILES) FORCE
+	$(call stamp,$^,$(TOP_THREADS) $(ROUTER_FLOW_VARS) $(ROUTER_ECO_VARS))
+
+# order only on the stock finish: the repair rewrites its files, which must not start the ECO again
+$(TOP_ECO): $(TOP_STAMPS)/eco | $(TOP_RESULTS)/6_final.odb
+	rm -f $@ $(TOP_RESULTS)/6_eco_routed.odb
+	$(top_orfs) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) ECO_DB=$(abspath $(TOP_RESULTS))/6_eco_routed.odb $(ROUTER_ECO_VARS) \
+	  RUN_LOG_NAME_STEM=6_eco > $(TOP_BUILD)/eco.log 2>&1 || { grep '^eco: ' $(TOP_BUILD)/eco.log | tail -4; exit 1; }
+	grep '^eco: ' $(TOP_BUILD)/eco.log
+	cp $(TOP_RESULTS)/6_eco_routed.odb $(TOP_RESULTS)/6_1_fill.odb
+	$(top_orfs) do-6_report do-gds > $(TOP_BUILD)/eco_finish.log 2>&1 || { tail $(TOP_BUILD)/eco_finish.log; exit 1; }
+	$(call top_def,6_final)
+	mv $(TOP_RESULTS)/6_eco_routed.odb $@
+
+finish-eq_top views-eq_top signoff-eq_top: $(TOP_ECO)
