@@ -30,6 +30,18 @@ partitions already placed inside. The views for chip integration are built by
      - ``eq_top``, ``eq_partition``
      - the block's own constraints, for reference and flat timing
 
+Each Liberty view is written in a session of its own corner, without the
+ports' driving cell. The partition's views come from its layout
+constraints, which hold no test control by case analysis, so that every pin
+has its arcs and the top's mode selects among them. On the paths into a
+partition with under 100 ps of hold, the views read at most 3.2 ps more
+hold slack than flat timing (run record Flat timing across the levels).
+
+Flat timing must join each net's parasitics at the partitions' pins, where
+the top's SPEF and the partition's each hold one part of the 632 nets that
+cross them. A timer that keeps only the top's part reads those paths about
+28 ps fast at FF.
+
 Placement and supply
 --------------------
 
