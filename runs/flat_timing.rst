@@ -56,7 +56,11 @@ view lumps the partition's wire into a 7.57 fF pin load. Over every input
 pin of the four copies whose flat hold is under 100 ps, the view reads at
 most 2.7 ps (FF) and 3.2 ps (SS) more hold slack than flat timing. The
 largest gaps, 6.3 ps (FF) and 9.9 ps (SS), are on scan_in paths with over
-670 ps of hold slack. The top's hold margin of 15 ps covers this, so the
+670 ps of hold slack. On the outputs, the fast view's clock-to-output of
+sym_valid in partition 3 (229.5 ps early, 264.2 ps late) reaches the top's
+next gate 3.2 and 3.8 ps later than flat timing, and over all output pins
+the view reads at most 4.9 ps more hold slack, on paths with at least 86 ps
+of flat hold. The top's hold margin of 15 ps covers these gaps, so the
 margin stays as it is.
 
 The views were written from the partition's functional constraints, which
