@@ -5,7 +5,10 @@ Before design work the plan was read against the requirements by reviewers
 who had no part in it. They worked concrete cases through it and reported
 only faults that they could show. A second review of the specification, the
 interface and the arithmetic, as first written, followed the same rules; its
-faults are numbered from 13. The table keeps each fault with its
+faults are numbered from 13. A review of the floorplan revision, which
+reads the top's utilization over its whole die and sizes each channel from
+its own demand, followed after the first full layout; its faults are
+numbered from 30. The table keeps each fault with its
 failing case, its severity, the fix now in the specification, and the test
 or run that covers it. The status column says whether that test or run has
 passed on the current design, as recorded in the run records.
