@@ -2,7 +2,7 @@ CI_OUT := $(BUILD)/ci
 PARTITION_REPORTS := $(PARTITION_BUILD)/reports/asap7/eq_partition/base
 PARTITION_SETTINGS := $(addprefix $(PARTITION_FLOW)/,config.mk floorplan.mk place.mk cts.mk route.mk)
 
-CI_STEPS := ci-model ci-function-top ci-mutants-top ci-function-partition ci-mutants-partition \
+CI_STEPS := ci-model ci-probes ci-function-top ci-mutants-top ci-function-partition ci-mutants-partition \
   ci-place ci-floorplan ci-early-partition ci-equivalence ci-early-top
 
 .PHONY: ci $(CI_STEPS)
@@ -30,6 +30,9 @@ ci-model:
 	cmp $(CI_OUT)/tables/eq_rsqrt_table.sv rtl/eq_rsqrt_table.sv
 	$(PYTHON) tests/gen_cases.py
 	git diff --exit-code --stat tests/cases
+
+# pivot loop, TAP power-up and partial Gram write-backs in the RTL, and the proofs of the mutants shown equivalent
+ci-probes: probes mutant-proofs
 
 # sources, bench and coverage of each level; mutants apart, since they take longest
 ci-function-top:
