@@ -214,18 +214,22 @@ the RTL.
 Timing across levels
 --------------------
 
-``make flat-timing`` times both levels flat: the top's final netlist linked
-with the partition's as a module, the top's parasitics and each partition
-copy's at its instance path, and the top's constraints of each mode, with 5%
-derates (10% on the memories) and propagated clocks, in one session for each
-mode and corner. It fails on a missing input, a loaded net without
-parasitics or any negative slack. Port budgets count from the mean clock
-arrival at the top's own registers, which a flat netlist moves, so the flat
-run leaves port paths to the top's sign-off and judges the paths between
-registers and memories. On the signed-off layouts it meets setup in func
-and scan_shift at SS and FF, and misses hold by 6.1 ps at FF on the MBIST
-address paths from the top into a partition, which each level alone passes;
-this is open, and scan_capture and mbist were not run flat.
+``make flat-timing`` times both levels flat in the router's timer: the
+top's final netlist linked with the partition's as a module, the top's
+parasitics and each partition copy's at its instance path, joined at the
+partitions' pins, and the top's constraints of each mode, with 5% derates
+(10% on the memories) and propagated clocks, in one session for each mode
+and corner. It fails on a missing input, a net whose parasitics come from
+one level only, an unconstrained endpoint of no known class, or any negative
+slack. Port budgets count from the mean clock arrival at the top's own
+registers, which a flat netlist moves, so the flat run leaves port paths to
+the top's sign-off and judges the paths between registers and memories. The
+only unconstrained endpoints are the first flip-flop of each of the top's 20
+chains, which only ``scan_in`` feeds. The hold of ``rst_n`` into the
+partitions in shift mode is checked neither flat nor at either level, since
+the partition's constraints cut it. The results of every mode and corner,
+and the cause of the hold miss that an earlier timer showed, are in the run
+record on flat timing.
 
 ``make targets`` measures the specification's layout targets that the
 sign-off leaves out, from both levels' final layouts: SLVT share, hold-buffer
