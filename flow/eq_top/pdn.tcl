@@ -5,15 +5,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # standard cell grid
-# M8 and M9 straps of each rail repeat at 50 um, so that every bump sits on a strap of its own rail.
+# M8 and M9 straps are as wide as the layers allow (2 um) and a pair repeats every 12.5 um. With straps of
+# 1.6 um every 25 um, each partition's current reached the bumps through too few of them (2.16% at u_partition3).
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid top -layer M7 -width 0.544 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6 -pitch 25.0 -offset 6.0
-add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch 25.0 -offset 6.0
+add_pdn_stripe -grid top -layer M8 -width 2.0 -pitch 12.5 -offset 6.0
+add_pdn_stripe -grid top -layer M9 -width 2.0 -pitch 12.5 -offset 6.0
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
