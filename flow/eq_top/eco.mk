@@ -3,14 +3,20 @@
 # netlist, parasitics, DEF and GDS all come from it
 TOP_ECO := $(TOP_RESULTS)/6_eco.odb
 
+# The flow's repair already holds 15 ps, and the extracted layout loses only a few ps of it. The ECO
+# mends what falls under 5 ps, which covers the largest gap of 3.2 ps found between the partition's
+# fast view and flat timing, so that it adds no buffers to endpoints that are only fractions of a ps
+# under the flow's margin.
+ECO_MARGINS := ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=0
+
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco.mk \
   $(TOP_FLOW)/config.mk $(TOP_PARTITION_FILES) $(ROUTER_ECO_FILES) FORCE
-	$(call stamp,$^,$(TOP_THREADS) $(ROUTER_FLOW_VARS) $(ROUTER_ECO_VARS))
+	$(call stamp,$^,$(TOP_THREADS) $(ROUTER_FLOW_VARS) $(ROUTER_ECO_VARS) $(ECO_MARGINS))
 
 # order only on the stock finish: the repair rewrites its files, which must not start the ECO again
 $(TOP_ECO): $(TOP_STAMPS)/eco | $(TOP_RESULTS)/6_final.odb
 	rm -f $@ $(TOP_RESULTS)/6_eco_routed.odb
-	$(top_orfs) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) ECO_DB=$(abspath $(TOP_RESULTS))/6_eco_routed.odb $(ROUTER_ECO_VARS) \
+	$(top_orfs) run RUN_SCRIPT=$(abspath $(TOP_FLOW)/eco.tcl) ECO_DB=$(abspath $(TOP_RESULTS))/6_eco_routed.odb $(ROUTER_ECO_VARS) $(ECO_MARGINS) \
 	  RUN_LOG_NAME_STEM=6_eco > $(TOP_BUILD)/eco.log 2>&1 || { grep '^eco: ' $(TOP_BUILD)/eco.log | tail -4; exit 1; }
 	grep '^eco: ' $(TOP_BUILD)/eco.log
 	cp $(TOP_RESULTS)/6_eco_routed.odb $(TOP_RESULTS)/6_1_fill.odb

@@ -3,8 +3,8 @@ load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-set hold_margin $::env(HOLD_SLACK_MARGIN)
-set setup_margin $::env(SETUP_SLACK_MARGIN)
+set hold_margin $::env(ECO_HOLD_MARGIN)
+set setup_margin $::env(ECO_SETUP_MARGIN)
 set report_dir $::env(REPORTS_DIR)
 set spef $::env(RESULTS_DIR)/6_eco_input.spef
 

@@ -96,7 +96,8 @@ $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
 place-eq_top: $(TOP_RESULTS)/3_place.odb
 
 # clock tree and timing repair
-$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW)/pre_cts.tcl $(TOP_FLOW)/post_cts.tcl FORCE
+$(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/pre_cts.tcl \
+  $(TOP_FLOW)/post_cts.tcl FORCE
 	$(call stamp,$^,$(TOP_THREADS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
@@ -106,7 +107,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 cts-eq_top: $(TOP_RESULTS)/4_cts.odb
 
 # global route and repair
-$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/south_align.tcl $(TOP_FLOW)/south_tracks.tcl FORCE
+$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/south_align.tcl $(TOP_FLOW)/south_tracks.tcl FORCE
 	$(call stamp,$^,$(TOP_THREADS))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
@@ -116,7 +117,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 grt-eq_top: $(TOP_RESULTS)/5_1_grt.odb
 
 # detailed route and fill
-$(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb FORCE
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/config.mk FORCE
 	$(call stamp,$^,$(TOP_THREADS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
