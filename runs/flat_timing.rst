@@ -118,9 +118,18 @@ resized cells. Only new and resized cells moved, and 1,374
 nets were routed again. The router left no violations, its check of the
 filled layout found none and no wiring fault, and every signal net has wire.
 The ECO, the second finish and the GDS merge took 25 s together, 13 s of
-it in the merge. The
-sign-off's timing group then passed on the ECO'd top with the new views
-(hold +17.8 ps, setup 0 ps on the shift-mode lockup latch).
+it in the merge. On the ECO'd top with the new views, sign-off's timing
+group passed (hold +17.8 ps, setup 0 ps on the shift-mode lockup latch), and
+so did its placement, routing, equivalence, LVS and DRC checks, run one
+group at a time:
+
+::
+
+  PASS  slack        90 of 90 items passed, 173 s
+  PASS  routing      6 of 6 items passed, 84 s
+  PASS  equiv        6 of 6 items passed, 84 s
+  PASS  lvs          7 of 7 items passed, 517 s
+  PASS  drc          3 of 3 items passed, 4789 s
 
 Results
 -------
@@ -216,8 +225,8 @@ Not run
 -------
 
 The TT corner was not timed flat. A whole sign-off of the ECO'd top was not
-run, so its DRC, LVS and antenna checks and the equivalence of the new
-netlist are unchecked. The router's recovery from DRT-1231 in the ECO was
+run: its power, drop, clocks, crossings, simulation and levels checks are
+unchecked on it, and its DRC covered the 232 windows that sign-off draws. The router's recovery from DRT-1231 in the ECO was
 never needed and is untested. The partition's typical view for the top is
 still written from the functional constraints. The hold of rst_n into the
 partitions in shift mode is timed nowhere: the partition's constraints cut
