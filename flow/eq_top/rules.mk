@@ -145,7 +145,7 @@ $(TOP_PARTITION_TYPICAL)/eq_partition_typical.lib: $(TOP_PARTITION_FILES)
 	mkdir -p $(TOP_PARTITION_TYPICAL)
 	$(partition_orfs) run CORNERS=typical TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  RUN_SCRIPT=$(abspath $(PARTITION_FLOW)/views.tcl) VIEW_DIR=$(abspath $(TOP_PARTITION_TYPICAL)) \
-	  VIEW_SDC=$(abspath $(PARTITION_BUILD))/views_sdc/func.sdc RUN_LOG_NAME_STEM=views_typical_for_top \
+	  VIEW_SDC=$(abspath $(PARTITION_BUILD))/views_sdc/layout.sdc RUN_LOG_NAME_STEM=views_typical_for_top \
 	  > $(TOP_BUILD)/partition_typical.log 2>&1
 
 # hand-off: abstract, Liberty per corner, netlist, SPEF, DEF, GDS and the constraints by mode
