@@ -248,8 +248,7 @@ passed on the current design, as recorded in the run records.
      - bench run ``probe-tap-power-up`` (TAP never reset, select and start
        at 1, workload frames); netlist run ``xcheck-tap-eq_top`` (four-state,
        the same registers loaded with 1, TCK stopped)
-     - passed on the RTL and the synthesized top; the routed top is still
-       to run
+     - passed on the RTL, and on the routed top of run eq_top 13
    * - 25
      - ``rst_n`` alone in mid-frame while the source carries on: the
        distributor counts from 0 again, so every later frame is split at the
@@ -326,8 +325,10 @@ passed on the current design, as recorded in the run records.
        column nearest a strap of its own rail. Static IR is run on each new
        outline before it is kept. Centring alone is not enough: it moved
        VDD off the east region's memories (2.74%).
-     - sign-off ir on the layout of run eq_top 10
-     - passed (1.67% VDD, 1.52% VSS)
+     - sign-off ir in whole runs, eq_top 12 and eq_top 13
+     - failed at 2.16% in eq_top 12 (a run of the ir check alone had left
+       out the partitions' power); passed in eq_top 13 after the M8 and M9
+       straps were widened (see that record)
    * - 32
      - An east region of 18.7 um leaves no strip for the memories' pins:
        16.72 um of memory and 1.08 um halos on both sides take 18.88 um, the
@@ -359,5 +360,5 @@ passed on the current design, as recorded in the run records.
        holds the aspect between 1.35 and 1.5 with utilization binding. The
        targets report measures the die's utilization, channels and aspect
        on the final layout.
-     - targets report on the layout of run eq_top 10
-     - passed (51.5%, 109,223 um2, aspect 1.427)
+     - targets report on the layouts of runs eq_top 10 and eq_top 13
+     - passed (52.8% of the die in eq_top 13, 109,223 um2, aspect 1.427)

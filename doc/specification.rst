@@ -430,9 +430,9 @@ width follows its own demand:
 The partitions snap to a 0.048 um grid, so the vertical channel is 2.26 um
 as built and the east region 19.56 um. With the partition at 127.44 x
 191.16 um the die is 276.70 x 394.74 um (109,223 um2), at an aspect of 1.43.
-The routed top of run eq_top 10 holds 4 x 12,948 um2 in the partitions and
-4,500 um2 of its own cells and memories, 51.5% of the die, and the top's own
-density outside the partitions is 38.2%. The bump array is anchored where
+The routed top of run eq_top 13 holds 4 x 13,283 um2 in the partitions and
+4,513 um2 of its own cells and memories, 52.8% of the die, and the top's own
+density outside the partitions is 38.3%. The bump array is anchored where
 each rail keeps six columns and eight rows, every column nearest a strap of
 its own rail, and static IR is run on each new outline before it is kept.
 
@@ -445,6 +445,12 @@ the workload's power, shared as 0.5% inside a partition (from its M6 pins)
 and 1.9% at the top (from bumps at a 50 um pitch per rail on M9 to the
 partitions' pins and the top's cells). Each 256 x 128 counts 2.5 mW and every
 other macro 1.2 mW, all of them active.
+
+The top's M8 and M9 straps are 2 um wide, the widest the layers allow, and a
+pair of them repeats every 12.5 um. Each partition's current enters the top's
+grid near its centre, and the eastern partitions' centres lie 25 um from the
+nearest VDD bump column, so straps of 1.6 um every 25 um gave 2.16% there
+(run eq_top 12). The denser grid gives 1.20% on both rails (run eq_top 13).
 
 Test
 ----

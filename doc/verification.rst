@@ -194,8 +194,7 @@ models and the project's memory models:
   select and start flip-flops loaded with 1 (found by their RTL names), in
   which MBIST select and the memory enables stay 0 after ``rst_n``. It
   failed on the routed top built before the fix (select 1 in 711 of 716
-  cycles) and passes on the synthesized netlist of the fixed RTL. The
-  routed top with the fix was not yet run.
+  cycles) and passes on the routed top of run eq_top 13.
 
 ``make chain-description`` runs both scan simulations and then traces the
 chains again into the chain table of *Richterite-EQ production test*,

@@ -116,6 +116,24 @@ flow's final report otherwise.
      - not run
      - not run
      - ``frame_realignment.rst``
+   * - eq_top 12, with eq_partition 3 rebuilt
+     - ``make signoff`` from an empty build; partition PASS, top FAIL (ir)
+     - +34.4 ps func
+     - 0
+     - +17.2 ps
+     - 4 cells one track over
+     - 0
+     - 276.7 x 394.7 um, 52.8% of the die
+     - ``eq_top_12.rst``
+   * - eq_top 13, with eq_partition 3 rebuilt
+     - ``make signoff`` from an empty build; PASS at both levels
+     - +47.7 ps func (0 ps latch hop in shift)
+     - 0
+     - +11.1 ps
+     - 4 cells one track over
+     - 0
+     - 276.7 x 394.7 um, 52.8% of the die
+     - ``eq_top_13.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the

@@ -73,6 +73,9 @@ The bump array centred on the die put the VDD columns at 18.5 to 243.5 um,
 west of the memories, and static IR failed on VDD at 2.74%. Anchored so that
 every column lies nearest a strap of its own rail (VDD 18.5 to 268.5 um, VSS
 6 to 256 um) both rails keep six columns and the drop is 1.67%.
+That figure came from a run of the ir check alone, which counted only the
+top's own 16.9 mW and not the partitions' power. With the whole workload
+power (125.9 mW) the same grid read 2.16% (eq_top 12).
 
 .. list-table::
    :header-rows: 1
