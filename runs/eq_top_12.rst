@@ -52,8 +52,18 @@ status snapshot registers (167 endpoints), the path broadcast (61) and the
 sample distributor (34). In scan shift, ``clk`` and ``ring_clk`` are one
 waveform, and the top's ``clk`` tree inserts 466 ps at SS against 224 ps
 for ``ring_clk``, so each ``clk`` register that captures ``ring_clk`` data
-needs about 240 ps of delay. Balancing the two trees in the test modes
-would remove most of them; that was not done.
+needs about 240 ps of delay.
+
+A trial after eq_top 13 cut the hold of those crossings into ``D`` pins in
+the layout's constraints, since a shifting flip-flop takes its scan input.
+The share fell to 5.0%, but sign-off's shift mode times the ``D`` pins of the
+scan flip-flops too, because the cell's hold check on ``D`` does not depend
+on its scan enable, and 104 endpoints missed hold by up to 153 ps at SS
+(``u_ring_registers.transfer_config`` to ``u_core_control.command_step[0]``).
+The trial was dropped. An exception for those pins in the shift mode would
+need a proof that each such flip-flop's scan enable is held at 1; balancing
+the two trees in the test modes would also remove most of the buffers.
+Neither was done.
 
 .. list-table::
    :header-rows: 1

@@ -30,7 +30,8 @@ Two items are open and listed in `signoff/pending`:
   specification's 10%. In scan shift `clk` and `ring_clk` are one waveform,
   and the top's `clk` tree inserts about 240 ps more than `ring_clk`'s, so
   each `clk` register that captures `ring_clk` data needs that much hold
-  delay. Balancing the two trees in the test modes was not done;
+  delay, at its `D` pin too, which sign-off times in shift. Balancing the
+  two trees in the test modes was not done;
 - the top's global route ends with four cells one track over the router's
   adjusted capacity, none short of free tracks. Detailed routing is clean.
 
