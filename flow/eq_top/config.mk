@@ -71,6 +71,9 @@ export TOP_PARTITION_CLOCK_DEPTH = 2
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
+# ring_clk's root delay, matched to clk's mean arrival at the top's registers
+export TOP_RING_DELAY_CELL = BUFx2_ASAP7_75t_L
+export TOP_RING_DELAY_MAX = 40
 # The partition's fast view reads hold at most 3.2 ps better than flat timing, and the ECO after routing
 # mends what extraction takes from this margin, so 8 ps is kept here. At 15 ps, hold buffers took 10.9% of
 # the top's cell area against the specification's 10%.

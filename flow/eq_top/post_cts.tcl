@@ -96,6 +96,44 @@ set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# ring_clk delayed at its root to clk's mean arrival, over both corners
+# In scan shift the tester drives clk and ring_clk from one waveform, and the ring's data and the chains pass
+# from ring_clk into clk flip-flops. clk's tree inserts about twice ring_clk's, so without this delay hold repair
+# pads every such crossing by the difference. The two clocks are asynchronous in every other mode.
+set ring_port_net [[$block findBTerm ring_clk] getNet]
+set ring_root [lindex [lmap iterm [$ring_port_net getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }] 0]
+lassign [[$ring_root getInst] getLocation] ring_x ring_y
+set delay_master [[ord::get_db] findMaster $::env(TOP_RING_DELAY_CELL)]
+proc ring_clk_gap {} {
+  set slow [expr {[mean_clock_arrival clk slow] - [mean_clock_arrival ring_clk slow]}]
+  set fast [expr {[mean_clock_arrival clk fast] - [mean_clock_arrival ring_clk fast]}]
+  list [expr {($slow + $fast) / 2}] $slow $fast
+}
+lassign [ring_clk_gap] gap
+set step 0.0
+set count 0
+while {$count < $::env(TOP_RING_DELAY_MAX) && $gap > $step / 2} {
+  set buffer [odb::dbInst_create $block $delay_master clkbuf_ring_delay$count]
+  set net [odb::dbNet_create $block clknet_ring_delay$count]
+  $net setSigType CLOCK
+  foreach iterm [$ring_port_net getITerms] {
+    if {[$iterm isInputSignal]} { $iterm connect $net }
+  }
+  [$buffer findITerm A] connect $ring_port_net
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $ring_x [expr {$ring_y + ($count + 1) * [ord::microns_to_dbu 0.27]}]
+  $buffer setPlacementStatus PLACED
+  global_connect
+  estimate_parasitics -placement
+  set before $gap
+  lassign [ring_clk_gap] gap
+  set step [expr {$before - $gap}]
+  incr count
+}
+lassign [ring_clk_gap] gap slow fast
+puts [format "clock: ring_clk delayed by %d buffers, %.1f ps short of clk at SS, %.1f ps at FF" $count $slow $fast]
+if {$gap < -$step} { error "ring_clk passed clk's mean arrival by [format %.1f [expr {-$gap}]] ps" }
 report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper
