@@ -70,15 +70,20 @@ While ``rst_n`` is low, and for 8 ``clk`` cycles after it rises,
 low. They fall as soon as ``rst_n`` falls, without waiting for a clock edge,
 so no transfer completes at an edge at which ``rst_n`` is low. In the same
 way ``ring_out_valid`` is low while ``ring_rst_n`` is low, and
-``ring_in_valid`` is ignored. A reset of one domain alone never
-corrupts the other domains. A configuration or snapshot transfer that a reset
-interrupts is repeated or dropped as described under Register ring.
+``ring_in_valid`` is ignored. A reset of one domain alone leaves the
+state of the other domains intact, except for the core's copy of
+``CONTROL`` described below. A configuration or snapshot transfer that a
+reset interrupts is repeated or dropped as described under Register ring.
 
 The core keeps its own copy of ``CONTROL``, whose reset value has
 ``ENABLE`` = 0. The ring sends ``CONTROL`` to the core after ``ring_rst_n``
 rises, and again whenever it sees the core leave reset, so after either reset
 the core's copy equals the ring's register within 16 ``ring_clk`` plus 16
 ``clk`` cycles. Until then the core accepts no samples or path lists.
+Because ``ring_rst_n`` returns the ring's ``CONTROL`` to its reset value
+(``ENABLE`` = 1), a ring reset alone opens the sample and path-list ports
+again even where software had cleared ``ENABLE``. Software that keeps the
+core stopped must write ``CONTROL`` again after a ring reset.
 
 Samples in
 ----------

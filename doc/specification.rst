@@ -304,6 +304,14 @@ Uncertainty is 3% of the period for setup and 10 ps for hold in every mode.
 Every mode is closed at the slow and the fast corner with 5% on-chip
 variation.
 
+Because scan shift times ``clk`` and ``ring_clk`` as one waveform, the two
+trees are balanced in the top. ``clk``'s tree is about twice as deep as
+``ring_clk``'s, so a chain of buffers at ``ring_clk``'s root brings its mean
+arrival at the registers to ``clk``'s, averaged over the slow and the fast
+corner. Without it, every ``clk`` register that captures ``ring_clk`` data
+needs about 240 ps of hold delay, and hold buffers exceed 10% of the top's
+cell area.
+
 Port budgets
 ~~~~~~~~~~~~
 

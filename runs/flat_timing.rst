@@ -227,7 +227,9 @@ Not run
 The TT corner was not timed flat. A whole sign-off of the ECO'd top was not
 run: its power, drop, clocks, crossings, simulation and levels checks are
 unchecked on it, and its DRC covered the 232 windows that sign-off draws. The router's recovery from DRT-1231 in the ECO was
-never needed and is untested. The partition's typical view for the top is
-still written from the functional constraints. The hold of rst_n into the
+never needed and is untested. The partition's typical view for the top was
+still written from the functional constraints at the time; it is written
+from the layout constraints since commit 55e4bf7, and eq_top 13 ran the
+whole sign-off on the ECO'd top. The hold of rst_n into the
 partitions in shift mode is timed nowhere: the partition's constraints cut
 its hold, so the views have none, and the flat run cuts the ports.
