@@ -1063,12 +1063,13 @@ module eq_top_tb;
     check_counters("after random frames");
   endtask
 
-  // one strong path with every sample near full scale: symbols exact, no clamp, no saturation
+  // one strong path with every sample near full scale, then seven paths in phase whose z sums
+  // pass 16 bits at the band scale before their last delay: symbols exact, no clamp, no saturation
   task automatic run_headroom();
     load_case("headroom");
-    schedule = '{0, 1};
+    schedule = '{0, 1, 2};
     start_traffic();
-    wait_drain(2);
+    wait_drain(3);
     check_counters("after the headroom frames");
   endtask
 

@@ -270,7 +270,35 @@ def headroom():
     frames = []
     for sample in ((0.9, 0.0), (0.9, 0.9)):
         frames.append(Frame(q16(0.05), [(*gain(0.99), 0, 0)], [(q15(sample[0]), q15(sample[1]))] * 1024))
+
+    # a path of 0.5 holds sg and sb at 0 while six weaker paths in phase add to every z sum, so the
+    # sums before delay 7 pass 16 bits at the band scale, though z itself is rounded 2 bits further
+    paths = [(*gain(0.5), 0, 0)] + [(*gain(0.18), 0, d) for d in range(1, 7)]
+    path_list = {"s2": q16(0.02), "paths": paths}
+    samples = []
+    for k in range(4):
+        y = eq_model.channel_matrix(path_list, k) @ np.full(256, 0.5 + 0.5j)
+        samples += [(q15(v.real), q15(v.imag)) for v in y]
+    frames.append(Frame(q16(0.02), paths, samples))
     return frames
+
+
+# the largest part of a z sum before its last delay, rounded at the band scale
+def partial_z_peak(frame):
+    path_list = {"s2": frame.s2, "paths": frame.paths}
+    sb = eq_model.frame_scales(path_list)[1]
+    peak = 0
+    for k in range(4):
+        h = eq_model.taps(path_list, k)
+        y = frame.samples[256 * k:256 * (k + 1)]
+        for a in range(256):
+            re = im = 0
+            for d in range(min(7, 256 - a)):
+                (hr, hi), (yr, yi) = h[a + d][d], y[a + d]
+                re += hr * yr + hi * yi
+                im += hr * yi - hi * yr
+                peak = max(peak, abs(eq_model.rnd(re, 15 + sb)), abs(eq_model.rnd(im, 15 + sb)))
+    return peak
 
 
 def random_frames(rng):
@@ -434,8 +462,9 @@ def main():
     assert any(frames[3].result["clamps"]) and any(frames[3].result["saturated"])
     assert not any(frames[4].result["saturated"])
 
-    frames = write_case("headroom", headroom(), plain(range(2)))
+    frames = write_case("headroom", headroom(), plain(range(3)))
     assert not any(any(frame.result["saturated"]) or any(frame.result["clamps"]) for frame in frames)
+    assert partial_z_peak(frames[2]) > 32767
 
     # the first frame of the reset case replaces a list, so that a counter is set early
     rng = np.random.default_rng(15)
