@@ -29,7 +29,9 @@ probe-tap-power-up:
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(PROBE_BUILD)/tap_power_up.log && \
 	  grep -q '^TAP power-up: [1-9][0-9]* cycles checked' $(PROBE_BUILD)/tap_power_up.log
 
-# the Gram write-backs before a row is complete, over every run of the bench: none may pass 16 bits
+# the write-backs before a row is complete, over every run of the bench: no band entry may pass
+# 16 bits, and some matched-filter sum must, at the band scale, so that the flag of the last
+# write-back alone is tested
 probe-gram-writes:
 	@mkdir -p $(PROBE_BUILD)/gram
 	@printf '%s\n' $(PROBE_RTL) tb/eq_gram_write_monitor.sv > $(PROBE_BUILD)/gram/files.f
@@ -40,10 +42,14 @@ probe-gram-writes:
 	    > $(PROBE_BUILD)/gram/run$$run.log 2>&1 || failed=1; \
 	  grep -q '^BENCH PASS' $(PROBE_BUILD)/gram/run$$run.log || failed=1; \
 	  test $$(grep -c '^GRAM .* 0 beyond 16 bits' $(PROBE_BUILD)/gram/run$$run.log) -eq 4 || failed=1; \
-	  echo "$$line: $$(grep -c '^GRAM .* 0 beyond 16 bits' $(PROBE_BUILD)/gram/run$$run.log) of 4 partitions within 16 bits"; \
+	  echo "$$line: $$(grep -c '^GRAM .* 0 beyond 16 bits' $(PROBE_BUILD)/gram/run$$run.log) of 4 partitions within 16 bits," \
+	    "z sums beyond 16 bits in $$(grep -c '^FILTER .* [1-9][0-9]* beyond 16 bits' $(PROBE_BUILD)/gram/run$$run.log)"; \
 	done < tb/runs.txt; \
 	grep -h '^GRAM' $(PROBE_BUILD)/gram/run*.log | sed 's/.*largest \([0-9]*\).*/\1/' | sort -n | tail -1 | \
-	  xargs printf 'largest write-back before the last: %s of 32767\n'; \
+	  xargs printf 'largest band write-back before the last: %s of 32767\n'; \
+	largest=$$(grep -h '^FILTER' $(PROBE_BUILD)/gram/run*.log | sed 's/.*largest \([0-9]*\).*/\1/' | sort -n | tail -1); \
+	echo "largest z sum before the last delay, at the band scale: $$largest of 32767"; \
+	test "$${largest:-0}" -gt 32767 || failed=1; \
 	test $$failed -eq 0
 
 # survivors of the partition's mutant draw shown equivalent to the design
