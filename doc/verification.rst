@@ -68,8 +68,11 @@ symbol against the model's output in ``tests/cases/``, which
      - ``rst_n`` at samples 400 and 900 of a frame with the source carrying
        on, each followed by two clean frames
    * - ``headroom``
-     - the review's headroom channel with every sample near full scale; no
-       clamp and no saturation flag
+     - the review's headroom channel with every sample near full scale,
+       then seven paths in phase (0.5 at delay 0, 0.18 at delays 1 to 6)
+       carrying the symbol 0.5 + 0.5j, whose matched-filter sums before
+       delay 7 pass 16 bits at the band scale; no clamp and no saturation
+       flag
 
 The sign-off command runs the bench on the RTL, on the synthesized netlist
 and on the final netlist of each level from three random starts and from
@@ -105,10 +108,13 @@ on anything but ``BENCH PASS``.
      - passes on 62,790 cycles; fails on the RTL before the select was
        armed
    * - ``probe-gram-writes``
-     - every run, with the Gram write-backs before a row is complete held
-       within 16 bits after rounding
-     - 1,294,593 write-backs, the largest 19,946 of 32,767; a copy with
-       the band shift 2 bits short fails
+     - every run, with the band entries written back before their row is
+       complete held within 16 bits after rounding at the band scale, and
+       the matched-filter sums before their last delay rounded at the same
+       scale, of which at least one must pass 16 bits
+     - 1,617,503 band write-backs, the largest 16,384 of 32,767; 404,424
+       sums, the largest 40,899 in the ``headroom`` run and 19,946 in any
+       other; a copy with the band shift 2 bits short fails
 
 Mutants
 -------
@@ -161,10 +167,20 @@ proof did not show them equivalent. The survivors and their answers:
        the whole partition)
    * - partition, ``eq_gram`` line 228, ``back_final``
      - the range 28 to 35 stuck at 1 on lane 1
-     - would flag saturation for a write-back before the last of a row;
-       in every run such write-backs stay below 61% of full scale
-       (``probe-gram-writes``), so no run can catch it. Not proved, and it
-       stays a survivor.
+     - caught by the third frame of the ``headroom`` run. With the mutant
+       applied by hand the run ends with ``FLAGS`` at 0x0F against the
+       expected 0x00, and the RTL passes. The mutant flags every write-back
+       of lane 1 that clips at its shift. The band entries that lane 1
+       writes before their row is complete cannot clip, because a partial
+       diagonal is at most ``E`` and a partial off-diagonal sum at most the
+       geometric mean of two partial diagonals (Cauchy-Schwarz), which
+       keeps every such entry at or below a half. Lane 1 also writes the
+       matched-filter sums, which are compared at the band scale although
+       ``z`` is rounded at ``sz``, 2 bits further when ``sg >= 0``. With
+       one path at 0.5 holding ``sb`` at 0 and weaker paths in phase, these
+       sums pass 16 bits while ``z`` stays clear of saturation. The
+       sign-off's draw has not been run since the case was added, so it
+       still counts this survivor.
 
 ``make mutant-proofs`` runs the four proofs (``tests/proofs``) with
 SymbiYosys on the RTL as it stands. Each checker asserts that the original

@@ -35,8 +35,10 @@ Two items are open and listed in `signoff/pending`:
 - the top's global route ends with four cells one track over the router's
   adjusted capacity, none short of free tracks. Detailed routing is clean.
 
-One partition mutant survivor (`eq_gram`, lane 1 `back_final`) is neither
-killed nor proved equivalent (`doc/verification.rst`). The model's cycle count
+The last partition mutant survivor without an answer (`eq_gram`, lane 1
+`back_final`) is now caught by the third frame of the headroom run in the
+simulator. The sign-off's mutant draw has not been run since
+(`doc/verification.rst`). The model's cycle count
 for three lanes (12,755) is a prediction; no three-lane design was built.
 
 | Target | Specification | Measured | Source |
@@ -64,7 +66,8 @@ The measured counts are now the planned size, and the specification gives
 the reasons (section Size against the estimate).
 
 Figures come from the layouts of commit 55e4bf7, built by `make signoff`
-(run eq_top 13); later commits change only documents and records. The last
+(run eq_top 13); later commits change only documents, records and the
+testbench's headroom case. The last
 RTL change is the MBIST select rule and the frame realignment, both before
 that commit.
 
