@@ -3,6 +3,10 @@ include tools/equivalence.mk
 
 export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
+
+# the run whose layouts stand in $(BUILD): the name given to the sign-off as RUN_NAME, and the commit
+COMMIT := $(shell git rev-parse --short HEAD)
+LAYOUT_RUN = $(shell cat $(BUILD)/run 2> /dev/null)
 OPENROAD := openroad
 PYTHON ?= /usr/bin/python3
 NETLIST_PYTHON ?= $(PYTHON)
@@ -37,34 +41,64 @@ include tests/netlist.mk
 include tests/probes.mk
 include ci.mk
 
-.PHONY: views signoff
+.PHONY: views check-views handoff-parasitics signoff
 
 # hand-off views of both levels
 LEVELS := eq_partition eq_top
 HANDOFF := $(BUILD)/handoff
 HANDOFF_CORNERS := slow fast
-handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .v .spef)
+SPEF_CORNERS := SS FF
+HANDOFF_MODES := func scan_shift scan_capture mbist
+HANDOFF_SDC_eq_partition := interface
+HANDOFF_SDC_eq_top := eq_top
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib) .v \
+  $(foreach corner,$(SPEF_CORNERS),_$(corner).spef)) \
+  $(foreach sdc,$(HANDOFF_MODES) $(HANDOFF_SDC_$(1)),$(HANDOFF)/$(1)/sdc/$(sdc).sdc)
 TOP_VIEWS_RULE := $(shell grep -ls '^views-eq_top *:' $(wildcard flow/*/rules.mk))
 
+# ASAP7 has one set of extraction rules, so the flow's one SPEF stands for both corners until the
+# sign-off's own extraction replaces it. The top's mode files source their shared file beside them,
+# so that they read from any folder.
 views: views-eq_partition
 ifeq ($(TOP_VIEWS_RULE),)
 	@echo "views: no rule views-eq_top in flow/eq_top/rules.mk, so the top has no views"; exit 1
 else
 	$(MAKE) --no-print-directory views-eq_top
 endif
+	for level in $(LEVELS); do \
+	  for corner in $(SPEF_CORNERS); do cp $(HANDOFF)/$$level/$$level.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; done; \
+	  rm $(HANDOFF)/$$level/$$level.spef; \
+	done
+	sed -i 's|^source constraints/eq_top/eq_top.sdc$$|source [file join [file dirname [info script]] eq_top.sdc]|' $(HANDOFF)/eq_top/sdc/*.sdc
+	@$(MAKE) --no-print-directory check-views
+
+check-views:
 	@missing=0; \
 	for file in $(foreach level,$(LEVELS),$(call handoff_files,$(level))); do \
 	  if [ ! -s $$file ]; then echo "views: missing $$file"; missing=1; fi; \
 	done; \
-	for level in $(LEVELS); do \
-	  if ! ls $(HANDOFF)/$$level/sdc/*.sdc > /dev/null 2>&1; then echo "views: no SDC in $(HANDOFF)/$$level/sdc"; missing=1; fi; \
-	done; \
+	if grep -l '^source constraints/' $(HANDOFF)/*/sdc/*.sdc 2> /dev/null; then echo "views: SDC above reads from the project's root"; missing=1; fi; \
+	test $$missing -eq 0 && echo "views: $(words $(foreach level,$(LEVELS),$(call handoff_files,$(level)))) files in $(HANDOFF)"
+
+# the sign-off's extraction of each corner, which is what it timed, in place of the flow's
+SIGNOFF_PARASITICS ?= $(BUILD)/signoff
+
+handoff-parasitics:
+	@missing=0; \
+	for level in $(LEVELS); do for corner in $(SPEF_CORNERS); do \
+	  if [ ! -s $(SIGNOFF_PARASITICS)/$$level/parasitics/$$corner.spef ]; then \
+	    echo "handoff-parasitics: missing $(SIGNOFF_PARASITICS)/$$level/parasitics/$$corner.spef"; missing=1; fi; \
+	done; done; \
 	test $$missing -eq 0
+	for level in $(LEVELS); do for corner in $(SPEF_CORNERS); do \
+	  cp $(SIGNOFF_PARASITICS)/$$level/parasitics/$$corner.spef $(HANDOFF)/$$level/$${level}_$$corner.spef || exit 1; \
+	done; done
+	@$(MAKE) --no-print-directory check-views
 
 # every level rebuilt from nothing to GDS, then the sign-off and the netlist simulations;
 # the checks after the rebuild all run, and any failure fails the target
 # chain-description runs the scan shift of both levels; flat timing and the targets read the sign-off's layouts
-SIGNOFF_CHECKS := $(addprefix signoff-,$(LEVELS)) chain-description xcheck-eq_partition \
+SIGNOFF_CHECKS := $(addprefix signoff-,$(LEVELS)) handoff-parasitics chain-description xcheck-eq_partition \
   mbist-eq_top tap-eq_top xcheck-eq_top xcheck-tap-eq_top flat-timing targets check-floorplan-eq_top
 SIGNOFF_ARGS ?= --record
 
@@ -72,6 +106,8 @@ SIGNOFF_ARGS ?= --record
 
 signoff:
 	rm -rf $(addprefix $(BUILD)/,$(LEVELS) handoff netlist signoff)
+	mkdir -p $(BUILD)
+	echo '$(if $(RUN_NAME),$(RUN_NAME) (commit $(COMMIT)),commit $(COMMIT))' > $(BUILD)/run
 	$(MAKE) --no-print-directory views $(TOP_PARTITION_TYPICAL)/eq_partition_typical.lib
 	@failed=0; \
 	for check in $(SIGNOFF_CHECKS); do \

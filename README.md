@@ -101,7 +101,8 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 | `make route-eq_partition` | the partition through detailed routing |
 | `make views-eq_partition` | the partition's hand-off views for the top |
 | `make route-eq_top` | the top through detailed routing |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF and the SDC of each mode, of both levels in `build/handoff/` |
+| `make handoff-parasitics` | the sign-off's own SPEF of each corner in place of the flow's, once the sign-off has run (part of `make signoff`) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (about an hour on 4 threads) |
 | `make flat-timing` | both levels timed flat in every mode and corner |
 | `make targets` | the specification's layout targets that the sign-off leaves out |
