@@ -6,7 +6,7 @@ kit_libs = $(foreach vt,$(1), \
   $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
   $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
 
-.PHONY: flat-timing targets
+.PHONY: flat-timing targets clock-insertion clock-table
 
 # flat timing of both levels, one session for each mode and corner
 # a sign-off run leaves OUT/layout/final.v and OUT/parasitics/CORNER.spef, where CORNER stands for the corner's name
@@ -39,6 +39,27 @@ flat-timing-%:
 	  FLAT_SDC=$(FLAT_SDC_DIR)/$(flat_mode).sdc FLAT_OUT=$(FLAT)/$(flat_mode)/$(flat_corner) \
 	  $(FLAT_TIMER) -no_splash -threads $(FLAT_THREADS) -exit flow/common/flat_timing.tcl > $(FLAT)/$(flat_mode)/$(flat_corner).log 2>&1 \
 	  || { grep '^flat timing: ' $(FLAT)/$(flat_mode)/$(flat_corner).log | tail -1; exit 1; }
+
+# clock arrival at the top's registers, the partitions' and those on port paths, flat, in every mode and corner
+CLOCKS := $(BUILD)/clocks
+CLOCK_TABLE ?= runs/clock_insertion.txt
+CLOCK_INCLUDE ?= doc/integration_clocks.inc
+CLOCK_GROUPS ?= clk:top,partitions,ports ring_clk:top,ports jtag_tck:top,ports
+
+clock-insertion:
+	@$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(addprefix clock-insertion-,$(FLAT_RUNS))
+	@$(MAKE) --no-print-directory clock-table
+
+clock-insertion-%:
+	@rm -rf $(CLOCKS)/$(flat_mode)/$(flat_corner) && mkdir -p $(CLOCKS)/$(flat_mode)/$(flat_corner)
+	@$(flat_env) FLAT_MODE=$(flat_mode) FLAT_CORNER=$(flat_corner) FLAT_LIBS='$(strip $(call kit_libs,L R SL,$(flat_corner)))' \
+	  FLAT_SDC=$(FLAT_SDC_DIR)/$(flat_mode).sdc FLAT_OUT=$(CLOCKS)/$(flat_mode)/$(flat_corner) \
+	  $(FLAT_TIMER) -no_splash -threads $(FLAT_THREADS) -exit flow/common/clock_insertion.tcl > $(CLOCKS)/$(flat_mode)/$(flat_corner).log 2>&1 \
+	  || { grep '^clock insertion: ' $(CLOCKS)/$(flat_mode)/$(flat_corner).log | tail -1; exit 1; }
+
+clock-table:
+	$(PYTHON) flow/common/clock_table.py --measurements $(CLOCKS) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --expect $(CLOCK_GROUPS) --run '$(LAYOUT_RUN)' --target clock-insertion --table $(CLOCK_TABLE) --include $(CLOCK_INCLUDE)
 
 # the specification's layout targets of both levels
 TARGETS_PARTITION_DEF ?= $(BUILD)/signoff/eq_partition/layout/final.def

@@ -105,6 +105,7 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 | `make handoff-parasitics` | the sign-off's own SPEF of each corner in place of the flow's, once the sign-off has run (part of `make signoff`) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (about an hour on 4 threads) |
 | `make flat-timing` | both levels timed flat in every mode and corner |
+| `make clock-insertion` | clock arrival at the top's, the partitions' and the port registers, flat, in every mode and corner (`runs/clock_insertion.txt`) |
 | `make targets` | the specification's layout targets that the sign-off leaves out |
 | `make probes`, `make mutant-proofs` | the RTL monitors (pivot loop, TAP power-up) and the proofs of the mutants shown equivalent |
 
