@@ -6,7 +6,7 @@ kit_libs = $(foreach vt,$(1), \
   $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
   $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
 
-.PHONY: flat-timing targets clock-insertion clock-table
+.PHONY: flat-timing targets clock-insertion clock-table pin-table power-table
 
 # flat timing of both levels, one session for each mode and corner
 # a sign-off run leaves OUT/layout/final.v and OUT/parasitics/CORNER.spef, where CORNER stands for the corner's name
@@ -60,6 +60,20 @@ clock-insertion-%:
 clock-table:
 	$(PYTHON) flow/common/clock_table.py --measurements $(CLOCKS) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
 	  --expect $(CLOCK_GROUPS) --run '$(LAYOUT_RUN)' --target clock-insertion --table $(CLOCK_TABLE) --include $(CLOCK_INCLUDE)
+
+# ports of the top from its final DEF, for the integration notes
+PIN_TABLE_DEF ?= $(BUILD)/signoff/eq_top/layout/final.def
+PIN_INCLUDE ?= doc/integration_pins.inc
+
+pin-table:
+	$(PYTHON) flow/common/pin_table.py $(PIN_TABLE_DEF) --run '$(LAYOUT_RUN)' --target pin-table --output $(PIN_INCLUDE)
+
+# workload power and static drop of both levels from the sign-off reports, for the integration notes
+POWER_REPORTS ?= $(BUILD)/signoff/eq_partition/report.json $(BUILD)/signoff/eq_top/report.json
+POWER_INCLUDE ?= doc/integration_power.inc
+
+power-table:
+	$(PYTHON) flow/common/power_table.py $(POWER_REPORTS) --run '$(LAYOUT_RUN)' --target power-table --output $(POWER_INCLUDE)
 
 # the specification's layout targets of both levels
 TARGETS_PARTITION_DEF ?= $(BUILD)/signoff/eq_partition/layout/final.def
