@@ -2,114 +2,463 @@ Richterite-EQ integration notes
 ===============================
 
 Richterite-EQ is delivered as one hard macro, ``eq_top``, with the four
-partitions already placed inside. The views for chip integration are built by
-``make views`` into ``build/handoff/``.
+partitions (``u_partition0`` to ``u_partition3``) and the 20 memories placed
+and routed inside. It has one supply and three clocks, and its scan chains,
+memory BIST and IEEE 1149.1 TAP are reached through its own ports. The ports
+and registers are specified in *Richterite-EQ interface*, and the test
+procedures in *Richterite-EQ production test*.
+
+Every figure below names the run whose layouts gave it. The current views
+and tables come from run eq_top 13 (commit 55e4bf7). The tables are
+generated from the layouts and the sign-off reports, and are written again
+by ``make signoff``.
+
+Views
+-----
+
+The views are written to ``build/handoff/LEVEL/`` from the final layouts of
+each level. The chip needs those of ``eq_top``. Those of ``eq_partition`` are
+the views from which the top is built.
 
 .. list-table::
    :header-rows: 1
 
    * - View
-     - Level
+     - Files
+     - Built by
      - Use
    * - GDS
-     - ``eq_top``, ``eq_partition``
-     - merge into the chip
+     - ``eq_top.gds``, ``eq_partition.gds``
+     - ``make views``
+     - merge into the chip; the top's GDS holds the partitions' layout
    * - LEF
-     - ``eq_top``, ``eq_partition``
+     - ``eq_top.lef``, ``eq_partition.lef``
+     - ``make views``
      - placement and routing at the chip level
    * - Liberty at SS and FF
-     - ``eq_top``, ``eq_partition``
+     - ``eq_top_slow.lib`` (SS), ``eq_top_fast.lib`` (FF), and the same
+       for ``eq_partition``
+     - ``make views``
      - chip timing with the block as a black box
    * - netlist
-     - ``eq_top``, ``eq_partition``
+     - ``eq_top.v``, ``eq_partition.v``
+     - ``make views``
      - gate-level simulation and equivalence
-   * - SPEF at each corner
-     - ``eq_top``, ``eq_partition``
+   * - SPEF at SS and FF
+     - ``eq_top_SS.spef``, ``eq_top_FF.spef``, and the same for
+       ``eq_partition``
+     - ``make views``, then ``make handoff-parasitics``
      - flat chip timing
-   * - SDC by mode
-     - ``eq_top``, ``eq_partition``
+   * - DEF
+     - ``eq_top.def``, ``eq_partition.def``
+     - ``make views``
+     - pin and obstruction geometry as routed
+   * - SDC of each mode
+     - ``sdc/func.sdc``, ``sdc/scan_shift.sdc``, ``sdc/scan_capture.sdc``,
+       ``sdc/mbist.sdc``, with ``sdc/eq_top.sdc`` (``sdc/interface.sdc`` for
+       the partition) beside them
+     - ``make views``
      - the block's own constraints, for reference and flat timing
 
-Each Liberty view is written in a session of its own corner, without the
-ports' driving cell. The partition's views come from its layout
-constraints, which hold no test control by case analysis, so that every pin
-has its arcs and the top's mode selects among them. On the paths into a
-partition with under 100 ps of hold, the views read at most 3.2 ps more
-hold slack than flat timing (run record Flat timing across the levels).
+``make signoff`` runs ``make views`` before the sign-off, because the top is
+built from the partition's views, and ``make handoff-parasitics`` after it.
+Both end with a check that fails on any missing or empty view
+(``make check-views``).
+
+Each Liberty view is written in a session of its own corner, from the
+functional constraints without the ports' driving cell, with the clocks
+propagated, so that its arcs hold the block's own insertion delay. The
+partition's views come from its layout constraints, which hold no test
+control by case analysis, so that every pin has its arcs and the top's mode
+selects among them. On the paths into a partition with under 100 ps of hold,
+the views read at most 3.2 ps more hold slack than flat timing (run record
+Flat timing across the levels).
+
+ASAP7 has one set of extraction rules, so both corners' SPEF files hold the
+same parasitics. ``make views`` writes the flow's own extraction under both
+names. ``make handoff-parasitics`` then replaces them with the sign-off's
+extraction of each corner, which is what the sign-off timed, and it fails
+if either level's file is missing.
 
 Flat timing must join each net's parasitics at the partitions' pins, where
 the top's SPEF and the partition's each hold one part of the 632 nets that
 cross them. A timer that keeps only the top's part reads those paths about
 28 ps fast at FF.
 
-Placement and supply
---------------------
+The mode files read their shared file from their own folder. That file takes
+the port budgets' reference register from the sign-off's helper
+``/opt/signoff/sdc.tcl`` (``at_mean_arrival``), so a session that reads the
+SDC needs that file too.
 
-The block uses signal layers up to M7. Its supply grid uses M8 and M9, and
-the chip's bumps must feed VDD and VSS at a 50 um pitch per rail over the
-block, which is how the block's static drop of 1.9% at the top plus 0.5%
-inside a partition was computed. Chip routing must not use M1 to M7 over the
-block.
+Placement
+---------
 
-Samples and the path list enter on the west edge, symbols leave on the east
-edge, and the ring, the TAP, scan, ``clk`` and ``rst_n`` are on the south
-edge.
+The block is a rectangle with its origin at the lower left corner, and its
+pins are fixed at the positions below. Samples and the path list enter on
+the west edge, symbols leave on the east edge, and the ring, the TAP, scan,
+the resets and the three clocks are on the south edge, where the pins stand
+on M7. The west and east pins stand on M4 and M6.
 
-Clocks and resets
------------------
+.. include:: integration_pins.inc
 
-``clk`` runs at 800 MHz and may run at 100 MHz in scan shift. ``ring_clk``
-(100 MHz) and ``jtag_tck`` (25 MHz) are asynchronous to ``clk``. In scan
-shift the tester must drive ``clk`` and ``ring_clk`` with one 10 ns waveform,
-because chains pass from ``ring_clk`` flip-flops into ``clk`` flip-flops.
+Signal layers M2 to M7 are the block's own, and M8 and M9 carry its supply
+grid: straps 2 um wide on both layers, a pair of them every 12.5 um. The
+LEF obstructs M1 to M9 over the whole outline, and in run eq_top 13 the
+obstruction reaches 0.009 um past the south edge and 0.023 um past the north
+edge. The chip places no cell and routes no wire inside that keep-out, and
+reaches every signal pin from outside it on the pin's own layer. The chip's bumps feed VDD and VSS onto the
+M9 straps at a 50 um pitch per rail over the block. The static drop below
+was computed with the bumps at the positions in ``signoff/eq_top_bumps.toml``
+(anchored where each rail keeps six columns and eight rows), and a bump
+array that differs from them must be checked again.
 
-Hold ``rst_n`` low for at least 16 ``clk`` cycles and ``ring_rst_n`` for at
-least 4 ``ring_clk`` cycles, with the clock running. ``jtag_trst_n`` resets
-the TAP with ``jtag_tck`` stopped, and must be low for at least 40 ns.
+Clocks
+------
 
-Port timing
------------
+.. list-table::
+   :header-rows: 1
 
-The block's constraints assume the following share of each period outside
-the block, a BUFx2 driver and a 10 fF load at every port:
+   * - Clock pin
+     - Function, scan capture and MBIST
+     - Scan shift
+   * - ``clk``
+     - 1.25 ns (800 MHz)
+     - 10 ns, the same waveform as ``ring_clk``
+   * - ``ring_clk``
+     - 10 ns (100 MHz), asynchronous to ``clk``
+     - 10 ns, the same waveform as ``clk``
+   * - ``jtag_tck``
+     - 40 ns (25 MHz), asynchronous to ``clk``
+     - stopped, with ``jtag_trst_n`` low
+
+In function the chip supplies ``clk``, ``ring_clk`` and ``jtag_tck`` as
+asynchronous clocks. Every path between them passes a two-flop synchronizer
+or a handshake whose data stand still, and is bounded by a maximum delay
+with no hold check. In scan shift ``clk`` and ``ring_clk`` must be one 10 ns
+waveform from one source, aligned at the block's pins, because the chains
+pass from ``ring_clk`` flip-flops into ``clk`` flip-flops and that crossing
+is timed only as one domain. In scan capture ``clk`` runs at up to 800 MHz
+and ``ring_clk`` at up to 100 MHz, and a capture cycle pulses only one of
+them.
+
+The table below gives the clock arrival at the register clock pins, midway
+between early and late, with each mode's constraints on the flat final
+layouts and the sign-off's parasitics (``make clock-insertion``, which also
+writes ``runs/clock_insertion.txt``). Port registers are those that capture
+from an input or launch to an output on a path that counts from a clock.
+The skew is the spread between the earliest and the latest port register.
+In scan shift and capture the tester's ``rst_n`` is timed against ``clk``,
+and the last partition stage of every chain launches to ``scan_out``, so
+partition registers count as port registers there and the spread grows.
+Resets and other inputs bounded only by a maximum delay are no port paths.
+
+.. include:: integration_clocks.inc
+
+The block's port budgets count from the mean arrival at the top's own
+registers. A chip clock tree that reaches the registers facing the block at
+that mean keeps the budgets below as they stand. The Liberty views carry
+the same delays in their arcs.
+
+Port budgets
+------------
+
+The constraints give each port the share of its clock's period below to the
+outside, against the mean clock arrival at the top's registers, and 0 as
+the minimum. Every input is driven by a BUFx2_ASAP7_75t_R and every output
+loads 10 fF. In scan shift the share is of the 10 ns period.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
+     - Clock
      - Share outside
-   * - ``s_axis_smp_*``
-     - 50% of ``clk``
-   * - ``s_axis_path_*``
-     - 40% of ``clk``
-   * - ``m_axis_sym_*``, including ``m_axis_sym_tready``
-     - 65% of ``clk``
-   * - ``ring_*``
-     - 45% of ``ring_clk``
+   * - ``s_axis_smp_tdata``, ``s_axis_smp_tvalid``, ``s_axis_smp_tlast``,
+       ``s_axis_smp_tready``
+     - ``clk``
+     - 50%
+   * - ``s_axis_path_tdata``, ``s_axis_path_tvalid``, ``s_axis_path_tlast``,
+       ``s_axis_path_tready``
+     - ``clk``
+     - 40%
+   * - ``m_axis_sym_tdata``, ``m_axis_sym_tvalid``, ``m_axis_sym_tlast``,
+       ``m_axis_sym_tready``
+     - ``clk``
+     - 65%
+   * - ``scan_in``
+     - ``clk``
+     - 50%
+   * - ``scan_out``
+     - ``clk``, falling edge
+     - 50%
+   * - ``scan_en``, ``scan_mode``
+     - ``clk``
+     - 20%
+   * - ``ring_in_data``, ``ring_in_valid``, ``ring_out_data``,
+       ``ring_out_valid``
+     - ``ring_clk``
+     - 45%
    * - ``jtag_tms``, ``jtag_tdi``, ``jtag_tdo``, ``jtag_tdo_en``
-     - 50% of ``jtag_tck``, against the rising edge
+     - ``jtag_tck``, rising edge
+     - 50%
+   * - ``rst_n`` in scan shift and capture
+     - ``clk``
+     - 50%
+   * - ``ring_rst_n`` in scan shift and capture
+     - ``ring_clk``
+     - 50%
+
+In function and MBIST the resets are asynchronous and bounded by a maximum
+delay instead (see Timing exceptions). Each chain ends in a lockup latch of
+its partition, which passes the bit on at the falling edge, so ``scan_out``
+is budgeted against that edge.
 
 The symbol port drives the delay-Doppler transform across the die with no
-retiming flip-flop in between, which is why 65% is allowed outside.
-``m_axis_sym_tready`` reaches only a skid register and a FIFO pointer inside
-the block.
+retiming flip-flop between this block and the transform, which is why 65%
+of the period is allowed outside. ``m_axis_sym_tready`` therefore arrives
+with 437 ps left inside the block. It loads only the output register stage
+of the reorder buffer (``tvalid``, ``tlast``, the enables of ``tdata``) and
+the prefetch FIFO's drain pointer. The drain pointer in turn steers the
+reorder memory reads, one cycle later, because reads are issued from
+registered pointers alone, so ``tready`` never reaches a memory pin in the
+same cycle.
+
+Resets
+------
+
+Each reset is asserted asynchronously. ``rst_n`` and ``ring_rst_n`` are
+released through a two-flop synchronizer in their own domain (each
+partition has its own for ``rst_n``), and clear their registers at clock
+edges, because ASAP7 has no scan flip-flop with an asynchronous reset.
+Their minimum lengths must therefore be met with the clock running. In the
+scan modes ``scan_mode`` bypasses the synchronizers, and the tester drives
+the resets directly.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum low time
+     - Domain
+   * - ``rst_n``
+     - 16 ``clk`` cycles, ``clk`` running
+     - ``clk``: the top's core logic and the four partitions
+   * - ``ring_rst_n``
+     - 4 ``ring_clk`` cycles, ``ring_clk`` running
+     - ``ring_clk``: ring node and ring registers
+   * - ``jtag_trst_n``
+     - 40 ns, ``jtag_tck`` may be stopped
+     - ``jtag_tck``: the TAP
+
+``rst_n`` alone clears the top's synchronizer and every partition's at once,
+so ``s_axis_smp_tready``, ``s_axis_path_tready`` and ``m_axis_sym_tvalid``
+fall without a clock edge. The sample distributor, the path-list broadcast,
+the reorder buffer's pointers, the status counters, the MBIST controller and
+its results, the core side of the ring handshakes and every partition's
+state clear at the following ``clk`` edges. After the release the ports stay
+closed for 8 ``clk`` cycles, and until the core's copy of ``CONTROL`` has
+``ENABLE`` set, which the reset clears. The ring side sees the core's reset
+indication fall through its synchronizer and sends ``CONTROL`` again, so the
+copy returns to the ring register's value. A transfer that the reset
+interrupted is acknowledged again once the core leaves reset, and a
+snapshot then returns the cleared counters. The MBIST controller ignores
+``SELECT`` until it has seen it at 0 after the release. The ring registers,
+the TAP and the memory contents are left as they were.
+
+``ring_rst_n`` alone drops ``ring_out_valid`` at once. The ring node and the
+ring registers clear at the following ``ring_clk`` edges: ``CONTROL`` returns
+to 0x01, the snapshot registers to 0, pending commands are dropped, and the
+request to the core falls, so the core drops its acknowledge and completes
+its half of the handshake alone. The transfer's data registers have no reset
+and hold their values for it. After the release the ring sends ``CONTROL``
+to the core, and because its reset value has ``ENABLE`` set, a ring reset
+alone opens the sample and path-list ports again even where ``ENABLE`` had
+been cleared. Nothing else on ``clk`` or ``jtag_tck`` is touched.
+
+``jtag_trst_n`` alone resets the TAP without a clock: Test-Logic-Reset,
+the IDCODE instruction, ``SELECT`` and ``START`` low, ``jtag_tdo`` and
+``jtag_tdo_en`` low and the ``DONE`` synchronizer cleared. ``SELECT`` at 0
+reaches the MBIST controller through its synchronizer on ``clk``: a run in
+progress stops without setting ``DONE``, the memories return to functional
+traffic and the results stay as they were. Nothing on ``clk`` or
+``ring_clk`` is reset. After ``SELECT`` has been 1, ``rst_n`` must be pulsed
+before functional traffic (*Richterite-EQ interface*, section TAP).
 
 TAP
 ---
 
-``jtag_tdo`` and ``jtag_tdo_en`` leave rising-edge flip-flops. IEEE 1149.1
-requires TDO to change on the falling edge of TCK at the chip's pins, so the
-chip's TDO pad stage must retime both on the falling edge of ``jtag_tck``.
-The block has no boundary-scan register. EXTEST and SAMPLE/PRELOAD select
-the bypass register, and the chip's pads carry the boundary scan. The
-IDCODE's manufacturer field is 0 and is to be set at chip level.
+``jtag_tdo`` and ``jtag_tdo_en`` leave rising-edge flip-flops, and the
+constraints give them half of the ``jtag_tck`` period after the rising edge.
+IEEE 1149.1 requires TDO to change on the falling edge of TCK at the chip's
+pins, so the chip's TDO pad stage must retime both on the falling edge of
+``jtag_tck``. The block has no boundary-scan register. EXTEST and
+SAMPLE/PRELOAD select the bypass register, and the chip's pads carry the
+boundary scan. The IDCODE's manufacturer field is 0 and is to be set at chip
+level.
 
-Memories
---------
+Power
+-----
 
-The 20 memories are the kit's fakeram macros, which have a typical timing
-view only. Their timing in every figure of this block carries a 10% derate
-and is an estimate. The kit's behavioural models OR each write into the
-stored word. Every simulation of this block uses the models in
-``tb/models/``, where a write replaces the word and read data holds until the
-next read.
+The block has one supply, VDD and VSS, with no power switch. The sign-off
+takes the power of each level from the final netlist with its parasitics,
+running the testbench's sustained workload (four frames back to back,
+samples and path lists offered in every cycle, ``m_axis_sym_tready`` held
+high) with ``clk`` at 1.25 ns. The top's figure includes the four
+partitions. Static drop is held to 3% per rail at 1.25 times that power,
+which is 2.4% at the workload's power, shared as 0.5% inside a partition
+(from its M6 pins) and 1.9% at the top (from the bumps to the partitions'
+pins and the top's cells).
+
+.. include:: integration_power.inc
+
+Timing exceptions
+-----------------
+
+Every exception in the constraints is listed below with the reason given
+beside it in the SDC. The layout files (``flow.sdc`` of the top and
+``layout.sdc`` of the partition) are used by the layout flow only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Exception
+     - Modes
+     - Reason
+   * - ``set_false_path -setup -to scan_out[*]``
+     - func, scan_capture, mbist, layout
+     - the tester reads ``scan_out`` only while the chains shift, so
+       outside shift its setup carries no data
+   * - ``set_max_delay`` 10 ns ``-from scan_in[*]``
+     - func, scan_capture, mbist, layout
+     - ``scan_en`` is held at 0 outside shift, so no flip-flop takes its scan
+       input. The paths into ``ring_clk`` flip-flops still cross clocks, and
+       keep a bound of one ``ring_clk`` period and their hold check
+   * - ``set_false_path -setup -from rst_n -to`` ``s_axis_smp_tready``,
+       ``s_axis_path_tready``, ``m_axis_sym_tvalid``
+     - scan_shift, scan_capture, layout
+     - a reset forces these outputs low at once, without a clock edge, and
+       the tester never strobes them in the cycle in which it moves a reset
+   * - ``set_false_path -setup -from ring_rst_n -to ring_out_valid``
+     - scan_shift, scan_capture, layout
+     - ``ring_out_valid`` follows ``ring_rst_n`` in the same way
+   * - ``set_max_delay -ignore_clock_latency`` 1.25 ns ``-from rst_n`` to
+       every asynchronous register pin
+     - func, mbist
+     - ``rst_n`` is asserted at any time and released through the top's
+       reset synchronizer
+   * - ``set_max_delay -ignore_clock_latency`` 1.25 ns
+       ``-to u_partition*/rst_n``
+     - func, mbist
+     - each partition takes ``rst_n`` raw into its own reset synchronizer,
+       so the bound ends at its pin
+   * - ``set_false_path -hold -from rst_n``
+     - func, mbist
+     - no hold relation to ``clk`` exists for an asynchronous reset
+   * - ``set_max_delay -ignore_clock_latency`` 10 ns ``-from ring_rst_n``
+     - func, mbist
+     - ``ring_rst_n`` is asserted at any time and released through the
+       ring's reset synchronizer
+   * - ``set_false_path -hold -from ring_rst_n``
+     - func, mbist
+     - no hold relation to ``ring_clk`` exists for an asynchronous reset
+   * - ``set_max_delay -ignore_clock_latency`` 10 ns
+       ``-from jtag_trst_n``
+     - all
+     - ``jtag_trst_n`` clears the TAP at any time, also with ``jtag_tck``
+       stopped
+   * - ``set_false_path -hold -from jtag_trst_n``
+     - all
+     - no hold relation to ``jtag_tck`` exists for an asynchronous reset
+   * - ``set_max_delay -ignore_clock_latency`` 1.25 ns from ``ring_clk``
+       to ``clk``
+     - func, scan_capture, mbist, layout
+     - ring requests and acknowledges pass two-flop synchronizers, and their
+       data stand still while the handshake runs
+   * - ``set_max_delay -ignore_clock_latency`` 1.25 ns from ``clk`` to
+       ``ring_clk``
+     - func, scan_capture, mbist, layout
+     - core acknowledges and snapshot data return to the ring under the same
+       handshake
+   * - ``set_false_path -hold`` between ``ring_clk`` and ``clk``, both ways
+     - func, scan_capture, mbist
+     - the ring and core clocks are asynchronous, so no hold relation exists.
+       The layout pads these crossings for hold as if both clocks ran from
+       one waveform, as they do in scan shift
+   * - ``set_max_delay -ignore_clock_latency`` 1.25 ns from ``jtag_tck``
+       to ``clk``
+     - all
+     - the MBIST select and start bits pass two-flop synchronizers into
+       ``clk``
+   * - ``set_max_delay -ignore_clock_latency`` 1.25 ns from ``clk`` to
+       ``jtag_tck``
+     - all
+     - Capture-DR loads the MBIST status, which stands still once ``DONE``
+       is set
+   * - ``set_false_path -hold`` between ``jtag_tck`` and ``clk``, both ways
+     - all
+     - the test clock and ``clk`` are asynchronous, so no hold relation
+       exists
+   * - ``set_false_path -from scan_mode``
+     - layout
+     - ``scan_mode`` is static within each mode, and every sign-off mode
+       holds it by case analysis. Left timed in the layout, its reset-bypass
+       paths into the ring outputs would bound a ``clk`` input against
+       ``ring_clk``
+   * - partition: ``set_max_delay -ignore_clock_latency`` 500 ps
+       ``-from rst_n``, ``set_false_path -hold -from rst_n``
+     - every partition mode, layout
+     - ``rst_n`` is the raw core reset, asynchronous to ``clk``. Its paths
+       are bounded to 40% of the period from the pin and have no hold check
+
+Each mode also holds the test controls by case analysis:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - Other
+   * - func
+     - 0
+     - 0
+     - partition ``bist_enable`` 0
+   * - scan_shift
+     - 1
+     - 1
+     - partition ``bist_enable`` 0
+   * - scan_capture
+     - 1
+     - 0
+     - partition ``bist_enable`` 0
+   * - mbist
+     - 0
+     - 0
+     - partition ``bist_enable`` 1; the output of the MBIST select
+       synchronizer's last stage at 0, because that flip-flop has only the
+       inverting output, so 0 there is select 1
+
+What the sign-off leaves out
+----------------------------
+
+* The 20 memories are the kit's fakeram macros, which have a typical timing
+  view only. Their timing carries a 10% derate in every mode and corner, in
+  the Liberty views too, and every figure that rests on it is an estimate.
+* ASAP7 has one set of extraction rules, so the slow and fast corners share
+  their parasitics and no RC corner is covered.
+* The hold of ``rst_n`` into the partitions in scan shift is timed nowhere:
+  the partition's constraints cut its hold, so the views have none, and
+  flat timing cuts the ports.
+* Flat timing judges the paths between registers and memories and leaves
+  the port paths to the top's sign-off, where the partitions stand in by
+  their views. The typical corner was not timed flat.
+* ASAP7 has no antenna rules, so the sign-off's antenna check does not
+  apply (reported as not applicable at both levels).
+* The kit's behavioural memory models OR each write into the stored word.
+  Every simulation of this block uses the models in ``tb/models/``, where a
+  write replaces the word and read data holds until the next read.
+
+Two items of the specification are open in ``signoff/pending``: hold
+buffers take 10.4% of the top's own cell area against 10%, and the top's
+global route ends with four cells one track over the router's adjusted
+capacity, with detailed routing clean.
