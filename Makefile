@@ -5,7 +5,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 BUILD := build
 
 # the run whose layouts stand in $(BUILD): the name given to the sign-off as RUN_NAME, and the commit
-COMMIT := $(shell git rev-parse --short HEAD)
+COMMIT := $(shell git rev-parse --short HEAD 2> /dev/null)
 LAYOUT_RUN = $(shell cat $(BUILD)/run 2> /dev/null)
 OPENROAD := openroad
 PYTHON ?= /usr/bin/python3
