@@ -104,10 +104,13 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 | `make route-eq_partition` | the partition through detailed routing |
 | `make views-eq_partition` | the partition's hand-off views for the top |
 | `make route-eq_top` | the top through detailed routing |
-| `make views` | GDS, LEF, Liberty, netlist, SPEF and SDC of both levels in `build/handoff/` |
+| `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF and the SDC of each mode, of both levels in `build/handoff/` |
+| `make handoff-parasitics` | the sign-off's own SPEF of each corner in place of the flow's, once the sign-off has run (part of `make signoff`) |
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (about an hour on 4 threads) |
 | `make flat-timing` | both levels timed flat in every mode and corner |
+| `make clock-insertion` | clock arrival at the top's, the partitions' and the port registers, flat, in every mode and corner (`runs/clock_insertion.txt`) |
 | `make targets` | the specification's layout targets that the sign-off leaves out |
+| `make pin-table`, `make power-table` | the top's ports from its final DEF, and both levels' workload power and static drop from the sign-off reports, as tables for the integration notes |
 | `make probes`, `make mutant-proofs` | the RTL monitors (pivot loop, TAP power-up) and the proofs of the mutants shown equivalent |
 
 `build/` is not committed. Each stage saves its database and redoes itself
