@@ -2,6 +2,10 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_route.odb 5_route.sdc
 set_propagated_clock [all_clocks]
 
+# the cells that the flow bars stay barred here; a hold buffer from them once drove a memory pin
+# beyond its capacitance limit
+set_dont_use $::env(DONT_USE_CELLS)
+
 set block [ord::get_db_block]
 set hold_margin $::env(ECO_HOLD_MARGIN)
 set setup_margin $::env(ECO_SETUP_MARGIN)
@@ -157,4 +161,13 @@ if {$open} { fail "$open nets without wires" }
 
 extract $::env(RESULTS_DIR)/6_eco.spef
 worst after
+
+# no slew or capacitance beyond the limits
+set slews [sta::max_slew_violation_count]
+set capacitances [sta::max_capacitance_violation_count]
+puts "eco: $slews slew and $capacitances capacitance violations"
+if {$slews || $capacitances} {
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/6_eco_electrical.rpt
+  fail "slew or capacitance beyond the limits; see $report_dir/6_eco_electrical.rpt"
+}
 write_db $::env(ECO_DB)
