@@ -458,7 +458,7 @@ What the sign-off leaves out
   Every simulation of this block uses the models in ``tb/models/``, where a
   write replaces the word and read data holds until the next read.
 
-Two items of the specification are open in ``signoff/pending``: hold
-buffers take 10.4% of the top's own cell area against 10%, and the top's
-global route ends with four cells one track over the router's adjusted
-capacity, with detailed routing clean.
+One item of the plan is open in ``signoff/pending``: the top's global
+route ends with a few cells one track over the router's adjusted capacity,
+three of them in the central channel, with free tracks in every one and
+detailed routing clean.

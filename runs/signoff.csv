@@ -14,16 +14,16 @@ eq_partition,synth_cells,51843
 eq_partition,timed_endpoints,94193
 eq_partition,wire_length_um,486343
 eq_top,bench_frame_cycles,14859
-eq_top,cell_area_um2,1703.69
+eq_top,cell_area_um2,1682.75
 eq_top,core_area_um2,109074
 eq_top,die_area_um2,109223
 eq_top,excepted_endpoints,5604
 eq_top,exceptions,28
-eq_top,hold_slack_ns,0.011082
+eq_top,hold_slack_ns,0.011715
 eq_top,max_delays_ns,11.25
 eq_top,period_ns,1.25
-eq_top,power_mw,125.866
+eq_top,power_mw,125.864
 eq_top,setup_slack_ns,0
 eq_top,synth_cells,8260
 eq_top,timed_endpoints,21585
-eq_top,wire_length_um,157348
+eq_top,wire_length_um,156951
