@@ -120,7 +120,7 @@ Mutants
 -------
 
 Both draws pass their bars on the current RTL: the top's with 26 of 30 and
-20 of 20 caught, the partition's with 27 of 30 and 18 of 20. The sign-off
+20 of 20 caught, the partition's with 27 of 30 and 19 of 20 (eq_top 19). The sign-off
 command counts the four mutants proved below as survivors, because its own
 proof did not show them equivalent. The survivors and their answers:
 
@@ -179,8 +179,7 @@ proof did not show them equivalent. The survivors and their answers:
        ``z`` is rounded at ``sz``, 2 bits further when ``sg >= 0``. With
        one path at 0.5 holding ``sb`` at 0 and weaker paths in phase, these
        sums pass 16 bits while ``z`` stays clear of saturation. The
-       sign-off's draw has not been run since the case was added, so it
-       still counts this survivor.
+       sign-off's draw in eq_top 19 caught it with this run.
 
 ``make mutant-proofs`` runs the four proofs (``tests/proofs``) with
 SymbiYosys on the RTL as it stands. Each checker asserts that the original

@@ -134,6 +134,60 @@ flow's final report otherwise.
      - 0
      - 276.7 x 394.7 um, 52.8% of the die
      - ``eq_top_13.rst``
+   * - eq_top 14, ``ring_clk`` delayed at its root
+     - routed and ECO'd from the floorplan on eq_top 13's views; targets report
+     - +55.4 ps at SS, ECO's timer
+     - 0
+     - +11.9 ps, ECO's timer
+     - 11 cells one track over
+     - 0 router
+     - 276.7 x 394.7 um; hold buffers 8.4%
+     - ``eq_top_14.rst``
+   * - eq_top 15, placer aiming at 90% of route capacity
+     - global route
+     - not timed
+     -
+     -
+     - 6 cells one track over
+     -
+     - 276.7 x 394.7 um
+     - ``eq_top_14.rst``
+   * - eq_top 16, ring cells west of the crossing
+     - global route, FAIL
+     - not timed
+     -
+     -
+     - 849 cells, 1,275 tracks
+     -
+     - 276.7 x 394.7 um
+     - ``eq_top_14.rst``
+   * - eq_top 17, with eq_partition 3 rebuilt
+     - ``make signoff`` from an empty build; partition PASS, top FAIL (electrical), stopped in DRC
+     - not kept
+     - not kept
+     - not kept
+     - 11 cells one track over
+     - not finished
+     - 276.7 x 394.7 um
+     - ``eq_top_17.rst``
+   * - eq_top 18, ``ring_clk`` balanced from global routes
+     - routed and ECO'd; ECO's figures
+     - +49.9 ps at SS
+     - 0
+     - +11.0 ps after 309 ECO buffers
+     - 2 cells one track over
+     - 0 router
+     - 276.7 x 394.7 um
+     - ``eq_top_14.rst``
+   * - eq_top 19, with eq_partition 3 rebuilt
+     - ``make signoff`` from an empty build; PASS at both levels, all project checks; ``--release`` runs
+     - +63.9 ps func (0 ps latch hop in shift)
+     - 0
+     - +11.7 ps
+     - 11 cells one track over (open)
+     - 0
+     - 276.7 x 394.7 um, 52.8% of the die; hold buffers 9.3%
+     - ``eq_top_19.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the
