@@ -137,7 +137,9 @@ or a handshake whose data stand still, and is bounded by a maximum delay
 with no hold check. In scan shift ``clk`` and ``ring_clk`` must be one 10 ns
 waveform from one source, aligned at the block's pins, because the chains
 pass from ``ring_clk`` flip-flops into ``clk`` flip-flops and that crossing
-is timed only as one domain. In scan capture ``clk`` runs at up to 800 MHz
+is timed only as one domain. For that crossing ``ring_clk``'s tree carries a
+chain of buffers at its root, which brings its registers to ``clk``'s mean
+arrival at the top's registers. In scan capture ``clk`` runs at up to 800 MHz
 and ``ring_clk`` at up to 100 MHz, and a capture cycle pulses only one of
 them.
 

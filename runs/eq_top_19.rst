@@ -28,9 +28,16 @@ the pin and power tables. Their lines are in ``netlist_simulations.txt``,
 ``flat_timing.txt`` and ``clock_insertion.txt``.
 
 Afterwards ``signoff run --release`` was run on each level into
-``build/signoff-release/``, one level at a time. The partition passed with
-the record check against this run's figures. The top's result is in
-``eq_top_19_release.txt``.
+``build/signoff-release/``, one level at a time. Both passed, with the
+record check against this run's figures and, at the top, the levels check
+on the partition's run::
+
+  SIGNOFF PASS eq_partition: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS eq_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The summaries are in ``eq_top_19_release.txt`` and
+``eq_top_19_partition_release.txt``. The open overflow row in
+``signoff/pending`` is the project's own, which the sign-off does not judge.
 
 .. list-table::
    :header-rows: 1

@@ -32,10 +32,12 @@ and its power-up check, the four-state checks of both levels, flat timing of
 both levels in all four modes at SS and FF, the clock arrival table, the
 targets report (all 12 targets met) and the top's floorplan check
 (`runs/netlist_simulations.txt`, `runs/flat_timing.txt`,
-`runs/clock_insertion.txt`). `signoff run --release` then passed on the
-partition; the top's release result is in `runs/eq_top_19_release.txt`.
+`runs/clock_insertion.txt`). `signoff run --release` then gave SIGNOFF PASS
+at both levels on the same layouts (`runs/eq_top_19_release.txt`,
+`runs/eq_top_19_partition_release.txt`).
 
-One item of the plan is open and listed in `signoff/pending`. The top's
+One item of the plan is open and listed in `signoff/pending`, as a row of
+the project's own that the sign-off command does not judge. The top's
 global route ends with 11 cells one track over the router's adjusted
 capacity, 3 of them in the central channel at x = 156 um, where the plan
 asks for none. Every such cell has free tracks, and detailed routing is
