@@ -249,3 +249,31 @@ record on flat timing.
 sign-off leaves out, from both levels' final layouts: SLVT share, hold-buffer
 area (the repair step's ``holdN`` instances), utilization, channel width,
 aspect and the balance of the 20 chains.
+
+Known weaknesses
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Weakness
+     - Effect
+   * - the simulator exits with 0 after ``BENCH FAIL``
+     - every make target and the sign-off judge the ``BENCH PASS`` line, so
+       a script that reads only the exit code would miss a failure
+   * - the bound that keeps band entries below half of full scale before
+       their row is complete is argued, not proved
+     - the top's draw keeps the ``eq_gram`` ``back_final`` survivor on that
+       argument
+   * - the hold of ``rst_n`` into the partitions in scan shift is timed
+       nowhere
+     - a hold miss there would show only in silicon scan tests
+   * - the stages' stamps hold absolute paths of the router's settings
+     - make run from another checkout redoes the top from its floorplan,
+       which gives the same layout but costs the time
+   * - the final GDS holds dates
+     - a rebuilt GDS never equals an earlier one byte for byte; the DEF and
+       netlists do
+   * - the clock arrival table counts port registers by its own rule
+     - it finds 197 ``clk`` port registers in func where the sign-off's
+       clocks check finds 181; the two were not reconciled
