@@ -267,7 +267,7 @@ Known weaknesses
        argument
    * - the hold of ``rst_n`` into the partitions in scan shift is timed
        nowhere
-     - a hold miss there would show only in silicon scan tests
+     - no check of this project would find a hold miss there
    * - the stages' stamps hold absolute paths of the router's settings
      - make run from another checkout redoes the top from its floorplan,
        which gives the same layout but costs the time
