@@ -146,13 +146,14 @@ them.
 The table below gives the clock arrival at the register clock pins, midway
 between early and late, with each mode's constraints on the flat final
 layouts and the sign-off's parasitics (``make clock-insertion``, which also
-writes ``runs/clock_insertion.txt``). Port registers are those that capture
-from an input or launch to an output on a path that counts from a clock.
-The skew is the spread between the earliest and the latest port register.
-In scan shift and capture the tester's ``rst_n`` is timed against ``clk``,
-and the last partition stage of every chain launches to ``scan_out``, so
-partition registers count as port registers there and the spread grows.
-Resets and other inputs bounded only by a maximum delay are no port paths.
+writes ``runs/clock_insertion.txt``). Port registers are the top's own
+registers that capture from an input or launch to an output on a path that
+counts from a clock, which is the rule of the sign-off's clocks check, and
+the counts of both agree in every mode. Resets and other inputs bounded only
+by a maximum delay are no port paths, and neither is a path into a scan input
+(``SI``) while the mode holds ``scan_en`` at 0. In func this leaves out the
+first flip-flop of 17 chains, which only ``scan_in`` reaches. The skew is
+the spread between the earliest and the latest port register.
 
 .. include:: integration_clocks.inc
 
@@ -448,12 +449,14 @@ What the sign-off leaves out
   the Liberty views too, and every figure that rests on it is an estimate.
 * ASAP7 has one set of extraction rules, so the slow and fast corners share
   their parasitics and no RC corner is covered.
-* The hold of ``rst_n`` into the partitions in scan shift is timed nowhere:
-  the partition's constraints cut its hold, so the views have none, and
-  flat timing cuts the ports.
-* Flat timing judges the paths between registers and memories and leaves
-  the port paths to the top's sign-off, where the partitions stand in by
-  their views. The typical corner was not timed flat.
+* The partition's constraints cut the hold of ``rst_n``, so its views have
+  none. In the scan modes, where the tester drives ``rst_n`` into the
+  partitions directly, flat timing times that hold. The removal at the
+  partitions' reset synchronizer stages is not judged there, since
+  ``scan_mode`` selects ``rst_n`` past them.
+* Apart from ``rst_n`` in the scan modes, flat timing judges the paths
+  between registers and memories and leaves the port paths to the top's
+  sign-off, where the partitions stand in by their views. The typical corner was not timed flat.
 * ASAP7 has no antenna rules, so the sign-off's antenna check does not
   apply (reported as not applicable at both levels).
 * The kit's behavioural memory models OR each write into the stored word.

@@ -406,8 +406,14 @@ cell and macro of both levels, those inside the four partitions included,
 over the die area. Taps, fill and decaps are left out at both levels. The
 top's own cells and memories over the die less the partitions' footprints
 are reported beside it for information. The requirement sets the outline at
-52% with channels of 12 um at most, and four partitions of 1.5:1 that are
-never turned give an aspect ratio between 1.35 and 1.5.
+52% with channels of 12 um at most.
+
+The requirement asks for a near-square top, which is read as an aspect ratio
+between 1.35 and 1.5. A hardened partition keeps the direction of its gates,
+so it can be mirrored or turned by 180 degrees but never by 90. Two rows of
+two partitions of 1.5:1, all standing upright, therefore give a die of about
+1.5:1, and the east region, which widens the die only, brings it down to
+1.43.
 
 For partitions of ``w`` x ``h`` the die is ``2w + c_v + E`` wide and
 ``2h + c_h + s`` high, each width rounded to the site and row grid. Each

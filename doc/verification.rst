@@ -239,9 +239,14 @@ slack. Port budgets count from the mean clock arrival at the top's own
 registers, which a flat netlist moves, so the flat run leaves port paths to
 the top's sign-off and judges the paths between registers and memories. The
 only unconstrained endpoints are the first flip-flop of each of the top's 20
-chains, which only ``scan_in`` feeds. The hold of ``rst_n`` into the
-partitions in shift mode is checked neither flat nor at either level, since
-the partition's constraints cut it. The results of every mode and corner,
+chains, which only ``scan_in`` feeds. In both scan modes the tester drives
+``rst_n`` straight into the partitions, whose constraints cut its hold, so
+the flat run times that hold itself, against the mean ``clk`` arrival at the
+top's own registers as the top's budget counts it. Only the removal at the
+two stages of each partition's reset synchronizer is left out there, because
+``scan_mode`` selects ``rst_n`` past them. The script finds those stages
+itself, as the registers from which every path ends at another such stage,
+and fails if none remain to be judged. The results of every mode and corner,
 and the cause of the hold miss that an earlier timer showed, are in the run
 record on flat timing.
 
@@ -265,15 +270,9 @@ Known weaknesses
        their row is complete is argued, not proved
      - the top's draw keeps the ``eq_gram`` ``back_final`` survivor on that
        argument
-   * - the hold of ``rst_n`` into the partitions in scan shift is timed
-       nowhere
-     - no check of this project would find a hold miss there
    * - the stages' stamps hold absolute paths of the router's settings
      - make run from another checkout redoes the top from its floorplan,
        which gives the same layout but costs the time
    * - the final GDS holds dates
      - a rebuilt GDS never equals an earlier one byte for byte; the DEF and
        netlists do
-   * - the clock arrival table counts port registers by its own rule
-     - it finds 197 ``clk`` port registers in func where the sign-off's
-       clocks check finds 181; the two were not reconciled

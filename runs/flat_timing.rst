@@ -211,6 +211,26 @@ the top's sign-off meets them. The port paths that cross a partition's pin
 (rst_n into the reset synchronizers, the partitions' lockup latches to
 scan_out) had at least +24.9 ps of hold and +1,026 ps of setup that way.
 
+rst_n in the scan modes
+-----------------------
+
+Since release 1.0 the flat run keeps rst_n uncut in scan shift and scan
+capture and times its hold into the partitions, against the top register
+whose clk arrival is nearest the mean over the top's own registers. On the
+layouts of eq_top 19 the first version failed both modes at FF:
+
+.. code-block:: text
+
+   u_partition3/u_reset_sync.stage1$_DFF_PN0_/RESETN (DFFASRHQNx1_ASAP7_75t_R)  418.48  375.75  -42.73 (VIOLATED)
+   u_partition2/u_reset_sync.stage1$_DFF_PN0_/RESETN (DFFASRHQNx1_ASAP7_75t_R)  420.47  391.99  -28.48 (VIOLATED)
+
+Every miss was the removal at a stage of a partition's reset synchronizer,
+which scan_mode bypasses, so those stages drive nothing in the scan modes.
+The run now leaves out the stages from which every path ends at another
+such stage (8 pins), and times the other 732 endpoints: +40.4 ps at FF in
+both scan modes, the worst at the synchronous reset of a partition's
+bist_fail register.
+
 Checks seen to fail
 -------------------
 
@@ -230,6 +250,4 @@ unchecked on it, and its DRC covered the 232 windows that sign-off draws. The ro
 never needed and is untested. The partition's typical view for the top was
 still written from the functional constraints at the time; it is written
 from the layout constraints since commit 55e4bf7, and eq_top 13 ran the
-whole sign-off on the ECO'd top. The hold of rst_n into the
-partitions in shift mode is timed nowhere: the partition's constraints cut
-its hold, so the views have none, and the flat run cuts the ports.
+whole sign-off on the ECO'd top.

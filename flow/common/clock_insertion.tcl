@@ -21,8 +21,10 @@ foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
 }
 if {![dict size $arrivals]} { fail "no register has a clock arrival" }
 
-# registers that capture from an input or launch to an output, on the mode's paths that count from a clock;
-# resets and other inputs that are bounded only by a maximum delay are no port paths here
+# the top's registers that capture from an input or launch to an output, on the mode's paths that count
+# from a clock, as the sign-off's clocks check counts them. Resets and other inputs that are bounded only by a
+# maximum delay are no port paths here, nor is a path into a scan input whose enable the mode holds at 0
+set partition_names [lmap partition $partitions { get_full_name $partition }]
 set port_registers {}
 foreach min_max {max min} {
   set ends [concat \
@@ -30,8 +32,14 @@ foreach min_max {max min} {
     [find_timing_paths -to [all_outputs] -path_delay $min_max -group_path_count 1000000 -endpoint_path_count 1000 -unique_paths_to_endpoint]]
   foreach end $ends {
     if {[$end source_clk] eq "NULL"} continue
-    foreach pin [list [[$end vertex] pin] [$end startpoint]] {
+    set end_pin [[$end vertex] pin]
+    if {[regexp {^(.*)/SI$} [get_full_name $end_pin] -> flop]} {
+      set enable [sta::find_pin $flop/SE]
+      if {$enable ne "NULL" && [sta::pin_sim_logic_value $enable] eq "0"} continue
+    }
+    foreach pin [list $end_pin [$end startpoint]] {
       set name [get_full_name [$pin instance]]
+      if {[lindex [split $name /] 0] in $partition_names} continue
       if {[dict exists $clock_pin $name]} { dict set port_registers [dict get $clock_pin $name] 1 }
     }
   }
@@ -39,7 +47,6 @@ foreach min_max {max min} {
 if {![dict size $port_registers]} { fail "no register lies on a port path" }
 
 # top, partitions and port registers of each clock
-set partition_names [lmap partition $partitions { get_full_name $partition }]
 set summary [open $out/insertion.txt w]
 dict for {clock pins} $arrivals {
   set groups {top {} partitions {} ports {}}

@@ -14,7 +14,13 @@ source [file join [file dirname [info script]] flat_design.tcl]
 # port budgets count from the mean clock arrival at the top's own registers, and a flat netlist adds
 # the partitions' later registers to that mean. Timed flat, outputs then miss hold that the top's
 # sign-off meets, so the ports stay the top's own check
-set_false_path -from [all_inputs -no_clocks]
+set cut_inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {$mode in {scan_shift scan_capture} && [get_full_name $port] eq "rst_n"} continue
+  lappend cut_inputs $port
+}
+if {$mode in {scan_shift scan_capture}} { set_false_path -setup -from [get_ports rst_n] }
+set_false_path -from $cut_inputs
 set_false_path -to [all_outputs]
 
 # the top's constraints derate only the top's memories, so every memory gets its derate here
@@ -60,6 +66,84 @@ foreach line [split [read $report] \n] {
 close $report
 if {$sections != 2} { fail "$out/annotation.rpt has $sections of its two counts" }
 
+# in the scan modes the tester drives rst_n, and the partitions take it unsynchronized, so its hold into
+# them is timed here, against the mean clk arrival at the top's own registers as the top's budget counts it.
+# The partitions' constraints cut that hold, and the top's sign-off sees the partitions only as views
+set reset_hold none
+if {$mode in {scan_shift scan_capture}} {
+  set partition_names [lmap partition $partitions { get_full_name $partition }]
+  set found [::clock_arrival::sinks clk]
+  if {[dict size $found] != 1} { fail "clk has arrivals at [dict size $found] corners, not one" }
+  set top_arrivals {}
+  dict for {pin latency} [lindex $found 1] {
+    if {[lindex [split [get_full_name $pin] /] 0] ni $partition_names} { dict set top_arrivals $pin $latency }
+  }
+  if {![dict size $top_arrivals]} { fail "no top register has a clk arrival" }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $top_arrivals]] / [dict size $top_arrivals]}]
+  set reference ""
+  dict for {pin latency} $top_arrivals {
+    if {$reference eq "" || abs($latency - $mean) < $offset} {
+      set reference $pin
+      set offset [expr {abs($latency - $mean)}]
+    }
+  }
+  set_input_delay -clock clk -reference_pin $reference -min 0 [get_ports rst_n]
+
+  set reset_pins {}
+  foreach name $partition_names {
+    lappend reset_pins {*}[get_pins -quiet -of_objects [get_nets -quiet $name/rst_n] -filter "direction == input"]
+  }
+  if {[llength $reset_pins] < [llength $partitions]} { fail "[llength $reset_pins] loads of rst_n found in [llength $partitions] partitions" }
+  set ends [find_timing_paths -path_delay min -from [get_ports rst_n] -through $reset_pins -group_path_count 1000000 -endpoint_path_count 1]
+  if {![llength $ends]} { fail "no hold path from rst_n into the partitions" }
+
+  # scan_mode selects rst_n past each partition's reset synchronizer, so its stages drive nothing here and
+  # their removal is not judged. A stage counts as bypassed only if every path from it ends at another
+  # bypassed stage, so the search runs until the set stops growing
+  set stages {}
+  foreach end $ends {
+    if {[regexp {^(.*)/(RESETN|SETN)$} [get_full_name [[$end vertex] pin]] -> flop]} { dict set stages $flop 1 }
+  }
+  set bypassed_flops {}
+  set growing 1
+  while {$growing} {
+    set growing 0
+    foreach flop [dict keys $stages] {
+      if {[dict exists $bypassed_flops $flop]} continue
+      set inside 1
+      foreach path [find_timing_paths -from [sta::find_pin $flop/CLK] -path_delay min_max -group_path_count 1000 -endpoint_path_count 1] {
+        set target [get_full_name [[$path vertex] pin]]
+        if {![regexp {^(.*)/[^/]+$} $target -> target_flop] || ![dict exists $bypassed_flops $target_flop]} { set inside 0 }
+      }
+      if {$inside} {
+        dict set bypassed_flops $flop 1
+        set growing 1
+      }
+    }
+  }
+  set judged {}
+  set bypassed {}
+  foreach end $ends {
+    set name [get_full_name [[$end vertex] pin]]
+    if {[regexp {^(.*)/(RESETN|SETN)$} $name -> flop] && [dict exists $bypassed_flops $flop]} {
+      lappend bypassed [[$end vertex] pin]
+      continue
+    }
+    lappend judged $end
+  }
+  if {[llength $bypassed]} { set_false_path -hold -from [get_ports rst_n] -to $bypassed }
+  if {![llength $judged]} { fail "every hold path from rst_n ends at a bypassed stage" }
+  set worst [[lindex $judged 0] slack]
+  foreach end $judged { set worst [expr {min($worst, [$end slack])}] }
+  set reset_hold [format %.1f [expr {$worst * 1e12}]]
+  set bypass_file [open $out/reset_bypassed.txt w]
+  puts $bypass_file [join [lmap pin $bypassed { get_full_name $pin }] \n]
+  close $bypass_file
+  puts "flat timing: rst_n hold into the partitions against [get_full_name $reference] (mean [format %.1f $mean] ps), [llength $judged] endpoints, worst $reset_hold ps; [llength $bypassed] bypassed synchronizer pins not judged"
+  report_checks -path_delay min -from [get_ports rst_n] -through $reset_pins -group_path_count 20 -format end > $out/reset_hold.rpt
+  report_checks -path_delay min -from [get_ports rst_n] -through $reset_pins -fields {slew cap fanout} -digits 1 >> $out/reset_hold.rpt
+}
+
 # timing
 set failed 0
 set summary [open $out/summary.txt w]
@@ -95,7 +179,7 @@ foreach min_max {max min} label {setup hold} {
   report_checks -path_delay $min_max -through $boundary -group_path_count 20 -format end > $out/boundary_$label.rpt
   report_checks -path_delay $min_max -through $boundary -digits 1 >> $out/boundary_$label.rpt
 }
-foreach slack [list $setup $hold [dict get $crossing setup] [dict get $crossing hold]] {
+foreach slack [list $setup $hold [dict get $crossing setup] [dict get $crossing hold] $reset_hold] {
   if {[string is double -strict $slack] && $slack < 0} { set failed 1 }
 }
 
@@ -131,8 +215,8 @@ foreach name $endpoints {
 }
 set classes "ports $from_ports, unexplained [llength $unexplained]"
 
-set line [format "%-13s %-3s setup %8s  hold %8s  boundary setup %8s  hold %8s  unconstrained %d (%s)  unannotated %d  partial %d" \
-  $mode $corner $setup $hold [dict get $crossing setup] [dict get $crossing hold] $unconstrained $classes $unannotated $partial]
+set line [format "%-13s %-3s setup %8s  hold %8s  boundary setup %8s  hold %8s  rst_n hold %8s  unconstrained %d (%s)  unannotated %d  partial %d" \
+  $mode $corner $setup $hold [dict get $crossing setup] [dict get $crossing hold] $reset_hold $unconstrained $classes $unannotated $partial]
 puts $line
 puts $summary $line
 close $summary
