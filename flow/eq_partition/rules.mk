@@ -188,3 +188,23 @@ equivalence-eq_partition: $(PARTITION_RESULTS)/3_place.odb
 	$(call equivalence_job,$(PARTITION_EQUIVALENCE),eq_partition,$(PARTITION_EQUIVALENCE_LIBS), \
 	  $(PARTITION_CLOCKS),$(PARTITION_TEST_CONSTANTS),$(realpath $(PARTITION_BUILD)/synth/stages))
 	$(call equivalence_check,$$(realpath $(PARTITION_EQUIVALENCE)))
+
+# flip-flops and cells by unit: each unit synthesized alone, beside the partition's own synthesis
+PARTITION_UNITS := eq_gram eq_cholesky eq_rsqrt eq_scale eq_lane_bank eq_lane eq_substitution eq_tap_generator \
+  eq_frame_scales eq_output_stage eq_partition_control eq_sram_256x32 eq_sram_256x128 eq_reset_sync
+PARTITION_UNIT_BUILD := $(PARTITION_BUILD)/units
+UNIT_COUNTS ?= runs/unit_counts.txt
+
+.PHONY: unit-counts
+
+$(PARTITION_UNIT_BUILD)/%/cells.rpt: $(PARTITION_RTL) constraints/eq_partition/unit.sdc tools/synth.tcl tools/tools.mk
+	rm -rf $(@D) && mkdir -p $(@D)
+	env $(PARTITION_SYNTH_ENV) SYNTH_TOP=$* SYNTH_OUT=$(@D) SYNTH_SDC=constraints/eq_partition/unit.sdc \
+	  $(synthesize) > $(@D)/synth.log 2>&1 || { tail -5 $(@D)/synth.log; exit 1; }
+
+unit-counts: $(PARTITION_BUILD)/synth/netlist.v $(foreach unit,$(PARTITION_UNITS),$(PARTITION_UNIT_BUILD)/$(unit)/cells.rpt)
+	$(PYTHON) flow/common/unit_counts.py --top eq_partition --rtl-dir rtl \
+	  --registers $(PARTITION_BUILD)/synth/registers.txt --cells $(PARTITION_BUILD)/synth/cells.rpt \
+	  $(foreach unit,$(PARTITION_UNITS),--unit $(unit)=$(PARTITION_UNIT_BUILD)/$(unit)/cells.rpt) \
+	  --commit '$(COMMIT)$(if $(shell git status --porcelain -- rtl constraints tools 2> /dev/null), with uncommitted changes)' \
+	  --target unit-counts --output $(UNIT_COUNTS)
