@@ -111,7 +111,7 @@ The partition synthesizes to about twice the requirements' estimate of
 larger shares are the Gram window with the matched-filter sums (about 3,300
 flip-flops), a separate 40-bit window in the Cholesky engine (about 2,400),
 the lanes, which carry the 80-bit accumulator operand through their four
-stages (about 1,400), and three path lists (about 1,500). Sharing one window
+stages (about 1,400), and three path lists (1,285, see Path lists). Sharing one window
 between the Gram builder and the Cholesky engine, and adding the
 accumulator only in the lanes' last stage, would remove about 3,000
 flip-flops. Neither was done, so the die of each partition is about 1.4
@@ -173,6 +173,34 @@ band word of the previous row is written in phase 1 and the next eight rows
 are read in phases 2 to 9, and the seven scaled entries of the row leave the
 scaler in phases 8 to 13 and 0. The diagonal update ``|U[j][1]|^2`` is the
 28th operation of a row, and it runs in the engine rather than in a lane.
+
+Path lists
+~~~~~~~~~~
+
+A partition holds three path lists of 428 bits each. The staging list takes
+every list as it arrives, with the result of its check. At a subblock's
+first sample the staging list, or no list (no paths and ``s2`` = 0xFFFF)
+when it is not valid, is copied into the list of the sample bank that takes
+the subblock. The setup reads that list for its 142 cycles and the tap
+generator through the Gram step, so a bank's list is needed from the bank's
+first sample until its Gram step ends, 6,992 cycles after its solve starts.
+
+Three lists are needed at once in sustained operation. A bank is filled
+again as soon as it has been sent, 264 cycles after the solve of the
+other bank starts, and the next frame's window opens when partition 3
+takes that frame's sample 768, long before the Gram step ends. In the
+workload run, partition 0 starts solving frame 1 in bank 1 at cycle
+15,281, binds frame 2 to bank 0 at cycle 15,545 and receives frame 3's list
+at cycle 16,314, while bank 1's Gram step runs until cycle 22,273. All three
+lists are then needed for 5,959 cycles of each solve. Two lists would
+require the partition to hold off either the fill of a free bank or a list
+inside its window, and the interface allows neither: samples are accepted
+one per cycle while banks are free, and lists are held off only outside
+windows.
+
+``make probe-lists`` checks in every bench run that the setup and the tap
+generator read exactly the list bound at the subblock's first sample, and
+reports how long three lists are needed.
 
 Top
 ---

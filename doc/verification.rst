@@ -115,6 +115,14 @@ on anything but ``BENCH PASS``.
      - 1,617,503 band write-backs, the largest 16,384 of 32,767; 404,424
        sums, the largest 40,899 in the ``headroom`` run and 19,946 in any
        other; a copy with the band shift 2 bits short fails
+   * - ``probe-lists``
+     - every run, with the list that the setup and the tap generator read
+       in each partition compared in every cycle of both steps with the
+       list bound at the subblock's first sample; it also reports how long
+       the staging list and both banks' lists are needed at once
+     - no read unlike the bound list in any run; three lists needed for up
+       to 6,727 cycles at a time in the workload run; a copy with one list
+       for both banks fails, and so does its bench
 
 Mutants
 -------

@@ -3,9 +3,9 @@ PROBE_BUILD := $(BUILD)/probes
 PROBE_RTL = tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) $(NETLIST_RTL) tb/eq_top_tb.sv
 PROBE_PERIOD := +period_ns=1.25
 
-.PHONY: probes probe-pivot probe-tap-power-up probe-gram-writes mutant-proofs
+.PHONY: probes probe-pivot probe-tap-power-up probe-gram-writes probe-lists mutant-proofs
 
-probes: probe-pivot probe-tap-power-up probe-gram-writes
+probes: probe-pivot probe-tap-power-up probe-gram-writes probe-lists
 
 # pivot to pivot in every partition's Cholesky engine, within 16 cycles, and the length of
 # each solve step
@@ -50,6 +50,24 @@ probe-gram-writes:
 	largest=$$(grep -h '^FILTER' $(PROBE_BUILD)/gram/run*.log | sed 's/.*largest \([0-9]*\).*/\1/' | sort -n | tail -1); \
 	echo "largest z sum before the last delay, at the band scale: $$largest of 32767"; \
 	test "$${largest:-0}" -gt 32767 || failed=1; \
+	test $$failed -eq 0
+
+# the setup and the taps read the list bound at the subblock's first sample, over every run, and how
+# long the staging list and both banks' lists are needed at once
+probe-lists:
+	@mkdir -p $(PROBE_BUILD)/lists
+	@printf '%s\n' $(PROBE_RTL) tb/eq_list_monitor.sv > $(PROBE_BUILD)/lists/files.f
+	@failed=0; run=0; \
+	while read -r line; do \
+	  run=$$((run + 1)); \
+	  $(call netlist_simulation,eq_top_tb,$(PROBE_BUILD)/lists/files.f,$$line $(PROBE_PERIOD)) \
+	    > $(PROBE_BUILD)/lists/run$$run.log 2>&1 || failed=1; \
+	  grep -q '^BENCH PASS' $(PROBE_BUILD)/lists/run$$run.log || failed=1; \
+	  test $$(grep -c '^LISTS .*: [1-9][0-9]* lists bound, [1-9][0-9]* cycles .* 0 reads unlike' $(PROBE_BUILD)/lists/run$$run.log) -eq 4 || failed=1; \
+	  echo "$$line: bound $$(grep -h '^LISTS ' $(PROBE_BUILD)/lists/run$$run.log | sed 's/.*: \([0-9]*\) lists bound.*/\1/' | paste -sd ' ')," \
+	    "unlike $$(grep -h '^LISTS ' $(PROBE_BUILD)/lists/run$$run.log | sed 's/.* \([0-9]*\) reads unlike.*/\1/' | paste -sd ' ')," \
+	    "three needed $$(grep -h '^OVERLAP ' $(PROBE_BUILD)/lists/run$$run.log | sed 's/.* needed for \([0-9]*\) cycles.*longest \([0-9]*\)/\1 (\2)/' | paste -sd ' ')"; \
+	done < tb/runs.txt; \
 	test $$failed -eq 0
 
 # survivors of the partition's mutant draw shown equivalent to the design

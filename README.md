@@ -123,7 +123,7 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 | `make targets` | the specification's layout targets that the sign-off leaves out |
 | `make pin-table`, `make power-table` | the top's ports from its final DEF, and both levels' workload power and static drop from the sign-off reports, as tables for the integration notes |
 | `make unit-counts` | every unit of the partition synthesized alone, and its flip-flops and cells by unit (`runs/unit_counts.txt`) |
-| `make probes`, `make mutant-proofs` | the RTL monitors (pivot loop, TAP power-up) and the proofs of the mutants shown equivalent |
+| `make probes`, `make mutant-proofs` | the RTL monitors (pivot loop, TAP power-up, list binding) and the proofs of the mutants shown equivalent |
 
 `build/` is not committed. Each stage saves its database and redoes itself
 only when the content of its inputs changes.
