@@ -43,8 +43,8 @@ Numbers that set the design
      - 25,000 a partition, 12,000 of the top's own
      - requirements
    * - partition, synthesized
-     - 51,847 cells, 11,586 flip-flops, 11,203 um2 with the memories
-     - first synthesis of the partition (see the run records)
+     - 51,677 cells and 4 memories, 11,530 flip-flops, 11,169 um2 in all
+     - synthesis of the current RTL (``runs/unit_counts.txt``)
 
 The guard makes the last 7 samples of each transmitted subblock zero, so no
 subblock leaks into the next and ``H`` is 256 x 256. All 256 positions are
@@ -107,11 +107,17 @@ Size against the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition synthesizes to about twice the requirements' estimate of
-25,000 cells, and its flip-flops to about twice the planned 5,200. The
-larger shares are the Gram window with the matched-filter sums (about 3,300
-flip-flops), a separate 40-bit window in the Cholesky engine (about 2,400),
-the lanes, which carry the 80-bit accumulator operand through their four
-stages (about 1,400), and three path lists (1,285, see Path lists). Sharing one window
+25,000 cells, and its flip-flops to about twice the planned 5,200.
+``make unit-counts`` counts the partition's flip-flops by unit and
+synthesizes each unit alone for its cells (``runs/unit_counts.txt``). The
+larger shares are the Gram window with the matched-filter sums (3,389
+flip-flops), a separate 40-bit window in the Cholesky engine (2,682), the
+lanes, which carry the 80-bit accumulator operand through their four stages
+(1,386), the three path lists (1,285, see Path lists) and the tap generator
+(922). Of the tap generator's flip-flops, 512 hold the taps of the current
+sample and those of the next. Both sets are needed, because the Gram
+builder reads taps of delays 0 to 6 up to slot cycles 19 to 25, while the
+next sample's taps are complete in slot cycles 9 to 16. Sharing one window
 between the Gram builder and the Cholesky engine, and adding the
 accumulator only in the lanes' last stage, would remove about 3,000
 flip-flops. Neither was done, so the die of each partition is about 1.4

@@ -165,8 +165,8 @@ module eq_tap_generator (
   logic        table_first;
   logic        table_last;
   logic [1:0]  table_quadrant;
-  logic [15:0] table_sine;
-  logic [15:0] table_cosine;
+  logic [14:0] table_sine;
+  logic [14:0] table_cosine;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -182,31 +182,36 @@ module eq_tap_generator (
     table_first <= index_first;
     table_last <= index_last;
     table_quadrant <= index_quadrant;
-    table_sine <= {1'b0, sine_value};
-    table_cosine <= {1'b0, cosine_value};
+    table_sine <= sine_value;
+    table_cosine <= cosine_value;
   end
 
   // phasor by quadrant, then the lane request
+  logic [15:0] sine;
+  logic [15:0] cosine;
   logic [15:0] phasor_re;
   logic [15:0] phasor_im;
+
+  assign sine = {1'b0, table_sine};
+  assign cosine = {1'b0, table_cosine};
 
   always_comb begin
     case (table_quadrant)
       2'd0: begin
-        phasor_re = table_cosine;
-        phasor_im = table_sine;
+        phasor_re = cosine;
+        phasor_im = sine;
       end
       2'd1: begin
-        phasor_re = -table_sine;
-        phasor_im = table_cosine;
+        phasor_re = -sine;
+        phasor_im = cosine;
       end
       2'd2: begin
-        phasor_re = -table_cosine;
-        phasor_im = -table_sine;
+        phasor_re = -cosine;
+        phasor_im = -sine;
       end
       default: begin
-        phasor_re = table_sine;
-        phasor_im = -table_cosine;
+        phasor_re = sine;
+        phasor_im = -cosine;
       end
     endcase
   end
@@ -238,8 +243,6 @@ module eq_tap_generator (
 
   logic        final_valid;
   logic [2:0]  final_delay;
-  logic [35:0] final_re;
-  logic [35:0] final_im;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,13 +252,12 @@ module eq_tap_generator (
     end
   end
 
+  // the running sum holds the delay's last sum in the cycle of final_valid
   always_ff @(posedge gated_clk) begin
     if (result_tap) begin
       running_re <= sum_re;
       running_im <= sum_im;
       final_delay <= result_tag[2:0];
-      final_re <= sum_re;
-      final_im <= sum_im;
     end
   end
 
@@ -271,8 +273,8 @@ module eq_tap_generator (
   logic        clip_im;
 
   assign gain_bias = 5'(signed'(scale_gain)) + 5'd4;
-  assign scaled_re = $signed({final_re, 4'b0}) >>> gain_bias;
-  assign scaled_im = $signed({final_im, 4'b0}) >>> gain_bias;
+  assign scaled_re = $signed({running_re, 4'b0}) >>> gain_bias;
+  assign scaled_im = $signed({running_im, 4'b0}) >>> gain_bias;
   assign rounded_re = 25'((scaled_re + 40'd16384) >> 15);
   assign rounded_im = 25'((scaled_im + 40'd16384) >> 15);
 
