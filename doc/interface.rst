@@ -49,7 +49,7 @@ The minimum lengths below must be met with the clock running, except for
    * - ``rst_n``
      - 16 ``clk`` cycles
      - Sample distributor, path-list window and counters, every partition
-       (frame state, both path lists, bank selection), reorder buffer
+       (frame state, path lists, bank selection), reorder buffer
        pointers, status counters, MBIST controller and results, the core
        side of both ring handshakes
      - SRAM contents, ring registers, TAP
@@ -162,7 +162,7 @@ banks are free.
 Reset in mid-frame
 ~~~~~~~~~~~~~~~~~~
 
-``rst_n`` clears the count and both path lists of every partition, while a
+``rst_n`` clears the count and the path lists of every partition, while a
 source may carry on from where it was held. Take ``rst_n`` while the source
 offers sample 400 of its frame ``F``. The block takes that sample as its
 sample 0, and the source's ``tlast`` on sample 1,023 arrives at the block's
