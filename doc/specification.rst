@@ -82,7 +82,7 @@ Partition
    * - lane bank
      - two pipelined 16 x 16 complex multiply-accumulate lanes with 40-bit
        accumulators, shared by all four units, one unit at a time, 4 cycles
-       of latency
+       of latency; the accumulator operand enters in the last stage
      -
    * - control
      - subblock sequencing, ping-pong bank selection, clock-gate enables,
@@ -103,19 +103,104 @@ A pivot below the floor of 2^-14 is clamped to the floor and counted, because
 fixed-point rounding can make a nearly singular system lose positive
 definiteness. Saturation anywhere sets a sticky status bit.
 
+Lane timing
+~~~~~~~~~~~
+
+A lane registers its multiplier operands, controls and tag in the issue
+cycle, forms the partial products in its second stage and the complex
+product in its third, and adds the product to the accumulator operand in its
+fourth. The client writes the result into its own register at the end of the
+fourth cycle after the issue. The accumulator operand is not carried through
+the lane: the client presents it three cycles after the issue, as the product
+reaches the adder, and selects it by the slot cycle or phase of three cycles
+before. The operand therefore includes every write that lands up to two
+cycles after the issue, and each client's schedule makes these exactly the
+writes that the operation must see.
+
+In the Gram builder every window entry moves one row at the end of slot
+cycle 25, and a result that lands on or after that edge (issued at cycle 21
+or later) is written to the shifted position. An operation issued at cycle
+23 or later is read in cycles 0 to 2 of the next slot, after the shift, so
+its operand is also taken from the shifted position. One issued at cycle 21
+or 22 is read before the shift, from its own position. Each entry is updated
+once a slot, and successive updates of one entry are at least 11 cycles
+apart, so every read includes the previous update and no later one. The tap
+generator's requests take lane 0 in slot cycles 4 to 11, where the Gram
+schedule has no operation on lane 0, so the Gram's operand for them is 0.
+
+The Cholesky engine reads ``W`` three phases after the issue, and two kinds
+of write can land in between. The fresh entry ``W[j + a][7 - a]`` is reloaded
+from the band memory at the end of phase ``a + 3`` (phase 10 for the
+diagonal, ``a = 7``), so the update ``(a, 7)`` is issued in phase ``a`` or
+earlier. The result of ``(a + 1, b + 1)`` overwrites the window entry that
+``(a, b)`` reads, so ``(a, b)`` is issued at most one phase after it. Across
+rows, the result of ``(3, b)`` for row ``j`` must land before row ``j + 1``'s
+``(2, b - 1)`` reads it, which puts ``(3, 3)`` in phase 8 at the latest. The
+updates ``(a, b)`` of ``W[j + a][b - a] -= cmul(U[j][a], U[j][b])`` are
+issued in this order, phases 10 to 13 in the row's own period and phases 0 to
+9 in the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Lane 0
+     - Lane 1
+   * - 10 to 13
+     - (1, 2) to (1, 5)
+     - (2, 2) to (2, 5)
+   * - 0, 1
+     - (1, 6), (1, 7)
+     - (2, 6), (2, 7)
+   * - 2
+     - (3, 7)
+     - (4, 7)
+   * - 3
+     - (3, 6)
+     - (5, 7)
+   * - 4
+     - (4, 6)
+     - (3, 5)
+   * - 5
+     - (6, 7)
+     - (5, 6)
+   * - 6
+     - (4, 5)
+     - (3, 4)
+   * - 7
+     - (7, 7)
+     - (6, 6)
+   * - 8
+     - (5, 5)
+     - (3, 3)
+   * - 9
+     - (4, 4)
+     - none
+
+The substitution's row has 8 phases, and entry ``e`` is issued in phase
+``(e - 1) / 2``, rounded down. Forward, entry ``e`` (1 to 6) of row ``i`` reads
+``F[i + e]`` in phase ``3 + (e - 1) / 2``, and the result of entry ``e + 1``
+replaces it with ``F[i + 1 + e]`` at the end of phase ``4 + e / 2``, after
+the read. Entry 7 reads ``zs[i + 7]`` in phase 6, so ``zs[i + 8]`` is read
+from the sample bank in phase 5 and taken at the end of phase 6, as ``w`` is
+going back. Back, entry 1 reads the back sum in phase 3, which first changes
+at the end of phase 4 with entry 2's result, and entry 2 reads ``w`` in phase
+3, three phases before the next is taken. The other back entries add to 0.
+
 Size against the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The partition synthesizes to about twice the requirements' estimate of
 25,000 cells, and its flip-flops to about twice the planned 5,200. The
 larger shares are the Gram window with the matched-filter sums (about 3,300
-flip-flops), a separate 40-bit window in the Cholesky engine (about 2,400),
-the lanes, which carry the 80-bit accumulator operand through their four
-stages (about 1,400), and three path lists (about 1,500). Sharing one window
-between the Gram builder and the Cholesky engine, and adding the
-accumulator only in the lanes' last stage, would remove about 3,000
-flip-flops. Neither was done, so the die of each partition is about 1.4
-times the planned area, and the top grows with it.
+flip-flops), a separate 40-bit window in the Cholesky engine (about 2,400)
+and three path lists (about 1,500). The lanes once carried the 80-bit
+accumulator operand through their stages. Taking it only in the last stage
+removed 480 flip-flops and brought the synthesized partition from 11,586 to
+11,104 flip-flops and from 51,847 to 51,020 cells. Sharing one window
+between the Gram builder and the Cholesky engine would remove about 2,500
+more. It was not done, so the die of each partition is about 1.4 times the
+planned area, and the top grows with it.
 
 Lane count
 ~~~~~~~~~~

@@ -28,19 +28,21 @@ module eq_cholesky (
   localparam logic [3:0] LAST_PHASE = 4'd13;
 
   // lane schedule as {valid, a, b} for W[j + a][b - a] -= cmul(U[j][a], U[j][b]);
-  // phases 10 to 13 serve the current row, phases 0 to 9 the previous one
+  // phases 10 to 13 serve the current row, phases 0 to 9 the previous one. The lanes read W
+  // three phases after the issue, so each update (a, 7) is issued before its fresh entry is
+  // reloaded, and each (a, b) no later than one phase after the (a + 1, b + 1) that overwrites it.
   function automatic logic [6:0] schedule(input int lane, input int phase_index);
     case (phase_index)
       10, 11, 12, 13: return {1'b1, (lane == 0) ? 3'd1 : 3'd2, 3'(phase_index - 8)};
       0, 1:           return {1'b1, (lane == 0) ? 3'd1 : 3'd2, 3'(phase_index + 6)};
-      2:              return (lane == 0) ? 7'b1_011_011 : 7'b1_011_100;
-      3:              return (lane == 0) ? 7'b1_011_101 : 7'b1_011_110;
-      4:              return (lane == 0) ? 7'b1_011_111 : 7'b1_100_100;
-      5:              return (lane == 0) ? 7'b1_100_101 : 7'b1_100_110;
-      6:              return (lane == 0) ? 7'b1_100_111 : 7'b1_101_101;
-      7:              return (lane == 0) ? 7'b1_101_110 : 7'b1_101_111;
-      8:              return (lane == 0) ? 7'b1_110_110 : 7'b1_110_111;
-      9:              return (lane == 0) ? 7'b1_111_111 : 7'b0_111_111;
+      2:              return (lane == 0) ? 7'b1_011_111 : 7'b1_100_111;
+      3:              return (lane == 0) ? 7'b1_011_110 : 7'b1_101_111;
+      4:              return (lane == 0) ? 7'b1_100_110 : 7'b1_011_101;
+      5:              return (lane == 0) ? 7'b1_110_111 : 7'b1_101_110;
+      6:              return (lane == 0) ? 7'b1_100_101 : 7'b1_011_100;
+      7:              return (lane == 0) ? 7'b1_111_111 : 7'b1_110_110;
+      8:              return (lane == 0) ? 7'b1_101_101 : 7'b1_011_011;
+      9:              return (lane == 0) ? 7'b1_100_100 : 7'b0_111_111;
       default:        return 7'b0_111_111;
     endcase
   endfunction
@@ -65,7 +67,7 @@ module eq_cholesky (
   logic [31:0]         u [1:7];
 
   logic [79:0]         operand_acc [1:7][1:7];
-  logic [15:0][79:0]   slot_acc [2];
+  logic [15:0][79:0]   late_acc [2];
   logic [15:0][31:0]   slot_a [2];
   logic [15:0][31:0]   slot_b [2];
   logic [15:0][7:0]    slot_tag [2];
@@ -203,7 +205,8 @@ module eq_cholesky (
   for (genvar l = 0; l < 2; l++) begin : g_lane
     for (genvar p = 0; p < 16; p++) begin : g_slot
       localparam logic [6:0] OPERATION = schedule(l, p);
-      assign slot_acc[l][p] = operand_acc[OPERATION[5:3]][OPERATION[2:0]];
+      localparam logic [6:0] LATE = schedule(l, (p < 3) ? p + 11 : p - 3);
+      assign late_acc[l][p] = operand_acc[LATE[5:3]][LATE[2:0]];
       assign slot_a[l][p] = u[OPERATION[5:3]];
       assign slot_b[l][p] = u[OPERATION[2:0]];
       assign slot_tag[l][p] = {2'b00, OPERATION[5:0]};
@@ -213,7 +216,7 @@ module eq_cholesky (
     assign lane_valid[l] = busy && slot_valid[l][phase] && ((phase >= 4'd10) ? issue_current : issue_previous);
     assign lane_a[l] = slot_a[l][phase];
     assign lane_b[l] = slot_b[l][phase];
-    assign lane_acc[l] = slot_acc[l][phase];
+    assign lane_acc[l] = late_acc[l][phase];
     assign lane_tag[l] = slot_tag[l][phase];
     assign lane_conj[l] = 1'b1;
     assign lane_sub[l] = 1'b1;

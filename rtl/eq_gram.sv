@@ -106,6 +106,15 @@ module eq_gram (
     return 6'((int'(row) * (int'(row) + 1)) / 2) + {3'd0, column};
   endfunction
 
+  // entry of an operation, before or after the slot end shifts the window by one row
+  function automatic logic [5:0] entry_of(input logic [7:0] op, input logic shifted);
+    logic [2:0] d1;
+    logic [2:0] d2;
+    d1 = op[5:3];
+    d2 = op[2:0];
+    return entry_index(op[7:6], shifted ? d1 + 3'd1 : d1, d1 - d2);
+  endfunction
+
   // slot counters, m is the sample plus one
   logic       running;
   logic [4:0] cycle;
@@ -155,35 +164,28 @@ module eq_gram (
   logic [1:0][2:0]         op_row;
   logic [1:0][2:0]         op_column;
   logic [1:0][7:0]         op_tag;
-  logic [1:0][ENTRIES-1:0] op_read;
+  logic [1:0][ENTRIES-1:0] acc_read;
   logic [4:0]              schedule_cycle;
+  logic [4:0]              acc_cycle;
 
   assign schedule_cycle = start ? 5'd0 : cycle_next;
+
+  // the lanes add the entry three cycles after the issue, so an operation issued at cycle 23 or
+  // later is read after the slot end, from its shifted position
+  assign acc_cycle = (schedule_cycle >= 5'd3) ? schedule_cycle - 5'd3 : schedule_cycle + 5'd23;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       logic [7:0] op;
-      logic [1:0] kind;
-      logic [2:0] d1;
-      logic [2:0] d2;
-      logic [5:0] source;
-      logic [5:0] target;
+      logic [7:0] acc_op;
       op = schedule(lane, schedule_cycle);
-      kind = op[7:6];
-      d1 = op[5:3];
-      d2 = op[2:0];
-      source = entry_index(kind, d1, d1 - d2);
+      acc_op = schedule(lane, acc_cycle);
+      op_kind[lane] <= op[7:6];
+      op_row[lane] <= op[5:3];
+      op_column[lane] <= op[2:0];
       // results that land on or after the slot end go to the shifted position
-      if (schedule_cycle >= 5'd21) begin
-        target = entry_index(kind, d1 + 3'd1, d1 - d2);
-      end else begin
-        target = source;
-      end
-      op_kind[lane] <= kind;
-      op_row[lane] <= d1;
-      op_column[lane] <= d2;
-      op_tag[lane] <= {2'b01, target};
-      op_read[lane] <= (kind == KIND_NONE) ? '0 : (ENTRIES'(1) << source);
+      op_tag[lane] <= {2'b01, entry_of(op, schedule_cycle >= 5'd21)};
+      acc_read[lane] <= (acc_op[7:6] == KIND_NONE) ? '0 : (ENTRIES'(1) << entry_of(acc_op, acc_cycle >= 5'd23));
     end
   end
 
@@ -202,7 +204,7 @@ module eq_gram (
       lane_tag[lane] = op_tag[lane];
       lane_acc[lane] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        lane_acc[lane] = lane_acc[lane] | (op_read[lane][e] ? entry[e] : 80'd0);
+        lane_acc[lane] = lane_acc[lane] | (acc_read[lane][e] ? entry[e] : 80'd0);
       end
     end
   end

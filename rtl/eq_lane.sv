@@ -20,7 +20,6 @@ module eq_lane #(
   logic [31:0]          input_b;
   logic                 input_conj;
   logic                 input_sub;
-  logic [79:0]          input_acc;
   logic [TAG_WIDTH-1:0] input_tag;
 
   always_ff @(posedge clk) begin
@@ -29,7 +28,6 @@ module eq_lane #(
     input_b <= in_b;
     input_conj <= in_conj;
     input_sub <= in_sub;
-    input_acc <= in_acc;
     input_tag <= in_tag;
   end
 
@@ -51,7 +49,6 @@ module eq_lane #(
   logic                 half_valid;
   logic                 half_conj;
   logic                 half_sub;
-  logic [79:0]          half_acc;
   logic [TAG_WIDTH-1:0] half_tag;
   logic signed [24:0]   rr_low;
   logic signed [24:0]   ii_low;
@@ -66,7 +63,6 @@ module eq_lane #(
     half_valid <= input_valid;
     half_conj <= input_conj;
     half_sub <= input_sub;
-    half_acc <= input_acc;
     half_tag <= input_tag;
     rr_low <= a_re * b_re_low;
     ii_low <= a_im * b_im_low;
@@ -100,7 +96,6 @@ module eq_lane #(
 
   logic                 product_valid;
   logic                 product_sub;
-  logic [79:0]          product_acc;
   logic [TAG_WIDTH-1:0] product_tag;
   logic signed [33:0]   product_re;
   logic signed [33:0]   product_im;
@@ -108,18 +103,17 @@ module eq_lane #(
   always_ff @(posedge clk) begin
     product_valid <= half_valid;
     product_sub <= half_sub;
-    product_acc <= half_acc;
     product_tag <= half_tag;
     product_re <= re_low + (re_high <<< 8);
     product_im <= im_low + (im_high <<< 8);
   end
 
-  // accumulate
+  // accumulate; the client presents in_acc three cycles after the issue, as the product arrives
   logic signed [39:0] acc_re;
   logic signed [39:0] acc_im;
 
-  assign acc_re = product_acc[39:0];
-  assign acc_im = product_acc[79:40];
+  assign acc_re = in_acc[39:0];
+  assign acc_im = in_acc[79:40];
 
   always_ff @(posedge clk) begin
     out_valid <= product_valid;

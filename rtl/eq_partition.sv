@@ -517,7 +517,6 @@ module eq_partition (
     lane_b = gram_lane_b;
     lane_conj = gram_lane_conj;
     lane_sub = gram_lane_sub;
-    lane_acc = gram_lane_acc;
     lane_tag = gram_lane_tag;
     if (phase_gram) begin
       lane_valid = gram_lane_valid;
@@ -527,7 +526,6 @@ module eq_partition (
         lane_b[0] = tap_request_b;
         lane_conj[0] = 1'b0;
         lane_sub[0] = 1'b0;
-        lane_acc[0] = '0;
         lane_tag[0] = tap_request_tag;
       end
     end else if (phase_cholesky) begin
@@ -536,7 +534,6 @@ module eq_partition (
       lane_b = cholesky_lane_b;
       lane_conj = cholesky_lane_conj;
       lane_sub = cholesky_lane_sub;
-      lane_acc = cholesky_lane_acc;
       lane_tag = cholesky_lane_tag;
     end else if (phase_substitution) begin
       lane_valid = substitution_lane_valid;
@@ -544,8 +541,18 @@ module eq_partition (
       lane_b = substitution_lane_b;
       lane_conj = substitution_lane_conj;
       lane_sub = substitution_lane_sub;
-      lane_acc = substitution_lane_acc;
       lane_tag = substitution_lane_tag;
+    end
+  end
+
+  // accumulator operands, three cycles behind the issue. A tap request takes lane 0 in a Gram
+  // cycle without an operation, so the Gram's operand for it is 0.
+  always_comb begin
+    lane_acc = gram_lane_acc;
+    if (phase_cholesky) begin
+      lane_acc = cholesky_lane_acc;
+    end else if (phase_substitution) begin
+      lane_acc = substitution_lane_acc;
     end
   end
 

@@ -121,14 +121,14 @@ module eq_substitution (
   assign next_real = (row >= -10'sd1) && (row <= 10'sd254);
   assign previous_real = (row >= 10'sd1) && (row <= 10'sd256);
 
-  // memory ports: forward writes w[i] in phase 1, reads zs[i + 8] in phase 2
-  // and U row i + 1 in phase 3; back writes x[i + 1] in phase 1, reads
+  // memory ports: forward writes w[i] in phase 1, reads U row i + 1 in phase 3
+  // and zs[i + 8] in phase 5; back writes x[i + 1] in phase 1, reads
   // w[i - 2] in phase 5 and U row i - 2 in phase 6
   assign band_read = backward ? (phase == 3'd5 && row >= 10'sd2 && row <= 10'sd257)
                               : (phase == 3'd2 && row >= -10'sd1 && row <= 10'sd254);
   assign bank_write = (phase == 3'd0) && (backward ? (row >= -10'sd1 && row <= 10'sd254) : row_real);
-  assign bank_read = backward ? (phase == 3'd4 && row >= 10'sd2 && row <= 10'sd257)
-                              : (phase == 3'd1 && row >= -10'sd8 && row <= 10'sd247);
+  assign bank_read = (phase == 3'd4) && (backward ? (row >= 10'sd2 && row <= 10'sd257)
+                                                  : (row >= -10'sd8 && row <= 10'sd247));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -183,9 +183,10 @@ module eq_substitution (
     end
   end
 
-  // zs entering the forward window, w for the back sum
+  // zs entering the forward window, w for the back sum; zs[i + 8] is taken only after
+  // row i has added zs[i + 7], which the lane reads in phase 6
   always_ff @(posedge work_clk) begin
-    if (!backward && phase == 3'd3) begin
+    if (!backward && phase == 3'd6) begin
       fresh_z <= bank_rdata_valid ? bank_rdata : '0;
     end
     if (backward && phase == 3'd6) begin
@@ -193,7 +194,11 @@ module eq_substitution (
     end
   end
 
-  // lane operands
+  // lane operands; the accumulator is read three phases after the issue
+  logic [2:0] late_phase;
+
+  assign late_phase = phase - 3'd3;
+
   for (genvar l = 0; l < 2; l++) begin : g_lane
     logic [7:0][31:0] forward_a;
     logic [7:0][79:0] forward_acc;
@@ -253,7 +258,7 @@ module eq_substitution (
 
     assign lane_a[l] = backward ? backward_a[phase] : forward_a[phase];
     assign lane_b[l] = backward ? backward_b[phase] : latest;
-    assign lane_acc[l] = backward ? backward_acc[phase] : forward_acc[phase];
+    assign lane_acc[l] = backward ? backward_acc[late_phase] : forward_acc[late_phase];
     assign lane_tag[l] = {5'd0, entry};
     assign lane_conj[l] = !backward;
     assign lane_sub[l] = 1'b1;
