@@ -44,7 +44,8 @@ Numbers that set the design
      - requirements
    * - partition, synthesized
      - 51,847 cells, 11,586 flip-flops, 11,203 um2 with the memories
-     - first synthesis of the partition (see the run records)
+     - first synthesis of the partition (see the run records), which set
+       the die; the current RTL is smaller (see Size against the estimate)
 
 The guard makes the last 7 samples of each transmitted subblock zero, so no
 subblock leaks into the next and ``H`` is 256 x 256. All 256 positions are
@@ -68,12 +69,13 @@ Partition
    * - Gram builder
      - adds ``conj(h[n][a]) h[n][b]`` into the 8-row band window, adds the
        noise variance on the diagonal, and forms ``z = H^H y`` in place of
-       ``y``
+       ``y``; its window also holds the Cholesky engine's stores
      - 44 a sample
    * - Cholesky engine
      - right-looking banded factor, in place, one row per band word;
        reciprocal square root of the pivot, scaling of the row, trailing
-       update of the 7 x 7 window
+       update of the 7 x 7 window, which it keeps in the Gram builder's
+       registers
      - 28 a row
    * - substitution engine
      - forward ``U^H w = z``, then back ``U x = w``, each step reading one
@@ -187,20 +189,102 @@ going back. Back, entry 1 reads the back sum in phase 3, which first changes
 at the end of phase 4 with entry 2's result, and entry 2 reads ``w`` in phase
 3, three phases before the next is taken. The other back entries add to 0.
 
+Shared window
+~~~~~~~~~~~~~
+
+The Gram builder's window holds the 36 band entries by age and column, entry
+``x (x + 1) / 2 + j`` for row ``x`` and column ``j`` (40 bits on the diagonal,
+80 elsewhere), and the 8 matched-filter sums as entries 36 to 43 (80 bits).
+The Gram builder runs first in a subblock and the Cholesky engine after it,
+so the Cholesky engine keeps its stores in the same registers. It writes them
+through a second port (``store_write``, ``store_value``) that is open only
+while it is busy, and reads them back from ``window``. Each entry has its own
+clock gate, enabled by a Gram write-back, the slot end or a store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cholesky store
+     - Window entry
+   * - ``W[j + a][b - a]`` for ``1 <= a <= b <= 6``
+     - row ``6 - a``, column ``b - a``
+   * - ``U[j][e]`` for ``e = 1 .. 7``
+     - row 6, column ``e - 1``
+   * - band word taken in phase ``e + 3`` for ``e = 0 .. 7``: ``W[j][7]``,
+       which the scaler turns into ``U[j][7]``, the six fresh entries and
+       the fresh diagonal
+     - row 7, column ``e``
+   * - next pivot row ``v``, entries 1 to 6, with the saturation flag in
+       bit 32
+     - matched-filter sums 0 to 5
+
+The Gram builder uses the window last in cycle 9 of its last slot, when
+``zs[255]`` is written to the sample bank, and the Cholesky engine stores
+nothing until its start, two cycles after the Gram's done. Neither engine's
+results depend on what the other left in the window. The Gram builder shifts
+every entry in from row 0 and the first sum before a valid operation reads
+it, and the Cholesky engine's seven lead-in rows, with ``U`` forced to 0,
+replace every entry before row 0 uses it.
+
 Size against the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition synthesizes to about twice the requirements' estimate of
-25,000 cells, and its flip-flops to about twice the planned 5,200. The
-larger shares are the Gram window with the matched-filter sums (about 3,300
-flip-flops), a separate 40-bit window in the Cholesky engine (about 2,400)
-and three path lists (about 1,500). The lanes once carried the 80-bit
-accumulator operand through their stages. Taking it only in the last stage
-removed 480 flip-flops and brought the synthesized partition from 11,586 to
-11,104 flip-flops and from 51,847 to 51,020 cells. Sharing one window
-between the Gram builder and the Cholesky engine would remove about 2,500
-more. It was not done, so the die of each partition is about 1.4 times the
-planned area, and the top grows with it.
+The requirements estimate 25,000 cells and 5,200 flip-flops for a partition.
+The first synthesis gave about twice both, and two changes have since
+recovered area. The lanes take the accumulator operand only in their last
+stage (Lane timing), which removed 480 flip-flops, and the Cholesky engine
+keeps its window, the entering band words, ``U`` and the next pivot row in the
+Gram builder's registers (Shared window), which removed about 2,100 more.
+Flip-flops by unit, as synthesized:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - First synthesis
+     - Accumulator in the last stage
+     - Shared window
+   * - Gram builder
+     - 3,389
+     - 3,389
+     - 3,389
+   * - Cholesky engine
+     - 2,684
+     - 2,682
+     - 580
+   * - lane bank
+     - 1,386
+     - 906
+     - 906
+   * - substitution engine
+     - 1,322
+     - 1,322
+     - 1,320
+   * - tap generator
+     - 976
+     - 976
+     - 976
+   * - path lists, staging and one for each sample bank
+     - 1,264
+     - 1,264
+     - 1,264
+   * - frame scales, control, output stage, ports, memory wrappers
+     - 565
+     - 565
+     - 565
+   * - partition
+     - 11,586
+     - 11,104
+     - 9,000
+   * - cells
+     - 51,847
+     - 51,020
+     - 44,535
+
+The remaining larger shares are the shared window with the matched-filter
+sums, the three path lists and the substitution engine's stores. The
+partition's outline and its 54% utilization were set from the first
+synthesis, and no layout of the smaller partition has been made.
 
 Lane count
 ~~~~~~~~~~

@@ -1,7 +1,6 @@
 module eq_cholesky (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             scan_en,
   input  logic             start,
   output logic             done,
   output logic             band_req,
@@ -19,6 +18,9 @@ module eq_cholesky (
   input  logic [1:0]       lane_out_valid,
   input  logic [1:0][79:0] lane_out_acc,
   input  logic [1:0][7:0]  lane_out_tag,
+  output logic [43:0]       store_write,
+  output logic [43:0][79:0] store_value,
+  input  logic [43:0][79:0] stored,
   output logic             clamp,
   output logic             saturated
 );
@@ -57,8 +59,7 @@ module eq_cholesky (
   logic signed [9:0]   read_row;
   logic                rdata_valid;
 
-  logic signed [39:0]  window_re [1:6][1:6];
-  logic signed [39:0]  window_im [1:6][1:6];
+  logic signed [39:0]  next_diagonal;
   logic [31:0]         fresh [1:6];
   logic [15:0]         fresh_diagonal;
   logic [31:0]         pivot_row [1:6];
@@ -73,12 +74,9 @@ module eq_cholesky (
   logic [15:0][7:0]    slot_tag [2];
   logic [15:0]         slot_valid [2];
 
-  logic signed [39:0]  result_re [2];
-  logic signed [39:0]  result_im [2];
   logic [31:0]         lane_rounded [2];
   logic [1:0]          lane_saturated_re;
   logic [1:0]          lane_saturated_im;
-  logic                window_clk;
 
   logic signed [39:2]  pivot;
   logic                pivot_low;
@@ -161,27 +159,26 @@ module eq_cholesky (
 
   assign band_wdata = {u[7], u[6], u[5], u[4], u[3], u[2], u[1], 13'd0, s, y};
 
-  // the window registers stop while the engine is idle
-  eq_clock_gate u_window_gate (
-    .clk         (clk),
-    .enable      (busy),
-    .test_enable (scan_en),
-    .gated_clk   (window_clk)
-  );
+  // stores, in the Gram builder's window, which is idle while the engine runs: W[j + a][b - a]
+  // at row 6 - a and column b - a, U in row 6, the band words entering the window in row 7, and
+  // the next pivot row in the first six matched-filter sums
+  localparam int FILTER_BASE = 36;
 
-  // entries entering the window, 0 beyond the band
-  always_ff @(posedge window_clk) begin
-    case (phase)
-      4'd3:  pivot_last <= rdata_valid ? band_rdata[255:224] : '0;
-      4'd4:  fresh[1] <= rdata_valid ? band_rdata[223:192] : '0;
-      4'd5:  fresh[2] <= rdata_valid ? band_rdata[191:160] : '0;
-      4'd6:  fresh[3] <= rdata_valid ? band_rdata[159:128] : '0;
-      4'd7:  fresh[4] <= rdata_valid ? band_rdata[127:96] : '0;
-      4'd8:  fresh[5] <= rdata_valid ? band_rdata[95:64] : '0;
-      4'd9:  fresh[6] <= rdata_valid ? band_rdata[63:32] : '0;
-      4'd10: fresh_diagonal <= rdata_valid ? band_rdata[15:0] : '0;
-      default: ;
-    endcase
+  function automatic int place(input int age, input int column);
+    return (age * (age + 1)) / 2 + column;
+  endfunction
+
+  assign next_diagonal = stored[place(5, 0)][39:0];
+  assign pivot_last = stored[place(7, 0)][31:0];
+  assign fresh_diagonal = stored[place(7, 7)][15:0];
+
+  for (genvar e = 1; e <= 7; e++) begin : g_stored
+    assign u[e] = stored[place(6, e - 1)][31:0];
+    if (e <= 6) begin : g_row
+      assign fresh[e] = stored[place(7, e)][31:0];
+      assign pivot_row[e] = stored[FILTER_BASE + e - 1][31:0];
+      assign pivot_row_saturated[e] = stored[FILTER_BASE + e - 1][32];
+    end
   end
 
   // lane operands; fresh off-diagonal entries carry 2^14 so that v needs no rounding add
@@ -194,10 +191,8 @@ module eq_cholesky (
       end else if (b == 7) begin : g_fresh
         assign operand_acc[a][b] = {{9{fresh[a][31]}}, fresh[a][31:16], 15'h4000,
                                     {9{fresh[a][15]}}, fresh[a][15:0], 15'h4000};
-      end else if (a == b) begin : g_diagonal
-        assign operand_acc[a][b] = {40'd0, window_re[a][b]};
       end else begin : g_entry
-        assign operand_acc[a][b] = {window_im[a][b], window_re[a][b]};
+        assign operand_acc[a][b] = stored[place(6 - a, b - a)];
       end
     end
   end
@@ -221,9 +216,6 @@ module eq_cholesky (
     assign lane_conj[l] = 1'b1;
     assign lane_sub[l] = 1'b1;
 
-    assign result_re[l] = lane_out_acc[l][39:0];
-    assign result_im[l] = lane_out_acc[l][79:40];
-
     // v = sat16(rnd(W, 15)) for the next pivot row
     eq_saturate u_saturate_re (
       .value     (lane_out_acc[l][39:15]),
@@ -238,29 +230,41 @@ module eq_cholesky (
     );
   end
 
-  // results: op (1, b) to the next pivot row, op (a, b) to window entry (a - 1, b - 1)
-  always_ff @(posedge window_clk) begin
-    for (int a = 1; a <= 6; a++) begin
-      for (int b = 1; b <= 6; b++) begin
-        for (int l = 0; l < 2; l++) begin
-          if (b >= a && lane_out_valid[l] && lane_out_tag[l] == {2'b00, 3'(a + 1), 3'(b + 1)}) begin
-            window_re[a][b] <= result_re[l];
-            if (a != b) begin
-              window_im[a][b] <= result_im[l];
-            end
+  // band words entering the window, 0 beyond the band; results of op (a, b) to window entry
+  // (a - 1, b - 1), of op (1, b) to the next pivot row; U from the scaler. Nothing is stored
+  // while the engine is idle, when the window belongs to the Gram builder.
+  always_comb begin
+    store_write = '0;
+    store_value = '0;
+
+    for (int e = 0; e <= 7; e++) begin
+      if (busy && phase == 4'(e + 3)) begin
+        store_write[place(7, e)] = 1'b1;
+        store_value[place(7, e)] = 80'(rdata_valid ? band_rdata[255 - 32 * e -: 32] : 32'd0);
+      end
+    end
+
+    for (int l = 0; l < 2; l++) begin
+      for (int a = 1; a <= 6; a++) begin
+        for (int b = a; b <= 6; b++) begin
+          if (busy && lane_out_valid[l] && lane_out_tag[l] == {2'b00, 3'(a + 1), 3'(b + 1)}) begin
+            store_write[place(6 - a, b - a)] = 1'b1;
+            store_value[place(6 - a, b - a)] = lane_out_acc[l];
           end
         end
       end
-    end
-  end
-
-  always_ff @(posedge window_clk) begin
-    for (int e = 1; e <= 6; e++) begin
-      for (int l = 0; l < 2; l++) begin
-        if (lane_out_valid[l] && lane_out_tag[l] == {5'b00001, 3'(e + 1)}) begin
-          pivot_row[e] <= lane_rounded[l];
-          pivot_row_saturated[e] <= lane_saturated_re[l] | lane_saturated_im[l];
+      for (int e = 1; e <= 6; e++) begin
+        if (busy && lane_out_valid[l] && lane_out_tag[l] == {5'b00001, 3'(e + 1)}) begin
+          store_write[FILTER_BASE + e - 1] = 1'b1;
+          store_value[FILTER_BASE + e - 1] = 80'({lane_saturated_re[l] | lane_saturated_im[l], lane_rounded[l]});
         end
+      end
+    end
+
+    for (int e = 1; e <= 7; e++) begin
+      if (busy && phase == 4'((e + 7) % 14)) begin
+        store_write[place(6, e - 1)] = 1'b1;
+        store_value[place(6, e - 1)] = 80'(((e == 7) ? previous_real : row_real) ? scale_result : 32'd0);
       end
     end
   end
@@ -268,7 +272,7 @@ module eq_cholesky (
   // pivot of the next row, without waiting for a lane
   always_ff @(posedge clk) begin
     if (phase == LAST_PHASE) begin
-      pivot <= 38'((window_re[1][1] - 40'(signed'(square_sum))) >>> 2);
+      pivot <= 38'((next_diagonal - 40'(signed'(square_sum))) >>> 2);
     end
   end
 
@@ -314,17 +318,6 @@ module eq_cholesky (
     .result    (scale_result),
     .saturated (scale_saturated)
   );
-
-  always_ff @(posedge window_clk) begin
-    for (int e = 1; e <= 6; e++) begin
-      if (phase == 4'(e + 7)) begin
-        u[e] <= row_real ? scale_result : '0;
-      end
-    end
-    if (phase == 4'd0) begin
-      u[7] <= previous_real ? scale_result : '0;
-    end
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -30,6 +30,9 @@ module eq_gram (
   input  logic [1:0]            lane_out_valid,
   input  logic [1:0][79:0]      lane_out_acc,
   input  logic [1:0][7:0]       lane_out_tag,
+  input  logic [43:0]           store_write,
+  input  logic [43:0][79:0]     store_value,
+  output logic [43:0][79:0]     window,
   output logic                  saturated
 );
 
@@ -189,9 +192,12 @@ module eq_gram (
     end
   end
 
-  // window entries: rows by age 0..7 with columns 0..age, then the filter sums
+  // window entries: rows by age 0..7 with columns 0..age, then the filter sums; the Cholesky
+  // engine keeps its stores here while the Gram is idle
   logic [ENTRIES-1:0][79:0] entry;
   logic [31:0]              sample_value;
+
+  assign window = entry;
 
   // lane issue
   always_comb begin
@@ -280,13 +286,19 @@ module eq_gram (
 
       eq_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (hit | slot_end),
+        .enable      (hit | slot_end | store_write[INDEX]),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
 
       always_ff @(posedge gated_clk) begin
-        value <= hit ? written : shift_in;
+        if (hit) begin
+          value <= written;
+        end else if (store_write[INDEX]) begin
+          value <= store_value[INDEX][WIDTH-1:0];
+        end else begin
+          value <= shift_in;
+        end
       end
 
       assign entry[INDEX] = 80'(value);
@@ -317,13 +329,19 @@ module eq_gram (
 
     eq_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (hit | slot_end),
+      .enable      (hit | slot_end | store_write[Z_BASE + d]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= hit ? written : shift_in;
+      if (hit) begin
+        value <= written;
+      end else if (store_write[Z_BASE + d]) begin
+        value <= store_value[Z_BASE + d];
+      end else begin
+        value <= shift_in;
+      end
     end
 
     assign entry[Z_BASE + d] = value;

@@ -387,6 +387,9 @@ module eq_partition (
   logic             gram_saturated;
   logic [31:0]      compute_bank_rdata;
   logic [255:0]     band_rdata;
+  logic [43:0]       store_write;
+  logic [43:0][79:0] store_value;
+  logic [43:0][79:0] window;
 
   eq_gram u_gram (
     .clk            (clk),
@@ -420,10 +423,13 @@ module eq_partition (
     .lane_out_valid (lane_out_valid),
     .lane_out_acc   (lane_out_acc),
     .lane_out_tag   (lane_out_tag),
+    .store_write    (store_write),
+    .store_value    (store_value),
+    .window         (window),
     .saturated      (gram_saturated)
   );
 
-  // factor
+  // factor, with its stores in the Gram builder's window
   logic             cholesky_band_req;
   logic             cholesky_band_we;
   logic [7:0]       cholesky_band_addr;
@@ -441,7 +447,6 @@ module eq_partition (
   eq_cholesky u_cholesky (
     .clk            (clk),
     .rst_n          (reset_n),
-    .scan_en        (scan_en),
     .start          (cholesky_start),
     .done           (cholesky_done),
     .band_req       (cholesky_band_req),
@@ -459,6 +464,9 @@ module eq_partition (
     .lane_out_valid (lane_out_valid),
     .lane_out_acc   (lane_out_acc),
     .lane_out_tag   (lane_out_tag),
+    .store_write    (store_write),
+    .store_value    (store_value),
+    .stored         (window),
     .clamp          (cholesky_clamp),
     .saturated      (cholesky_saturated)
   );
