@@ -69,7 +69,8 @@ Partition
    * - Gram builder
      - adds ``conj(h[n][a]) h[n][b]`` into the 8-row band window, adds the
        noise variance on the diagonal, and forms ``z = H^H y`` in place of
-       ``y``; its window also holds the Cholesky engine's stores
+       ``y``; its window also holds the Cholesky and substitution engines'
+       stores
      - 44 a sample
    * - Cholesky engine
      - right-looking banded factor, in place, one row per band word;
@@ -79,7 +80,8 @@ Partition
      - 28 a row
    * - substitution engine
      - forward ``U^H w = z``, then back ``U x = w``, each step reading one
-       band row; results overwrite the sample bank
+       band row; results overwrite the sample bank; ``U``, the forward
+       partial sums and ``x`` are kept in the Gram builder's registers
      - 7 a row each way
    * - lane bank
      - two pipelined 16 x 16 complex multiply-accumulate lanes with 40-bit
@@ -195,36 +197,54 @@ Shared window
 The Gram builder's window holds the 36 band entries by age and column, entry
 ``x (x + 1) / 2 + j`` for row ``x`` and column ``j`` (40 bits on the diagonal,
 80 elsewhere), and the 8 matched-filter sums as entries 36 to 43 (80 bits).
-The Gram builder runs first in a subblock and the Cholesky engine after it,
-so the Cholesky engine keeps its stores in the same registers. It writes them
-through a second port (``store_write``, ``store_value``) that is open only
-while it is busy, and reads them back from ``window``. Each entry has its own
-clock gate, enabled by a Gram write-back, the slot end or a store.
+In a subblock the Gram builder runs first, then the Cholesky engine, then the
+substitution engine, so the two engines keep their stores in the same
+registers. Each writes them through a second port (``store_write``,
+``store_value``) only while it is busy, and reads them back from ``window``.
+Each entry has its own clock gate, enabled by a Gram write-back, the slot end
+or a store.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cholesky store
+   * - Engine
+     - Store
      - Window entry
-   * - ``W[j + a][b - a]`` for ``1 <= a <= b <= 6``
+   * - Cholesky
+     - ``W[j + a][b - a]`` for ``1 <= a <= b <= 6``
      - row ``6 - a``, column ``b - a``
-   * - ``U[j][e]`` for ``e = 1 .. 7``
+   * - Cholesky
+     - ``U[j][e]`` for ``e = 1 .. 7``
      - row 6, column ``e - 1``
-   * - band word taken in phase ``e + 3`` for ``e = 0 .. 7``: ``W[j][7]``,
+   * - Cholesky
+     - band word taken in phase ``e + 3`` for ``e = 0 .. 7``: ``W[j][7]``,
        which the scaler turns into ``U[j][7]``, the six fresh entries and
        the fresh diagonal
      - row 7, column ``e``
-   * - next pivot row ``v``, entries 1 to 6, with the saturation flag in
+   * - Cholesky
+     - next pivot row ``v``, entries 1 to 6, with the saturation flag in
        bit 32
      - matched-filter sums 0 to 5
+   * - substitution
+     - ``x[i + 1]`` to ``x[i + 5]`` going back
+     - row 5, columns 0 to 4
+   * - substitution
+     - ``U[i][e]`` for ``e = 1 .. 7``
+     - row 6, column ``e - 1``
+   * - substitution
+     - ``F[i + 1]`` to ``F[i + 6]`` going forward
+     - row 7, columns 1 to 6
 
-The Gram builder uses the window last in cycle 9 of its last slot, when
-``zs[255]`` is written to the sample bank, and the Cholesky engine stores
-nothing until its start, two cycles after the Gram's done. Neither engine's
-results depend on what the other left in the window. The Gram builder shifts
-every entry in from row 0 and the first sum before a valid operation reads
-it, and the Cholesky engine's seven lead-in rows, with ``U`` forced to 0,
-replace every entry before row 0 uses it.
+The Cholesky and substitution engines store nothing before they are busy,
+two cycles after the done of the step before. The Gram builder uses the window last in cycle 9 of its
+last slot, when ``zs[255]`` is written to the sample bank, and the Cholesky
+engine in the cycle before its done, when the band word of ``U`` row 255 is
+written from row 6. No engine's results depend on what another left in the
+window. The Gram builder shifts every entry in from row 0 and the first sum
+before a valid operation reads it, the Cholesky engine's seven lead-in rows,
+with ``U`` forced to 0, replace every entry before row 0 uses it, and the
+substitution engine's lead-in rows and its clear of ``x`` at the turn do the
+same for its own.
 
 Size against the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -232,10 +252,11 @@ Size against the estimate
 The requirements estimate 25,000 cells and 5,200 flip-flops for a partition.
 The first synthesis gave about twice both, and two changes have since
 recovered area. The lanes take the accumulator operand only in their last
-stage (Lane timing), which removed 480 flip-flops, and the Cholesky engine
-keeps its window, the entering band words, ``U`` and the next pivot row in the
-Gram builder's registers (Shared window), which removed about 2,100 more.
-Flip-flops by unit, as synthesized:
+stage (Lane timing), which removed 480 flip-flops. The Cholesky engine keeps
+its window, the entering band words, ``U`` and the next pivot row, and the
+substitution engine its ``U``, forward partial sums and ``x``, in the Gram
+builder's registers (Shared window), which removed about 3,000 more.
+Flip-flops by unit, as synthesized after each step:
 
 .. list-table::
    :header-rows: 1
@@ -243,8 +264,10 @@ Flip-flops by unit, as synthesized:
    * - Unit
      - First synthesis
      - Accumulator in the last stage
-     - Shared window
+     - Cholesky stores shared
+     - Substitution stores shared
    * - Gram builder
+     - 3,389
      - 3,389
      - 3,389
      - 3,389
@@ -252,15 +275,19 @@ Flip-flops by unit, as synthesized:
      - 2,684
      - 2,682
      - 580
+     - 582
    * - lane bank
      - 1,386
+     - 906
      - 906
      - 906
    * - substitution engine
      - 1,322
      - 1,322
      - 1,320
+     - 460
    * - tap generator
+     - 976
      - 976
      - 976
      - 976
@@ -268,7 +295,9 @@ Flip-flops by unit, as synthesized:
      - 1,264
      - 1,264
      - 1,264
+     - 1,264
    * - frame scales, control, output stage, ports, memory wrappers
+     - 565
      - 565
      - 565
      - 565
@@ -276,13 +305,16 @@ Flip-flops by unit, as synthesized:
      - 11,586
      - 11,104
      - 9,000
+     - 8,142
    * - cells
      - 51,847
      - 51,020
      - 44,535
+     - 42,625
 
-The remaining larger shares are the shared window with the matched-filter
-sums, the three path lists and the substitution engine's stores. The
+The partition now has about 1.6 times the planned flip-flops and 1.7 times
+the estimated cells. The larger remaining shares are the shared window with
+the matched-filter sums, the three path lists and the tap generator. The
 partition's outline and its 54% utilization were set from the first
 synthesis, and no layout of the smaller partition has been made.
 

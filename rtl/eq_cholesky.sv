@@ -234,38 +234,38 @@ module eq_cholesky (
   // (a - 1, b - 1), of op (1, b) to the next pivot row; U from the scaler. Nothing is stored
   // while the engine is idle, when the window belongs to the Gram builder.
   always_comb begin
+    logic [1:0] hit;
+
     store_write = '0;
     store_value = '0;
 
     for (int e = 0; e <= 7; e++) begin
-      if (busy && phase == 4'(e + 3)) begin
-        store_write[place(7, e)] = 1'b1;
-        store_value[place(7, e)] = 80'(rdata_valid ? band_rdata[255 - 32 * e -: 32] : 32'd0);
+      store_write[place(7, e)] = busy && phase == 4'(e + 3);
+      store_value[place(7, e)] = 80'(rdata_valid ? band_rdata[255 - 32 * e -: 32] : 32'd0);
+    end
+
+    for (int a = 1; a <= 6; a++) begin
+      for (int b = a; b <= 6; b++) begin
+        for (int l = 0; l < 2; l++) begin
+          hit[l] = lane_out_valid[l] && lane_out_tag[l] == {2'b00, 3'(a + 1), 3'(b + 1)};
+        end
+        store_write[place(6 - a, b - a)] = busy && (hit != 2'b00);
+        store_value[place(6 - a, b - a)] = hit[1] ? lane_out_acc[1] : lane_out_acc[0];
       end
     end
 
-    for (int l = 0; l < 2; l++) begin
-      for (int a = 1; a <= 6; a++) begin
-        for (int b = a; b <= 6; b++) begin
-          if (busy && lane_out_valid[l] && lane_out_tag[l] == {2'b00, 3'(a + 1), 3'(b + 1)}) begin
-            store_write[place(6 - a, b - a)] = 1'b1;
-            store_value[place(6 - a, b - a)] = lane_out_acc[l];
-          end
-        end
+    for (int e = 1; e <= 6; e++) begin
+      for (int l = 0; l < 2; l++) begin
+        hit[l] = lane_out_valid[l] && lane_out_tag[l] == {5'b00001, 3'(e + 1)};
       end
-      for (int e = 1; e <= 6; e++) begin
-        if (busy && lane_out_valid[l] && lane_out_tag[l] == {5'b00001, 3'(e + 1)}) begin
-          store_write[FILTER_BASE + e - 1] = 1'b1;
-          store_value[FILTER_BASE + e - 1] = 80'({lane_saturated_re[l] | lane_saturated_im[l], lane_rounded[l]});
-        end
-      end
+      store_write[FILTER_BASE + e - 1] = busy && (hit != 2'b00);
+      store_value[FILTER_BASE + e - 1] = hit[1] ? 80'({lane_saturated_re[1] | lane_saturated_im[1], lane_rounded[1]})
+                                                : 80'({lane_saturated_re[0] | lane_saturated_im[0], lane_rounded[0]});
     end
 
     for (int e = 1; e <= 7; e++) begin
-      if (busy && phase == 4'((e + 7) % 14)) begin
-        store_write[place(6, e - 1)] = 1'b1;
-        store_value[place(6, e - 1)] = 80'(((e == 7) ? previous_real : row_real) ? scale_result : 32'd0);
-      end
+      store_write[place(6, e - 1)] = busy && phase == 4'((e + 7) % 14);
+      store_value[place(6, e - 1)] = 80'(((e == 7) ? previous_real : row_real) ? scale_result : 32'd0);
     end
   end
 

@@ -443,6 +443,8 @@ module eq_partition (
   logic [1:0][7:0]  cholesky_lane_tag;
   logic             cholesky_clamp;
   logic             cholesky_saturated;
+  logic [43:0]       cholesky_store_write;
+  logic [43:0][79:0] cholesky_store_value;
 
   eq_cholesky u_cholesky (
     .clk            (clk),
@@ -464,14 +466,14 @@ module eq_partition (
     .lane_out_valid (lane_out_valid),
     .lane_out_acc   (lane_out_acc),
     .lane_out_tag   (lane_out_tag),
-    .store_write    (store_write),
-    .store_value    (store_value),
+    .store_write    (cholesky_store_write),
+    .store_value    (cholesky_store_value),
     .stored         (window),
     .clamp          (cholesky_clamp),
     .saturated      (cholesky_saturated)
   );
 
-  // substitution
+  // substitution, with its stores in the Gram builder's window
   logic             substitution_bank_req;
   logic             substitution_bank_we;
   logic [7:0]       substitution_bank_addr;
@@ -488,6 +490,8 @@ module eq_partition (
   logic [1:0][79:0] substitution_lane_acc;
   logic [1:0][7:0]  substitution_lane_tag;
   logic             substitution_saturated;
+  logic [43:0]       substitution_store_write;
+  logic [43:0][79:0] substitution_store_value;
 
   eq_substitution u_substitution (
     .clk            (clk),
@@ -515,8 +519,15 @@ module eq_partition (
     .lane_out_valid (lane_out_valid),
     .lane_out_acc   (lane_out_acc),
     .lane_out_tag   (lane_out_tag),
+    .store_write    (substitution_store_write),
+    .store_value    (substitution_store_value),
+    .stored         (window),
     .saturated      (substitution_saturated)
   );
+
+  // each engine stores only while it is busy, and never both at once
+  assign store_write = cholesky_store_write | substitution_store_write;
+  assign store_value = phase_substitution ? substitution_store_value : cholesky_store_value;
 
   // lane inputs by phase
   always_comb begin

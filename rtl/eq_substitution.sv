@@ -24,6 +24,9 @@ module eq_substitution (
   input  logic [1:0]       lane_out_valid,
   input  logic [1:0][79:0] lane_out_acc,
   input  logic [1:0][7:0]  lane_out_tag,
+  output logic [43:0]       store_write,
+  output logic [43:0][79:0] store_value,
+  input  logic [43:0][79:0] stored,
   output logic             saturated
 );
 
@@ -57,6 +60,7 @@ module eq_substitution (
   logic                bank_rdata_valid;
 
   logic [31:0]         u [1:7];
+  logic                u_load;
   logic [15:0]         y;
   logic [2:0]          s;
   logic [31:0]         held_u;
@@ -68,6 +72,8 @@ module eq_substitution (
   logic [31:0]         base_w;
   logic [31:0]         latest;
   logic [31:0]         x [2:6];
+  logic                x_clear;
+  logic                x_shift;
   logic signed [39:0]  sum_re;
   logic signed [39:0]  sum_im;
 
@@ -168,11 +174,10 @@ module eq_substitution (
   );
 
   // U rows, 0 outside the band; back keeps entry 1 and the diagonal of the row in flight
+  assign u_load = (!backward && phase == 3'd4) || (backward && phase == 3'd7);
+
   always_ff @(posedge work_clk) begin
-    if ((!backward && phase == 3'd4) || (backward && phase == 3'd7)) begin
-      for (int e = 1; e <= 7; e++) begin
-        u[e] <= band_rdata_valid ? band_rdata[32 * e +: 32] : '0;
-      end
+    if (u_load) begin
       y <= band_rdata_valid ? band_rdata[15:0] : '0;
       s <= band_rdata_valid ? band_rdata[18:16] : '0;
     end
@@ -288,17 +293,6 @@ module eq_substitution (
     end
   end
 
-  // forward partial sums F[i + 1] to F[i + 6]
-  always_ff @(posedge work_clk) begin
-    for (int e = 2; e <= 7; e++) begin
-      for (int l = 0; l < 2; l++) begin
-        if (!backward && lane_out_valid[l] && lane_out_tag[l] == 8'(e)) begin
-          partial[e - 1] <= lane_out_acc[l];
-        end
-      end
-    end
-  end
-
   // back sum of the six older products, one add a cycle as they leave the lanes
   assign sum_load = (lane_out_valid[0] && lane_out_tag[0] == 8'd2)
                  || (lane_out_valid[1] && lane_out_tag[1] == 8'd2);
@@ -322,20 +316,57 @@ module eq_substitution (
   // results: w[i + 1] forward, x[i] back
   assign result_real = backward ? row_real : next_real;
 
+  assign x_clear = !backward && phase == LAST_PHASE && row == 10'sd255;
+  assign x_shift = backward && phase == LAST_PHASE;
+
   always_ff @(posedge work_clk) begin
-    if (!backward && phase == LAST_PHASE && row == 10'sd255) begin
+    if (x_clear) begin
       latest <= '0;
-      for (int k = 2; k <= 6; k++) begin
-        x[k] <= '0;
-      end
     end else if (phase == LAST_PHASE) begin
       latest <= result_real ? scale_result : '0;
-      if (backward) begin
-        x[2] <= latest;
-        for (int k = 3; k <= 6; k++) begin
-          x[k] <= x[k - 1];
-        end
+    end
+  end
+
+  // stores, in the Gram builder's window, which is idle while the engine runs: x in row 5,
+  // U in row 6 and the forward partial sums in row 7
+  function automatic int place(input int age, input int column);
+    return (age * (age + 1)) / 2 + column;
+  endfunction
+
+  for (genvar e = 1; e <= 7; e++) begin : g_stored
+    assign u[e] = stored[place(6, e - 1)][31:0];
+    if (e <= 6) begin : g_partial
+      assign partial[e] = stored[place(7, e)];
+    end
+    if (e >= 2 && e <= 6) begin : g_x
+      assign x[e] = stored[place(5, e - 2)][31:0];
+    end
+  end
+
+  always_comb begin
+    logic [1:0] hit;
+
+    store_write = '0;
+    store_value = '0;
+
+    for (int e = 1; e <= 7; e++) begin
+      store_write[place(6, e - 1)] = busy && u_load;
+      store_value[place(6, e - 1)] = 80'(band_rdata_valid ? band_rdata[32 * e +: 32] : 32'd0);
+    end
+
+    for (int e = 2; e <= 7; e++) begin
+      for (int l = 0; l < 2; l++) begin
+        hit[l] = lane_out_valid[l] && lane_out_tag[l] == 8'(e);
       end
+      store_write[place(7, e - 1)] = busy && !backward && (hit != 2'b00);
+      store_value[place(7, e - 1)] = hit[1] ? lane_out_acc[1] : lane_out_acc[0];
+    end
+
+    store_write[place(5, 0)] = busy && (x_clear || x_shift);
+    store_value[place(5, 0)] = 80'(x_clear ? 32'd0 : latest);
+    for (int k = 3; k <= 6; k++) begin
+      store_write[place(5, k - 2)] = busy && (x_clear || x_shift);
+      store_value[place(5, k - 2)] = 80'(x_clear ? 32'd0 : x[k - 1]);
     end
   end
 
