@@ -119,9 +119,12 @@ on anything but ``BENCH PASS``.
 Mutants
 -------
 
-Both draws pass their bars on the current RTL: the top's with 26 of 30 and
-20 of 20 caught, the partition's with 27 of 30 and 19 of 20 (eq_top 19). The sign-off
-command counts the four mutants proved below as survivors, because its own
+Both draws passed their bars on the release RTL, the top's with 26 of 30 and
+20 of 20 caught and the partition's with 27 of 30 and 19 of 20 (eq_top 19).
+With the shared window the partition's draw caught 27 of 30 and 20 of 20,
+and its survivors were the ``band_read``, ``slot_taps`` and
+``amplitude_valid`` mutants below. The top's draw was not repeated. The
+sign-off command counts the four mutants proved below as survivors, because its own
 proof did not show them equivalent. The survivors and their answers:
 
 .. list-table::
@@ -148,11 +151,11 @@ proof did not show them equivalent. The survivors and their answers:
      - one input bit stuck
      - only lane 0 carries the operations whose saturation this detector
        reports
-   * - partition, ``eq_substitution`` line 127, ``band_read``
+   * - partition, ``eq_substitution`` line 133, ``band_read``
      - bit 1 of the back limit 257 inverted (259)
      - equivalent: the row never passes 257 while going back (proof
        ``substitution_row``)
-   * - partition, ``eq_gram`` line 143, ``slot_taps``
+   * - partition, ``eq_gram`` line 155, ``slot_taps``
      - ``sample[4]`` stuck at 1
      - equivalent: ``(sample | 16) <= 255`` equals ``sample <= 255`` for
        every 9-bit value (proof ``gram_slot_taps``)
@@ -161,11 +164,11 @@ proof did not show them equivalent. The survivors and their answers:
      - equivalent: the value loaded in reset reaches ``square_valid`` only
        after a reset of one edge, which the reset synchronizer never gives
        (proof ``frame_scales_reset``)
-   * - partition, ``eq_substitution`` line 290, ``partial``
+   * - partition, ``eq_substitution`` line 359, ``partial`` store
      - lane 0's compare with tag 4 stuck at 0
      - equivalent: no unit issues tag 4 on lane 0 (proof ``lane_tags``, on
        the whole partition)
-   * - partition, ``eq_gram`` line 228, ``back_final``
+   * - partition, ``eq_gram`` line 236, ``back_final``
      - the range 28 to 35 stuck at 1 on lane 1
      - caught by the third frame of the ``headroom`` run. With the mutant
        applied by hand the run ends with ``FLAGS`` at 0x0F against the

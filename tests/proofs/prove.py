@@ -11,7 +11,7 @@ RTL = ROOT / "rtl"
 # each proof must pass, and fail once its checker is given a real difference
 PROOFS = {
     "substitution_row": {
-        "mutant": "rtl/eq_substitution.sv:127, bit 1 of 10'sd257 inverted in band_read",
+        "mutant": "rtl/eq_substitution.sv:133, bit 1 of 10'sd257 inverted in band_read",
         "top": "eq_substitution",
         "rtl": ["eq_substitution.sv", "eq_scale.sv", "eq_saturate.sv", "eq_round_sat.sv", "eq_clock_gate.sv"],
         "check": "substitution_row.sv",
@@ -20,7 +20,7 @@ PROOFS = {
         "bad": ("row <= 10'sd259", "row <= 10'sd256"),
     },
     "gram_slot_taps": {
-        "mutant": "rtl/eq_gram.sv:143, sample[4] stuck at 1 in slot_taps",
+        "mutant": "rtl/eq_gram.sv:155, sample[4] stuck at 1 in slot_taps",
         "top": "eq_gram",
         "rtl": ["eq_gram.sv", "eq_clock_gate.sv"],
         "check": "gram_slot_taps.sv",
@@ -38,7 +38,7 @@ PROOFS = {
         "bad": (".scan_mode   (1'b0)", ".scan_mode   (1'b1)"),
     },
     "lane_tags": {
-        "mutant": "rtl/eq_substitution.sv:290, lane 0 tag 4 compare stuck at 0 in partial",
+        "mutant": "rtl/eq_substitution.sv:359, lane 0 tag 4 compare stuck at 0 in the partial-sum store",
         "top": "eq_partition",
         "rtl": None,
         "check": "lane_tags.sv",
