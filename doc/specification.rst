@@ -43,7 +43,7 @@ Numbers that set the design
      - 25,000 a partition, 12,000 of the top's own
      - requirements
    * - partition, synthesized
-     - 51,677 cells and 4 memories, 11,530 flip-flops, 11,169 um2 in all
+     - 42,837 cells and 4 memories, 8,088 flip-flops, 9,741 um2 in all
      - synthesis of the current RTL (``runs/unit_counts.txt``)
 
 The guard makes the last 7 samples of each transmitted subblock zero, so no
@@ -68,21 +68,24 @@ Partition
    * - Gram builder
      - adds ``conj(h[n][a]) h[n][b]`` into the 8-row band window, adds the
        noise variance on the diagonal, and forms ``z = H^H y`` in place of
-       ``y``
+       ``y``; its window also holds the Cholesky and substitution engines'
+       stores
      - 44 a sample
    * - Cholesky engine
      - right-looking banded factor, in place, one row per band word;
        reciprocal square root of the pivot, scaling of the row, trailing
-       update of the 7 x 7 window
+       update of the 7 x 7 window, which it keeps in the Gram builder's
+       registers
      - 28 a row
    * - substitution engine
      - forward ``U^H w = z``, then back ``U x = w``, each step reading one
-       band row; results overwrite the sample bank
+       band row; results overwrite the sample bank; ``U``, the forward
+       partial sums and ``x`` are kept in the Gram builder's registers
      - 7 a row each way
    * - lane bank
      - two pipelined 16 x 16 complex multiply-accumulate lanes with 40-bit
        accumulators, shared by all four units, one unit at a time, 4 cycles
-       of latency
+       of latency; the accumulator operand enters in the last stage
      -
    * - control
      - subblock sequencing, ping-pong bank selection, clock-gate enables,
@@ -103,25 +106,232 @@ A pivot below the floor of 2^-14 is clamped to the floor and counted, because
 fixed-point rounding can make a nearly singular system lose positive
 definiteness. Saturation anywhere sets a sticky status bit.
 
+Lane timing
+~~~~~~~~~~~
+
+A lane registers its multiplier operands, controls and tag in the issue
+cycle, forms the partial products in its second stage and the complex
+product in its third, and adds the product to the accumulator operand in its
+fourth. The client writes the result into its own register at the end of the
+fourth cycle after the issue. The accumulator operand is not carried through
+the lane: the client presents it three cycles after the issue, as the product
+reaches the adder, and selects it by the slot cycle or phase of three cycles
+before. The operand therefore includes every write that lands up to two
+cycles after the issue, and each client's schedule makes these exactly the
+writes that the operation must see.
+
+In the Gram builder every window entry moves one row at the end of slot
+cycle 25, and a result that lands on or after that edge (issued at cycle 21
+or later) is written to the shifted position. An operation issued at cycle
+23 or later is read in cycles 0 to 2 of the next slot, after the shift, so
+its operand is also taken from the shifted position. One issued at cycle 21
+or 22 is read before the shift, from its own position. Each entry is updated
+once a slot, and successive updates of one entry are at least 11 cycles
+apart, so every read includes the previous update and no later one. The tap
+generator's requests take lane 0 in slot cycles 4 to 11, where the Gram
+schedule has no operation on lane 0, so the Gram's operand for them is 0.
+
+The Cholesky engine reads ``W`` three phases after the issue, and two kinds
+of write can land in between. The fresh entry ``W[j + a][7 - a]`` is reloaded
+from the band memory at the end of phase ``a + 3`` (phase 10 for the
+diagonal, ``a = 7``), so the update ``(a, 7)`` is issued in phase ``a`` or
+earlier. The result of ``(a + 1, b + 1)`` overwrites the window entry that
+``(a, b)`` reads, so ``(a, b)`` is issued at most one phase after it. Across
+rows, the result of ``(3, b)`` for row ``j`` must land before row ``j + 1``'s
+``(2, b - 1)`` reads it, which puts ``(3, 3)`` in phase 8 at the latest. The
+updates ``(a, b)`` of ``W[j + a][b - a] -= cmul(U[j][a], U[j][b])`` are
+issued in this order, phases 10 to 13 in the row's own period and phases 0 to
+9 in the next:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Phase
+     - Lane 0
+     - Lane 1
+   * - 10 to 13
+     - (1, 2) to (1, 5)
+     - (2, 2) to (2, 5)
+   * - 0, 1
+     - (1, 6), (1, 7)
+     - (2, 6), (2, 7)
+   * - 2
+     - (3, 7)
+     - (4, 7)
+   * - 3
+     - (3, 6)
+     - (5, 7)
+   * - 4
+     - (4, 6)
+     - (3, 5)
+   * - 5
+     - (6, 7)
+     - (5, 6)
+   * - 6
+     - (4, 5)
+     - (3, 4)
+   * - 7
+     - (7, 7)
+     - (6, 6)
+   * - 8
+     - (5, 5)
+     - (3, 3)
+   * - 9
+     - (4, 4)
+     - none
+
+The substitution's row has 8 phases, and entry ``e`` is issued in phase
+``(e - 1) / 2``, rounded down. Forward, entry ``e`` (1 to 6) of row ``i`` reads
+``F[i + e]`` in phase ``3 + (e - 1) / 2``, and the result of entry ``e + 1``
+replaces it with ``F[i + 1 + e]`` at the end of phase ``4 + e / 2``, after
+the read. Entry 7 reads ``zs[i + 7]`` in phase 6, so ``zs[i + 8]`` is read
+from the sample bank in phase 5 and taken at the end of phase 6, as ``w`` is
+going back. Back, entry 1 reads the back sum in phase 3, which first changes
+at the end of phase 4 with entry 2's result, and entry 2 reads ``w`` in phase
+3, three phases before the next is taken. The other back entries add to 0.
+
+Shared window
+~~~~~~~~~~~~~
+
+The Gram builder's window holds the 36 band entries by age and column, entry
+``x (x + 1) / 2 + j`` for row ``x`` and column ``j`` (40 bits on the diagonal,
+80 elsewhere), and the 8 matched-filter sums as entries 36 to 43 (80 bits).
+In a subblock the Gram builder runs first, then the Cholesky engine, then the
+substitution engine, so the two engines keep their stores in the same
+registers. Each writes them through a second port (``store_write``,
+``store_value``) only while it is busy, and reads them back from ``window``.
+Each entry has its own clock gate, enabled by a Gram write-back, the slot end
+or a store.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Engine
+     - Store
+     - Window entry
+   * - Cholesky
+     - ``W[j + a][b - a]`` for ``1 <= a <= b <= 6``
+     - row ``6 - a``, column ``b - a``
+   * - Cholesky
+     - ``U[j][e]`` for ``e = 1 .. 7``
+     - row 6, column ``e - 1``
+   * - Cholesky
+     - band word taken in phase ``e + 3`` for ``e = 0 .. 7``: ``W[j][7]``,
+       which the scaler turns into ``U[j][7]``, the six fresh entries and
+       the fresh diagonal
+     - row 7, column ``e``
+   * - Cholesky
+     - next pivot row ``v``, entries 1 to 6, with the saturation flag in
+       bit 32
+     - matched-filter sums 0 to 5
+   * - substitution
+     - ``x[i + 1]`` to ``x[i + 5]`` going back
+     - row 5, columns 0 to 4
+   * - substitution
+     - ``U[i][e]`` for ``e = 1 .. 7``
+     - row 6, column ``e - 1``
+   * - substitution
+     - ``F[i + 1]`` to ``F[i + 6]`` going forward
+     - row 7, columns 1 to 6
+
+The Cholesky and substitution engines store nothing before they are busy,
+two cycles after the done of the step before. The Gram builder uses the window last in cycle 9 of its
+last slot, when ``zs[255]`` is written to the sample bank, and the Cholesky
+engine in the cycle before its done, when the band word of ``U`` row 255 is
+written from row 6. No engine's results depend on what another left in the
+window. The Gram builder shifts every entry in from row 0 and the first sum
+before a valid operation reads it, the Cholesky engine's seven lead-in rows,
+with ``U`` forced to 0, replace every entry before row 0 uses it, and the
+substitution engine's lead-in rows and its clear of ``x`` at the turn do the
+same for its own.
+
 Size against the estimate
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The partition synthesizes to about twice the requirements' estimate of
-25,000 cells, and its flip-flops to about twice the planned 5,200.
-``make unit-counts`` counts the partition's flip-flops by unit and
-synthesizes each unit alone for its cells (``runs/unit_counts.txt``). The
-larger shares are the Gram window with the matched-filter sums (3,389
-flip-flops), a separate 40-bit window in the Cholesky engine (2,682), the
-lanes, which carry the 80-bit accumulator operand through their four stages
-(1,386), the three path lists (1,285, see Path lists) and the tap generator
-(922). Of the tap generator's flip-flops, 512 hold the taps of the current
-sample and those of the next. Both sets are needed, because the Gram
-builder reads taps of delays 0 to 6 up to slot cycles 19 to 25, while the
-next sample's taps are complete in slot cycles 9 to 16. Sharing one window
-between the Gram builder and the Cholesky engine, and adding the
-accumulator only in the lanes' last stage, would remove about 3,000
-flip-flops. Neither was done, so the die of each partition is about 1.4
-times the planned area, and the top grows with it.
+The requirements estimate 25,000 cells and 5,200 flip-flops for a partition.
+The first synthesis gave about twice both, and two changes have since
+recovered area. The lanes take the accumulator operand only in their last
+stage (Lane timing), which removed 480 flip-flops. The Cholesky engine keeps
+its window, the entering band words, ``U`` and the next pivot row, and the
+substitution engine its ``U``, forward partial sums and ``x``, in the Gram
+builder's registers (Shared window), which removed about 3,000 more.
+Flip-flops by unit, as synthesized after each step:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - First synthesis
+     - Accumulator in the last stage
+     - Cholesky stores shared
+     - Substitution stores shared
+     - with the tap generator trimmed
+   * - Gram builder
+     - 3,389
+     - 3,389
+     - 3,389
+     - 3,389
+     - 3,389
+   * - Cholesky engine
+     - 2,684
+     - 2,682
+     - 580
+     - 582
+     - 582
+   * - lane bank
+     - 1,386
+     - 906
+     - 906
+     - 906
+     - 906
+   * - substitution engine
+     - 1,322
+     - 1,322
+     - 1,320
+     - 460
+     - 460
+   * - tap generator
+     - 976
+     - 976
+     - 976
+     - 976
+     - 922
+   * - path lists, staging and one for each sample bank (see Path lists)
+     - 1,285
+     - 1,285
+     - 1,285
+     - 1,285
+     - 1,285
+   * - frame scales, control, output stage, ports, memory wrappers
+     - 544
+     - 544
+     - 544
+     - 544
+     - 544
+   * - partition
+     - 11,586
+     - 11,104
+     - 9,000
+     - 8,142
+     - 8,088
+   * - cells
+     - 51,847
+     - 51,020
+     - 44,535
+     - 42,625
+     - 42,837
+
+The last column also drops the tap generator's copy of its running sums and
+an always-0 bit of its phasor table output (54 flip-flops). The release has
+3,498 fewer flip-flops than the first synthesis. It still holds about 1.6
+times the planned flip-flops and 1.7 times the estimated cells. The larger
+remaining shares are the shared window with the matched-filter sums, the
+three path lists and the tap generator. Of the tap generator's flip-flops,
+512 hold the taps of the current sample and those of the next. Both sets are
+needed, because the Gram builder reads taps of delays 0 to 6 up to slot
+cycles 19 to 25, while the next sample's taps are complete in slot cycles 9
+to 16. ``make unit-counts`` gives the current counts by unit
+(``runs/unit_counts.txt``).
 
 Lane count
 ~~~~~~~~~~

@@ -30,6 +30,9 @@ module eq_gram (
   input  logic [1:0]            lane_out_valid,
   input  logic [1:0][79:0]      lane_out_acc,
   input  logic [1:0][7:0]       lane_out_tag,
+  input  logic [43:0]           store_write,
+  input  logic [43:0][79:0]     store_value,
+  output logic [43:0][79:0]     window,
   output logic                  saturated
 );
 
@@ -106,6 +109,15 @@ module eq_gram (
     return 6'((int'(row) * (int'(row) + 1)) / 2) + {3'd0, column};
   endfunction
 
+  // entry of an operation, before or after the slot end shifts the window by one row
+  function automatic logic [5:0] entry_of(input logic [7:0] op, input logic shifted);
+    logic [2:0] d1;
+    logic [2:0] d2;
+    d1 = op[5:3];
+    d2 = op[2:0];
+    return entry_index(op[7:6], shifted ? d1 + 3'd1 : d1, d1 - d2);
+  endfunction
+
   // slot counters, m is the sample plus one
   logic       running;
   logic [4:0] cycle;
@@ -155,41 +167,37 @@ module eq_gram (
   logic [1:0][2:0]         op_row;
   logic [1:0][2:0]         op_column;
   logic [1:0][7:0]         op_tag;
-  logic [1:0][ENTRIES-1:0] op_read;
+  logic [1:0][ENTRIES-1:0] acc_read;
   logic [4:0]              schedule_cycle;
+  logic [4:0]              acc_cycle;
 
   assign schedule_cycle = start ? 5'd0 : cycle_next;
+
+  // the lanes add the entry three cycles after the issue, so an operation issued at cycle 23 or
+  // later is read after the slot end, from its shifted position
+  assign acc_cycle = (schedule_cycle >= 5'd3) ? schedule_cycle - 5'd3 : schedule_cycle + 5'd23;
 
   always_ff @(posedge clk) begin
     for (int lane = 0; lane < 2; lane++) begin
       logic [7:0] op;
-      logic [1:0] kind;
-      logic [2:0] d1;
-      logic [2:0] d2;
-      logic [5:0] source;
-      logic [5:0] target;
+      logic [7:0] acc_op;
       op = schedule(lane, schedule_cycle);
-      kind = op[7:6];
-      d1 = op[5:3];
-      d2 = op[2:0];
-      source = entry_index(kind, d1, d1 - d2);
+      acc_op = schedule(lane, acc_cycle);
+      op_kind[lane] <= op[7:6];
+      op_row[lane] <= op[5:3];
+      op_column[lane] <= op[2:0];
       // results that land on or after the slot end go to the shifted position
-      if (schedule_cycle >= 5'd21) begin
-        target = entry_index(kind, d1 + 3'd1, d1 - d2);
-      end else begin
-        target = source;
-      end
-      op_kind[lane] <= kind;
-      op_row[lane] <= d1;
-      op_column[lane] <= d2;
-      op_tag[lane] <= {2'b01, target};
-      op_read[lane] <= (kind == KIND_NONE) ? '0 : (ENTRIES'(1) << source);
+      op_tag[lane] <= {2'b01, entry_of(op, schedule_cycle >= 5'd21)};
+      acc_read[lane] <= (acc_op[7:6] == KIND_NONE) ? '0 : (ENTRIES'(1) << entry_of(acc_op, acc_cycle >= 5'd23));
     end
   end
 
-  // window entries: rows by age 0..7 with columns 0..age, then the filter sums
+  // window entries: rows by age 0..7 with columns 0..age, then the filter sums; the Cholesky
+  // engine keeps its stores here while the Gram is idle
   logic [ENTRIES-1:0][79:0] entry;
   logic [31:0]              sample_value;
+
+  assign window = entry;
 
   // lane issue
   always_comb begin
@@ -202,7 +210,7 @@ module eq_gram (
       lane_tag[lane] = op_tag[lane];
       lane_acc[lane] = '0;
       for (int e = 0; e < ENTRIES; e++) begin
-        lane_acc[lane] = lane_acc[lane] | (op_read[lane][e] ? entry[e] : 80'd0);
+        lane_acc[lane] = lane_acc[lane] | (acc_read[lane][e] ? entry[e] : 80'd0);
       end
     end
   end
@@ -278,13 +286,19 @@ module eq_gram (
 
       eq_clock_gate u_clock_gate (
         .clk         (clk),
-        .enable      (hit | slot_end),
+        .enable      (hit | slot_end | store_write[INDEX]),
         .test_enable (scan_en),
         .gated_clk   (gated_clk)
       );
 
       always_ff @(posedge gated_clk) begin
-        value <= hit ? written : shift_in;
+        if (hit) begin
+          value <= written;
+        end else if (store_write[INDEX]) begin
+          value <= store_value[INDEX][WIDTH-1:0];
+        end else begin
+          value <= shift_in;
+        end
       end
 
       assign entry[INDEX] = 80'(value);
@@ -315,13 +329,19 @@ module eq_gram (
 
     eq_clock_gate u_clock_gate (
       .clk         (clk),
-      .enable      (hit | slot_end),
+      .enable      (hit | slot_end | store_write[Z_BASE + d]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      value <= hit ? written : shift_in;
+      if (hit) begin
+        value <= written;
+      end else if (store_write[Z_BASE + d]) begin
+        value <= store_value[Z_BASE + d];
+      end else begin
+        value <= shift_in;
+      end
     end
 
     assign entry[Z_BASE + d] = value;

@@ -387,6 +387,9 @@ module eq_partition (
   logic             gram_saturated;
   logic [31:0]      compute_bank_rdata;
   logic [255:0]     band_rdata;
+  logic [43:0]       store_write;
+  logic [43:0][79:0] store_value;
+  logic [43:0][79:0] window;
 
   eq_gram u_gram (
     .clk            (clk),
@@ -420,10 +423,13 @@ module eq_partition (
     .lane_out_valid (lane_out_valid),
     .lane_out_acc   (lane_out_acc),
     .lane_out_tag   (lane_out_tag),
+    .store_write    (store_write),
+    .store_value    (store_value),
+    .window         (window),
     .saturated      (gram_saturated)
   );
 
-  // factor
+  // factor, with its stores in the Gram builder's window
   logic             cholesky_band_req;
   logic             cholesky_band_we;
   logic [7:0]       cholesky_band_addr;
@@ -437,11 +443,12 @@ module eq_partition (
   logic [1:0][7:0]  cholesky_lane_tag;
   logic             cholesky_clamp;
   logic             cholesky_saturated;
+  logic [43:0]       cholesky_store_write;
+  logic [43:0][79:0] cholesky_store_value;
 
   eq_cholesky u_cholesky (
     .clk            (clk),
     .rst_n          (reset_n),
-    .scan_en        (scan_en),
     .start          (cholesky_start),
     .done           (cholesky_done),
     .band_req       (cholesky_band_req),
@@ -459,11 +466,14 @@ module eq_partition (
     .lane_out_valid (lane_out_valid),
     .lane_out_acc   (lane_out_acc),
     .lane_out_tag   (lane_out_tag),
+    .store_write    (cholesky_store_write),
+    .store_value    (cholesky_store_value),
+    .stored         (window),
     .clamp          (cholesky_clamp),
     .saturated      (cholesky_saturated)
   );
 
-  // substitution
+  // substitution, with its stores in the Gram builder's window
   logic             substitution_bank_req;
   logic             substitution_bank_we;
   logic [7:0]       substitution_bank_addr;
@@ -480,6 +490,8 @@ module eq_partition (
   logic [1:0][79:0] substitution_lane_acc;
   logic [1:0][7:0]  substitution_lane_tag;
   logic             substitution_saturated;
+  logic [43:0]       substitution_store_write;
+  logic [43:0][79:0] substitution_store_value;
 
   eq_substitution u_substitution (
     .clk            (clk),
@@ -507,8 +519,15 @@ module eq_partition (
     .lane_out_valid (lane_out_valid),
     .lane_out_acc   (lane_out_acc),
     .lane_out_tag   (lane_out_tag),
+    .store_write    (substitution_store_write),
+    .store_value    (substitution_store_value),
+    .stored         (window),
     .saturated      (substitution_saturated)
   );
+
+  // each engine stores only while it is busy, and never both at once
+  assign store_write = cholesky_store_write | substitution_store_write;
+  assign store_value = phase_substitution ? substitution_store_value : cholesky_store_value;
 
   // lane inputs by phase
   always_comb begin
@@ -517,7 +536,6 @@ module eq_partition (
     lane_b = gram_lane_b;
     lane_conj = gram_lane_conj;
     lane_sub = gram_lane_sub;
-    lane_acc = gram_lane_acc;
     lane_tag = gram_lane_tag;
     if (phase_gram) begin
       lane_valid = gram_lane_valid;
@@ -527,7 +545,6 @@ module eq_partition (
         lane_b[0] = tap_request_b;
         lane_conj[0] = 1'b0;
         lane_sub[0] = 1'b0;
-        lane_acc[0] = '0;
         lane_tag[0] = tap_request_tag;
       end
     end else if (phase_cholesky) begin
@@ -536,7 +553,6 @@ module eq_partition (
       lane_b = cholesky_lane_b;
       lane_conj = cholesky_lane_conj;
       lane_sub = cholesky_lane_sub;
-      lane_acc = cholesky_lane_acc;
       lane_tag = cholesky_lane_tag;
     end else if (phase_substitution) begin
       lane_valid = substitution_lane_valid;
@@ -544,8 +560,18 @@ module eq_partition (
       lane_b = substitution_lane_b;
       lane_conj = substitution_lane_conj;
       lane_sub = substitution_lane_sub;
-      lane_acc = substitution_lane_acc;
       lane_tag = substitution_lane_tag;
+    end
+  end
+
+  // accumulator operands, three cycles behind the issue. A tap request takes lane 0 in a Gram
+  // cycle without an operation, so the Gram's operand for it is 0.
+  always_comb begin
+    lane_acc = gram_lane_acc;
+    if (phase_cholesky) begin
+      lane_acc = cholesky_lane_acc;
+    end else if (phase_substitution) begin
+      lane_acc = substitution_lane_acc;
     end
   end
 

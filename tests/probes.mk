@@ -7,17 +7,18 @@ PROBE_PERIOD := +period_ns=1.25
 
 probes: probe-pivot probe-tap-power-up probe-gram-writes probe-lists
 
-# pivot to pivot in every partition's Cholesky engine, within 16 cycles, and the length of
-# each solve step
+# pivot to pivot in every partition's Cholesky engine, within 16 cycles, the length of each
+# solve step, and lane 0 free of Gram operations and operands for every tap request
 probe-pivot:
 	@mkdir -p $(PROBE_BUILD)
-	@printf '%s\n' $(PROBE_RTL) tb/eq_pivot_monitor.sv tb/eq_step_monitor.sv > $(PROBE_BUILD)/pivot.f
+	@printf '%s\n' $(PROBE_RTL) tb/eq_pivot_monitor.sv tb/eq_step_monitor.sv tb/eq_tap_slot_monitor.sv > $(PROBE_BUILD)/pivot.f
 	$(call netlist_simulation,eq_top_tb,$(PROBE_BUILD)/pivot.f,+test=workload $(PROBE_PERIOD)) \
 	  > $(PROBE_BUILD)/pivot.log 2>&1; status=$$?; \
-	  grep -E '^(PIVOT|STEPS|ERROR|BENCH)' $(PROBE_BUILD)/pivot.log; \
+	  grep -E '^(PIVOT|STEPS|TAP SLOTS|ERROR|BENCH)' $(PROBE_BUILD)/pivot.log; \
 	  test $$status -eq 0 && grep -q '^BENCH PASS' $(PROBE_BUILD)/pivot.log && \
 	  test $$(grep -c '^PIVOT .*u_partition[0-3]\.u_cholesky' $(PROBE_BUILD)/pivot.log) -eq 4 && \
-	  test $$(grep -c '^STEPS .*u_partition[0-3]\.' $(PROBE_BUILD)/pivot.log) -eq 4
+	  test $$(grep -c '^STEPS .*u_partition[0-3]\.' $(PROBE_BUILD)/pivot.log) -eq 4 && \
+	  test $$(grep -c '^TAP SLOTS .*u_partition[0-3]\..* [1-9][0-9]* requests on lane 0, 0 with' $(PROBE_BUILD)/pivot.log) -eq 4
 
 # the TAP never reset, with its MBIST select and start at 1: frames exact, memories in mission mode
 probe-tap-power-up:

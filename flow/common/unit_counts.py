@@ -189,7 +189,9 @@ def main():
     rows.append((f"{args.top}'s own registers", own_total, None, None))
     for label, flops in sorted(own_flops.items(), key=lambda item: -item[1]):
         rows.append(("  " + label, flops, None, None))
-    rows.append((f"{args.top}'s own logic, the rest of the cells", None, None, total["cells"] - unit_cells))
+    # units synthesized alone keep logic that the whole partition's synthesis shares or removes across their
+    # ports, so their sum is given as it is and no remainder is taken from it
+    rows.append(("units alone, summed", None, None, unit_cells))
 
     width = max(len(row[0]) for row in rows) + 2
     lines = [
