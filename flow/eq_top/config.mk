@@ -62,7 +62,10 @@ export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
-export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/south_buffers.tcl
+export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/global_place.tcl
+export SPARE_PITCH = 30
+export SPARE_SHARE = 1.0
+export SPARE_CLOCK = clk
 export SCAN_CHAINS = 20
 
 # clock tree
