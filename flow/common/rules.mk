@@ -6,7 +6,7 @@ kit_libs = $(foreach vt,$(1), \
   $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
   $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
 
-.PHONY: flat-timing targets clock-insertion clock-table pin-table power-table
+.PHONY: flat-timing targets clock-insertion clock-table pin-table power-table spare-table
 
 # flat timing of both levels, one session for each mode and corner
 # a sign-off run leaves OUT/layout/final.v and OUT/parasitics/CORNER.spef, where CORNER stands for the corner's name
@@ -74,6 +74,18 @@ POWER_INCLUDE ?= doc/integration_power.inc
 
 power-table:
 	$(PYTHON) flow/common/power_table.py $(POWER_REPORTS) --run '$(LAYOUT_RUN)' --target power-table --output $(POWER_INCLUDE)
+
+# spare cells of both levels from their final DEFs, for the integration notes
+SPARE_PARTITION_DEF ?= $(BUILD)/signoff/eq_partition/layout/final.def
+SPARE_TOP_DEF ?= $(BUILD)/signoff/eq_top/layout/final.def
+SPARE_INCLUDE ?= doc/integration_spares.inc
+
+spare-table:
+	$(PYTHON) flow/common/spare_table.py --partition-def $(SPARE_PARTITION_DEF) --top-def $(SPARE_TOP_DEF) \
+	  $(foreach vt,L R SL,--partition-lef $(ASAP7_LEFS)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	  $(foreach m,$(PARTITION_MACROS),--partition-lef $(ASAP7_LEFS)/$(m).lef) \
+	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(TOP_LEFS)),--top-lef $(lef)) \
+	  --run '$(LAYOUT_RUN)' --output $(SPARE_INCLUDE)
 
 # the specification's layout targets of both levels
 TARGETS_PARTITION_DEF ?= $(BUILD)/signoff/eq_partition/layout/final.def

@@ -21,6 +21,8 @@ ASPECT_TOLERANCE = 0.01
 
 # repair names each buffer it inserts for hold holdN and marks it SOURCE TIMING
 HOLD_BUFFER = re.compile(r"hold\d+$")
+# the layout flow names every spare cell, tie cells included, spareN_ after its cluster
+SPARE = re.compile(r"spare\d+_")
 THRESHOLD = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 
@@ -91,6 +93,34 @@ def read_components(path):
     return design
 
 
+def without_spares(design):
+    own = dict(design)
+    own["components"] = {name: component for name, component in design["components"].items()
+                         if not SPARE.match(name)}
+    return own
+
+
+def spare_figures(design, masters):
+    cells = 0
+    flops = 0
+    area = 0.0
+    own_area = 0.0
+    for name, component in design["components"].items():
+        master = masters.get(component["master"])
+        if master is None:
+            raise MissingInput(f"no LEF for {component['master']}")
+        if master["class"] != "CORE":
+            continue
+        width, height = master["size"]
+        if SPARE.match(name):
+            cells += 1
+            area += width * height
+            flops += component["master"].startswith("DFF")
+        else:
+            own_area += width * height
+    return cells, flops, area, own_area
+
+
 def die_size(design):
     die = design["die"]
     return (die[2] - die[0]) / design["dbu"], (die[3] - die[1]) / design["dbu"]
@@ -144,10 +174,10 @@ def cell_figures(design, masters):
 
 
 def check_cells(table, level, design, masters, source):
-    slvt, cells, hold = cell_figures(design, masters)
-    table.add(level, f"SLVT share of cells <= {SLVT_SHARE_MAX:.0f}%", f"{slvt:.1f}% of {cells} cells",
+    slvt, cells, hold = cell_figures(without_spares(design), masters)
+    table.add(level, f"SLVT share of cells <= {SLVT_SHARE_MAX:.0f}%, spare cells apart", f"{slvt:.1f}% of {cells} cells",
               slvt <= SLVT_SHARE_MAX, source)
-    table.add(level, f"hold-buffer area < {HOLD_AREA_MAX:.0f}% of cell area", f"{hold:.1f}%",
+    table.add(level, f"hold-buffer area < {HOLD_AREA_MAX:.0f}% of cell area, spare cells apart", f"{hold:.1f}%",
               hold < HOLD_AREA_MAX, source)
 
 
@@ -156,26 +186,41 @@ def sizes_of(masters):
 
 
 def check_utilization(table, level, design, masters, source):
-    measured, missing = utilization(design, sizes_of(masters))
+    measured, missing = utilization(without_spares(design), sizes_of(masters))
     if missing:
         raise MissingInput(f"no LEF size for {', '.join(sorted(missing)[:5])}")
+    with_spares, _ = utilization(design, sizes_of(masters))
     target = UTILIZATION[level]
-    table.add(level, f"utilization {target:.0f}% within {UTILIZATION_TOLERANCE:.0f} points", f"{measured:.1f}%",
-              abs(measured - target) <= UTILIZATION_TOLERANCE, source)
+    table.add(level, f"utilization {target:.0f}% within {UTILIZATION_TOLERANCE:.0f} points, spare cells apart",
+              f"{measured:.1f}% ({with_spares:.1f}% with them)", abs(measured - target) <= UTILIZATION_TOLERANCE, source)
+
+
+def report_spares(table, level, design, masters, source):
+    cells, flops, area, own_area = spare_figures(design, masters)
+    table.info(level, "spare cells, apart from the other figures",
+               f"{cells} cells ({flops} flip-flops), {area:.1f} um2, {100 * area / own_area:.2f}% of "
+               f"{own_area:.0f} um2 of the design's own cells", source)
 
 
 def check_top_utilization(table, top, top_masters, name, partition, partition_masters, source):
-    inside, _, missing = content(partition, sizes_of(partition_masters))
-    if missing:
-        raise MissingInput(f"no LEF size for {', '.join(sorted(missing)[:5])}")
-    measured, channels, areas, missing = top_utilization(top, sizes_of(top_masters), name, inside)
-    if missing:
-        raise MissingInput(f"no LEF size for {', '.join(sorted(missing)[:5])}")
+    figures = {}
+    for spares, top_design, partition_design in ((False, without_spares(top), without_spares(partition)),
+                                                 (True, top, partition)):
+        inside, _, missing = content(partition_design, sizes_of(partition_masters))
+        if missing:
+            raise MissingInput(f"no LEF size for {', '.join(sorted(missing)[:5])}")
+        figures[spares] = top_utilization(top_design, sizes_of(top_masters), name, inside)
+        if figures[spares][3]:
+            raise MissingInput(f"no LEF size for {', '.join(sorted(figures[spares][3])[:5])}")
+    measured, channels, areas, _ = figures[False]
     target = UTILIZATION["top"]
-    table.add("top", f"utilization of the die {target:.0f}% within {UTILIZATION_TOLERANCE:.0f} points",
+    table.add("top", f"utilization of the die {target:.0f}% within {UTILIZATION_TOLERANCE:.0f} points, "
+              "spare cells apart",
               f"{measured:.1f}% ({areas['top']:.0f} + {areas['partitions']} x {areas['partition']:.0f} um2 "
-              f"over {areas['die']:.0f} um2)", abs(measured - target) <= UTILIZATION_TOLERANCE, source)
-    table.info("top", "top's own density outside the partitions", f"{channels:.1f}%", source)
+              f"over {areas['die']:.0f} um2; {figures[True][0]:.1f}% with them)",
+              abs(measured - target) <= UTILIZATION_TOLERANCE, source)
+    table.info("top", "top's own density outside the partitions, spare cells apart",
+               f"{channels:.1f}% ({figures[True][1]:.1f}% with them)", source)
 
 
 def footprints(top, partition, size):
@@ -331,12 +376,15 @@ def main():
                 lambda: check_cells(table, "partition", partition, partition_masters, source))
         guarded(table, "partition", "utilization",
                 lambda: check_utilization(table, "partition", partition, partition_masters, source))
+        guarded(table, "partition", "spare cells",
+                lambda: report_spares(table, "partition", partition, partition_masters, source))
         check_partition_aspect(table, partition, source)
 
     if top and top_masters:
         source = args.top_def
         name = partition.get("name")
         guarded(table, "top", "SLVT share and hold buffers", lambda: check_cells(table, "top", top, top_masters, source))
+        guarded(table, "top", "spare cells", lambda: report_spares(table, "top", top, top_masters, source))
         if name and top_masters.get(name, {}).get("size"):
             size = top_masters[name]["size"]
             check_outline(table, partition, size, f"{source}, {args.partition_def}")

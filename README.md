@@ -120,8 +120,8 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 | `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (40 minutes on 4 threads in eq_top 19) |
 | `make flat-timing` | both levels timed flat in every mode and corner |
 | `make clock-insertion` | clock arrival at the top's, the partitions' and the port registers, flat, in every mode and corner (`runs/clock_insertion.txt`) |
-| `make targets` | the specification's layout targets that the sign-off leaves out |
-| `make pin-table`, `make power-table` | the top's ports from its final DEF, and both levels' workload power and static drop from the sign-off reports, as tables for the integration notes |
+| `make targets` | the specification's layout targets that the sign-off leaves out, with the spare cells' area apart |
+| `make pin-table`, `make power-table`, `make spare-table` | the top's ports from its final DEF, both levels' workload power and static drop from the sign-off reports, and both levels' spare cells from their final DEFs, as tables for the integration notes |
 | `make probes`, `make mutant-proofs` | the RTL monitors (pivot loop, TAP power-up) and the proofs of the mutants shown equivalent |
 
 `build/` is not committed. Each stage saves its database and redoes itself
