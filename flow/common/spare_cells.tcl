@@ -220,7 +220,7 @@ foreach place $places names $contents {
   foreach name $names {
     set master [$db findMaster $name$suffix]
     set cells [list $master]
-    set inputs [llength [lsearch -all -not -exact [signal_inputs $master] CLK]]
+    set inputs [llength [signal_inputs $master]]
     if {$tie_load + $inputs > $tie_fanout} {
       set cells [list $tie_master $master]
     }
@@ -246,16 +246,13 @@ foreach place $places names $contents {
     }
 
     foreach pin [signal_inputs $master] {
-      if {$pin eq "CLK"} {
-        [$inst findITerm CLK] connect $clock
-      } else {
-        [$inst findITerm $pin] connect $tie_net
-        incr tie_load
-      }
+      [$inst findITerm $pin] connect $tie_net
+      incr tie_load
     }
 
     # flip-flops stay free for the tree builder, which stops at a dont_touch sink
     if {[$master isSequential]} {
+      [$inst findITerm CLK] connect $clock
       incr flops
     } else {
       $inst setDoNotTouch 1
