@@ -69,7 +69,9 @@ segment of the top's flip-flops, a lockup latch on the top's tree of
 ``k``'s tree of ``clk``, to ``scan_out[i]``. Where a top segment starts with
 ``ring_clk`` flip-flops, a lockup latch on ``ring_clk`` follows them.
 Flip-flops are stitched in placement order. The kit's scan flip-flop has an
-inverting output alone, so a chain may invert its data.
+inverting output alone, so a chain may invert its data. The spare
+flip-flops for metal-only changes are left out of the chains, and the
+table's last paragraph gives their count.
 
 .. include:: scan_chains.inc
 
