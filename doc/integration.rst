@@ -313,6 +313,40 @@ pins and the top's cells).
 
 .. include:: integration_power.inc
 
+Spare cells
+-----------
+
+Both levels carry spare cells for metal-only changes. They stand in clusters,
+one near the centre of every tile of about 30 um by 30 um of the core that
+has four free rows for it, clear of the macros, the partitions and their
+halos. At the top that leaves the central channel and the east region. The
+spares take about 1% of each level's own standard-cell area, measured after
+global placement. The mix holds inverters, buffers, NAND2, NOR2, AOI21,
+OAI21, AOI22 and OAI22 gates and flip-flops, with AO22 for a 2:1 multiplexer
+(the kit has none, so an AO22 and a spare inverter on the select stand in).
+Where a level has fewer copies of the mix than clusters, as at the top,
+neighbouring clusters hold different parts of it.
+
+The spares are added after global placement, once the scan chains are
+stitched. Every data input is tied low by a tie cell of its own cluster,
+which drives at most eight inputs, and every output is open. The gates, the
+tie cells and the tie nets are dont_touch. The flip-flops are not, because a
+dont_touch sink stops the tree builder, so the repair may change their
+threshold flavour. Each spare flip-flop's clock pin is on its level's
+``clk`` tree, balanced with the other registers, so an ECO that uses one
+needs only to move its data input off the tie net and to connect ``QN``.
+A spare gate is used in the same way, once its dont_touch is lifted in the
+ECO session. The spare flip-flops are in no scan chain, and the chain
+description in *Richterite-EQ production test* gives their count.
+
+Spare cells are named ``spareN_`` after their cluster ``N``. The targets
+report (``make targets``) gives utilization, cell area, the SLVT share and
+the hold-buffer share without them, and their count and share beside those.
+The table below is generated from the final DEFs of both levels by
+``make spare-table``.
+
+.. include:: integration_spares.inc
+
 Timing exceptions
 -----------------
 
