@@ -23,6 +23,8 @@ ASPECT_TOLERANCE = 0.01
 HOLD_BUFFER = re.compile(r"hold\d+$")
 # the layout flow names every spare cell, tie cells included, spareN_ after its cluster
 SPARE = re.compile(r"spare\d+_")
+# classes counted as logic in the spare cells' share, tie cells included
+LOGIC_CLASSES = ("CORE", "CORE TIEHIGH", "CORE TIELOW")
 THRESHOLD = re.compile(r"_ASAP7_75t_(SL|L|R)$")
 
 
@@ -109,7 +111,7 @@ def spare_figures(design, masters):
         master = masters.get(component["master"])
         if master is None:
             raise MissingInput(f"no LEF for {component['master']}")
-        if master["class"] != "CORE":
+        if master["class"] not in LOGIC_CLASSES:
             continue
         width, height = master["size"]
         if SPARE.match(name):
