@@ -87,3 +87,24 @@ targets:
 	  $(foreach m,$(PARTITION_MACROS),--partition-lef $(ASAP7_LEFS)/$(m).lef) \
 	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(TOP_LEFS)),--top-lef $(lef)) \
 	  --partition-chains $(TARGETS_PARTITION_CHAINS) --top-chains $(TARGETS_TOP_CHAINS)
+
+# the flow's wire values per layer against the sign-off's extraction of a routed build
+# LAYER_RC_BUILD names a build folder with a sign-off run of both levels; the file of its run label is read too
+LAYER_RC_BUILD ?= $(BUILD)
+LAYER_RC_TABLE ?= runs/layer_rc.txt
+LAYER_RC_FILE_eq_partition ?= $(PARTITION_FLOW)/wire_rc.tcl
+LAYER_RC_FILE_eq_top ?= $(TOP_FLOW)/wire_rc.tcl
+LAYER_RC_LAYERS_eq_partition := M2 M3 M4 M5 M6
+LAYER_RC_LAYERS_eq_top := M2 M3 M4 M5 M6 M7
+
+.PHONY: layer-rc boundary-hold
+
+layer_rc = env PLATFORM_DIR=$(ASAP7) $(OPENROAD) -python -no_splash -exit flow/common/layer_rc.py --level $(1) \
+  --odb $(LAYER_RC_BUILD)/signoff/$(1)/layout/final.odb --spef $(LAYER_RC_BUILD)/signoff/$(1)/parasitics/SS.spef \
+  --liberty $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz --layer-rc $(LAYER_RC_FILE_$(1)) \
+  --layers $(LAYER_RC_LAYERS_$(1)) --run "$$(cat $(LAYER_RC_BUILD)/run)" --table $(LAYER_RC_TABLE) $(2)
+
+layer-rc:
+	@test -s $(LAYER_RC_BUILD)/run || { echo "layer-rc: no run label in $(LAYER_RC_BUILD)/run"; exit 1; }
+	$(call layer_rc,eq_partition,)
+	$(call layer_rc,eq_top,--append)
