@@ -108,3 +108,36 @@ layer-rc:
 	@test -s $(LAYER_RC_BUILD)/run || { echo "layer-rc: no run label in $(LAYER_RC_BUILD)/run"; exit 1; }
 	$(call layer_rc,eq_partition,)
 	$(call layer_rc,eq_top,--append)
+
+# hold on the partitions' boundary at FF, timed three ways: the partition alone, the top with the
+# partitions' views, and flat; the table gives how much better each level alone reads than flat
+BOUNDARY := $(BUILD)/boundary
+BOUNDARY_CORNER ?= FF
+BOUNDARY_TABLE ?= runs/boundary_hold.txt
+BOUNDARY_RUN ?= $(LAYOUT_RUN)
+BOUNDARY_PARTITION_VIEW ?= $(BUILD)/handoff/eq_partition/eq_partition_fast.lib
+BOUNDARY_VIEWS := partition top flat
+BOUNDARY_RUNS = $(foreach view,$(BOUNDARY_VIEWS),$(foreach mode,$(FLAT_MODES),$(view)@$(mode)))
+boundary_view = $(word 1,$(subst @, ,$*))
+boundary_mode = $(word 2,$(subst @, ,$*))
+boundary_env_partition = BOUNDARY_NETLIST=$(FLAT_PARTITION_NETLIST) BOUNDARY_DESIGN=eq_partition \
+  BOUNDARY_SPEF=$(subst CORNER,$(BOUNDARY_CORNER),$(FLAT_PARTITION_SPEF)) \
+  FLAT_SDC=constraints/eq_partition/$(boundary_mode).sdc
+boundary_env_top = BOUNDARY_NETLIST=$(FLAT_TOP_NETLIST) BOUNDARY_DESIGN=eq_top \
+  BOUNDARY_SPEF=$(subst CORNER,$(BOUNDARY_CORNER),$(FLAT_TOP_SPEF)) FLAT_SDC=$(FLAT_SDC_DIR)/$(boundary_mode).sdc \
+  FLAT_MEMORY_LIBS='$(ASAP7_LIBS)/$(TOP_MEMORY).lib $(BOUNDARY_PARTITION_VIEW)'
+boundary_env_flat = FLAT_SDC=$(FLAT_SDC_DIR)/$(boundary_mode).sdc
+
+boundary-hold:
+	@$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(addprefix boundary-hold-,$(BOUNDARY_RUNS))
+	$(PYTHON) flow/common/boundary_table.py --measurements $(BOUNDARY) --modes $(FLAT_MODES) --corner $(BOUNDARY_CORNER) \
+	  --run '$(BOUNDARY_RUN)' --table $(BOUNDARY_TABLE)
+
+boundary-hold-%:
+	@rm -rf $(BOUNDARY)/$(boundary_view)/$(boundary_mode) && mkdir -p $(BOUNDARY)/$(boundary_view)/$(boundary_mode)
+	@$(flat_env) BOUNDARY_VIEW=$(boundary_view) FLAT_MODE=$(boundary_mode) FLAT_CORNER=$(BOUNDARY_CORNER) \
+	  FLAT_LIBS='$(strip $(call kit_libs,L R SL,$(BOUNDARY_CORNER)))' FLAT_OUT=$(BOUNDARY)/$(boundary_view)/$(boundary_mode) \
+	  $(boundary_env_$(boundary_view)) \
+	  $(FLAT_TIMER) -no_splash -threads $(FLAT_THREADS) -exit flow/common/boundary_hold.tcl \
+	  > $(BOUNDARY)/$(boundary_view)/$(boundary_mode).log 2>&1 \
+	  || { grep '^boundary hold: ' $(BOUNDARY)/$(boundary_view)/$(boundary_mode).log | tail -1; exit 1; }
