@@ -6,8 +6,11 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_memories.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 
-# Repair keeps 20 ps of hold in hand. The global route's estimate reads the input
-# ports' hold paths about 12 ps better than the final extraction, and the top's flat
-# timing reads hold inside the partition a few ps worse again than the partition alone.
-export HOLD_SLACK_MARGIN  = 20
+export HOLD_SLACK_MARGIN  = 0
 export SETUP_SLACK_MARGIN = 0
+
+# Hold on the input ports is repaired 14 ps beyond the constraints. Flat timing of eq_top 19 at FF
+# read the paths from the inputs up to 13.5 ps worse than the partition alone (path_data[37] of
+# u_partition1), in every mode. Flat timing read every output at least 46 ps better than the
+# partition alone, so the outputs get no margin.
+export PORT_HOLD_MARGIN = 14

@@ -67,6 +67,13 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(PARTITION_SDC)
 set_propagated_clock [all_clocks]
+
+# port hold margin
+# The inputs' earliest arrival moves earlier by the margin, so that only paths from the ports are
+# repaired beyond the constraints. The written SDC keeps it for the repair after global routing,
+# while the views and the sign-off read the constraints as committed.
+set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] { get_full_name $port }] rst_n]
+set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(PORT_HOLD_MARGIN)}] [get_ports $inputs]
 estimate_parasitics -placement
 
 repair_timing_helper

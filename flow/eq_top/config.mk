@@ -74,11 +74,13 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # ring_clk's root delay, matched to clk's mean arrival at the top's registers
 export TOP_RING_DELAY_CELL = BUFx2_ASAP7_75t_L
 export TOP_RING_DELAY_MAX = 40
-# The partition's fast view reads hold at most 3.2 ps better than flat timing, and the ECO after routing
-# mends what extraction takes from this margin, so 8 ps is kept here. At 15 ps, hold buffers took 10.9% of
-# the top's cell area against the specification's 10%.
-export HOLD_SLACK_MARGIN = 8
+export HOLD_SLACK_MARGIN = 0
 export SETUP_SLACK_MARGIN = 0
+
+# Hold into and out of the partitions is repaired 7 ps beyond the constraints. At FF, timed with the
+# partitions' views, eq_top 19 read those paths up to 6.3 ps better than flat timing into a partition
+# (bist_pattern[1]) and 5.3 ps better out of one (bist_fail[3]), in every mode.
+export TOP_PARTITION_HOLD_MARGIN = 7
 
 # wires
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl

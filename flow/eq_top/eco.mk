@@ -3,11 +3,9 @@
 # netlist, parasitics, DEF and GDS all come from it
 TOP_ECO := $(TOP_RESULTS)/6_eco.odb
 
-# The flow's repair already holds 15 ps, and the extracted layout loses only a few ps of it. The ECO
-# mends what falls under 5 ps, which covers the largest gap of 3.2 ps found between the partition's
-# fast view and flat timing, so that it adds no buffers to endpoints that are only fractions of a ps
-# under the flow's margin.
-ECO_MARGINS := ECO_HOLD_MARGIN=5 ECO_SETUP_MARGIN=0
+# The ECO repairs to the constraints alone. The routed SDC still holds the flow's margin on the
+# partitions' paths (post_cts.tcl), so those keep it here.
+ECO_MARGINS := ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=0
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco.mk \
   $(TOP_FLOW)/config.mk $(TOP_PARTITION_FILES) $(ROUTER_ECO_FILES) FORCE

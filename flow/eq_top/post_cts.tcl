@@ -95,6 +95,25 @@ global_connect
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# partition hold margin
+# Paths into a partition end at its clock pin, and paths out of one at the clock pins of the top's
+# registers and memories that its outputs reach. Those pins take the constraints' hold uncertainty of
+# 10 ps plus the margin, since a pin's own uncertainty replaces its clock's. Other paths into the same
+# registers get the margin too. The written SDC keeps it for the later repairs and the ECO, while the
+# views and the sign-off read the constraints as committed.
+set partitions [get_cells -filter "ref_name == $::env(PARTITION_MASTER)" *]
+set margin_pins [get_pins -of_objects $partitions -filter "is_clock == 1"]
+set partition_outputs [get_pins -of_objects $partitions -filter "direction == output"]
+foreach end [get_fanout -from $partition_outputs -endpoints_only -flat] {
+  if {[get_property $end is_port]} continue
+  set cell [get_cells -of_objects $end]
+  if {$cell in $partitions} continue
+  lappend margin_pins {*}[get_pins -of_objects $cell -filter "is_clock == 1"]
+}
+set margin_pins [lsort -unique $margin_pins]
+set_clock_uncertainty -hold [expr {10 + $::env(TOP_PARTITION_HOLD_MARGIN)}] $margin_pins
+puts "clock: hold margin of $::env(TOP_PARTITION_HOLD_MARGIN) ps on [llength $margin_pins] clock pins"
 estimate_parasitics -placement
 
 # ring_clk delayed at its root to clk's mean arrival, over both corners
