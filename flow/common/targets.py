@@ -124,6 +124,7 @@ def cell_figures(design, masters):
     slvt = 0
     area = 0.0
     hold_area = 0.0
+    hold_count = 0
     for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None:
@@ -138,16 +139,17 @@ def cell_figures(design, masters):
             slvt += 1
         if HOLD_BUFFER.match(name) and component["source"] == "TIMING":
             hold_area += width * height
+            hold_count += 1
     if not cells:
         raise MissingInput("no standard cells in the layout")
-    return 100.0 * slvt / cells, cells, 100.0 * hold_area / area
+    return 100.0 * slvt / cells, cells, 100.0 * hold_area / area, hold_count, hold_area
 
 
 def check_cells(table, level, design, masters, source):
-    slvt, cells, hold = cell_figures(design, masters)
+    slvt, cells, hold, hold_count, hold_area = cell_figures(design, masters)
     table.add(level, f"SLVT share of cells <= {SLVT_SHARE_MAX:.0f}%", f"{slvt:.1f}% of {cells} cells",
               slvt <= SLVT_SHARE_MAX, source)
-    table.add(level, f"hold-buffer area < {HOLD_AREA_MAX:.0f}% of cell area", f"{hold:.1f}%",
+    table.add(level, f"hold-buffer area < {HOLD_AREA_MAX:.0f}% of cell area", f"{hold:.1f}% ({hold_count} buffers, {hold_area:.1f} um2)",
               hold < HOLD_AREA_MAX, source)
 
 
