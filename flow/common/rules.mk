@@ -141,3 +141,24 @@ boundary-hold-%:
 	  $(FLAT_TIMER) -no_splash -threads $(FLAT_THREADS) -exit flow/common/boundary_hold.tcl \
 	  > $(BOUNDARY)/$(boundary_view)/$(boundary_mode).log 2>&1 \
 	  || { grep '^boundary hold: ' $(BOUNDARY)/$(boundary_view)/$(boundary_mode).log | tail -1; exit 1; }
+
+# the partition's hold slack near the limit after the global route's repair, with the global route's
+# estimate and with the sign-off's extraction, for the margin that covers the estimate's error
+ESTIMATE := $(BUILD)/estimate
+ESTIMATE_SPEF ?= $(BUILD)/signoff/eq_partition/parasitics/FF.spef
+ESTIMATE_TABLE ?= runs/estimate_hold.txt
+ESTIMATE_RUN ?= $(LAYOUT_RUN)
+
+.PHONY: estimate-hold-eq_partition
+
+estimate-hold-eq_partition:
+	mkdir -p $(ESTIMATE)
+	$(partition_orfs) run CORNERS=fast RUN_SCRIPT=$(abspath flow/common/estimate_hold.tcl) ESTIMATE_STAGE=5_1_grt ESTIMATE_SPEF= \
+	  ESTIMATE_SDC=$(abspath constraints/eq_partition/layout.sdc) ESTIMATE_OUT=$(abspath $(ESTIMATE))/eq_partition_5_1_grt.tsv \
+	  RUN_LOG_NAME_STEM=estimate_5_1_grt > $(ESTIMATE)/eq_partition_5_1_grt.log 2>&1 || { tail -3 $(ESTIMATE)/eq_partition_5_1_grt.log; exit 1; }
+	$(partition_orfs) run CORNERS=fast RUN_SCRIPT=$(abspath flow/common/estimate_hold.tcl) ESTIMATE_STAGE=6_final \
+	  ESTIMATE_SPEF=$(abspath $(ESTIMATE_SPEF)) ESTIMATE_SDC=$(abspath constraints/eq_partition/layout.sdc) \
+	  ESTIMATE_OUT=$(abspath $(ESTIMATE))/eq_partition_6_final.tsv RUN_LOG_NAME_STEM=estimate_6_final \
+	  > $(ESTIMATE)/eq_partition_6_final.log 2>&1 || { tail -3 $(ESTIMATE)/eq_partition_6_final.log; exit 1; }
+	$(PYTHON) flow/common/estimate_table.py --level eq_partition --run '$(ESTIMATE_RUN)' --table $(ESTIMATE_TABLE) \
+	  --estimate $(ESTIMATE)/eq_partition_5_1_grt.tsv --extracted $(ESTIMATE)/eq_partition_6_final.tsv

@@ -6,10 +6,14 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_memories.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 
-export HOLD_SLACK_MARGIN  = 0
+# Repair keeps 4 ps of hold in hand everywhere. With the fitted layer values, the global route's
+# estimate read hold up to 3.3 ps better than the extraction at the 99th percentile of the endpoints
+# that its repair left within 10 ps, and 6.5 ps at most (runs/estimate_hold.txt). At 0 ps the
+# partition alone and flat timing both read +0.7 ps at FF.
+export HOLD_SLACK_MARGIN  = 4
 export SETUP_SLACK_MARGIN = 0
 
-# Hold on the input ports is repaired 14 ps beyond the constraints. Flat timing of eq_top 19 at FF
+# Hold on the input ports is repaired 14 ps beyond that. Flat timing of eq_top 19 at FF
 # read the paths from the inputs up to 13.5 ps worse than the partition alone (path_data[37] of
 # u_partition1), in every mode. Flat timing read every output at least 46 ps better than the
 # partition alone, so the outputs get no margin.
