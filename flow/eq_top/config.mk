@@ -74,10 +74,14 @@ export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # ring_clk's root delay, matched to clk's mean arrival at the top's registers
 export TOP_RING_DELAY_CELL = BUFx2_ASAP7_75t_L
 export TOP_RING_DELAY_MAX = 40
-export HOLD_SLACK_MARGIN = 0
+# Repair keeps 8 ps of hold in hand everywhere. At 0 ps the repair after the tree left the ring
+# registers' snapshot paths near the limit, the global route's estimate read them up to 44.6 ps short, and mending
+# them there took 1,451 buffers. Hold buffers came to 10.0% of the top's cell area at 0 ps and 8.3% at
+# 8 ps, against the specification's 10%, on the same partition views.
+export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
-# Hold into and out of the partitions is repaired 7 ps beyond the constraints. At FF, timed with the
+# Hold into and out of the partitions is repaired 7 ps beyond that. At FF, timed with the
 # partitions' views, eq_top 19 read those paths up to 6.3 ps better than flat timing into a partition
 # (bist_pattern[1]) and 5.3 ps better out of one (bist_fail[3]), in every mode.
 export TOP_PARTITION_HOLD_MARGIN = 7
