@@ -6,11 +6,12 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_memories.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 
-# Repair keeps 4 ps of hold in hand everywhere. With the fitted layer values, the global route's
-# estimate read hold up to 3.3 ps better than the extraction at the 99th percentile of the endpoints
-# that its repair left within 10 ps, and 6.5 ps at most (runs/estimate_hold.txt). At 0 ps the
-# partition alone and flat timing both read +0.7 ps at FF.
-export HOLD_SLACK_MARGIN  = 4
+# Repair keeps 5 ps of hold in hand everywhere. With the fitted layer values, the global route's
+# estimate read hold 5.1 ps better than the extraction at the 99th percentile of the endpoints that
+# its repair left within 20 ps (runs/estimate_hold.txt). At 0 ps the partition alone and flat timing
+# both read +0.7 ps at FF. At 4 ps the top built on these views got a clk tree 100 ps faster than
+# ring_clk's, and its tree stage stopped on that.
+export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
 
 # Hold on the input ports is repaired 14 ps beyond that. Flat timing of eq_top 19 at FF
