@@ -44,9 +44,14 @@ proc nearest_driver {nets x y} {
 # partitions on a buffer of their own, fed from high in the tree
 # a partition's own tree already delays its registers, and its views count that into every arc; clocking it
 # from a leaf would add the top's tree on top and turn each of its inputs into a hold repair
+# The tap counts up from the leaves, since the builder's tree is 4 to 6 levels deep from run to run. Tapped
+# 2 levels below the port in a tree of 4, the partitions were clocked so late against the top's registers
+# that repair after the tree put 1,940 hold buffers on the paths into them, against 1,027 when tapped at 1.
+set leaf_depth [tcl::mathfunc::max {*}[lmap net $leaves { dict get $depth [$net getName] }]]
+set tap_depth [expr {max(1, $leaf_depth - $::env(TOP_PARTITION_CLOCK_LEVELS))}]
 set upper {}
 dict for {name level} $depth {
-  if {$level == $::env(TOP_PARTITION_CLOCK_DEPTH)} { lappend upper [$block findNet $name] }
+  if {$level == $tap_depth} { lappend upper [$block findNet $name] }
 }
 set held [open $::env(RESULTS_DIR)/macro_clock_pins.txt]
 set count 0
@@ -85,7 +90,7 @@ foreach line [split [string trim [read $held]] \n] {
   set by [expr {$y > ([$die yMax] / 2) ? $y - $step : $y + $step}]
   $buffer setLocation $x $by
   $buffer setPlacementStatus PLACED
-  puts "clock: $inst_name/$pin on [$net getName], from [$source getName] at depth $::env(TOP_PARTITION_CLOCK_DEPTH)"
+  puts "clock: $inst_name/$pin on [$net getName], from [$source getName] at depth $tap_depth of $leaf_depth"
   incr count
 }
 close $held
