@@ -189,6 +189,16 @@ flow's final report otherwise.
      - 276.7 x 394.7 um, 52.8% of the die; hold buffers 9.3%
      - ``eq_top_19.rst``
 
+   * - eq_top 20, hold margins at their causes, both levels rebuilt
+     - routed, ECO'd and viewed; slack and electrical checks, flat timing, targets report
+     - +42.4 ps func (0 ps latch hop in shift)
+     - 0
+     - +4.8 ps
+     - not recorded
+     - 0 router
+     - 276.7 x 394.7 um; hold buffers 2.7% partition, 6.5% top
+     - ``eq_top_20.rst``
+
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the
 final-netlist scan, MBIST, TAP and unknown-value simulations.

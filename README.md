@@ -122,6 +122,8 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 | `make clock-insertion` | clock arrival at the top's, the partitions' and the port registers, flat, in every mode and corner (`runs/clock_insertion.txt`) |
 | `make targets` | the specification's layout targets that the sign-off leaves out |
 | `make pin-table`, `make power-table` | the top's ports from its final DEF, and both levels' workload power and static drop from the sign-off reports, as tables for the integration notes |
+| `make layer-rc` | each routing layer's resistance and capacitance per um, the flow's against a fit to the sign-off's extraction (`runs/layer_rc.txt`) |
+| `make boundary-hold`, `make estimate-hold-eq_partition` | hold on the partitions' boundary pins at FF alone, with the views and flat, and the global route's hold estimate against the extraction, from which the hold margins are set (`runs/boundary_hold.txt`, `runs/estimate_hold.txt`) |
 | `make probes`, `make mutant-proofs` | the RTL monitors (pivot loop, TAP power-up) and the proofs of the mutants shown equivalent |
 
 `build/` is not committed. Each stage saves its database and redoes itself
