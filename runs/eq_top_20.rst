@@ -121,7 +121,15 @@ Only the slack and electrical groups of the sign-off ran, so DRC, LVS, the
 clock, IR and equivalence checks and the netlist simulations were not run on
 these layouts. The flat timing used the slack runs' layouts and SPEF in
 ``build/check/``, through the FLAT_* variables. The partition's worst hold at FF
-is now +4.8 ps against +10.1 ps, on a scan path inside it. The top's hold
+is now +4.8 ps against +10.1 ps, on a scan path inside it. ``make boundary-hold`` on these
+layouts reads larger gaps than on eq_top 19's, which set the margins::
+
+  func  partition alone  in   424  17.56  u_partition1/cfg_clear (36.18 against 18.62)
+  func  top with views   in   428   9.85  u_partition0/path_data[15] (34.64 against 24.79)
+
+Flat boundary hold stays +18.1 ps, but both gaps now exceed their margins
+(14 and 7 ps), so the margins hold only while the top's margin elsewhere
+covers the difference. The top's hold
 buffers depend on the depth that the tree builder chooses, which this run
 bounds but does not fix. The top's paths out of the partitions share their
 margin with any other path into the same registers.
