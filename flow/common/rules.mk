@@ -99,3 +99,78 @@ targets:
 	  $(foreach m,$(PARTITION_MACROS),--partition-lef $(ASAP7_LEFS)/$(m).lef) \
 	  $(foreach lef,$(filter-out %tech_1x_201209.lef,$(TOP_LEFS)),--top-lef $(lef)) \
 	  --partition-chains $(TARGETS_PARTITION_CHAINS) --top-chains $(TARGETS_TOP_CHAINS)
+
+# the flow's wire values per layer against the sign-off's extraction of a routed build
+# LAYER_RC_BUILD names a build folder with a sign-off run of both levels; the file of its run label is read too
+LAYER_RC_BUILD ?= $(BUILD)
+LAYER_RC_TABLE ?= runs/layer_rc.txt
+LAYER_RC_FILE_eq_partition ?= $(PARTITION_FLOW)/wire_rc.tcl
+LAYER_RC_FILE_eq_top ?= $(TOP_FLOW)/wire_rc.tcl
+LAYER_RC_LAYERS_eq_partition := M2 M3 M4 M5 M6
+LAYER_RC_LAYERS_eq_top := M2 M3 M4 M5 M6 M7
+
+.PHONY: layer-rc boundary-hold
+
+layer_rc = env PLATFORM_DIR=$(ASAP7) $(OPENROAD) -python -no_splash -exit flow/common/layer_rc.py --level $(1) \
+  --odb $(LAYER_RC_BUILD)/signoff/$(1)/layout/final.odb --spef $(LAYER_RC_BUILD)/signoff/$(1)/parasitics/SS.spef \
+  --liberty $(ASAP7_LIBS)/asap7sc7p5t_INVBUF_RVT_FF_nldm_220122.lib.gz --layer-rc $(LAYER_RC_FILE_$(1)) \
+  --layers $(LAYER_RC_LAYERS_$(1)) --run "$$(cat $(LAYER_RC_BUILD)/run)" --table $(LAYER_RC_TABLE) $(2)
+
+layer-rc:
+	@test -s $(LAYER_RC_BUILD)/run || { echo "layer-rc: no run label in $(LAYER_RC_BUILD)/run"; exit 1; }
+	$(call layer_rc,eq_partition,)
+	$(call layer_rc,eq_top,--append)
+
+# hold on the partitions' boundary at FF, timed three ways: the partition alone, the top with the
+# partitions' views, and flat; the table gives how much better each level alone reads than flat
+BOUNDARY := $(BUILD)/boundary
+BOUNDARY_CORNER ?= FF
+BOUNDARY_TABLE ?= runs/boundary_hold.txt
+BOUNDARY_RUN ?= $(LAYOUT_RUN)
+BOUNDARY_PARTITION_VIEW ?= $(BUILD)/handoff/eq_partition/eq_partition_fast.lib
+BOUNDARY_VIEWS := partition top flat
+BOUNDARY_RUNS = $(foreach view,$(BOUNDARY_VIEWS),$(foreach mode,$(FLAT_MODES),$(view)@$(mode)))
+boundary_view = $(word 1,$(subst @, ,$*))
+boundary_mode = $(word 2,$(subst @, ,$*))
+boundary_env_partition = BOUNDARY_NETLIST=$(FLAT_PARTITION_NETLIST) BOUNDARY_DESIGN=eq_partition \
+  BOUNDARY_SPEF=$(subst CORNER,$(BOUNDARY_CORNER),$(FLAT_PARTITION_SPEF)) \
+  FLAT_SDC=constraints/eq_partition/$(boundary_mode).sdc
+boundary_env_top = BOUNDARY_NETLIST=$(FLAT_TOP_NETLIST) BOUNDARY_DESIGN=eq_top \
+  BOUNDARY_SPEF=$(subst CORNER,$(BOUNDARY_CORNER),$(FLAT_TOP_SPEF)) FLAT_SDC=$(FLAT_SDC_DIR)/$(boundary_mode).sdc \
+  FLAT_MEMORY_LIBS='$(ASAP7_LIBS)/$(TOP_MEMORY).lib $(BOUNDARY_PARTITION_VIEW)'
+boundary_env_flat = FLAT_SDC=$(FLAT_SDC_DIR)/$(boundary_mode).sdc
+
+boundary-hold:
+	@$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(addprefix boundary-hold-,$(BOUNDARY_RUNS))
+	$(PYTHON) flow/common/boundary_table.py --measurements $(BOUNDARY) --modes $(FLAT_MODES) --corner $(BOUNDARY_CORNER) \
+	  --run '$(BOUNDARY_RUN)' --table $(BOUNDARY_TABLE)
+
+boundary-hold-%:
+	@rm -rf $(BOUNDARY)/$(boundary_view)/$(boundary_mode) && mkdir -p $(BOUNDARY)/$(boundary_view)/$(boundary_mode)
+	@$(flat_env) BOUNDARY_VIEW=$(boundary_view) FLAT_MODE=$(boundary_mode) FLAT_CORNER=$(BOUNDARY_CORNER) \
+	  FLAT_LIBS='$(strip $(call kit_libs,L R SL,$(BOUNDARY_CORNER)))' FLAT_OUT=$(BOUNDARY)/$(boundary_view)/$(boundary_mode) \
+	  $(boundary_env_$(boundary_view)) \
+	  $(FLAT_TIMER) -no_splash -threads $(FLAT_THREADS) -exit flow/common/boundary_hold.tcl \
+	  > $(BOUNDARY)/$(boundary_view)/$(boundary_mode).log 2>&1 \
+	  || { grep '^boundary hold: ' $(BOUNDARY)/$(boundary_view)/$(boundary_mode).log | tail -1; exit 1; }
+
+# the partition's hold slack near the limit after the global route's repair, with the global route's
+# estimate and with the sign-off's extraction, for the margin that covers the estimate's error
+ESTIMATE := $(BUILD)/estimate
+ESTIMATE_SPEF ?= $(BUILD)/signoff/eq_partition/parasitics/FF.spef
+ESTIMATE_TABLE ?= runs/estimate_hold.txt
+ESTIMATE_RUN ?= $(LAYOUT_RUN)
+
+.PHONY: estimate-hold-eq_partition
+
+estimate-hold-eq_partition:
+	mkdir -p $(ESTIMATE)
+	$(partition_orfs) run CORNERS=fast RUN_SCRIPT=$(abspath flow/common/estimate_hold.tcl) ESTIMATE_STAGE=5_1_grt ESTIMATE_SPEF= \
+	  ESTIMATE_SDC=$(abspath constraints/eq_partition/layout.sdc) ESTIMATE_OUT=$(abspath $(ESTIMATE))/eq_partition_5_1_grt.tsv \
+	  RUN_LOG_NAME_STEM=estimate_5_1_grt > $(ESTIMATE)/eq_partition_5_1_grt.log 2>&1 || { tail -3 $(ESTIMATE)/eq_partition_5_1_grt.log; exit 1; }
+	$(partition_orfs) run CORNERS=fast RUN_SCRIPT=$(abspath flow/common/estimate_hold.tcl) ESTIMATE_STAGE=6_final \
+	  ESTIMATE_SPEF=$(abspath $(ESTIMATE_SPEF)) ESTIMATE_SDC=$(abspath constraints/eq_partition/layout.sdc) \
+	  ESTIMATE_OUT=$(abspath $(ESTIMATE))/eq_partition_6_final.tsv RUN_LOG_NAME_STEM=estimate_6_final \
+	  > $(ESTIMATE)/eq_partition_6_final.log 2>&1 || { tail -3 $(ESTIMATE)/eq_partition_6_final.log; exit 1; }
+	$(PYTHON) flow/common/estimate_table.py --level eq_partition --run '$(ESTIMATE_RUN)' --table $(ESTIMATE_TABLE) \
+	  --estimate $(ESTIMATE)/eq_partition_5_1_grt.tsv --extracted $(ESTIMATE)/eq_partition_6_final.tsv

@@ -1,10 +1,11 @@
 # outline on the site and row grid
-# The specification's die goal of 24,440 um2 is 54% of about 13,200 um2 of
-# cells and macros. The die is 2,360 sites by 708 rows (127.44 x 191.16 um,
-# 1.5:1, 24,361 um2), and the core stands 0.54 um inside every edge.
+# The die is 54% of the routed partition's cells and macros. Release 1.1's synthesis
+# gives 6,230 um2 of cells and 3,511 um2 of memories; with 23% growth in layout that is
+# about 11,200 um2, so the die is 2,180 sites by 654 rows (117.72 x 176.58 um, 1.5:1,
+# 20,787 um2), and the core stands 0.54 um inside every edge.
 export UTILIZATION_TARGET = 54
-export DIE_AREA  = 0 0 127.44 191.16
-export CORE_AREA = 0.54 0.54 126.90 190.62
+export DIE_AREA  = 0 0 117.72 176.58
+export CORE_AREA = 0.54 0.54 117.18 176.04
 
 # macros, taps and grid
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macros.tcl

@@ -70,18 +70,25 @@ export SCAN_CHAINS = 20
 
 # clock tree
 export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
-export TOP_PARTITION_CLOCK_DEPTH = 2
+# the partitions are tapped this many levels above the top's leaves, at depth 1 at least
+export TOP_PARTITION_CLOCK_LEVELS = 4
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
 # ring_clk's root delay, matched to clk's mean arrival at the top's registers
 export TOP_RING_DELAY_CELL = BUFx2_ASAP7_75t_L
 export TOP_RING_DELAY_MAX = 40
-# The partition's fast view reads hold at most 3.2 ps better than flat timing, and the ECO after routing
-# mends what extraction takes from this margin, so 8 ps is kept here. At 15 ps, hold buffers took 10.9% of
-# the top's cell area against the specification's 10%.
+# Repair keeps 8 ps of hold in hand everywhere. At 0 ps the repair after the tree left the ring
+# registers' snapshot paths near the limit, the global route's estimate read them up to 44.6 ps short, and mending
+# them there took 1,451 buffers. Hold buffers came to 10.0% of the top's cell area at 0 ps and 8.3% at
+# 8 ps, against the specification's 10%, on the same partition views.
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
+
+# Hold into and out of the partitions is repaired 7 ps beyond that. At FF, timed with the
+# partitions' views, eq_top 19 read those paths up to 6.3 ps better than flat timing into a partition
+# (bist_pattern[1]) and 5.3 ps better out of one (bist_fail[3]), in every mode.
+export TOP_PARTITION_HOLD_MARGIN = 7
 
 # wires
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
