@@ -611,11 +611,14 @@ top routes signals up to M7 and its grid on M8 and M9, with stubs on M7 down
 to the partitions' M6 pins.
 
 The partition is portrait, 1.5:1, at 54% utilization once routed (standard
-cells and macros, taps, fill and decaps apart, over the die). The routed
-partition holds about 13,200 um2 of cells and macros, so its die may take
-24,440 um2 at most. The outline is set on the site and row grid at 2,360 sites
-by 708 rows, which gives 127.44 x 191.16 um (24,361 um2), and the core stands
-0.54 um inside every edge. Run eq_partition 3 routed it at 54.5%. Each long
+cells and macros, taps, fill and decaps apart, over the die). Release 1.1
+holds its die at least 8% below release 1.0's 24,361 um2, so at 22,400 um2 at
+most. The recovered partition synthesizes to 6,230 um2 of cells beside
+3,511 um2 of memories, and with about 23% growth in layout it holds about
+11,150 um2 once routed. The outline is set on the site and row grid at 2,180
+sites by 654 rows, which gives 117.72 x 176.58 um (20,787 um2, 14.7% below
+release 1.0), and the core stands 0.54 um inside every edge. Run
+eq_partition 4 routed it at 53.6% without the spare cells. Each long
 edge holds one 256 x 128 and one 256 x 32, pins facing the middle, the
 256 x 32 nearest the pin edge. The lanes sit between the two 256 x 128. The
 tap generator and the Gram builder sit near the pin edge and the sample banks.

@@ -41,7 +41,7 @@ TOP_SYNTH_ENV := \
   SYNTH_SDC=constraints/eq_top/flow.sdc
 
 .PHONY: synth-eq_top floorplan-eq_top place-eq_top cts-eq_top grt-eq_top route-eq_top \
-  finish-eq_top views-eq_top early-eq_top picture-eq_top check-floorplan-eq_top report-eq_top bumps-eq_top
+  finish-eq_top views-eq_top early-eq_top picture-eq_top check-floorplan-eq_top report-eq_top bumps-eq_top check-bumps-eq_top
 
 # synthesis, with the partitions as macros by their slow view
 $(TOP_STAMPS)/synth: $(TOP_RTL) constraints/eq_top/flow.sdc constraints/eq_top/eq_top.sdc \
@@ -182,9 +182,15 @@ check-floorplan-eq_top: $(TOP_RESULTS)/3_place.odb
 	  --chains $(TOP_REPORTS)/scan_chains.txt --partition-chain-length $$(awk '$$1 == 0' $(PARTITION_BUILD)/reports/asap7/eq_partition/base/scan_chains.txt | wc -l) \
 	  $(TOP_RESULTS)/3_place.def
 
-# bump feed points of the supply nets, for the sign-off's power sources
+# bump feed points of the supply nets, for the sign-off's power sources; the sign-off reads the committed
+# copy, which must equal the one that the current floorplan gives
 bumps-eq_top: $(TOP_RESULTS)/2_floorplan.odb
 	$(PYTHON_EXE) $(TOP_FLOW)/bump_sources.py $(TOP_RESULTS)/2_floorplan.def > $(TOP_BUILD)/bump_sources.toml
+
+check-bumps-eq_top: bumps-eq_top
+	@cmp -s $(TOP_BUILD)/bump_sources.toml signoff/eq_top_bumps.toml || \
+	  { echo "bumps: signoff/eq_top_bumps.toml is not the floorplan's; copy $(TOP_BUILD)/bump_sources.toml over it"; exit 1; }
+	@echo "bumps: signoff/eq_top_bumps.toml matches the floorplan"
 
 # picture of the layout
 picture-eq_top:
