@@ -625,6 +625,19 @@ tap generator and the Gram builder sit near the pin edge and the sample banks.
 The pin edge is the south edge, with inputs in its west half, outputs in its
 east half and ``clk`` at its middle.
 
+Hold repair works on the global route's estimate, whose resistance and
+capacitance per layer are fitted to the sign-off's extraction of run
+eq_top 19 (``make layer-rc``). The repair keeps 14 ps of hold in hand on the
+paths from the partition's inputs, the largest gap at FF between the
+partition alone and flat timing on those paths (13.5 ps), and 7 ps on the
+top's paths into and out of the partitions (gaps of 6.3 and 5.3 ps, ``make
+boundary-hold``). Beyond them it keeps 5 ps over the partition, the 99th
+percentile by which the estimate reads hold better than the extraction
+(``make estimate-hold-eq_partition``), and 8 ps over the top, without which
+the top's hold buffers came to 10.0% of its cell area (run eq_top 20). The
+margins are the flow's own and appear in neither the sign-off's constraints
+nor the views.
+
 The top puts the partitions in two rows, the north row in R0 and the south
 row mirrored about X, so that every pin edge faces the central horizontal
 channel. That channel carries samples and path lists east from the west pins,
@@ -660,7 +673,7 @@ between 1.35 and 1.5. A hardened partition keeps the direction of its gates,
 so it can be mirrored or turned by 180 degrees but never by 90. Two rows of
 two partitions of 1.5:1, all standing upright, therefore give a die of about
 1.5:1, and the east region, which widens the die only, brings it down to
-1.43.
+1.42.
 
 For partitions of ``w`` x ``h`` the die is ``2w + c_v + E`` wide and
 ``2h + c_h + s`` high, each width rounded to the site and row grid. Each
@@ -688,12 +701,13 @@ width follows its own demand:
      - 0.54 um
      - the steps of the south ports' runs to their tracks
 
-The partitions snap to a 0.048 um grid, so the vertical channel is 2.26 um
-as built and the east region 19.56 um. With the partition at 127.44 x
-191.16 um the die is 276.70 x 394.74 um (109,223 um2), at an aspect of 1.43.
-The routed top of run eq_top 13 holds 4 x 13,283 um2 in the partitions and
-4,513 um2 of its own cells and memories, 52.8% of the die, and the top's own
-density outside the partitions is 38.3%. The bump array is anchored where
+The partitions snap to a 0.048 um grid, so the vertical channel is 2.21 um
+as built and the east region 19.60 um. With the partition at 117.72 x
+176.58 um the die is 257.26 x 365.58 um (94,048 um2, 14% below release 1.0's
+109,223 um2), at an aspect of 1.42. The routed top of run eq_top 22 holds
+4 x 11,056 um2 in the partitions and 4,368 um2 of its own cells and memories,
+spare cells apart, 51.7% of the die, and the top's own density outside the
+partitions is 40.1%. The bump array is anchored where
 each rail keeps six columns and eight rows, every column nearest a strap of
 its own rail, and static IR is run on each new outline before it is kept.
 

@@ -130,13 +130,14 @@ on anything but ``BENCH PASS``.
 Mutants
 -------
 
-Both draws passed their bars on the release RTL, the top's with 26 of 30 and
-20 of 20 caught and the partition's with 27 of 30 and 19 of 20 (eq_top 19).
-With the shared window the partition's draw caught 27 of 30 and 20 of 20,
-and its survivors were the ``band_read``, ``slot_taps`` and
-``amplitude_valid`` mutants below. The top's draw was not repeated. The
-sign-off command counts the four mutants proved below as survivors, because its own
-proof did not show them equivalent. The survivors and their answers:
+Both draws passed their bars on the RTL of release 1.1 (eq_top 22), the
+partition's with 27 of 30 and 20 of 20 caught and the top's with 26 of 30 and
+20 of 20. The partition's survivors are the ``band_read``, ``slot_taps`` and
+``amplitude_valid`` mutants below, and the top's the ``access_write``,
+``address_delay[6]``, Cholesky ``lane_valid`` and lane 1 ``eq_saturate``
+mutants. The sign-off command counts the mutants proved below as survivors,
+because its own proof did not show them equivalent. The survivors of both
+releases and their answers:
 
 .. list-table::
    :header-rows: 1
@@ -158,6 +159,16 @@ proof did not show them equivalent. The survivors and their answers:
      - drops the saturation flag of band entries that the band scale keeps
        below half of full scale (the model's largest over 46 extreme
        channels was 16,382 of 32,767)
+   * - ``eq_cholesky`` line 211, ``lane_valid``
+     - ``phase >= 4'd10`` stuck at 1, so the updates of the previous row
+       (phases 0 to 9) are gated by the current row's bound
+     - argued equivalent, not proved: the two bounds differ only in rows -7
+       and 255. In row -7 the mutant issues updates for row -8 on the
+       window as the Gram builder left it, and the lead-in rows load every
+       entry that those updates write before row 0 reads it. In row 255 it
+       drops the updates of row 254 that fall on columns 256 and beyond,
+       outside the matrix, whose values the substitution multiplies by the
+       zero ``x`` beyond row 255
    * - ``eq_saturate`` in the Cholesky engine, lane 1
      - one input bit stuck
      - only lane 0 carries the operations whose saturation this detector
@@ -282,11 +293,28 @@ Known weaknesses
        a script that reads only the exit code would miss a failure
    * - the bound that keeps band entries below half of full scale before
        their row is complete is argued, not proved
-     - the top's draw keeps the ``eq_gram`` ``back_final`` survivor on that
-       argument
+     - release 1.0's top draw kept the ``eq_gram`` ``back_final`` survivor
+       on that argument
+   * - the top's ``eq_cholesky`` ``lane_valid`` survivor is argued
+       equivalent, not proved
+     - a difference in rows -7 or 255 would go unseen by the draw
    * - the stages' stamps hold absolute paths of the router's settings
      - make run from another checkout redoes the top from its floorplan,
        which gives the same layout but costs the time
    * - the final GDS holds dates
      - a rebuilt GDS never equals an earlier one byte for byte; the DEF and
        netlists do
+   * - the operands that the lanes read three cycles after the issue are
+       shown free of intervening writes by the schedule (specification,
+       Lane timing), not by a proof
+     - a schedule change that lets a write land in those cycles would be
+       found only by the bench's symbols
+   * - the hold margins on the boundary paths were sized on release 1.0's
+       layouts; on the layouts of eq_top 20, built with them, ``make
+       boundary-hold`` read gaps of 17.6 ps at the partition's inputs
+       (margin 14 ps) and 9.9 ps into the partitions (margin 7 ps), and it
+       was not run on release 1.1's layouts
+     - flat boundary hold at FF stays positive with the block-wide margins
+       added (+18.3 ps in eq_top 22); the worst flat hold is +6.0 ps
+   * - no metal-only change has been made on the spare cells
+     - their reach and routing for an ECO are untested

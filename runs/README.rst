@@ -198,7 +198,29 @@ flow's final report otherwise.
      - 0 router
      - 276.7 x 394.7 um; hold buffers 2.7% partition, 6.5% top
      - ``eq_top_20.rst``
+   * - eq_top 21, with eq_partition 4 at 117.72 x 176.58 um
+     - ``make signoff`` from an empty build; partition PASS, top FAIL on the drop check (stale bump file)
+     - +72.1 ps func (0 ps latch hop in shift)
+     - 0
+     - +6.0 ps partition, +9.0 ps top
+     - 3 cells one track over, 2 in the central channel
+     - 0
+     - 257.3 x 365.6 um, 51.7% of the die; hold buffers 1.8% partition, 4.7% top
+     - ``eq_top_21.rst``
+   * - eq_top 22, release 1.1
+     - ``make signoff`` from an empty build; PASS at both levels, all project checks; ``--release`` runs
+     - +72.1 ps func (0 ps latch hop in shift)
+     - 0
+     - +6.0 ps partition, +9.0 ps top
+     - 3 cells one track over, 2 in the central channel (open)
+     - 0
+     - 257.3 x 365.6 um, 51.7% of the die; hold buffers 1.8% partition, 4.7% top
+     - ``eq_top_22.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the
 final-netlist scan, MBIST, TAP and unknown-value simulations.
+
+``path_lists.rst`` records the study of the path lists, which needed no
+layout, and ``unit_counts.txt`` the synthesized counts by unit of the
+current RTL (``make unit-counts``).
