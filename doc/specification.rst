@@ -707,9 +707,10 @@ as built and the east region 19.60 um. With the partition at 117.72 x
 109,223 um2), at an aspect of 1.42. The routed top of run eq_top 22 holds
 4 x 11,056 um2 in the partitions and 4,368 um2 of its own cells and memories,
 spare cells apart, 51.7% of the die, and the top's own density outside the
-partitions is 40.1%. The bump array is anchored where
-each rail keeps six columns and eight rows, every column nearest a strap of
-its own rail, and static IR is run on each new outline before it is kept.
+partitions is 40.1%. The bump array is anchored where each rail keeps five
+columns and seven rows on the die of release 1.1, every column nearest a
+strap of its own rail, and static IR is run on each new outline before it is
+kept.
 
 Power
 -----
@@ -725,7 +726,9 @@ The top's M8 and M9 straps are 2 um wide, the widest the layers allow, and a
 pair of them repeats every 12.5 um. Each partition's current enters the top's
 grid near its centre, and the eastern partitions' centres lie 25 um from the
 nearest VDD bump column, so straps of 1.6 um every 25 um gave 2.16% there
-(run eq_top 12). The denser grid gives 1.20% on both rails (run eq_top 13).
+(run eq_top 12). The denser grid gave 1.20% on both rails (run eq_top 13).
+On release 1.1's smaller die, with its own bumps, the drop is 1.58% on VDD
+and 1.27% on VSS (run eq_top 22), the worst beside a reorder buffer memory.
 
 Test
 ----

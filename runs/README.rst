@@ -198,6 +198,15 @@ flow's final report otherwise.
      - 0 router
      - 276.7 x 394.7 um; hold buffers 2.7% partition, 6.5% top
      - ``eq_top_20.rst``
+   * - spare cells at both levels, release 1.0's outlines
+     - routed; layout, timing, structure and equivalence groups, netlist simulations
+     - +45.5 ps func at the top
+     - 0
+     - +11.5 ps top, +16.5 ps partition
+     - not recorded
+     - 0 router
+     - 276.7 x 394.7 um; spares 1.04% partition, 1.03% top
+     - ``spare_cells.rst``
    * - eq_top 21, with eq_partition 4 at 117.72 x 176.58 um
      - ``make signoff`` from an empty build; partition PASS, top FAIL on the drop check (stale bump file)
      - +72.1 ps func (0 ps latch hop in shift)

@@ -5,7 +5,8 @@ eq_top 22: release 1.1
 c12e48f rebuilt both levels to GDS, the top's ECO stage included, and gave
 SIGNOFF PASS at both (``eq_top_22_signoff.txt``,
 ``eq_top_22_partition_signoff.txt``). Every project check in the same run
-passed. The layouts equal those of eq_top 21, which differs only in the
+passed. ``signoff run --release`` then passed at both levels on the same
+layouts (``eq_top_22_release.txt``, ``eq_top_22_partition_release.txt``). The layouts equal those of eq_top 21, which differs only in the
 committed bump file. The partition's layout is recorded as eq_partition 4
 (``eq_partition_4_final.png``).
 

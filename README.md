@@ -36,7 +36,10 @@ both levels in all four modes at SS and FF with the hold of `rst_n` into the
 partitions in both scan modes, the clock arrival table, the targets report
 (all 12 targets met), the top's floorplan check and the pin, power and spare
 cell tables (`runs/netlist_simulations.txt`, `runs/flat_timing.txt`,
-`runs/clock_insertion.txt`).
+`runs/clock_insertion.txt`). `signoff run --release` then gave SIGNOFF PASS
+at both levels on the same layouts (`runs/eq_top_22_release.txt`,
+`runs/eq_top_22_partition_release.txt`), and `runs/signoff.csv` holds the
+run's recorded figures.
 
 Release 1.1 recovers area. The lanes take the accumulator operand only in
 their last stage, and the Cholesky and substitution engines keep their
