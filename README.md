@@ -66,7 +66,7 @@ chains and counted apart in every area figure (`doc/integration.rst`).
 | worst setup at SS (func) | +28.6 ps partition, +63.9 ps top, +26.5 ps flat | +33.9 ps partition, +72.1 ps top, +33.7 ps flat |
 | worst hold at FF | +10.1 ps partition, +11.7 ps top, +11.7 ps flat | +6.0 ps partition, +9.0 ps top, +6.0 ps flat |
 | `frame_cycles` | 14,859 | 14,859 |
-| CI, `make ci` from a fresh clone | 1,180 s | not yet measured |
+| CI, `.ci/run` from a fresh clone with an empty home, 11 of 11 steps passed | 2,400 s of steps at 1680248, beside a sign-off | 2,414 s of steps at 629e47f (40 minutes in all, apt included), beside a release run |
 
 One item of the plan is open and listed in `signoff/pending`, as a row of
 the project's own that the sign-off command does not judge. The top's
@@ -149,13 +149,13 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 
 | Command | Result |
 |---|---|
-| `make ci` | the checks that run on every change; this is the test command. From a fresh clone of commit 1680248 its 11 steps took 2,400 s (40 minutes in all, apt included), run beside a sign-off at a lower priority |
+| `make ci` | the checks that run on every change; this is the test command. From a fresh clone of commit 629e47f, with an empty home, its 11 steps passed in 2,414 s (40 minutes in all, apt included), run beside a release run at a lower priority; the aim of 20 minutes was not met that way |
 | `make route-eq_partition` | the partition through detailed routing |
 | `make views-eq_partition` | the partition's hand-off views for the top |
 | `make route-eq_top` | the top through detailed routing |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF and the SDC of each mode, of both levels in `build/handoff/` |
 | `make handoff-parasitics` | the sign-off's own SPEF of each corner in place of the flow's, once the sign-off has run (part of `make signoff`) |
-| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (40 minutes on 4 threads in eq_top 19) |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (39 minutes on 4 threads in eq_top 22) |
 | `make flat-timing` | both levels timed flat in every mode and corner |
 | `make clock-insertion` | clock arrival at the top's, the partitions' and the port registers, flat, in every mode and corner (`runs/clock_insertion.txt`) |
 | `make targets` | the specification's layout targets that the sign-off leaves out, with the spare cells' area apart |
