@@ -47,8 +47,10 @@ stores in the Gram builder's window (specification, sections Lane timing and
 Shared window). The three path lists stay, because a partition needs all
 three at once for up to 6,727 cycles of every solve (section Path lists).
 Hold repair now rests on wire estimates fitted to the extraction, with its
-margins on the boundary paths sized from the measured gaps to flat timing
-(section Levels and floorplan, and `runs/eq_top_20.rst`). Both levels carry spare cells
+margins on the boundary paths sized from the measured gaps to flat timing.
+Block-wide margins of 5 ps in the partition and 8 ps at the top remain, for
+the estimate's measured error and for the top's hold-buffer share (section
+Levels and floorplan, and `runs/eq_top_20.rst`). Both levels carry spare cells
 for metal-only changes, about 1% of their own cell area, out of the scan
 chains and counted apart in every area figure (`doc/integration.rst`).
 
