@@ -1,4 +1,6 @@
-module eq_ring_registers (
+module eq_ring_registers #(
+  parameter int REVISION = 2
+) (
   input  logic         ring_clk,
   input  logic         rst_n,
   input  logic         register_write,
@@ -14,6 +16,9 @@ module eq_ring_registers (
   input  logic         core_reset_active,
   input  logic [119:0] snapshot_data
 );
+
+  // revision B comes out of a ring reset with the ports closed; the base opened them
+  localparam logic CONTROL_RESET = (REVISION == 1) ? 1'b1 : 1'b0;
 
   logic         control_enable;
   logic         config_pending;
@@ -66,7 +71,7 @@ module eq_ring_registers (
 
   always_ff @(posedge ring_clk) begin
     if (!rst_n) begin
-      control_enable <= 1'b1;
+      control_enable <= CONTROL_RESET;
       config_pending <= 1'b1;
       snapshot_pending <= 1'b0;
       clear_pending <= 1'b0;

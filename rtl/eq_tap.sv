@@ -1,4 +1,6 @@
-module eq_tap (
+module eq_tap #(
+  parameter int REVISION = 2
+) (
   input  logic              jtag_tck,
   input  logic              jtag_trst_n,
   input  logic              jtag_tms,
@@ -33,7 +35,9 @@ module eq_tap (
   localparam logic [3:0] IDCODE = 4'b0001;
   localparam logic [3:0] MBIST_CONTROL = 4'b1000;
   localparam logic [3:0] MBIST_STATUS = 4'b1001;
-  localparam logic [31:0] IDCODE_VALUE = 32'h1EA07001;
+  // the version field is the revision: 1 for the base, 2 for revision B
+  localparam logic [3:0] VERSION = REVISION[3:0];
+  localparam logic [31:0] IDCODE_VALUE = {VERSION, 28'hEA07001};
 
   logic [3:0]   state;
   logic [3:0]   state_next;

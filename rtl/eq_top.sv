@@ -1,4 +1,8 @@
-module eq_top (
+// REVISION selects the revision's function: 1 is the base of releases 1.0 and 1.1,
+// 2 is revision B (CONTROL resets to 0x00 on the ring side, IDCODE version 2).
+module eq_top #(
+  parameter int REVISION = 2
+) (
   input  logic        clk,
   input  logic        rst_n,
   input  logic [31:0] s_axis_smp_tdata,
@@ -315,7 +319,9 @@ module eq_top (
     .register_rdata   (register_rdata)
   );
 
-  eq_ring_registers u_ring_registers (
+  eq_ring_registers #(
+    .REVISION (REVISION)
+  ) u_ring_registers (
     .ring_clk             (ring_clk),
     .rst_n                (ring_rst_sync_n),
     .register_write       (register_write),
@@ -392,7 +398,9 @@ module eq_top (
     .status_first_address   (status_first_address)
   );
 
-  eq_tap u_tap (
+  eq_tap #(
+    .REVISION (REVISION)
+  ) u_tap (
     .jtag_tck             (jtag_tck),
     .jtag_trst_n          (jtag_trst_n),
     .jtag_tms             (jtag_tms),
