@@ -16,7 +16,13 @@ set_design_rules -same_polarity -keep_tap_names
 set_register_policy keep
 set_keep_registers
 
-read_rtl -top [var SYNTH_TOP] {*}[var SYNTH_RTL]
+# parameters of the top module, such as the revision
+set parameters {}
+if {[info exists ::env(SYNTH_PARAMETERS)]} {
+  foreach parameter [var SYNTH_PARAMETERS] { lappend parameters -parameter $parameter }
+}
+
+read_rtl -top [var SYNTH_TOP] {*}$parameters {*}[var SYNTH_RTL]
 link_design
 
 # instantiated clock gates stay, also those held open
