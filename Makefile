@@ -34,7 +34,7 @@ endef
 include $(wildcard flow/*/rules.mk)
 
 # the routed netlists and chain reports of the top, where its flow leaves them
-TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
 TOP_CHAIN_REPORT ?= $(TOP_REPORTS)/scan_chains.txt
 
 include tests/netlist.mk
