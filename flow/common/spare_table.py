@@ -17,11 +17,41 @@ def fail(message):
     sys.exit(1)
 
 
-def level_spares(design, masters):
+def spare_nets(path):
+    """Nets on the pins of each spare cell, from the DEF's regular nets."""
+    nets = {}
+    inside = False
+    statement = ""
+    for line in open(path):
+        if not inside:
+            inside = line.startswith("NETS ")
+            continue
+        if line.startswith("END NETS"):
+            return nets
+        statement += " " + line.strip()
+        if not statement.rstrip().endswith(";"):
+            continue
+        name = statement.split()[1]
+        for instance, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+", 1)[0]):
+            if SPARE.match(instance):
+                nets.setdefault(instance, {})[pin] = name
+        statement = ""
+    raise MissingInput(f"{path} has no NETS section")
+
+
+def in_use(pins, component):
+    """A spare is in use once a pin other than its clock leaves the cluster's tie nets; tie cells count as free."""
+    if component["master"].startswith("TIE"):
+        return False
+    return any(pin != "CLK" and not re.match(r"spare\d+_low\d+$", net) for pin, net in pins.items())
+
+
+def level_spares(design, masters, connections):
     dbu = design["dbu"]
     die = design["die"]
     clusters = {}
     kinds = Counter()
+    used_kinds = Counter()
     own_area = 0.0
     for name, component in design["components"].items():
         master = masters.get(component["master"])
@@ -39,8 +69,12 @@ def level_spares(design, masters):
         x = (x - die[0]) / dbu
         y = (y - die[1]) / dbu
         cluster = clusters.setdefault(int(CLUSTER.match(name).group(1)),
-                                      {"cells": 0, "flops": 0, "ties": 0, "area": 0.0, "box": [x, y, x, y]})
+                                      {"cells": 0, "flops": 0, "ties": 0, "used": 0, "area": 0.0, "box": [x, y, x, y]})
         cluster["cells"] += 1
+        used = in_use(connections.get(name, {}), component)
+        cluster["used"] += used
+        if used:
+            used_kinds[component["master"]] += 1
         cluster["area"] += width * height
         cluster["flops"] += component["master"].startswith("DFF")
         cluster["ties"] += component["master"].startswith("TIE")
@@ -49,7 +83,7 @@ def level_spares(design, masters):
         kinds[component["master"]] += 1
     if not clusters:
         raise MissingInput("no spare cells in the layout")
-    return clusters, kinds, own_area
+    return clusters, kinds, used_kinds, own_area
 
 
 def list_table(title, header, rows):
@@ -81,34 +115,36 @@ def main():
             design = read_components(def_file)
             if design["name"] != level:
                 raise MissingInput(f"{def_file} holds {design['name']}, not {level}")
-            levels[level] = level_spares(design, read_lef(lefs))
+            levels[level] = level_spares(design, read_lef(lefs), spare_nets(def_file))
     except (MissingInput, OSError, UnicodeDecodeError, ValueError, IndexError) as error:
         fail(error)
 
     summary = []
     places = []
     kinds = sorted(set().union(*(found[1] for found in levels.values())))
-    for level, (clusters, counted, own_area) in levels.items():
+    for level, (clusters, counted, used_kinds, own_area) in levels.items():
         area = sum(cluster["area"] for cluster in clusters.values())
+        used = sum(c["used"] for c in clusters.values())
         summary.append([f"``{level}``", str(len(clusters)), f"{sum(c['cells'] for c in clusters.values()):,}",
                         str(sum(c["flops"] for c in clusters.values())), str(sum(c["ties"] for c in clusters.values())),
-                        f"{area:.1f}", f"{100 * area / own_area:.2f}%"])
+                        str(used), f"{area:.1f}", f"{100 * area / own_area:.2f}%"])
         for number in sorted(clusters):
             cluster = clusters[number]
             box = cluster["box"]
             places.append([f"``{level}``", str(number), f"{(box[0] + box[2]) / 2:.1f}", f"{(box[1] + box[3]) / 2:.1f}",
                            f"{box[2] - box[0]:.1f} x {box[3] - box[1]:.1f}", str(cluster["cells"]),
-                           str(cluster["flops"])])
+                           str(cluster["flops"]), str(cluster["used"])])
 
     lines = [GENERATED, ""]
     lines += list_table(f"Spare cells of each level, {args.run}; the partition's are those of each of the four",
-                        ["Level", "Clusters", "Cells", "Flip-flops", "Tie cells", "Area (um2)",
+                        ["Level", "Clusters", "Cells", "Flip-flops", "Tie cells", "In use", "Area (um2)",
                          "Share of the level's own cell area"], summary)
-    lines += list_table("Spare cells by master",
+    lines += list_table("Spare cells by master, free of those placed",
                         ["Master"] + [f"``{level}``" for level in levels],
-                        [[f"``{kind}``"] + [str(levels[level][1][kind]) for level in levels] for kind in kinds])
+                        [[f"``{kind}``"] + [f"{levels[level][1][kind] - levels[level][2][kind]} of {levels[level][1][kind]}"
+                                            for level in levels] for kind in kinds])
     lines += list_table("Spare clusters, centre and extent in um from the lower left corner of the level's die",
-                        ["Level", "Cluster", "x", "y", "Extent", "Cells", "Flip-flops"], places)
+                        ["Level", "Cluster", "x", "y", "Extent", "Cells", "Flip-flops", "In use"], places)
     Path(args.output).write_text("\n".join(lines).rstrip() + "\n")
 
 
