@@ -48,3 +48,10 @@ $(TOP_REVISION_DB): $(TOP_STAMPS)/revision_b | $(TOP_REVISION_SYNTH)/netlist.v
 revision-b-eq_top: $(TOP_REVISION_DB)
 
 finish-eq_top signoff-eq_top: $(TOP_REVISION_DB)
+
+# the patch as it stands in the final DEF, for the integration notes
+PATCH_INCLUDE ?= doc/integration_patch.inc
+
+patch-table:
+	$(PYTHON) $(TOP_FLOW)/patch_table.py --base-def $(TOP_RESULTS)/6_final.def --final-def $(TOP_FINAL_RESULTS)/6_final.def \
+	  --patch-report $(TOP_BUILD)/reports/asap7/eq_top/revb/revision_b_patch.txt --run '$(LAYOUT_RUN)' --output $(PATCH_INCLUDE)
