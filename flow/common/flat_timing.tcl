@@ -149,6 +149,45 @@ set failed 0
 set summary [open $out/summary.txt w]
 set setup [slack_ps max]
 set hold [slack_ps min]
+
+# A latch that borrows has a setup slack of 0 by definition, which the worst slack then shows. The
+# largest borrow is given apart, beside the worst setup slack of every other endpoint.
+set borrow none
+set borrow_at none
+set setup_other none
+foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_path_count 1] {
+  if {[$end is_latch_check]} {
+    set pin [get_full_name [$end pin]]
+    report_checks -path_delay max -to [$end pin] -format full > $out/latch.rpt
+    set text [read [set file [open $out/latch.rpt]]]
+    close $file
+    if {[regexp {time borrowed from endpoint\s+(-?[0-9.]+)} $text -> amount]} {
+      if {$borrow eq "none" || $amount > $borrow} {
+        set borrow [format %.1f $amount]
+        set borrow_at $pin
+      }
+      continue
+    }
+  }
+  set slack [format %.1f [expr {[$end slack] * 1e12 + 0.0}]]
+  if {$setup_other eq "none" || $slack < $setup_other} { set setup_other $slack }
+}
+file delete $out/latch.rpt
+
+# paths through the nets of revision B's change
+set changed {}
+if {[info exists ::env(FLAT_CHANGED_NETS)]} {
+  set changed_nets [get_nets -quiet $::env(FLAT_CHANGED_NETS)]
+  if {![llength $changed_nets]} { fail "no net matches $::env(FLAT_CHANGED_NETS)" }
+  foreach min_max {max min} label {setup hold} {
+    set ends [find_timing_paths -path_delay $min_max -through $changed_nets -group_path_count 1000 -endpoint_path_count 1]
+    if {![llength $ends]} { fail "no $label path through the changed nets" }
+    set worst [tcl::mathfunc::min {*}[lmap end $ends { $end slack }]]
+    dict set changed $label [format %.1f [expr {$worst * 1e12}]]
+    report_checks -path_delay $min_max -through $changed_nets -group_path_count 20 -format end > $out/changed_$label.rpt
+    report_checks -path_delay $min_max -through $changed_nets -digits 1 >> $out/changed_$label.rpt
+  }
+}
 report_checks -path_delay max -group_path_count 20 -format end > $out/setup.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold.rpt
@@ -179,7 +218,7 @@ foreach min_max {max min} label {setup hold} {
   report_checks -path_delay $min_max -through $boundary -group_path_count 20 -format end > $out/boundary_$label.rpt
   report_checks -path_delay $min_max -through $boundary -digits 1 >> $out/boundary_$label.rpt
 }
-foreach slack [list $setup $hold [dict get $crossing setup] [dict get $crossing hold] $reset_hold] {
+foreach slack [list $setup $hold [dict get $crossing setup] [dict get $crossing hold] $reset_hold {*}[dict values $changed]] {
   if {[string is double -strict $slack] && $slack < 0} { set failed 1 }
 }
 
@@ -215,8 +254,11 @@ foreach name $endpoints {
 }
 set classes "ports $from_ports, unexplained [llength $unexplained]"
 
-set line [format "%-13s %-3s setup %8s  hold %8s  boundary setup %8s  hold %8s  rst_n hold %8s  unconstrained %d (%s)  unannotated %d  partial %d" \
-  $mode $corner $setup $hold [dict get $crossing setup] [dict get $crossing hold] $reset_hold $unconstrained $classes $unannotated $partial]
+set line [format "%-13s %-3s setup %8s (latch borrow %s at %s, other ends %s)  hold %8s  boundary setup %8s  hold %8s  rst_n hold %8s  unconstrained %d (%s)  unannotated %d  partial %d" \
+  $mode $corner $setup $borrow $borrow_at $setup_other $hold [dict get $crossing setup] [dict get $crossing hold] $reset_hold $unconstrained $classes $unannotated $partial]
+if {[dict size $changed]} {
+  append line [format "  changed setup %s  hold %s" [dict get $changed setup] [dict get $changed hold]]
+}
 puts $line
 puts $summary $line
 close $summary
