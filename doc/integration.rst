@@ -13,6 +13,11 @@ and tables come from run eq_top 22 (commit c12e48f). The tables are
 generated from the layouts and the sign-off reports, and are written again
 by ``make signoff``.
 
+Run eq_top 22 gave release 1.1's layouts of both levels, which stay frozen
+as the base of revision B (release 1.2, section Revision B). Its views
+therefore have the base's function, in which ``CONTROL`` resets to 0x01 and
+the IDCODE reads 0x1EA07001.
+
 Views
 -----
 
@@ -270,13 +275,32 @@ the TAP and the memory contents are left as they were.
 
 ``ring_rst_n`` alone drops ``ring_out_valid`` at once. The ring node and the
 ring registers clear at the following ``ring_clk`` edges: ``CONTROL`` returns
-to 0x01, the snapshot registers to 0, pending commands are dropped, and the
+to 0x00, the snapshot registers to 0, pending commands are dropped, and the
 request to the core falls, so the core drops its acknowledge and completes
 its half of the handshake alone. The transfer's data registers have no reset
 and hold their values for it. After the release the ring sends ``CONTROL``
-to the core, and because its reset value has ``ENABLE`` set, a ring reset
-alone opens the sample and path-list ports again even where ``ENABLE`` had
-been cleared. Nothing else on ``clk`` or ``jtag_tck`` is touched.
+to the core, and because its reset value has ``ENABLE`` at 0, a ring reset
+alone closes the sample and path-list ports. A ring reset while samples
+arrive therefore stops the sample and path-list ports, in mid-frame if it
+comes there, until software writes ``CONTROL``, and the frame then goes on
+where it stopped. Nothing else on ``clk`` or ``jtag_tck`` is touched.
+
+In the base, ``CONTROL`` returns to 0x01 at a ring reset, so a ring reset
+alone opens the ports again even where ``ENABLE`` had been cleared, and
+software that keeps the core stopped must write ``CONTROL`` again after
+every ring reset. Revision B resets it to 0x00 so that the block never
+opens its ports before software asks for it.
+
+Software must write ``CONTROL`` with ``ENABLE`` = 1 (0x01) after every
+reset, before it sends samples or path lists. After a ring reset, and so at
+power-up, that write opens the ports. After ``rst_n`` alone the ring sends
+its register to the core again, so the ports reopen by themselves where
+``ENABLE`` was 1, and the write restates it. No write is needed after a ring
+reset to keep the core stopped. The base accepts the same write, so one
+start-up sequence serves both revisions. The ring's ``ID`` reads 0xE7 in
+both. Software that must tell them apart can read ``CONTROL`` after a ring
+reset and before its own write, which gives 0x00 in revision B and 0x01 in
+the base.
 
 ``jtag_trst_n`` alone resets the TAP without a clock: Test-Logic-Reset,
 the IDCODE instruction, ``SELECT`` and ``START`` low, ``jtag_tdo`` and
@@ -296,8 +320,10 @@ IEEE 1149.1 requires TDO to change on the falling edge of TCK at the chip's
 pins, so the chip's TDO pad stage must retime both on the falling edge of
 ``jtag_tck``. The block has no boundary-scan register. EXTEST and
 SAMPLE/PRELOAD select the bypass register, and the chip's pads carry the
-boundary scan. The IDCODE's manufacturer field is 0 and is to be set at chip
-level.
+boundary scan. The IDCODE is 0x2EA07001 in revision B and 0x1EA07001 in
+the base, which differ in the version field (bits 31:28) alone, so a tester
+tells the revisions apart by it. The IDCODE's manufacturer field is 0 and
+is to be set at chip level.
 
 Power
 -----
@@ -347,6 +373,23 @@ The table below is generated from the final DEFs of both levels by
 ``make spare-table``.
 
 .. include:: integration_spares.inc
+
+Revision B
+----------
+
+Revision B is made on the top's spare cells, on release 1.1's layouts of
+both levels, by a change of the top's metal and vias alone (*Richterite-EQ
+specification*, section Revision B). Every cell keeps its master and its
+place, and the partition is not touched, so its views, its spare cells and
+its figures in these notes are release 1.1's. The patch changes the reset
+value of the ring's ``CONTROL`` register (in ``u_ring_registers``) and the
+version field of the value that Capture-DR loads under IDCODE (in
+``u_tap``).
+
+The patch has not been made yet. Its table, with the spare cells used, the
+nets changed and the layers that carry the change, is to stand in this
+section, beside the views and figures of the patched top. Until then every
+view and table of the top in these notes is that of the base.
 
 Timing exceptions
 -----------------

@@ -5,7 +5,10 @@ Richterite-EQ takes a stream of received samples and one path list per frame,
 and returns one stream of equalized symbols in frame order. A frame is 1,024
 complex samples in four subblocks of 256. This document gives everything that
 can be seen at the ports and in the registers of ``eq_top``. The arithmetic
-that produces each symbol is given in *Richterite-EQ arithmetic*.
+that produces each symbol is given in *Richterite-EQ arithmetic*. It
+describes revision B (release 1.2). The base of releases 1.0 and 1.1
+differs from it in the reset value of ``CONTROL`` and in the IDCODE, and
+each place where it does says so.
 
 Clocks and resets
 -----------------
@@ -75,15 +78,25 @@ state of the other domains intact, except for the core's copy of
 ``CONTROL`` described below. A configuration or snapshot transfer that a
 reset interrupts is repeated or dropped as described under Register ring.
 
-The core keeps its own copy of ``CONTROL``, whose reset value has
-``ENABLE`` = 0. The ring sends ``CONTROL`` to the core after ``ring_rst_n``
-rises, and again whenever it sees the core leave reset, so after either reset
-the core's copy equals the ring's register within 16 ``ring_clk`` plus 16
-``clk`` cycles. Until then the core accepts no samples or path lists.
-Because ``ring_rst_n`` returns the ring's ``CONTROL`` to its reset value
-(``ENABLE`` = 1), a ring reset alone opens the sample and path-list ports
-again even where software had cleared ``ENABLE``. Software that keeps the
-core stopped must write ``CONTROL`` again after a ring reset.
+The core keeps its own copy of ``CONTROL``. Both the copy and the ring's
+register reset to ``ENABLE`` = 0. The ring sends ``CONTROL`` to the core
+after ``ring_rst_n`` rises, and again whenever it sees the core leave reset,
+so after either reset the core's copy equals the ring's register within
+16 ``ring_clk`` plus 16 ``clk`` cycles. Until then the core accepts no
+samples or path lists. A ring reset alone therefore closes the sample and
+path-list ports, because the configuration transfer that follows it sends
+``ENABLE`` = 0. After ``rst_n`` alone the ring's register keeps its value
+and is sent again, so the ports reopen where ``ENABLE`` was 1.
+
+Software must write ``CONTROL`` with ``ENABLE`` = 1 after every reset before
+it sends samples or path lists. After a ring reset that write is what opens
+the ports, and after ``rst_n`` alone it restates the register's value.
+
+In the base the ring's ``CONTROL`` resets to 0x01, so a ring reset alone
+opens the ports again even where software had cleared ``ENABLE``, and
+software that keeps the core stopped must write ``CONTROL`` again after
+every ring reset. The base accepts the write that opens the ports in the
+same way, so software that follows the rule above works with both.
 
 Samples in
 ----------
@@ -405,9 +418,9 @@ ignored.
    * - 0x01
      - ``CONTROL``
      - rw
-     - 0x01
+     - 0x00
      - Bit 0 ``ENABLE``: the block accepts samples and path lists. Bits 7:1
-       read 0.
+       read 0. The base resets to 0x01.
    * - 0x02
      - ``COMMAND``
      - rw
@@ -531,7 +544,7 @@ notes).
      - 1
    * - 0001
      - IDCODE
-     - identification, 0x1EA07001
+     - identification, 0x2EA07001
      - 32
    * - 0010
      - SAMPLE/PRELOAD
@@ -551,9 +564,11 @@ notes).
      - 1
 
 Capture-IR loads 0001. After Test-Logic-Reset the instruction is IDCODE.
-The IDCODE has version 1, part number 0xEA07 and a manufacturer field of 0,
-which chip integration replaces. Data registers shift least significant bit
-first.
+The IDCODE has version 2, part number 0xEA07 and a manufacturer field of 0,
+which chip integration replaces. The base's IDCODE has version 1
+(0x1EA07001), so the version field (bits 31:28) tells revision B from the
+base, while the ring's ``ID`` reads 0xE7 in both. Data registers shift
+least significant bit first.
 
 MBIST control register (Update-DR loads it, Capture-DR loads its current
 value):

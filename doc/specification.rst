@@ -11,6 +11,11 @@ solve one subblock of every frame. The top distributes samples and the path
 list, reorders the equalized symbols into frame order, and holds the register
 ring, the memory BIST controller and the TAP.
 
+Release 1.2 is revision B of the block, a metal-only change of the top on
+release 1.1's layouts (section Revision B). Where the figures below
+describe the current layouts, they are release 1.1's, which revision B
+keeps as its base.
+
 What is seen at the ports and registers is specified in *Richterite-EQ
 interface*. The fixed-point operations are specified in *Richterite-EQ
 arithmetic*, and the reference model follows them bit for bit.
@@ -764,3 +769,62 @@ high and runs four frames back to back. Its activity also gives the power
 for the IR drop. SLVT share (32% of cells at most), hold-buffer area (under
 10%), utilization, chain balance, skew and flat timing across the hierarchy
 are measured by the project's own scripts.
+
+Revision B
+----------
+
+Revision B changes two functions of the top. The partitions, the datapath
+and the symbols of every case are exactly those of the base.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Function
+     - Base, releases 1.0 and 1.1
+     - Revision B, release 1.2
+   * - ring's ``CONTROL`` at reset
+     - 0x01 (``ENABLE`` = 1)
+     - 0x00 (``ENABLE`` = 0)
+   * - IDCODE
+     - 0x1EA07001, version 1
+     - 0x2EA07001, version 2
+   * - ring's ``ID``
+     - 0xE7
+     - 0xE7
+
+In the base a ring reset alone opens the sample and path-list ports again,
+even where software had stopped the core, because the configuration
+transfer that follows every ring reset sends ``ENABLE`` = 1. Software that
+keeps the core stopped must then write ``CONTROL`` again after every ring
+reset. In revision B the same transfer sends ``ENABLE`` = 0, the reset value
+of the core's own copy in both revisions, so the block comes out of a ring
+reset, and of power-up, with those ports closed. Software opens them by
+writing ``CONTROL`` with ``ENABLE`` = 1 after every reset, a write that the
+base also accepts. Every other rule of the transfers between ring and core
+is unchanged. The version field of the IDCODE (bits 31:28) lets a tester
+tell revision B from the base, which the ring's ``ID`` does not.
+
+Revision B is built on the spare cells of release 1.1, on that release's
+layouts of both levels (run eq_top 22, commit c12e48f), which stay frozen as
+its base. The partition is not touched. At the top only metal and vias
+change: every cell, the spare cells included, keeps its master and its
+place, and the changed logic is made from spare cells that the patch
+connects. The top's parameter ``REVISION`` selects the function of its RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``REVISION``
+     - Function
+     - Use
+   * - 1
+     - the base of releases 1.0 and 1.1
+     - only to rebuild the frozen base layout
+   * - 2, the default
+     - revision B
+     - the function that the patched top must have
+
+No other value is defined. The patched top's netlist must be equivalent to
+the top's RTL with ``REVISION`` = 2. The spare cells used, the nets changed
+and the layers that carry the patch are given in the patch table of the
+integration notes.

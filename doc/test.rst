@@ -71,7 +71,9 @@ segment of the top's flip-flops, a lockup latch on the top's tree of
 Flip-flops are stitched in placement order. The kit's scan flip-flop has an
 inverting output alone, so a chain may invert its data. The spare
 flip-flops for metal-only changes are left out of the chains, and the
-table's last paragraph gives their count.
+table's last paragraph gives their count. The table is traced from release
+1.1's routed netlists, the frozen base on which revision B (release 1.2) is
+made (*Richterite-EQ specification*, section Revision B).
 
 .. include:: scan_chains.inc
 
@@ -81,10 +83,43 @@ Test access port
 The TAP, its instructions, the MBIST control and status registers and the
 order of the memories in the status register are specified in
 *Richterite-EQ interface*, sections TAP and Memory BIST. Every register
-shifts least significant bit first. Capture-DR loads the IDCODE 0x1EA07001
+shifts least significant bit first. Capture-DR loads the IDCODE 0x2EA07001
 under IDCODE, 0 into the bypass register, the current value of the MBIST
 control register under MBIST_CONTROL and the status under MBIST_STATUS.
 Chip integration replaces the IDCODE's manufacturer field (bits 11:1).
+
+IDCODE check
+~~~~~~~~~~~~
+
+The IDCODE tells revision B from the base of releases 1.0 and 1.1. Both
+have part number 0xEA07, and they differ in the version field alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Version, bits 31:28
+     - IDCODE, manufacturer field 0
+   * - revision B (release 1.2)
+     - 2
+     - 0x2EA07001
+   * - base (releases 1.0 and 1.1)
+     - 1
+     - 0x1EA07001
+
+The check needs no clock but ``jtag_tck``:
+
+1. Pulse ``jtag_trst_n`` low for at least 40 ns. The instruction is then
+   IDCODE.
+2. Give one ``jtag_tck`` cycle with ``jtag_tms`` at 0, to Run-Test/Idle.
+3. Give ``jtag_tms`` 1, 0, 0 to reach Shift-DR through Capture-DR.
+4. Shift 32 bits, with ``jtag_tms`` at 1 on the last, to Exit1-DR, and
+   read ``jtag_tdo`` for each.
+5. Give ``jtag_tms`` 1, 0 to return through Update-DR to Run-Test/Idle.
+6. Check bits 31:28 and 27:12 against the table above, bit 0 against 1,
+   and bits 11:1 against the manufacturer code set at chip integration.
+
+Steps 2 to 5 take 38 ``jtag_tck`` cycles.
 
 Memory BIST
 -----------
@@ -160,11 +195,11 @@ therefore come at least 163 ``jtag_tck`` cycles after that Update-DR, and
 step 8's wait of 160 cycles after the 10 of step 7 and the 3 of the status
 scan's start gives 173.
 
-The final-netlist MBIST simulation (``make mbist-eq_top``, on the netlists
-of the chain table) follows steps 1 to 11 with ``jtag_tck`` at 25 MHz and
-``clk`` at 800 MHz, once with clean memories and polling in step 8, and once
-with bit 77 of address 90 stuck at 1 in memory 6 (partition 1, band rows,
-entries 0 to 3) and the fixed wait. It checks every value that steps 4 to 10
+The final-netlist MBIST simulation (``make mbist-eq_top``, on release 1.1's
+netlists of the chain table) follows steps 1 to 11 with ``jtag_tck`` at
+25 MHz and ``clk`` at 800 MHz, once with clean memories and polling in
+step 8, and once with bit 77 of address 90 stuck at 1 in memory 6
+(partition 1, band rows, entries 0 to 3) and the fixed wait. It checks every value that steps 4 to 10
 give above, and the whole status word.
 
 .. list-table::
