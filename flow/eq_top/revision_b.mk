@@ -55,3 +55,12 @@ PATCH_INCLUDE ?= doc/integration_patch.inc
 patch-table:
 	$(PYTHON) $(TOP_FLOW)/patch_table.py --base-def $(TOP_RESULTS)/6_final.def --final-def $(TOP_FINAL_RESULTS)/6_final.def \
 	  --patch-report $(TOP_BUILD)/reports/asap7/eq_top/revb/revision_b_patch.txt --run '$(LAYOUT_RUN)' --output $(PATCH_INCLUDE)
+
+# pictures of the changed nets alone over the cells, the whole die and the part around the change
+PATCH_PICTURE ?= runs/eq_top_revision_b
+
+picture-revision-b-eq_top:
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(TOP_FINAL_RESULTS))/6_final.def LAYOUT_LEFS='$(TOP_LEFS)' \
+	  PATCH_NETS=$(abspath $(TOP_BUILD))/reports/asap7/eq_top/revb/revision_b_nets.txt \
+	  PICTURE=$(abspath $(PATCH_PICTURE)).png PICTURE_DETAIL=$(abspath $(PATCH_PICTURE))_detail.png \
+	  $(OPENROAD) -no_splash -exit $(TOP_FLOW)/patch_picture.tcl
