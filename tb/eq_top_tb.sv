@@ -28,7 +28,7 @@ module eq_top_tb;
   localparam logic [3:0] IR_MBIST_CONTROL = 4'b1000;
   localparam logic [3:0] IR_MBIST_STATUS = 4'b1001;
   localparam logic [3:0] IR_BYPASS = 4'b1111;
-  localparam logic [31:0] IDCODE = 32'h1EA07001;
+  localparam logic [31:0] IDCODE = 32'h2EA07001;
   localparam int STATUS_BITS = 182;
 
   localparam int TLR = 0, RTI = 1, SELECT_DR = 2, CAPTURE_DR = 3, SHIFT_DR = 4, EXIT1_DR = 5,
@@ -740,7 +740,7 @@ module eq_top_tb;
 
   task automatic check_ring_reset_values(string what);
     expect_register(REG_ID, 8'hE7, what);
-    expect_register(REG_CONTROL, 8'h01, what);
+    expect_register(REG_CONTROL, 8'h00, what);
     expect_register(REG_COMMAND, 8'h00, what);
     for (int r = 0; r < SNAPSHOT_REGS; r++) expect_register(REG_FLAGS + 8'(r), 8'h00, what);
   endtask
@@ -892,11 +892,40 @@ module eq_top_tb;
     repeat (4) @(negedge ring_clk);
     @(negedge clk);
     rst_n = 1'b1;
+    rst_release_time = longint'($realtime * 1000.0);
     @(negedge ring_clk);
     ring_rst_n = 1'b1;
+    ring_release_time = longint'($realtime * 1000.0);
     repeat (8) @(posedge ring_clk);
     repeat (16) @(posedge clk);
     clear_expected();
+  endtask
+
+  // clk edges at which each port is open
+  task automatic count_open(int cycles, output int smp_open, output int path_open);
+    smp_open = 0;
+    path_open = 0;
+    repeat (cycles) begin
+      @(posedge clk);
+      if (s_axis_smp_tready !== 1'b0) smp_open++;
+      if (s_axis_path_tready !== 1'b0) path_open++;
+    end
+  endtask
+
+  // CONTROL resets to 0x00, so the ports stay closed past the resend time until ENABLE is written
+  task automatic enable_ports(string what);
+    int cycles;
+    int smp_open;
+    int path_open;
+    longint released;
+    released = rst_release_time > ring_release_time ? rst_release_time : ring_release_time;
+    cycles = cycles_until(resend_deadline(released)) + 64;
+    count_open(cycles, smp_open, path_open);
+    if (smp_open != 0 || path_open != 0)
+      fail($sformatf("%s: sample port open at %0d and path port at %0d of %0d clk edges before ENABLE was written",
+                     what, smp_open, path_open, cycles));
+    ring_write(REG_CONTROL, 8'h01);
+    wait_command_idle({what, ": CONTROL 01"});
   endtask
 
   // empty one-beat list as ENABLE probe
@@ -1350,29 +1379,26 @@ module eq_top_tb;
     $display("snapshot returned cleared counters at %0d offsets", cleared);
   endtask
 
-  // ring_rst_n across a configuration transfer
+  // ring_rst_n across a configuration transfer that carries ENABLE = 1, so that only the resend of
+  // the reset value closes the ports again at the offsets where the core took the 1
   task automatic resets_ring_config_loop();
     bit accepted;
     pulse_rst_n();
     for (int offset = 0; offset < 8; offset++) begin
-      ring_write(REG_CONTROL, 8'h01);
-      wait_command_idle("CONTROL 01");
-      probe_finish($sformatf("ring offset %0d", offset));
       ring_write(REG_CONTROL, 8'h00);
+      wait_command_idle("CONTROL 00");
+      ring_write(REG_CONTROL, 8'h01);
       repeat (offset) @(posedge ring_clk);
       ring_reset();
-      probe_offer(cycles_until(resend_deadline(ring_release_time)), accepted);
-      if (!accepted) fail($sformatf("ENABLE not restored within the resend time of a ring reset at ring offset %0d", offset));
-      expect_register(REG_CONTROL, 8'h01, "CONTROL after ring reset");
-      wait_command_idle("after ring reset");
-      ring_write(REG_CONTROL, 8'h00);
-      wait_command_idle("CONTROL 00 after ring reset");
+      wait_clk(cycles_until(resend_deadline(ring_release_time)));
       probe_offer(64, accepted);
-      if (accepted) fail($sformatf("CONTROL 00 ignored after ring reset at ring offset %0d", offset));
+      if (accepted) fail($sformatf("ports open after the resend time of a ring reset at ring offset %0d", offset));
+      expect_register(REG_CONTROL, 8'h00, "CONTROL after ring reset");
+      wait_command_idle("after ring reset");
+      ring_write(REG_CONTROL, 8'h01);
+      wait_command_idle("CONTROL 01 after ring reset");
+      probe_finish($sformatf("CONTROL 01 after ring reset at ring offset %0d", offset));
     end
-    ring_write(REG_CONTROL, 8'h01);
-    wait_command_idle("CONTROL 01");
-    probe_finish("after the ring CONTROL loop");
   endtask
 
   // ring_rst_n across a snapshot transfer
@@ -1448,18 +1474,23 @@ module eq_top_tb;
     wait_drain(1);
     check_counters("frame after rst_n with CONTROL 1");
 
-    // ring reset resends CONTROL
+    // ring reset resends CONTROL, whose reset value closes the open ports
     pulse_rst_n();
     ring_write(REG_CONTROL, 8'h00);
     wait_command_idle("CONTROL 00");
     probe_offer(100, accepted);
     if (accepted) fail("empty list accepted with ENABLE = 0");
+    ring_write(REG_CONTROL, 8'h01);
+    wait_command_idle("CONTROL 01");
+    probe_finish("CONTROL 01 before the ring reset");
     ring_reset();
-    probe_offer(cycles_until(resend_deadline(ring_release_time)), accepted);
-    if (!accepted) begin
-      fail("ENABLE not restored within 16 ring_clk and 16 clk cycles of the ring reset");
-      probe_finish("after ring reset");
-    end
+    wait_clk(cycles_until(resend_deadline(ring_release_time)));
+    probe_offer(64, accepted);
+    if (accepted) fail("empty list accepted 16 ring_clk and 16 clk cycles after the ring reset");
+    expect_register(REG_CONTROL, 8'h00, "CONTROL after ring reset");
+    ring_write(REG_CONTROL, 8'h01);
+    wait_command_idle("CONTROL 01 after ring reset");
+    probe_finish("CONTROL 01 after ring reset");
 
     resets_config_loop();
     resets_snapshot_loop();
@@ -1476,11 +1507,13 @@ module eq_top_tb;
         repeat (16) @(posedge clk);
         @(negedge clk);
         rst_n = 1'b1;
+        rst_release_time = longint'($realtime * 1000.0);
       end
       begin
         repeat (4) @(negedge ring_clk);
         ring_rst_n = 1'b1;
         ring_quiet_until = ring_cycle + 4;
+        ring_release_time = longint'($realtime * 1000.0);
       end
       begin
         #40;
@@ -1493,6 +1526,7 @@ module eq_top_tb;
     check_ring_reset_values("after all resets");
     jtag_move(1'b0);
     check_idcode("after all resets");
+    enable_ports("after all resets");
     schedule = '{4};
     start_traffic();
     wait_drain(1);
@@ -1627,6 +1661,8 @@ module eq_top_tb;
     void'($urandom(seed));
     $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
     power_on();
+    // the ring run reads the reset values first and opens the ports itself
+    if (test_name != "ring") enable_ports("after power-on");
     case (test_name)
       "workload": run_workload();
       "stalls": run_stalls();
