@@ -1533,6 +1533,104 @@ module eq_top_tb;
     check_counters("frame after all resets");
   endtask
 
+  // ring reset alone in the window of frame 2, with frame 1 half received and frame 0 in the
+  // partitions: the ring resends its reset value ENABLE = 0, which must close both ports within
+  // 16 ring_clk and 16 clk cycles of the release and keep them closed until ENABLE is written
+  localparam int RING_RESET_HOLD = 2000;
+  localparam int RING_RESET_WATCH = 400;
+
+  task automatic run_ring_reset();
+    int waited;
+    int smp_open;
+    int path_open;
+    int samples_then;
+    int beats_then;
+    longint now;
+    longint deadline;
+    longint smp_last_open;
+    longint path_last_open;
+    longint smp_opened;
+    longint path_opened;
+    longint write_limit;
+    load_case("workload");
+    schedule = '{0, 1, 2, 3};
+    start_traffic();
+
+    // both ports open after the list of frame 2
+    wait (lists_sent >= 3);
+    waited = 0;
+    do begin
+      @(posedge clk);
+      waited++;
+    end while (!(s_axis_smp_tready === 1'b1 && s_axis_path_tready === 1'b1) && waited < 64);
+    if (waited >= 64) fail("ports not both open in the window of frame 2 before the ring reset");
+
+    ring_reset();
+    deadline = resend_deadline(ring_release_time);
+    smp_last_open = ring_release_time;
+    path_last_open = ring_release_time;
+    do begin
+      @(posedge clk);
+      now = longint'($realtime * 1000.0);
+      if (s_axis_smp_tready !== 1'b0) smp_last_open = now;
+      if (s_axis_path_tready !== 1'b0) path_last_open = now;
+    end while (now < deadline);
+    $display("ring reset: sample port last open %0d ps and path port %0d ps after the release, bound %0d ps",
+             smp_last_open - ring_release_time, path_last_open - ring_release_time, deadline - ring_release_time);
+    if (frames_started != 2 || windows_opened != 2)
+      fail($sformatf("ring reset outside the window of frame 2: %0d frames started, %0d windows opened",
+                     frames_started, windows_opened));
+
+    // closed with samples and lists waiting, CONTROL 0x00 over the ring
+    samples_then = samples_accepted;
+    beats_then = beats_accepted;
+    fork
+      count_open(RING_RESET_HOLD, smp_open, path_open);
+      begin
+        expect_register(REG_CONTROL, 8'h00, "CONTROL after a ring reset alone");
+        expect_register(REG_COMMAND, 8'h00, "COMMAND after a ring reset alone");
+      end
+    join
+    if (smp_open != 0)
+      fail($sformatf("sample port open at %0d of %0d clk edges from 16 ring_clk and 16 clk cycles after the ring reset",
+                     smp_open, RING_RESET_HOLD));
+    if (path_open != 0)
+      fail($sformatf("path port open at %0d of %0d clk edges from 16 ring_clk and 16 clk cycles after the ring reset",
+                     path_open, RING_RESET_HOLD));
+    if (samples_accepted != samples_then || beats_accepted != beats_then)
+      fail($sformatf("%0d samples and %0d path beats accepted after the ring reset's resend time",
+                     samples_accepted - samples_then, beats_accepted - beats_then));
+
+    // ENABLE = 1 opens both ports within one transfer, judged where they had closed
+    smp_opened = 0;
+    path_opened = 0;
+    fork
+      ring_write(REG_CONTROL, 8'h01);
+      for (int c = 0; c < RING_RESET_WATCH && (smp_opened == 0 || path_opened == 0); c++) begin
+        @(posedge clk);
+        now = longint'($realtime * 1000.0);
+        if (smp_opened == 0 && s_axis_smp_tready === 1'b1) smp_opened = now;
+        if (path_opened == 0 && s_axis_path_tready === 1'b1) path_opened = now;
+      end
+    join
+    write_limit = command_write_time + longint'(1000.0 * (80.0 + 8.0 * period_ns));
+    if (smp_open == 0 && path_open == 0 && samples_accepted == samples_then) begin
+      $display("ENABLE = 1: sample port open %0d ps and path port %0d ps after the write, bound %0d ps",
+               smp_opened - command_write_time, path_opened - command_write_time, write_limit - command_write_time);
+      if (smp_opened == 0 || smp_opened > write_limit)
+        fail("sample port not open within 8 ring_clk and 8 clk cycles of the write of ENABLE = 1");
+      if (path_opened == 0 || path_opened > write_limit)
+        fail("path port not open within 8 ring_clk and 8 clk cycles of the write of ENABLE = 1");
+    end
+    wait_command_idle("CONTROL 01 after the ring reset");
+    expect_register(REG_CONTROL, 8'h01, "CONTROL 01 after the ring reset");
+
+    // every frame exact, the interrupted one included
+    wait_drain(4);
+    if (frames_out != 4) fail($sformatf("%0d frames out after the ring reset, expected 4", frames_out));
+    check_counters("after a ring reset alone");
+  endtask
+
   // stream runs: one source stream with a misplaced tlast or a core reset in it; bit 32 of an
   // entry is tlast, bit 33 offers the next list after the sample, bit 34 pulses rst_n before the
   // sample, bit 35 ends the stream and holds the number of lists, bit 36 pauses the source
@@ -1675,6 +1773,7 @@ module eq_top_tb;
       "random": run_random();
       "framing": run_stream("framing");
       "realign": run_stream("realign");
+      "ring_reset": run_ring_reset();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(100);
