@@ -2,7 +2,7 @@
 
 module tap_tb;
 
-  localparam logic [31:0] IDCODE_VALUE = 32'h1EA07001;
+  localparam logic [31:0] IDCODE_VALUE = 32'h2EA07001;
   localparam logic [3:0]  IR_CAPTURE = 4'b0001;
   localparam int          IR_LENGTH = 4;
   localparam int          SHIFT_BITS = 256;
