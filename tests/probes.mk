@@ -3,7 +3,7 @@ PROBE_BUILD := $(BUILD)/probes
 PROBE_RTL = tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) $(NETLIST_RTL) tb/eq_top_tb.sv
 PROBE_PERIOD := +period_ns=1.25
 
-.PHONY: probes probe-pivot probe-tap-power-up probe-gram-writes probe-lists mutant-proofs
+.PHONY: probes probe-pivot probe-tap-power-up probe-gram-writes probe-lists mutant-proofs bench-rtl
 
 probes: probe-pivot probe-tap-power-up probe-gram-writes probe-lists
 
@@ -74,3 +74,16 @@ probe-lists:
 # survivors of the partition's mutant draw shown equivalent to the design
 mutant-proofs:
 	$(PYTHON) tests/proofs/prove.py --out $(BUILD)/proofs
+
+# one run of the bench in the simulator, on this RTL or on another release's folder of it
+BENCH_RTL_DIR ?= rtl
+BENCH_RUN ?= +test=workload
+
+bench-rtl:
+	@mkdir -p $(PROBE_BUILD)/bench
+	@printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) $(patsubst rtl/%,$(BENCH_RTL_DIR)/%,$(NETLIST_RTL)) \
+	  tb/eq_top_tb.sv > $(PROBE_BUILD)/bench/files.f
+	$(call netlist_simulation,eq_top_tb,$(PROBE_BUILD)/bench/files.f,$(BENCH_RUN) $(PROBE_PERIOD)) \
+	  > $(PROBE_BUILD)/bench/run.log 2>&1; status=$$?; \
+	  grep -v '^frame [0-9]* last symbol' $(PROBE_BUILD)/bench/run.log; \
+	  test $$status -eq 0 && grep -q '^BENCH PASS' $(PROBE_BUILD)/bench/run.log
