@@ -1543,6 +1543,8 @@ module eq_top_tb;
     int waited;
     int smp_open;
     int path_open;
+    int smp_late;
+    int path_late;
     int samples_then;
     int beats_then;
     longint now;
@@ -1572,9 +1574,11 @@ module eq_top_tb;
     do begin
       @(posedge clk);
       now = longint'($realtime * 1000.0);
-      if (s_axis_smp_tready !== 1'b0) smp_last_open = now;
-      if (s_axis_path_tready !== 1'b0) path_last_open = now;
+      if (now < deadline && s_axis_smp_tready !== 1'b0) smp_last_open = now;
+      if (now < deadline && s_axis_path_tready !== 1'b0) path_last_open = now;
     end while (now < deadline);
+    smp_late = s_axis_smp_tready !== 1'b0;
+    path_late = s_axis_path_tready !== 1'b0;
     $display("ring reset: sample port last open %0d ps and path port %0d ps after the release, bound %0d ps",
              smp_last_open - ring_release_time, path_last_open - ring_release_time, deadline - ring_release_time);
     if (frames_started != 2 || windows_opened != 2)
@@ -1591,12 +1595,14 @@ module eq_top_tb;
         expect_register(REG_COMMAND, 8'h00, "COMMAND after a ring reset alone");
       end
     join
+    smp_open += smp_late;
+    path_open += path_late;
     if (smp_open != 0)
       fail($sformatf("sample port open at %0d of %0d clk edges from 16 ring_clk and 16 clk cycles after the ring reset",
-                     smp_open, RING_RESET_HOLD));
+                     smp_open, RING_RESET_HOLD + 1));
     if (path_open != 0)
       fail($sformatf("path port open at %0d of %0d clk edges from 16 ring_clk and 16 clk cycles after the ring reset",
-                     path_open, RING_RESET_HOLD));
+                     path_open, RING_RESET_HOLD + 1));
     if (samples_accepted != samples_then || beats_accepted != beats_then)
       fail($sformatf("%0d samples and %0d path beats accepted after the ring reset's resend time",
                      samples_accepted - samples_then, beats_accepted - beats_then));
