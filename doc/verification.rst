@@ -32,6 +32,11 @@ Testbench
 ``tb/eq_top_tb.sv`` drives ``eq_top`` only at its ports and checks every
 symbol against the model's output in ``tests/cases/``, which
 ``tests/gen_cases.py`` writes. The partitions are tested where they stand.
+``CONTROL`` resets to 0x00, so every run but ``ring`` first checks that both
+ports are closed at every ``clk`` edge after power-on until 64 cycles past
+the resend time, and then writes ``ENABLE`` = 1. ``tb/runs.txt`` lists the
+thirteen runs below. The bench of ``design.json`` holds the first twelve,
+because the sign-off command takes twelve runs at most.
 
 .. list-table::
    :header-rows: 1
@@ -51,7 +56,8 @@ symbol against the model's output in ``tests/cases/``, which
    * - ``resets``
      - each reset alone and all together at their minimum lengths, in
        mid-traffic and at every offset of a transfer between the clocks;
-       the ports' fall in reset and the first cycle after
+       the ports' fall in reset and the first cycle after; a ring reset
+       that closes open ports
    * - ``ring``
      - every register, forwarding latency, hop counts, cut packets,
        snapshot and clear during traffic
@@ -73,11 +79,83 @@ symbol against the model's output in ``tests/cases/``, which
        carrying the symbol 0.5 + 0.5j, whose matched-filter sums before
        delay 7 pass 16 bits at the band scale; no clamp and no saturation
        flag
+   * - ``ring_reset``
+     - a ring reset alone with frames in flight closes both ports within
+       the resend time, ``CONTROL`` reads 0x00, ``ENABLE`` = 1 reopens
+       them within one transfer, and the four workload frames stay exact
+       (not in the sign-off's bench)
 
 The sign-off command runs the bench on the RTL, on the synthesized netlist
 and on the final netlist of each level from three random starts and from
 all ones, measures coverage (99.2% of lines and 98.7% of branches at the
 partition) and draws mutants.
+
+Revision B
+~~~~~~~~~~
+
+Revision B resets the ring side's ``CONTROL`` to 0x00 and gives the IDCODE
+version 2. The bench's expectations changed only where these two asked:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Release 1.1 expectation
+     - Revision B expectation
+     - Reason
+   * - ``tap``, and ``resets`` after TRST and after all resets
+     - IDCODE 0x1EA07001
+     - IDCODE 0x2EA07001
+     - the version field is 2
+   * - ``ring`` reset values, and ``resets`` after a ring reset in traffic
+       and after all resets
+     - ``CONTROL`` reads 0x01
+     - ``CONTROL`` reads 0x00
+     - the ring side's reset value
+   * - every run but ``ring`` after power-on, and ``resets`` after all
+       resets
+     - frames offered at once
+     - both ports closed until 64 cycles past the resend time, then
+       ``CONTROL`` 0x01 written before the first frame
+     - ``ENABLE`` is 0 after either reset
+   * - ``resets``, ring reset with the ports stopped
+     - ``CONTROL`` 0x00 written, ring reset, an empty list accepted within
+       16 ``ring_clk`` and 16 ``clk`` cycles
+     - ``CONTROL`` 0x01 written and a list accepted, ring reset, a list
+       refused for 64 cycles from 16 ``ring_clk`` and 16 ``clk`` cycles
+       after the release, ``CONTROL`` 0x00, a list accepted after
+       ``CONTROL`` 0x01
+     - the resend now carries ``ENABLE`` = 0, so the run starts with the
+       ports open to see it act
+   * - ``resets``, ring reset at ring offsets 0 to 7 of a configuration
+       transfer
+     - a write of 0x00 cut, a list accepted within the resend time,
+       ``CONTROL`` 0x01, a later 0x00 refuses lists
+     - a write of 0x01 cut, a list refused for 64 cycles from the resend
+       time, ``CONTROL`` 0x00, a later 0x01 accepts a list within 200
+       cycles
+     - the cut transfer still carries the value opposite to the reset
+       value, so a missing resend leaves the ports wrong
+
+The ``ring_reset`` run takes the workload case. It starts the four frames,
+waits until the list of frame 2 is taken and both ports are open, and then
+pulses ``ring_rst_n`` alone for 4 ``ring_clk`` cycles. At that point frame 0
+is in the partitions and frame 1 is received past sample 768, so the window
+of frame 2 is open. A transfer that the reset cuts may hold the core's side
+for one transfer time, 8 ``ring_clk`` plus 8 ``clk`` cycles, before the
+ring's resend takes another, so both ports must be closed at every ``clk``
+edge from 16 ``ring_clk`` plus 16 ``clk`` cycles (180 ns) after the release.
+This is the bound that the interface gives for the core's copy of
+``CONTROL``, and the run allows no extra time for the port registers. The
+check covers the first edge at the bound and the 2,000 edges after it, in
+which no sample or path beat may be accepted, and ``CONTROL`` and
+``COMMAND`` must read 0x00 meanwhile. The run then writes ``ENABLE`` = 1,
+and both ports must open within one transfer time of the write (90 ns). All four frames are compared with the case's
+symbols, frame 1 resuming where it stopped, and the counters are checked
+through a snapshot. On the revision B RTL both ports were last open 30 ns
+after the release and open again 21 ns after the write. On release 1.1's
+RTL the run fails with both ports open after the resend time and
+``CONTROL`` at 0x01 (run record *Ring reset bench for revision B*).
 
 Bench runs with monitors
 ------------------------
@@ -225,9 +303,9 @@ models and the project's memory models:
   with polling and with a stuck bit planted in one memory and a fixed wait,
   checking every read-back value and the whole status word, which must name
   the memory and its first failing address;
-* the TAP's IDCODE, BYPASS and IR capture after TRST with TCK stopped, and
-  the length of the instruction register and of the data register under
-  each of the 16 codes;
+* the TAP's IDCODE (0x2EA07001 from revision B), BYPASS and IR capture
+  after TRST with TCK stopped, and the length of the instruction register
+  and of the data register under each of the 16 codes;
 * a four-state simulation in which no control output is unknown after
   reset;
 * the same with the TAP never reset, ``jtag_tck`` stopped and its MBIST
@@ -235,6 +313,16 @@ models and the project's memory models:
   which MBIST select and the memory enables stay 0 after ``rst_n``. It
   failed on the routed top built before the fix (select 1 in 711 of 716
   cycles) and passes on the routed top of run eq_top 13.
+
+Of these benches only the TAP bench's IDCODE changed for revision B. The
+MBIST bench reads no IDCODE, and the x-check benches depend on neither
+change. The MBIST bench does not drive the ring, so its check that both
+ready outputs are low while MBIST is selected now holds from the reset value
+of ``CONTROL`` alone. The ``tap`` run of the testbench writes ``ENABLE`` = 1
+before it selects MBIST, and it still checks that gating on the RTL and, in
+the sign-off's gate-level runs, on both netlists. For revision B the TAP,
+MBIST and x-check benches were run on the RTL view only (``eq_top_VIEW=rtl``)
+and passed, because its routed netlists have not been built.
 
 ``make chain-description`` runs both scan simulations and then traces the
 chains again into the chain table of *Richterite-EQ production test*,
@@ -318,3 +406,12 @@ Known weaknesses
        added (+18.3 ps in eq_top 22); the worst flat hold is +6.0 ps
    * - no metal-only change has been made on the spare cells
      - their reach and routing for an ECO are untested
+   * - the ``ring_reset`` run is not in the sign-off's bench, which takes
+       twelve runs at most
+     - the sign-off's bench, gate-level runs, coverage and mutants leave it
+       out. ``make probes`` runs it in the simulator with the monitors, and
+       ``make bench-rtl`` runs it alone
+   * - the final-netlist MBIST bench's ready check holds with ``ENABLE`` at
+       0 whatever MBIST does
+     - on the routed top the MBIST gating of the ports is checked only by
+       the sign-off's gate-level ``tap`` run
