@@ -806,7 +806,10 @@ tell revision B from the base, which the ring's ``ID`` does not.
 
 Revision B is built on the spare cells of release 1.1, on that release's
 layouts of both levels (run eq_top 22, commit c12e48f), which stay frozen as
-its base. The partition is not touched. At the top only metal and vias
+its base. Every ``make signoff`` rebuilds the base from revision 1 of the
+RTL and checks both levels' final DEFs against the checksums of eq_top 23,
+the rebuild of release 1.1 at commit ebf6881, whose figures equal those of
+eq_top 22. The partition is not touched. At the top only metal and vias
 change: every cell, the spare cells included, keeps its master and its
 place, and the changed logic is made from spare cells that the patch
 connects. The top's parameter ``REVISION`` selects the function of its RTL:
