@@ -1239,6 +1239,9 @@ module eq_top_tb;
       fail($sformatf("FRAMES %0d from a snapshot followed by a clear, expected %0d", {snapshot_regs[2], snapshot_regs[1]}, frames_out - frames_out_base));
     clear_expected();
     check_counters("after a clear written while a snapshot was busy");
+
+    // ring reset alone with frames in flight
+    run_ring_reset();
   endtask
 
   task automatic run_tap();
@@ -1554,7 +1557,9 @@ module eq_top_tb;
     longint smp_opened;
     longint path_opened;
     longint write_limit;
+    int frames_then;
     load_case("workload");
+    frames_then = frames_out;
     schedule = '{0, 1, 2, 3};
     start_traffic();
 
@@ -1633,7 +1638,8 @@ module eq_top_tb;
 
     // every frame exact, the interrupted one included
     wait_drain(4);
-    if (frames_out != 4) fail($sformatf("%0d frames out after the ring reset, expected 4", frames_out));
+    if (frames_out - frames_then != 4)
+      fail($sformatf("%0d frames out after the ring reset, expected 4", frames_out - frames_then));
     check_counters("after a ring reset alone");
   endtask
 
