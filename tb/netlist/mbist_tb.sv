@@ -8,6 +8,11 @@ module mbist_tb;
   localparam logic [3:0]  MBIST_CONTROL = 4'b1000;
   localparam logic [3:0]  MBIST_STATUS = 4'b1001;
   localparam int          POLLS = 100;
+  localparam logic [7:0]  REG_CONTROL = 8'h01;
+
+  // clk cycles from the write of CONTROL to an open sample port: two transfers of 8 ring_clk and
+  // 8 clk cycles, since the write can be held behind the resend that follows the ring reset
+  localparam int          OPEN_CYCLES = 2 * (64 + 8);
 
   // clk cycles from the update of START to DONE: two synchronizer stages, the start edge,
   // March C- on 256 words with both backgrounds, and 8 cycles for the last reads to return
@@ -24,6 +29,10 @@ module mbist_tb;
   logic       jtag_trst_n = 1'b1;
   logic       jtag_tms = 1'b1;
   logic       jtag_tdi = 1'b0;
+  logic [7:0] ring_in_data = 8'd0;
+  logic       ring_in_valid = 1'b0;
+  logic       s_axis_smp_tvalid = 1'b0;
+  logic       s_axis_path_tvalid = 1'b0;
   wire        jtag_tdo;
   wire        jtag_tdo_en;
   wire        s_axis_smp_tready;
@@ -50,21 +59,21 @@ module mbist_tb;
     .clk                (clk),
     .rst_n              (rst_n),
     .s_axis_smp_tdata   (32'd0),
-    .s_axis_smp_tvalid  (1'b0),
+    .s_axis_smp_tvalid  (s_axis_smp_tvalid),
     .s_axis_smp_tready  (s_axis_smp_tready),
     .s_axis_smp_tlast   (1'b0),
     .s_axis_path_tdata  (64'd0),
-    .s_axis_path_tvalid (1'b0),
+    .s_axis_path_tvalid (s_axis_path_tvalid),
     .s_axis_path_tready (s_axis_path_tready),
-    .s_axis_path_tlast  (1'b0),
+    .s_axis_path_tlast  (1'b1),
     .m_axis_sym_tdata   (m_axis_sym_tdata),
     .m_axis_sym_tvalid  (m_axis_sym_tvalid),
     .m_axis_sym_tready  (1'b1),
     .m_axis_sym_tlast   (),
     .ring_clk           (ring_clk),
     .ring_rst_n         (rst_n),
-    .ring_in_data       (8'd0),
-    .ring_in_valid      (1'b0),
+    .ring_in_data       (ring_in_data),
+    .ring_in_valid      (ring_in_valid),
     .ring_out_data      (ring_out_data),
     .ring_out_valid     (),
     .jtag_tck           (jtag_tck),
@@ -81,6 +90,14 @@ module mbist_tb;
 
   always @(posedge clk) clk_count++;
 
+  // clk edges with a port open while both are offered under MBIST
+  bit offered = 1'b0;
+  int open_edges = 0;
+
+  always @(posedge clk) begin
+    if (offered && (s_axis_smp_tready !== 1'b0 || s_axis_path_tready !== 1'b0)) open_edges++;
+  end
+
   // clk count at every rising edge of tck
   task automatic tck_cycle(logic tms, logic tdi);
     jtag_tms = tms;
@@ -90,6 +107,31 @@ module mbist_tb;
     tck_count++;
     #20 jtag_tck = 1'b0;
     #10;
+  endtask
+
+  // header with WRITE set and HOPS 0, address and data in consecutive cycles, then an idle cycle
+  task automatic ring_write(logic [7:0] address, logic [7:0] data);
+    logic [7:0] packet [3];
+    packet = '{8'h80, address, data};
+    foreach (packet[i]) begin
+      @(negedge ring_clk);
+      ring_in_data = packet[i];
+      ring_in_valid = 1'b1;
+    end
+    @(negedge ring_clk);
+    ring_in_valid = 1'b0;
+  endtask
+
+  function automatic bit ready(bit path);
+    return (path ? s_axis_path_tready : s_axis_smp_tready) === 1'b1;
+  endfunction
+
+  task automatic wait_ready(bit path, int limit, output int cycles);
+    cycles = 0;
+    while (!ready(path) && cycles < limit) begin
+      @(posedge clk);
+      cycles++;
+    end
   endtask
 
   task automatic check(bit condition, string message);
@@ -157,6 +199,10 @@ module mbist_tb;
     int                       first_high_edge;
     int                       earliest;
     int                       latest;
+    int                       sample_wait;
+    int                       path_wait;
+    bit                       sample_open;
+    bit                       path_open;
 
     faulty = $value$plusargs("fault_memory=%d", fault_memory);
     fixed_wait = $test$plusargs("fixed_wait");
@@ -181,6 +227,26 @@ module mbist_tb;
     repeat (32) @(posedge clk);
     #0.1 rst_n = 1'b1;
     repeat (64) @(posedge clk);
+
+    // both ports opened before MBIST
+    // CONTROL resets to 0x00, so ENABLE is written to 1 to leave only the MBIST gating to close the
+    // ports. With nothing offered the sample port holds the slot of sample 0 and the path port stays
+    // closed, so the path port is shown open by taking an empty one-beat list.
+    ring_write(REG_CONTROL, 8'h01);
+    wait_ready(1'b0, OPEN_CYCLES, sample_wait);
+    sample_open = ready(1'b0);
+    @(negedge clk);
+    s_axis_path_tvalid = 1'b1;
+    @(posedge clk);
+    wait_ready(1'b1, 16, path_wait);
+    path_open = ready(1'b1);
+    @(negedge clk);
+    s_axis_path_tvalid = 1'b0;
+    check(sample_open, $sformatf("sample tready low %0d clk cycles after ENABLE = 1 was written", sample_wait));
+    check(path_open, $sformatf("path tready low %0d clk cycles after a list was offered", path_wait));
+    if (sample_open && path_open)
+      $display("mbist: sample port open %0d clk cycles after ENABLE = 1 was written, path port %0d after a list was offered",
+               sample_wait, path_wait);
     first_tck = tck_count;
     first_clk = clk_count;
 
@@ -189,10 +255,17 @@ module mbist_tb;
 
     // step 4: MBIST_CONTROL
     load_instruction(MBIST_CONTROL);
+    check(s_axis_smp_tready === 1'b1, "sample tready low before MBIST is selected");
 
     // step 5: SELECT
     shift_data(2, 182'b01, control);
     check(control[1:0] === 2'b00, $sformatf("control read %b before SELECT, expected 00", control[1:0]));
+
+    // a sample and a list offered while MBIST is selected, which only the gating refuses
+    @(negedge clk);
+    s_axis_smp_tvalid = 1'b1;
+    s_axis_path_tvalid = 1'b1;
+    offered = 1'b1;
 
     // step 6: START, in a later update than SELECT
     shift_data(2, 182'b11, control);
@@ -254,6 +327,12 @@ module mbist_tb;
 
     // step 10: release the memories
     load_instruction(MBIST_CONTROL);
+    @(negedge clk);
+    s_axis_smp_tvalid = 1'b0;
+    s_axis_path_tvalid = 1'b0;
+    offered = 1'b0;
+    check(open_edges == 0, $sformatf("ready high at %0d clk edges while MBIST was selected with both ports offered",
+                                     open_edges));
     shift_data(2, 182'b00, control);
     check(control[1:0] === 2'b11, $sformatf("control read %b before release, expected 11", control[1:0]));
     $display("mbist: sequence of %0d tck cycles and %0d clk cycles, status %h",
