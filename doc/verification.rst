@@ -35,8 +35,8 @@ symbol against the model's output in ``tests/cases/``, which
 ``CONTROL`` resets to 0x00, so every run but ``ring`` first checks that both
 ports are closed at every ``clk`` edge after power-on until 64 cycles past
 the resend time, and then writes ``ENABLE`` = 1. ``tb/runs.txt`` lists the
-thirteen runs below. The bench of ``design.json`` holds the first twelve,
-because the sign-off command takes twelve runs at most.
+twelve runs of the bench of ``design.json``, which is the most that the
+sign-off command takes.
 
 .. list-table::
    :header-rows: 1
@@ -60,7 +60,7 @@ because the sign-off command takes twelve runs at most.
        that closes open ports
    * - ``ring``
      - every register, forwarding latency, hop counts, cut packets,
-       snapshot and clear during traffic
+       snapshot and clear during traffic, then the ``ring_reset`` sequence
    * - ``tap``
      - TRST with TCK stopped, IDCODE, BYPASS, IR capture, an MBIST run
        through the TAP on clean memories
@@ -79,15 +79,14 @@ because the sign-off command takes twelve runs at most.
        carrying the symbol 0.5 + 0.5j, whose matched-filter sums before
        delay 7 pass 16 bits at the band scale; no clamp and no saturation
        flag
-   * - ``ring_reset``
+   * - ``ring_reset``, alone or at the end of ``ring``
      - a ring reset alone with frames in flight closes both ports within
        the resend time, ``CONTROL`` reads 0x00, ``ENABLE`` = 1 reopens
        them within one transfer, and the four workload frames stay exact
-       (not in the sign-off's bench)
 
 The sign-off command runs the bench on the RTL, on the synthesized netlist
 and on the final netlist of each level from three random starts and from
-all ones, measures coverage (99.2% of lines and 98.7% of branches at the
+all ones, measures coverage (99.2% of lines and 98.8% of branches at the
 partition) and draws mutants.
 
 Revision B
@@ -136,25 +135,34 @@ version 2. The bench's expectations changed only where these two asked:
        cycles
      - the cut transfer still carries the value opposite to the reset
        value, so a missing resend leaves the ports wrong
+   * - ``ring``, at its end
+     - no ring reset in traffic
+     - the ``ring_reset`` sequence
+     - a ring reset alone now closes the ports, and the sign-off's bench
+       takes no thirteenth run
 
-The ``ring_reset`` run takes the workload case. It starts the four frames,
-waits until the list of frame 2 is taken and both ports are open, and then
-pulses ``ring_rst_n`` alone for 4 ``ring_clk`` cycles. At that point frame 0
-is in the partitions and frame 1 is received past sample 768, so the window
-of frame 2 is open. A transfer that the reset cuts may hold the core's side
-for one transfer time, 8 ``ring_clk`` plus 8 ``clk`` cycles, before the
-ring's resend takes another, so both ports must be closed at every ``clk``
-edge from 16 ``ring_clk`` plus 16 ``clk`` cycles (180 ns) after the release.
-This is the bound that the interface gives for the core's copy of
-``CONTROL``, and the run allows no extra time for the port registers. The
-check covers the first edge at the bound and the 2,000 edges after it, in
-which no sample or path beat may be accepted, and ``CONTROL`` and
-``COMMAND`` must read 0x00 meanwhile. The run then writes ``ENABLE`` = 1,
-and both ports must open within one transfer time of the write (90 ns). All four frames are compared with the case's
-symbols, frame 1 resuming where it stopped, and the counters are checked
-through a snapshot. On the revision B RTL both ports were last open 30 ns
-after the release and open again 21 ns after the write. On release 1.1's
-RTL the run fails with both ports open after the resend time and
+The ``ring_reset`` sequence ends the ``ring`` run, so the sign-off's bench,
+gate-level runs, coverage and mutants take it, and ``+test=ring_reset`` runs
+it alone after power-on. It loads the workload case and starts the four
+frames, waits until the list of frame 2 is taken and both ports are open,
+and then pulses ``ring_rst_n`` alone for 4 ``ring_clk`` cycles. At that
+point frame 0 is in the partitions and frame 1 is received past sample 768,
+so the window of frame 2 is open. A transfer that the reset cuts may hold
+the core's side for one transfer time, 8 ``ring_clk`` plus 8 ``clk`` cycles,
+before the ring's resend takes another, so both ports must be closed at
+every ``clk`` edge from 16 ``ring_clk`` plus 16 ``clk`` cycles (180 ns)
+after the release. This is the bound that the interface gives for the core's
+copy of ``CONTROL``, and the run allows no extra time for the port
+registers. The check covers the first edge at the bound and the 2,000 edges
+after it, in which no sample or path beat may be accepted, and ``CONTROL``
+and ``COMMAND`` must read 0x00 meanwhile. The run then writes
+``ENABLE`` = 1, and both ports must open within one transfer time of the
+write (90 ns). All four frames are compared with the case's symbols, frame 1
+resuming where it stopped, and the counters are checked through a snapshot.
+On the revision B RTL both ports were last open 30 ns after the release and
+open again 21 ns after the write. On release 1.1's RTL the ``ring`` run
+fails first on the reset value of ``CONTROL`` and then reaches the ring
+reset, where it fails with both ports open after the resend time and
 ``CONTROL`` at 0x01 (run record *Ring reset bench for revision B*).
 
 Bench runs with monitors
@@ -186,14 +194,14 @@ on anything but ``BENCH PASS``.
        stopped and the TAP's MBIST select and start registers forced to 1
        at time 0: exact frames, and MBIST select and every memory enable at
        0 after ``rst_n``
-     - passes on 62,790 cycles; fails on the RTL before the select was
+     - passes on 63,054 cycles; fails on the RTL before the select was
        armed
    * - ``probe-gram-writes``
      - every run, with the band entries written back before their row is
        complete held within 16 bits after rounding at the band scale, and
        the matched-filter sums before their last delay rounded at the same
        scale, of which at least one must pass 16 bits
-     - 1,617,503 band write-backs, the largest 16,384 of 32,767; 404,424
+     - 1,732,197 band write-backs, the largest 16,384 of 32,767; 433,094
        sums, the largest 40,899 in the ``headroom`` run and 19,946 in any
        other; a copy with the band shift 2 bits short fails
    * - ``probe-lists``
@@ -302,7 +310,9 @@ models and the project's memory models:
 * the MBIST run through the TAP in the steps of the test procedure, clean
   with polling and with a stuck bit planted in one memory and a fixed wait,
   checking every read-back value and the whole status word, which must name
-  the memory and its first failing address;
+  the memory and its first failing address, and both ready outputs low at
+  every ``clk`` edge while MBIST is selected with a sample and a list
+  offered;
 * the TAP's IDCODE (0x2EA07001 from revision B), BYPASS and IR capture
   after TRST with TCK stopped, and the length of the instruction register
   and of the data register under each of the 16 codes;
@@ -314,15 +324,29 @@ models and the project's memory models:
   failed on the routed top built before the fix (select 1 in 711 of 716
   cycles) and passes on the routed top of run eq_top 13.
 
-Of these benches only the TAP bench's IDCODE changed for revision B. The
-MBIST bench reads no IDCODE, and the x-check benches depend on neither
-change. The MBIST bench does not drive the ring, so its check that both
-ready outputs are low while MBIST is selected now holds from the reset value
-of ``CONTROL`` alone. The ``tap`` run of the testbench writes ``ENABLE`` = 1
-before it selects MBIST, and it still checks that gating on the RTL and, in
-the sign-off's gate-level runs, on both netlists. For revision B the TAP,
-MBIST and x-check benches were run on the RTL view only (``eq_top_VIEW=rtl``)
-and passed, because its routed netlists have not been built.
+For revision B the TAP bench expects the new IDCODE, and the MBIST bench
+opens both ports before it selects MBIST. ``CONTROL`` now resets to 0x00,
+which would hold both ready outputs low whatever the MBIST gating did, so
+the bench writes ``ENABLE`` = 1 over the ring after reset and requires the
+sample port open within 144 ``clk`` cycles of the write, two transfer times,
+because the write can wait behind the resend after the ring reset. With
+nothing offered the sample port holds the slot of sample 0 and the path port
+stays closed, so the path port must take an empty one-beat list within 16
+cycles. The sample port must still be open when ``MBIST_CONTROL`` is loaded.
+From the update of ``SELECT`` until ``MBIST_CONTROL`` is loaded again for
+the release, a sample and a list are offered, because a list is taken ahead
+of sample 0 only while it is offered. The x-check benches depend on neither
+change.
+
+On the revision B RTL view (``eq_top_VIEW=rtl``) the sample port opened 18
+cycles after the write and the path port took the list 1 cycle after the
+offer, and both MBIST runs passed. A copy of that RTL without the MBIST
+term in the core's accept enable fails three checks: the sample port is
+open after ``START`` is updated, both ports are open at the status read, and
+a port is open at 11,840 ``clk`` edges while MBIST is selected. The bench
+before this change passed on the same copy. The TAP, MBIST and x-check
+benches of revision B were run on the RTL view only, because its routed
+netlists have not been built.
 
 ``make chain-description`` runs both scan simulations and then traces the
 chains again into the chain table of *Richterite-EQ production test*,
@@ -406,12 +430,3 @@ Known weaknesses
        added (+18.3 ps in eq_top 22); the worst flat hold is +6.0 ps
    * - no metal-only change has been made on the spare cells
      - their reach and routing for an ECO are untested
-   * - the ``ring_reset`` run is not in the sign-off's bench, which takes
-       twelve runs at most
-     - the sign-off's bench, gate-level runs, coverage and mutants leave it
-       out. ``make probes`` runs it in the simulator with the monitors, and
-       ``make bench-rtl`` runs it alone
-   * - the final-netlist MBIST bench's ready check holds with ``ENABLE`` at
-       0 whatever MBIST does
-     - on the routed top the MBIST gating of the ports is checked only by
-       the sign-off's gate-level ``tap`` run
