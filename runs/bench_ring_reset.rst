@@ -179,6 +179,11 @@ Results
      - not run
      - PASS, 10 runs, ``ring`` among them, 99.19% of lines (1,352 of
        1,363), 98.82% of branches (755 of 764)
+   * - sign-off ``mutants``, top
+     - not run
+     - PASS, 26 of 30 and 20 of 20 caught, the four survivors of release
+       1.1 (``access_write``, ``address_delay[6]``, Cholesky
+       ``lane_valid``, lane 1 ``eq_saturate``)
    * - ``make probe-lists probe-gram-writes probe-tap-power-up probe-pivot``
        (12 runs in the first two)
      - not run
@@ -191,7 +196,8 @@ Results
      - PASS, IDCODE 0x2EA07001
 
 Coverage of the top is what it was with the sequence outside the bench,
-because the lines that it reaches are reached by other runs as well. Nothing
-was run on netlists. The routed netlists of revision B have not been built,
+because the lines that it reaches are reached by other runs as well, and the
+top's draw catches what it caught before. The partition's mutants were not
+run. Nothing was run on netlists. The routed netlists of revision B have not been built,
 so the sign-off's gate-level runs of the extended ``ring`` run, the TAP
 bench's new IDCODE and the MBIST bench's new checks are unchecked there.
