@@ -71,6 +71,6 @@ probe-lists:
 	done < tb/runs.txt; \
 	test $$failed -eq 0
 
-# survivors of the partition's mutant draw shown equivalent to the design
+# survivors of the mutant draws shown equivalent to the design, and the proved parts of the one argued
 mutant-proofs:
 	$(PYTHON) tests/proofs/prove.py --out $(BUILD)/proofs

@@ -7,7 +7,20 @@ ROOT = Path(__file__).resolve().parents[2]
 HERE = Path(__file__).resolve().parent
 RTL = ROOT / "rtl"
 
-# survivors of the partition's mutant draw that no input can tell apart from the design;
+CHOLESKY = ["eq_cholesky.sv", "eq_rsqrt.sv", "eq_rsqrt_table.sv", "eq_scale.sv", "eq_round_sat.sv", "eq_saturate.sv",
+            "eq_lane_bank.sv", "eq_lane.sv"]
+
+# the draw's own edit, applied to a renamed copy of the module so that design and mutant can
+# stand side by side
+CHOLESKY_EDIT = {
+    "file": "eq_cholesky.sv",
+    "line": 211,
+    "old": "(phase >= 4'd10)",
+    "new": "(1'b1)",
+    "module": ("eq_cholesky", "eq_cholesky_mutant"),
+}
+
+# survivors of the mutant draws that no input can tell apart from the design, or their parts that can be proved;
 # each proof must pass, and fail once its checker is given a real difference
 PROOFS = {
     "substitution_row": {
@@ -37,6 +50,29 @@ PROOFS = {
         "depth": 6,
         "bad": (".scan_mode   (1'b0)", ".scan_mode   (1'b1)"),
     },
+    "cholesky_issue": {
+        "mutant": "rtl/eq_cholesky.sv:211, phase >= 4'd10 stuck at 1 in lane_valid, control side",
+        "top": "cholesky_issue",
+        "rtl": CHOLESKY,
+        "edit": CHOLESKY_EDIT,
+        "check": "cholesky_lane_valid.sv",
+        "part": True,
+        "engine": "smtbmc yices",
+        "depth": 4,
+        "bad": ("(row == -10'sd7 || row == 10'sd255)))", "(row == 10'sd255)))"),
+    },
+    "cholesky_lead_in": {
+        "mutant": "rtl/eq_cholesky.sv:211, phase >= 4'd10 stuck at 1 in lane_valid, rows -7 to 0",
+        "top": "cholesky_lead_in",
+        "rtl": CHOLESKY,
+        "edit": CHOLESKY_EDIT,
+        "check": "cholesky_lane_valid.sv",
+        "part": True,
+        "engine": "smtbmc yices",
+        "mode": "bmc",
+        "depth": 106,
+        "bad": ("u_pair.row == 10'sd0 && u_pair.phase == 4'd0", "u_pair.row == -10'sd1 && u_pair.phase == 4'd0"),
+    },
     "lane_tags": {
         "mutant": "rtl/eq_substitution.sv:359, lane 0 tag 4 compare stuck at 0 in the partial-sum store",
         "top": "eq_partition",
@@ -55,6 +91,21 @@ def partition_files():
     return [ROOT / name for name in design["files"]]
 
 
+def build_mutant(edit, folder):
+    lines = (RTL / edit["file"]).read_text().splitlines(keepends=True)
+    index = edit["line"] - 1
+    if lines[index].count(edit["old"]) != 1:
+        raise SystemExit(f"{edit['file']}:{edit['line']} no longer holds {edit['old']!r} once")
+    lines[index] = lines[index].replace(edit["old"], edit["new"])
+    original, renamed = edit["module"]
+    text = "".join(lines)
+    if text.count(f"module {original} (") != 1:
+        raise SystemExit(f"{edit['file']} does not declare module {original} once")
+    path = folder / ("mutant_" + edit["file"])
+    path.write_text(text.replace(f"module {original} (", f"module {renamed} (", 1))
+    return path
+
+
 def run(name, spec, out, bad):
     folder = out / (name + ("_bad" if bad else ""))
     folder.mkdir(parents=True, exist_ok=True)
@@ -66,12 +117,14 @@ def run(name, spec, out, bad):
         check = check.replace(old, new, 1)
     (folder / spec["check"]).write_text(check)
     rtl = partition_files() if spec["rtl"] is None else [RTL / f for f in spec["rtl"]]
+    if "edit" in spec:
+        rtl = rtl + [build_mutant(spec["edit"], folder)]
     files = [str(f) for f in rtl] + [str(HERE / "formal_icg.v"), str(folder / spec["check"])]
     (folder / "proof.sby").write_text(
-        "[options]\nmode prove\ndepth {depth}\n\n[engines]\n{engine}\n\n[script]\n"
+        "[options]\nmode {mode}\ndepth {depth}\n\n[engines]\n{engine}\n\n[script]\n"
         "read_verilog -formal {memories}\nread_slang --top {top} {files}\nprep -top {top}\n".format(
-            depth=spec["depth"], engine=spec["engine"], top=spec["top"], memories=HERE / "formal_memories.v",
-            files=" ".join(files)))
+            mode=spec.get("mode", "prove"), depth=spec["depth"], engine=spec["engine"], top=spec["top"],
+            memories=HERE / "formal_memories.v", files=" ".join(files)))
     result = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True)
     (folder / "sby.log").write_text(result.stdout + result.stderr)
     status = "PASS" if result.returncode == 0 and "DONE (PASS" in result.stdout else \
@@ -94,8 +147,9 @@ def main():
         # the real difference may lie beyond the unrolled depth, so an undecided result also refutes
         good = proved == "PASS" and refuted != "PASS"
         failed += not good
+        shown = "part shown" if spec.get("part") else "equivalent"
         print(f"{name:20} proof {proved}, with a real difference {refuted}: "
-              f"{'equivalent' if good else 'NOT SHOWN'} ({spec['mutant']})")
+              f"{shown if good else 'NOT SHOWN'} ({spec['mutant']})")
     return 1 if failed else 0
 
 
