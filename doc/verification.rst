@@ -162,13 +162,21 @@ releases and their answers:
    * - ``eq_cholesky`` line 211, ``lane_valid``
      - ``phase >= 4'd10`` stuck at 1, so the updates of the previous row
        (phases 0 to 9) are gated by the current row's bound
-     - argued equivalent, not proved: the two bounds differ only in rows -7
-       and 255. In row -7 the mutant issues updates for row -8 on the
-       window as the Gram builder left it, and the lead-in rows load every
-       entry that those updates write before row 0 reads it. In row 255 it
-       drops the updates of row 254 that fall on columns 256 and beyond,
-       outside the matrix, whose values the substitution multiplies by the
-       zero ``x`` beyond row 255
+     - proved in part. The two forms differ only in phases 0 to 9 of rows
+       -7 and 255, where the mutant adds the whole schedule in row -7 and
+       drops it in row 255, and neither issues an update later (proof
+       ``cholesky_issue``). From any window contents, the design and the
+       mutant reach row 0 with the same window, lanes and pivot, and with
+       the same band port, clamp and saturation outputs all the way (proof
+       ``cholesky_lead_in``). Still argued: the reciprocal square root holds
+       row -1's pivot into row 0, but nothing stores what it gives before
+       phase 8. In row 255 the dropped updates leave row 254's pivot-row
+       entries 5 and 6 in place, so ``U[255][5]`` and ``U[255][6]`` in the
+       band word and their saturation flags come from those entries. Both
+       rows are outside the matrix there, so they hold zero in the design
+       and in the mutant alike: the taps after sample 255 are 0, so the
+       Gram sums beyond column 255 are zero, and an update keeps a zero
+       entry zero
    * - ``eq_saturate`` in the Cholesky engine, lane 1
      - one input bit stuck
      - only lane 0 carries the operations whose saturation this detector
@@ -206,12 +214,23 @@ releases and their answers:
        sums pass 16 bits while ``z`` stays clear of saturation. The
        sign-off's draw in eq_top 19 caught it with this run.
 
-``make mutant-proofs`` runs the four proofs (``tests/proofs``) with
+``make mutant-proofs`` runs the six proofs (``tests/proofs``) with
 SymbiYosys on the RTL as it stands. Each checker asserts that the original
 and the mutated expression agree wherever the mutant could act, and each
 proof must fail once the checker is given a real difference. The clock
 gates are modelled as always open there, because no register that the
 properties read is on a gated clock, and the memories return free data.
+
+The two Cholesky proofs build the mutant from the RTL by the draw's edit, in
+a renamed copy of the module, and run it beside the design on the same
+inputs. In ``cholesky_lead_in`` each copy has its own lanes and its own
+window, a model of the Gram builder's window while it is idle, in which an
+entry changes only on a store. The run is a bounded check of 106 cycles:
+reset, one load of the same free contents into both windows, four idle
+cycles to empty the lanes, the start, and the lead-in to row 0. A check of
+the scaler's pipelines later in row 0 had not finished after 25 minutes and
+was left out. The run record on the Cholesky ``lane_valid`` survivor gives
+the failing demonstrations.
 
 Final-netlist simulations
 -------------------------
@@ -295,9 +314,12 @@ Known weaknesses
        their row is complete is argued, not proved
      - release 1.0's top draw kept the ``eq_gram`` ``back_final`` survivor
        on that argument
-   * - the top's ``eq_cholesky`` ``lane_valid`` survivor is argued
-       equivalent, not proved
-     - a difference in rows -7 or 255 would go unseen by the draw
+   * - the top's ``eq_cholesky`` ``lane_valid`` survivor is proved in
+       part: row 255 and the scaler's first phases in row 0 are argued
+     - its equivalence in row 255 needs zero band entries beyond column
+       255, which no proof covers. If such an entry were nonzero, the
+       mutant could change the band word of row 255 and the saturation
+       flag, and the draw would not see it
    * - the stages' stamps hold absolute paths of the router's settings
      - make run from another checkout redoes the top from its floorplan,
        which gives the same layout but costs the time
