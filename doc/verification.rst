@@ -167,14 +167,14 @@ releases and their answers:
        drops it in row 255, and neither issues an update later (proof
        ``cholesky_issue``). From any window contents, the design and the
        mutant reach row 0 with the same window, lanes and pivot, and with
-       the same band port, clamp and saturation outputs all the way (proof
-       ``cholesky_lead_in``). Still argued: the reciprocal square root holds
-       row -1's pivot into row 0, but nothing stores what it gives before
-       phase 8. In row 255 the dropped updates leave row 254's pivot-row
-       entries 5 and 6 in place, so ``U[255][5]`` and ``U[255][6]`` in the
-       band word and their saturation flags come from those entries. Both
-       rows are outside the matrix there, so they hold zero in the design
-       and in the mutant alike: the taps after sample 255 are 0, so the
+       the same band port, clamp and saturation outputs throughout the
+       lead-in (proof ``cholesky_lead_in``). Still argued: the reciprocal
+       square root holds row -1's pivot into row 0, but nothing stores what
+       it gives before phase 8. In row 255 the dropped updates leave row
+       254's pivot-row entries 5 and 6 in place, so ``U[255][5]`` and
+       ``U[255][6]`` in the band word and their saturation flags come from
+       those entries. Both rows are outside the matrix there, so they hold
+       zero in the design and in the mutant alike: the taps after sample 255 are 0, so the
        Gram sums beyond column 255 are zero, and an update keeps a zero
        entry zero
    * - ``eq_saturate`` in the Cholesky engine, lane 1
