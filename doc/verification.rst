@@ -444,11 +444,18 @@ Known weaknesses
      - a schedule change that lets a write land in those cycles would be
        found only by the bench's symbols
    * - the hold margins on the boundary paths were sized on release 1.0's
-       layouts; on the layouts of eq_top 20, built with them, ``make
-       boundary-hold`` read gaps of 17.6 ps at the partition's inputs
-       (margin 14 ps) and 9.9 ps into the partitions (margin 7 ps), and it
-       was not run on release 1.1's layouts
-     - flat boundary hold at FF stays positive with the block-wide margins
-       added (+18.3 ps in eq_top 22); the worst flat hold is +6.0 ps
-   * - no metal-only change has been made on the spare cells
-     - their reach and routing for an ECO are untested
+       layouts, and the frozen base keeps them. On the base (eq_top 23),
+       ``make boundary-hold`` read a gap of 28.2 ps at the partition's inputs
+       against its margin of 14 ps, and 4.4 ps into and 2.8 ps out of the
+       partitions at the top against 7 ps
+     - the partition's inputs are covered only by flat timing, where the
+       boundary hold at FF is +18.3 ps and the worst flat hold +6.0 ps. A
+       new margin waits for the next base
+   * - the patch's spare for the IDCODE capture is named in the patch file
+       by hand
+     - the nearest NAND2 lies under the capture net's M4 wire, and its branch
+       took a via to M4; the stage's layer check found it, and another
+       patch could need the same choice
+   * - the changed paths are timed through the five new nets of the patch
+     - a changed path that passes none of them would be missed; by the
+       patch's structure every changed register's data pin is driven by one

@@ -161,7 +161,7 @@ foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_p
     report_checks -path_delay max -to [$end pin] -format full > $out/latch.rpt
     set text [read [set file [open $out/latch.rpt]]]
     close $file
-    if {[regexp {time borrowed from endpoint\s+(-?[0-9.]+)} $text -> amount]} {
+    if {[regexp {actual time borrow\s+(-?[0-9.]+)} $text -> amount] && $amount > 0} {
       if {$borrow eq "none" || $amount > $borrow} {
         set borrow [format %.1f $amount]
         set borrow_at $pin
