@@ -9,14 +9,15 @@ and registers are specified in *Richterite-EQ interface*, and the test
 procedures in *Richterite-EQ production test*.
 
 Every figure below names the run whose layouts gave it. The current views
-and tables come from run eq_top 22 (commit c12e48f). The tables are
-generated from the layouts and the sign-off reports, and are written again
-by ``make signoff``.
+and tables come from run eq_top 25 (commit fe79cb2), release 1.2. The tables
+are generated from the layouts and the sign-off reports, and are written
+again by ``make signoff``.
 
-Run eq_top 22 gave release 1.1's layouts of both levels, which stay frozen
-as the base of revision B (release 1.2, section Revision B). Its views
-therefore have the base's function, in which ``CONTROL`` resets to 0x01 and
-the IDCODE reads 0x1EA07001.
+Release 1.2 is revision B (section Revision B), a metal-only change of the
+top on release 1.1's layouts, which run eq_top 22 (commit c12e48f) gave and
+which stay frozen as its base. The top's views have revision B's function,
+in which ``CONTROL`` resets to 0x00 and the IDCODE reads 0x2EA07001. The
+partition's views are release 1.1's, since the change does not touch it.
 
 Views
 -----

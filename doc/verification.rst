@@ -216,7 +216,8 @@ on anything but ``BENCH PASS``.
 Mutants
 -------
 
-Both draws passed their bars on the RTL of release 1.1 (eq_top 22), the
+Both draws passed their bars on the RTL of release 1.1 (eq_top 22) and of
+revision B (eq_top 25) alike, the
 partition's with 27 of 30 and 20 of 20 caught and the top's with 26 of 30 and
 20 of 20. The partition's survivors are the ``band_read``, ``slot_taps`` and
 ``amplitude_valid`` mutants below, and the top's the ``access_write``,
@@ -363,9 +364,10 @@ offer, and both MBIST runs passed. A copy of that RTL without the MBIST
 term in the core's accept enable fails three checks: the sample port is
 open after ``START`` is updated, both ports are open at the status read, and
 a port is open at 11,840 ``clk`` edges while MBIST is selected. The bench
-before this change passed on the same copy. The TAP, MBIST and x-check
-benches of revision B were run on the RTL view only, because its routed
-netlists have not been built.
+before this change passed on the same copy. On the routed netlists of
+revision B (run eq_top 25) the TAP bench read IDCODE 0x2EA07001, the MBIST
+bench found the sample port open 18 cycles after the write and passed both
+runs, and the x-check benches passed.
 
 ``make chain-description`` runs both scan simulations and then traces the
 chains again into the chain table of *Richterite-EQ production test*,

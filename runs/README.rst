@@ -225,6 +225,51 @@ flow's final report otherwise.
      - 0
      - 257.3 x 365.6 um, 51.7% of the die; hold buffers 1.8% partition, 4.7% top
      - ``eq_top_22.rst``
+   * - eq_top 23, release 1.1 rebuilt at ebf6881, the frozen base
+     - ``make signoff`` from an empty build; PASS at both levels, all project checks; boundary hold on the base
+     - +72.1 ps func (0 ps latch hop in shift)
+     - 0
+     - +6.0 ps partition, +9.0 ps top
+     - 3 cells one track over, 2 in the central channel (open)
+     - 0
+     - as eq_top 22; its final DEFs' checksums are the base's
+     - ``eq_top_23.rst``
+   * - revision B patch, seven routing trials on the base
+     - the patch stage alone; frozen, equiv, rtl, structure, routing, slack and electrical checks
+     - +72.2 ps func at the top
+     - 0
+     - +9.0 ps top
+     - not rerouted globally
+     - 0 router
+     - 5 spare cells, 22 nets, M1 to M3
+     - ``revision_b.rst``
+   * - revision B bench and the Cholesky survivor, RTL only
+     - design, bench, coverage and mutants checks, PASS; probes and mutant proofs; the ring reset sequence fails on release 1.1's RTL
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - ``bench_ring_reset.rst``, ``cholesky_lane_valid.rst``
+   * - eq_top 24, first build of revision B
+     - ``make signoff`` from an empty build; PASS at both levels, frozen included, all project checks; the bench changed during the run
+     - +72.2 ps func (553.3 ps latch borrow in shift)
+     - 0
+     - +6.0 ps partition, +9.0 ps top
+     - as the base
+     - 0
+     - as the base; 5 spare cells in use at the top
+     - ``eq_top_24.rst``
+   * - eq_top 25, release 1.2 (revision B)
+     - ``make signoff`` from an empty build; PASS at both levels, frozen included, all project checks; ``--release`` runs
+     - +72.2 ps func (553.3 ps latch borrow in shift)
+     - 0
+     - +6.0 ps partition, +9.0 ps top
+     - as the base (open)
+     - 0
+     - as the base; 5 spare cells in use at the top
+     - ``eq_top_25.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the

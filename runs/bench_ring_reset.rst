@@ -198,6 +198,8 @@ Results
 Coverage of the top is what it was with the sequence outside the bench,
 because the lines that it reaches are reached by other runs as well, and the
 top's draw catches what it caught before. The partition's mutants were not
-run. Nothing was run on netlists. The routed netlists of revision B have not been built,
-so the sign-off's gate-level runs of the extended ``ring`` run, the TAP
-bench's new IDCODE and the MBIST bench's new checks are unchecked there.
+run. Nothing in this record was run on netlists. The first routed netlists of
+revision B came later, in runs eq_top 24 and 25, whose sign-off ran the
+extended ``ring`` run on both netlists of each level and whose netlist
+simulations passed the TAP bench with IDCODE 0x2EA07001 and the MBIST
+bench's new checks (``netlist_simulations.txt``).
