@@ -98,7 +98,7 @@ handoff-parasitics:
 # every level rebuilt from nothing to GDS, then the sign-off and the netlist simulations;
 # the checks after the rebuild all run, and any failure fails the target
 # chain-description runs the scan shift of both levels; flat timing and the targets read the sign-off's layouts
-SIGNOFF_CHECKS := check-base check-bumps-eq_top $(addprefix signoff-,$(LEVELS)) handoff-parasitics chain-description xcheck-eq_partition \
+SIGNOFF_CHECKS := check-base revision-b-difference check-bumps-eq_top $(addprefix signoff-,$(LEVELS)) handoff-parasitics chain-description xcheck-eq_partition \
   mbist-eq_top tap-eq_top xcheck-eq_top xcheck-tap-eq_top flat-timing changed-paths clock-insertion targets check-floorplan-eq_top \
   pin-table power-table spare-table patch-table
 SIGNOFF_ARGS ?= --record
