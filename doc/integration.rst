@@ -387,8 +387,12 @@ value of the ring's ``CONTROL`` register (in ``u_ring_registers``) and the
 version field of the value that Capture-DR loads under IDCODE (in
 ``u_tap``).
 
-The patch is a stage of the layout flow on the routed base top
-(``make revision-b-eq_top``). The patch file gives each spare cell's master,
+The three registers whose next state differs between the base and
+revision B (``CONTROL.ENABLE`` and IDCODE bits 28 and 29) are found by a
+register-by-register comparison of the two synthesized tops
+(``make revision-b-difference``), which also requires the patch file to
+change exactly those. The patch is a stage of the layout flow on the routed
+base top (``make revision-b-eq_top``). The patch file gives each spare cell's master,
 function and inputs by pins of the base, and the stage picks the nearest free
 spare of that master, connects it, and routes every net whose pins changed
 while all other nets are held as they are. Nets that lost a pin are routed

@@ -37,6 +37,23 @@ cells, expressed by nets of the base:
      - set in that case
      - OAI21 of the same NAND2 and instruction bit 3 with the OA332's output
 
+After the release run, ``make revision-b-difference`` was added to find
+the difference by script: it compares revision B's synthesized top with the
+base's, register by register, and requires the registers that differ to be
+exactly those that the patch file changes. On the synthesized netlists of
+eq_top 25 it found these three and no other (5,877 compare points, under a
+second)::
+
+  revision difference: u_ring_registers.control_enable differs, patched: yes
+  revision difference: u_tap.dr_shift[28] differs, patched: yes
+  revision difference: u_tap.dr_shift[29] differs, patched: yes
+  revision difference: 3 registers differ, and the patch changes exactly those
+
+With the entry of IDCODE bit 29 taken out of a copy of the patch file it
+failed::
+
+  revision difference: registers that differ without a patch entry: ['u_tap.dr_shift[29]']; patched without a difference: []
+
 The capture term has no net of its own in the base, since synthesis folded
 the constant into each bit. A search of the base netlist by simulation found
 no net equal to it or its inverse, so it is rebuilt from the capture state
