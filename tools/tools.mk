@@ -25,7 +25,3 @@ FLAT_TIMER := $(ROUTER)
 # the router's own checks at the end of the top's timing ECO
 ROUTER_ECO_VARS := ROUTE_CHECK_TCL=$(abspath tools/route_check.tcl)
 ROUTER_ECO_FILES := tools/route_check.tcl
-
-# the router's own settings for the route of revision B's change, and the same closing checks
-REVISION_ROUTE_VARS := $(ROUTER_ECO_VARS) REVISION_ROUTE_TCL=$(abspath tools/revision_route.tcl)
-REVISION_ROUTE_FILES := $(ROUTER_ECO_FILES) tools/revision_route.tcl
