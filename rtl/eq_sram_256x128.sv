@@ -5,6 +5,7 @@ module eq_sram_256x128 (
   input  logic [7:0]   addr,
   input  logic [127:0] wdata,
   output logic [127:0] rdata,
+  input  logic         test_enable,
   input  logic         bist_enable,
   input  logic         bist_read,
   input  logic         bist_write,
@@ -27,6 +28,7 @@ module eq_sram_256x128 (
 
   // macro inputs
   logic         macro_enable;
+  logic         macro_clk;
   logic         macro_write;
   logic [7:0]   macro_address;
   logic [127:0] macro_wdata;
@@ -36,12 +38,20 @@ module eq_sram_256x128 (
   assign macro_address = bist_enable ? bist_address : addr;
   assign macro_wdata = bist_enable ? write_pattern : wdata;
 
+  // the macro is clocked only on the edges that it takes
+  eq_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x128 u_macro (
     .rd_out  (rdata),
     .addr_in (macro_address),
     .we_in   (macro_write),
     .wd_in   (macro_wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable)
   );
 

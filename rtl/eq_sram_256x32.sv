@@ -5,6 +5,7 @@ module eq_sram_256x32 (
   input  logic [7:0]   addr,
   input  logic [31:0] wdata,
   output logic [31:0] rdata,
+  input  logic         test_enable,
   input  logic         bist_enable,
   input  logic         bist_read,
   input  logic         bist_write,
@@ -27,6 +28,7 @@ module eq_sram_256x32 (
 
   // macro inputs
   logic         macro_enable;
+  logic         macro_clk;
   logic         macro_write;
   logic [7:0]   macro_address;
   logic [31:0] macro_wdata;
@@ -36,12 +38,20 @@ module eq_sram_256x32 (
   assign macro_address = bist_enable ? bist_address : addr;
   assign macro_wdata = bist_enable ? write_pattern : wdata;
 
+  // the macro is clocked only on the edges that it takes
+  eq_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_256x32 u_macro (
     .rd_out  (rdata),
     .addr_in (macro_address),
     .we_in   (macro_write),
     .wd_in   (macro_wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable)
   );
 

@@ -5,6 +5,7 @@ module eq_sram_256x64 (
   input  logic [7:0]  addr,
   input  logic [63:0] wdata,
   output logic [63:0] rdata,
+  input  logic        test_enable,
   input  logic        bist_enable,
   input  logic        bist_read,
   input  logic        bist_write,
@@ -14,6 +15,7 @@ module eq_sram_256x64 (
 );
 
   logic        macro_enable;
+  logic        macro_clk;
   logic        macro_write;
   logic [7:0]  macro_address;
   logic [63:0] macro_wdata;
@@ -35,12 +37,20 @@ module eq_sram_256x64 (
   assign macro_address = bist_enable ? bist_address : addr;
   assign macro_wdata = bist_enable ? {32{pattern_odd, pattern_even}} : wdata;
 
+  // the macro is clocked only on the edges that it takes
+  eq_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_enable),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram_256x64 u_macro (
     .rd_out  (rdata),
     .addr_in (macro_address),
     .we_in   (macro_write),
     .wd_in   (macro_wdata),
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_enable)
   );
 

@@ -297,6 +297,7 @@ module eq_top #(
     .m_axis_sym_tready (m_axis_sym_tready),
     .m_axis_sym_tlast  (m_axis_sym_tlast),
     .frame_sent        (frame_sent),
+    .test_enable       (scan_en),
     .bist_enable       (bist_enable),
     .bist_read         (bist_read),
     .bist_write        (bist_write),
