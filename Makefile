@@ -34,7 +34,7 @@ endef
 include $(wildcard flow/*/rules.mk)
 
 # the routed netlists and chain reports of the top, where its flow leaves them
-TOP_NETLIST ?= $(TOP_FINAL_RESULTS)/6_final.v
+TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 TOP_CHAIN_REPORT ?= $(TOP_REPORTS)/scan_chains.txt
 
 include tests/netlist.mk
@@ -98,18 +98,10 @@ handoff-parasitics:
 # every level rebuilt from nothing to GDS, then the sign-off and the netlist simulations;
 # the checks after the rebuild all run, and any failure fails the target
 # chain-description runs the scan shift of both levels; flat timing and the targets read the sign-off's layouts
-SIGNOFF_CHECKS := check-base revision-b-difference check-bumps-eq_top $(addprefix signoff-,$(LEVELS)) handoff-parasitics chain-description xcheck-eq_partition \
-  mbist-eq_top tap-eq_top xcheck-eq_top xcheck-tap-eq_top flat-timing changed-paths clock-insertion targets check-floorplan-eq_top \
-  pin-table power-table spare-table patch-table
+SIGNOFF_CHECKS := check-bumps-eq_top $(addprefix signoff-,$(LEVELS)) handoff-parasitics chain-description xcheck-eq_partition \
+  mbist-eq_top tap-eq_top xcheck-eq_top xcheck-tap-eq_top flat-timing clock-insertion targets check-floorplan-eq_top \
+  pin-table power-table spare-table
 SIGNOFF_ARGS ?= --record
-
-# Revision B changes only the top's metal, so both levels' base layouts must be release 1.1's: the
-# partition's final DEF and the base top's, as the rebuild of release 1.1 at ebf6881 wrote them
-BASE_CHECKSUMS := flow/common/base_layouts.sha256
-
-.PHONY: check-base
-check-base:
-	@sha256sum --check --strict $(BASE_CHECKSUMS)
 
 .PHONY: $(addprefix signoff-,$(LEVELS))
 

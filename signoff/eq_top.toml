@@ -2,17 +2,9 @@ include = ["signoff/eq_top.limits.toml", "signoff/eq_top_bumps.toml"]
 design = "design.json"
 
 [files]
-synth = "build/eq_top/synth_revb/netlist.v"
-def = "build/eq_top/results/asap7/eq_top/revb/6_final.def"
-gds = "build/eq_top/results/asap7/eq_top/revb/6_final.gds"
-
-# Revision B is a metal-only change on the base top, release 1.1's layout rebuilt from revision 1 of
-# the RTL. The change uses M1 to M3 and the vias V1 and V2; the layers named here are compared with
-# the base and must be exactly as it has them.
-[frozen]
-start = "build/eq_top/results/asap7/eq_top/base/6_final.def"
-keep = ["base_layers", "placement", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+synth = "build/eq_top/synth/netlist.v"
+def = "build/eq_top/results/asap7/eq_top/base/6_final.def"
+gds = "build/eq_top/results/asap7/eq_top/base/6_final.gds"
 
 # modes
 [[mode]]

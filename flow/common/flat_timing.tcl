@@ -174,20 +174,6 @@ foreach end [find_timing_paths -path_delay max -group_path_count 200 -endpoint_p
 }
 file delete $out/latch.rpt
 
-# paths through the nets of revision B's change
-set changed {}
-if {[info exists ::env(FLAT_CHANGED_NETS)]} {
-  set changed_nets [get_nets -quiet $::env(FLAT_CHANGED_NETS)]
-  if {![llength $changed_nets]} { fail "no net matches $::env(FLAT_CHANGED_NETS)" }
-  foreach min_max {max min} label {setup hold} {
-    set ends [find_timing_paths -path_delay $min_max -through $changed_nets -group_path_count 1000 -endpoint_path_count 1]
-    if {![llength $ends]} { fail "no $label path through the changed nets" }
-    set worst [tcl::mathfunc::min {*}[lmap end $ends { $end slack }]]
-    dict set changed $label [format %.1f [expr {$worst * 1e12}]]
-    report_checks -path_delay $min_max -through $changed_nets -group_path_count 20 -format end > $out/changed_$label.rpt
-    report_checks -path_delay $min_max -through $changed_nets -digits 1 >> $out/changed_$label.rpt
-  }
-}
 report_checks -path_delay max -group_path_count 20 -format end > $out/setup.rpt
 report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $out/setup.rpt
 report_checks -path_delay min -group_path_count 20 -format end > $out/hold.rpt
@@ -218,7 +204,7 @@ foreach min_max {max min} label {setup hold} {
   report_checks -path_delay $min_max -through $boundary -group_path_count 20 -format end > $out/boundary_$label.rpt
   report_checks -path_delay $min_max -through $boundary -digits 1 >> $out/boundary_$label.rpt
 }
-foreach slack [list $setup $hold [dict get $crossing setup] [dict get $crossing hold] $reset_hold {*}[dict values $changed]] {
+foreach slack [list $setup $hold [dict get $crossing setup] [dict get $crossing hold] $reset_hold] {
   if {[string is double -strict $slack] && $slack < 0} { set failed 1 }
 }
 
@@ -256,9 +242,6 @@ set classes "ports $from_ports, unexplained [llength $unexplained]"
 
 set line [format "%-13s %-3s setup %8s (latch borrow %s at %s, other ends %s)  hold %8s  boundary setup %8s  hold %8s  rst_n hold %8s  unconstrained %d (%s)  unannotated %d  partial %d" \
   $mode $corner $setup $borrow $borrow_at $setup_other $hold [dict get $crossing setup] [dict get $crossing hold] $reset_hold $unconstrained $classes $unannotated $partial]
-if {[dict size $changed]} {
-  append line [format "  changed setup %s  hold %s" [dict get $changed setup] [dict get $changed hold]]
-}
 puts $line
 puts $summary $line
 close $summary

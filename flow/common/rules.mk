@@ -6,7 +6,7 @@ kit_libs = $(foreach vt,$(1), \
   $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
   $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
 
-.PHONY: flat-timing changed-paths targets clock-insertion clock-table pin-table power-table spare-table
+.PHONY: flat-timing targets clock-insertion clock-table pin-table power-table spare-table
 
 # flat timing of both levels, one session for each mode and corner
 # a sign-off run leaves OUT/layout/final.v and OUT/parasitics/CORNER.spef, where CORNER stands for the corner's name
@@ -24,10 +24,7 @@ FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(mode
 flat_mode = $(word 1,$(subst @, ,$*))
 flat_corner = $(word 2,$(subst @, ,$*))
 
-# the new nets of revision B's change, through which every changed path passes
-CHANGED_NETS ?= revision_b_*
-
-flat_env = env FLAT_TOP=eq_top FLAT_PARTITION=eq_partition FLAT_CHANGED_NETS='$(CHANGED_NETS)' \
+flat_env = env FLAT_TOP=eq_top FLAT_PARTITION=eq_partition \
   FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_PARTITION_NETLIST=$(FLAT_PARTITION_NETLIST) \
   FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARTITION_SPEF=$(FLAT_PARTITION_SPEF) \
   FLAT_MEMORY_LIBS='$(foreach m,$(PARTITION_MACROS) $(TOP_MEMORY),$(ASAP7_LIBS)/$(m).lib)'
@@ -42,35 +39,6 @@ flat-timing-%:
 	  FLAT_SDC=$(FLAT_SDC_DIR)/$(flat_mode).sdc FLAT_OUT=$(FLAT)/$(flat_mode)/$(flat_corner) \
 	  $(FLAT_TIMER) -no_splash -threads $(FLAT_THREADS) -exit flow/common/flat_timing.tcl > $(FLAT)/$(flat_mode)/$(flat_corner).log 2>&1 \
 	  || { grep '^flat timing: ' $(FLAT)/$(flat_mode)/$(flat_corner).log | tail -1; exit 1; }
-
-# paths through revision B's change at the top alone, with the partitions by their views, in every mode
-# and corner; the flat figures come from flat-timing, which runs first
-CHANGED := $(BUILD)/changed
-CHANGED_TABLE ?= runs/changed_paths.txt
-partition_view_corner = $(if $(filter SS,$(1)),slow,fast)
-
-changed-paths:
-	@$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(addprefix changed-paths-,$(FLAT_RUNS))
-	@{ echo '# summary lines written by make changed-paths; slacks in ps'; echo; \
-	  echo '# top with the partitions by their views, $(LAYOUT_RUN)'; \
-	  cat $(foreach run,$(FLAT_RUNS),$(CHANGED)/$(subst @,/,$(run))/summary.txt); echo; \
-	  echo '# flat, both levels, $(LAYOUT_RUN)'; \
-	  for run in $(subst @,/,$(FLAT_RUNS)); do \
-	    grep -o '^[a-z_]* *[A-Z]* \|changed setup.*' $(FLAT)/$$run/summary.txt | paste -s -d ' ' || exit 1; \
-	  done; } > $(CHANGED_TABLE).new
-	@test $$(grep -c ' changed setup ' $(CHANGED_TABLE).new) -eq $(words $(FLAT_RUNS)) || \
-	  { echo "changed paths: the flat summaries lack the changed paths"; rm $(CHANGED_TABLE).new; exit 1; }
-	@mv $(CHANGED_TABLE).new $(CHANGED_TABLE)
-	@cat $(CHANGED_TABLE)
-
-changed-paths-%:
-	@rm -rf $(CHANGED)/$(flat_mode)/$(flat_corner) && mkdir -p $(CHANGED)/$(flat_mode)/$(flat_corner)
-	@env CHANGED_MODE=$(flat_mode) CHANGED_CORNER=$(flat_corner) CHANGED_TOP=eq_top CHANGED_NETS='$(CHANGED_NETS)' \
-	  CHANGED_LIBS='$(strip $(call kit_libs,L R SL,$(flat_corner))) $(ASAP7_LIBS)/$(TOP_MEMORY).lib $(TOP_PARTITION_VIEWS)/eq_partition_$(call partition_view_corner,$(flat_corner)).lib' \
-	  CHANGED_NETLIST=$(FLAT_TOP_NETLIST) CHANGED_SPEF=$(subst CORNER,$(flat_corner),$(FLAT_TOP_SPEF)) \
-	  CHANGED_SDC=$(FLAT_SDC_DIR)/$(flat_mode).sdc CHANGED_OUT=$(CHANGED)/$(flat_mode)/$(flat_corner) \
-	  $(FLAT_TIMER) -no_splash -threads $(FLAT_THREADS) -exit flow/common/changed_paths.tcl > $(CHANGED)/$(flat_mode)/$(flat_corner).log 2>&1 \
-	  || { grep '^changed paths: ' $(CHANGED)/$(flat_mode)/$(flat_corner).log | tail -1; exit 1; }
 
 # clock arrival at the top's registers, the partitions' and those on port paths, flat, in every mode and corner
 CLOCKS := $(BUILD)/clocks

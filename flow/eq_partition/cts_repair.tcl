@@ -1,9 +1,9 @@
 set block [ord::get_db_block]
 
-# each memory gets a buffer of its own beside its clock pin, driven from the net that
-# feeds the nearest leaf of the ungated register tree, so that it is clocked with the
-# registers; a leaf behind a clock gate would stop the memory with it, and the pin's
-# load on a leaf itself slows that leaf's edges
+# each memory's clock gate and a buffer of its own stand beside its clock pin, fed from
+# the net that feeds the nearest leaf of the ungated register tree, so that the memory is
+# clocked with the registers that it talks to; a leaf behind another clock gate would
+# stop the memory with it, and the pin's load on the gate itself slows its edges
 proc ungated {block net} {
   set root [[$block findBTerm clk] getNet]
   while {$net ne $root} {
@@ -32,10 +32,6 @@ set count 0
 foreach memory $::memory_clocks {
   lassign $memory inst root
   set pin [$inst findITerm clk]
-  if {$root ne [[$block findBTerm clk] getNet]} {
-    $pin connect $root
-    continue
-  }
   lassign [$pin getAvgXY] found px py
   set best ""
   foreach name $leaves {
@@ -49,16 +45,29 @@ foreach memory $::memory_clocks {
   }
 
   set leaf [$best getInst]
+  set feed [[$leaf findITerm A] getNet]
+  set step [expr {$px < $middle ? $reach : -$reach}]
+
+  # the memory's own clock gate moves beside it, on the same feed, and drives the buffer
+  set gate [[$root getFirstOutput] getInst]
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    error "[$inst getName] is clocked by [[$gate getMaster] getName], not by its clock gate"
+  }
+  [$gate findITerm CLK] disconnect
+  [$gate findITerm CLK] connect $feed
+  $gate setLocation [expr {$px + 2 * $step}] $py
+  $gate setPlacementStatus PLACED
+
   set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_memory$count]
   set net [odb::dbNet_create $block clknet_memory$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+  $root setSigType CLOCK
+  [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  set x [expr {$px < $middle ? $px + $reach : $px - $reach}]
-  $buffer setLocation $x $py
+  $buffer setLocation [expr {$px + $step}] $py
   $buffer setPlacementStatus PLACED
-  puts "[$inst getName] clocked beside [$leaf getName]"
+  puts "[$inst getName] clocked by [$gate getName] beside [$leaf getName]"
   incr count
 }
 global_connect

@@ -57,23 +57,35 @@ set held [open $::env(RESULTS_DIR)/macro_clock_pins.txt]
 set count 0
 set memory_count 0
 foreach line [split [string trim [read $held]] \n] {
-  lassign $line inst_name pin
+  lassign $line inst_name pin held_net
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
   lassign [$iterm getAvgXY] found x y
   if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
-    # a memory's pin on a leaf slows that leaf's edges at its registers, so the memory gets a buffer of
-    # its own, beside its pin and fed from the net that feeds the nearest leaf
+    # a memory's clock gate and a buffer of its own stand beside its pin, fed from the net that feeds
+    # the nearest leaf, so that it is clocked with the registers; the pin's load on a leaf would slow
+    # that leaf's edges at its registers, and on the gate itself the gate's own
     set leaf [[[nearest_driver $leaves $x $y] getFirstOutput] getInst]
+    set gated [$block findNet $held_net]
+    set gate [[$gated getFirstOutput] getInst]
+    if {![string match ICG* [[$gate getMaster] getName]]} {
+      error "$inst_name is clocked by [[$gate getMaster] getName], not by its clock gate"
+    }
+    [$gate findITerm CLK] disconnect
+    [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+    $gate setLocation [expr {$x - [ord::microns_to_dbu 8]}] $y
+    $gate setPlacementStatus PLACED
+    $gated setSigType CLOCK
+
     set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_memory$memory_count]
     set net [odb::dbNet_create $block clknet_memory$memory_count]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm A] connect $gated
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation [expr {$x - [ord::microns_to_dbu 4]}] $y
     $buffer setPlacementStatus PLACED
-    puts "clock: $inst_name/$pin on [$net getName]"
+    puts "clock: $inst_name/$pin on [$net getName], gated by [$gate getName]"
     incr memory_count
     continue
   }

@@ -1,7 +1,6 @@
 TOP_BUILD   := $(BUILD)/eq_top
 TOP_RESULTS := $(TOP_BUILD)/results/asap7/eq_top/base
 TOP_REPORTS := $(TOP_BUILD)/reports/asap7/eq_top/base
-TOP_FINAL_RESULTS := $(TOP_BUILD)/results/asap7/eq_top/revb
 TOP_FLOW    := flow/eq_top
 TOP_SDC     := $(wildcard constraints/eq_top/*.sdc)
 TOP_STAMPS  := $(TOP_BUILD)/stamps
@@ -32,13 +31,8 @@ TOP_PARTITION_CONTENT_LEFS := $(foreach vt,L R SL,$(ASAP7_LEFS)/asap7sc7p5t_28_$
 top_orfs = $(call orfs,eq_top) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
   PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS))
 
-# The base layout is release 1.1's, so it is built from revision 1 of the RTL; revision B follows
-# from it by the metal-only change in revision_b.mk.
-TOP_BASE_REVISION := 1
-
 TOP_SYNTH_ENV := \
   SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_THREADS=$(TOP_THREADS) SYNTH_TOP=eq_top \
-  SYNTH_PARAMETERS=REVISION=$(TOP_BASE_REVISION) \
   SYNTH_DONT_USE='$(TOP_DONT_USE)' \
   SYNTH_LIBS='$(strip $(call slow_libs,L R))' \
   SYNTH_MACRO_LIBS='$(ASAP7_LIBS)/$(TOP_MEMORY).lib $(TOP_PARTITION_VIEWS)/eq_partition_slow.lib' \
@@ -158,7 +152,7 @@ $(TOP_PARTITION_TYPICAL)/eq_partition_typical.lib: $(TOP_PARTITION_FILES)
 # hand-off: abstract, Liberty per corner, netlist, SPEF, DEF, GDS and the constraints by mode
 TOP_VIEWS := $(BUILD)/handoff/eq_top
 
-views-eq_top: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FLOW)/views.tcl $(TOP_PARTITION_TYPICAL)/eq_partition_typical.lib
+views-eq_top: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/views.tcl $(TOP_PARTITION_TYPICAL)/eq_partition_typical.lib
 	rm -rf $(TOP_VIEWS) $(TOP_BUILD)/views_sdc
 	mkdir -p $(TOP_VIEWS)/sdc $(TOP_BUILD)/views_sdc
 	cp $(TOP_SDC) $(TOP_VIEWS)/sdc/
@@ -166,14 +160,14 @@ views-eq_top: $(TOP_FINAL_RESULTS)/6_final.odb $(TOP_FLOW)/views.tcl $(TOP_PARTI
 	sed 's|constraints/eq_top/eq_top.sdc|$(abspath $(TOP_BUILD))/views_sdc/eq_top.sdc|' constraints/eq_top/func.sdc \
 	  > $(TOP_BUILD)/views_sdc/func.sdc
 	for corner in slow fast; do \
-	  $(top_orfs) FLOW_VARIANT=revb run CORNERS=$$corner RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) \
+	  $(top_orfs) run CORNERS=$$corner RUN_SCRIPT=$(abspath $(TOP_FLOW)/views.tcl) \
 	    VIEW_DIR=$(abspath $(TOP_VIEWS)) VIEW_SDC=$(abspath $(TOP_BUILD))/views_sdc/func.sdc \
 	    RUN_LOG_NAME_STEM=views_$$corner > $(TOP_BUILD)/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(TOP_FINAL_RESULTS)/6_final.v $(TOP_VIEWS)/eq_top.v
-	cp $(TOP_FINAL_RESULTS)/6_final.spef $(TOP_VIEWS)/eq_top.spef
-	cp $(TOP_FINAL_RESULTS)/6_final.gds $(TOP_VIEWS)/eq_top.gds
-	cp $(TOP_FINAL_RESULTS)/6_final.def $(TOP_VIEWS)/eq_top.def
+	cp $(TOP_RESULTS)/6_final.v $(TOP_VIEWS)/eq_top.v
+	cp $(TOP_RESULTS)/6_final.spef $(TOP_VIEWS)/eq_top.spef
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_VIEWS)/eq_top.gds
+	cp $(TOP_RESULTS)/6_final.def $(TOP_VIEWS)/eq_top.def
 
 # constraints and taps before routing
 early-eq_top: $(TOP_RESULTS)/3_place.odb $(TOP_PARTITION_TYPICAL)/eq_partition_typical.lib
@@ -201,7 +195,7 @@ check-bumps-eq_top: bumps-eq_top
 # picture of the layout
 picture-eq_top:
 	mkdir -p runs
-	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(if $(STAGE),$(TOP_RESULTS)/$(STAGE),$(TOP_FINAL_RESULTS)/6_final)).def \
+	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(TOP_RESULTS))/$(or $(STAGE),6_final).def \
 	  LAYOUT_LEFS='$(TOP_LEFS)' PICTURE=$(abspath runs)/eq_top_$(or $(STAGE),6_final).png \
 	  $(OPENROAD) -no_splash -exit $(PARTITION_FLOW)/picture.tcl
 
@@ -211,4 +205,3 @@ report-eq_top:
 	  REPORT_STAGE=$(or $(STAGE),3_place) RUN_LOG_NAME_STEM=report_$(or $(STAGE),3_place) \
 	  > $(TOP_BUILD)/report_$(or $(STAGE),3_place).log 2>&1
 include $(TOP_FLOW)/eco.mk
-include $(TOP_FLOW)/revision_b.mk
