@@ -3,9 +3,10 @@ PROBE_BUILD := $(BUILD)/probes
 PROBE_RTL = tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) $(NETLIST_RTL) tb/eq_top_tb.sv
 PROBE_PERIOD := +period_ns=1.25
 
-.PHONY: probes probe-pivot probe-tap-power-up probe-gram-writes probe-lists mutant-proofs bench-rtl
+.PHONY: probes probe-pivot probe-tap-power-up probe-gram-writes probe-lists probe-memory-gates probe-memory-gates-cut \
+  mutant-proofs bench-rtl
 
-probes: probe-pivot probe-tap-power-up probe-gram-writes probe-lists
+probes: probe-pivot probe-tap-power-up probe-gram-writes probe-lists probe-memory-gates probe-memory-gates-cut
 
 # pivot to pivot in every partition's Cholesky engine, within 16 cycles, the length of each
 # solve step, and lane 0 free of Gram operations and operands for every tap request
@@ -72,6 +73,41 @@ probe-lists:
 	test $$failed -eq 0
 
 # survivors of the mutant draws shown equivalent to the design, and the proved parts of the one argued
+# every memory's ce_in against its gated clock, over every run of the bench: no clk edge with ce_in
+# high may be stopped by the memory's clock gate
+MEMORY_COUNT := 20
+
+probe-memory-gates:
+	@mkdir -p $(PROBE_BUILD)/gates
+	@printf '%s\n' $(PROBE_RTL) tb/eq_memory_gate_monitor.sv > $(PROBE_BUILD)/gates/files.f
+	@failed=0; run=0; \
+	while read -r line; do \
+	  run=$$((run + 1)); \
+	  $(call netlist_simulation,eq_top_tb,$(PROBE_BUILD)/gates/files.f,$$line $(PROBE_PERIOD)) \
+	    > $(PROBE_BUILD)/gates/run$$run.log 2>&1 || failed=1; \
+	  grep -q '^BENCH PASS' $(PROBE_BUILD)/gates/run$$run.log || failed=1; \
+	  checked=$$(grep -c '^MEMORY GATE .* 0 stopped with ce_in high' $(PROBE_BUILD)/gates/run$$run.log); \
+	  test $$checked -eq $(MEMORY_COUNT) || failed=1; \
+	  echo "$$line: $$checked of $(MEMORY_COUNT) memories never stopped with ce_in high"; \
+	done < tb/runs.txt; \
+	grep -h '^MEMORY GATE' $(PROBE_BUILD)/gates/run1.log; \
+	test $$failed -eq 0
+
+# the same check on a copy whose first reorder memory loses its gate's enable on its 100th access:
+# the probe must report that memory alone
+probe-memory-gates-cut:
+	@rm -rf $(PROBE_BUILD)/gates_cut && mkdir -p $(PROBE_BUILD)/gates_cut
+	@cp -r rtl $(PROBE_BUILD)/gates_cut/rtl
+	@cd $(PROBE_BUILD)/gates_cut && patch -s -p0 < $(abspath tests/memory_gate_cut.patch)
+	@printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) $(patsubst rtl/%,$(PROBE_BUILD)/gates_cut/rtl/%,$(NETLIST_RTL)) \
+	  tb/eq_top_tb.sv tb/eq_memory_gate_monitor.sv > $(PROBE_BUILD)/gates_cut/files.f
+	@$(call netlist_simulation,eq_top_tb,$(PROBE_BUILD)/gates_cut/files.f,+test=workload $(PROBE_PERIOD)) \
+	  > $(PROBE_BUILD)/gates_cut/run.log 2>&1; \
+	  grep -E '^MEMORY GATE .* [1-9][0-9]* stopped|ce_in high on a clk edge' $(PROBE_BUILD)/gates_cut/run.log | head -3; \
+	  test $$(grep -c '^MEMORY GATE .* [1-9][0-9]* stopped with ce_in high' $(PROBE_BUILD)/gates_cut/run.log) -eq 1 && \
+	  grep -q '^MEMORY GATE .*u_reorder.g_write\[0\].u_sram.u_gate_monitor: .* 1 stopped with ce_in high' $(PROBE_BUILD)/gates_cut/run.log && \
+	  echo "probe-memory-gates-cut: the cut gate is reported, and no other"
+
 mutant-proofs:
 	$(PYTHON) tests/proofs/prove.py --out $(BUILD)/proofs
 
