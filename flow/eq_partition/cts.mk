@@ -6,6 +6,12 @@ export PRE_CTS_TCL            = $(FLOW_DIR)/cts_memories.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/cts_repair.tcl
 
+# Each memory's gate and buffer are fed from this many buffer levels above the register leaves.
+# Fed from the net that feeds the nearest leaf, the gate's stage put the memories 37 to 45 ps after
+# the registers that feed them at FF, against 25 to 30 ps in release 1.2, and hold repair added 317
+# buffers (eq_top 26).
+export MEMORY_CLOCK_LEVELS = 2
+
 # Repair keeps 5 ps of hold in hand everywhere. With the fitted layer values, the global route's
 # estimate read hold 5.1 ps better than the extraction at the 99th percentile of the endpoints that
 # its repair left within 20 ps (runs/estimate_hold.txt). At 0 ps the partition alone and flat timing

@@ -46,6 +46,11 @@ foreach memory $::memory_clocks {
 
   set leaf [$best getInst]
   set feed [[$leaf findITerm A] getNet]
+  for {set level 1} {$level < $::env(MEMORY_CLOCK_LEVELS)} {incr level} {
+    set driver [$feed getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+    set feed [[[$driver getInst] findITerm A] getNet]
+  }
   set step [expr {$px < $middle ? $reach : -$reach}]
 
   # the memory's own clock gate moves beside it, on the same feed, and drives the buffer
@@ -53,7 +58,6 @@ foreach memory $::memory_clocks {
   if {![string match ICG* [[$gate getMaster] getName]]} {
     error "[$inst getName] is clocked by [[$gate getMaster] getName], not by its clock gate"
   }
-  [$gate findITerm CLK] disconnect
   [$gate findITerm CLK] connect $feed
   $gate setLocation [expr {$px + 2 * $step}] $py
   $gate setPlacementStatus PLACED

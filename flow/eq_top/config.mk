@@ -72,6 +72,9 @@ export SCAN_CHAINS = 20
 export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
 # the partitions are tapped this many levels above the top's leaves, at depth 1 at least
 export TOP_PARTITION_CLOCK_LEVELS = 4
+# each memory's gate and buffer are fed from this many buffer levels above the top's leaves, so that
+# the gate's stage takes the place of a level of the tree
+export MEMORY_CLOCK_LEVELS = 2
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl

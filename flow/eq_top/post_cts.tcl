@@ -66,13 +66,18 @@ foreach line [split [string trim [read $held]] \n] {
     # the nearest leaf, so that it is clocked with the registers; the pin's load on a leaf would slow
     # that leaf's edges at its registers, and on the gate itself the gate's own
     set leaf [[[nearest_driver $leaves $x $y] getFirstOutput] getInst]
+    set feed [[$leaf findITerm A] getNet]
+    for {set level 1} {$level < $::env(MEMORY_CLOCK_LEVELS)} {incr level} {
+      set driver [$feed getFirstOutput]
+      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
+      set feed [[[$driver getInst] findITerm A] getNet]
+    }
     set gated [$block findNet $held_net]
     set gate [[$gated getFirstOutput] getInst]
     if {![string match ICG* [[$gate getMaster] getName]]} {
       error "$inst_name is clocked by [[$gate getMaster] getName], not by its clock gate"
     }
-    [$gate findITerm CLK] disconnect
-    [$gate findITerm CLK] connect [[$leaf findITerm A] getNet]
+    [$gate findITerm CLK] connect $feed
     $gate setLocation [expr {$x - [ord::microns_to_dbu 8]}] $y
     $gate setPlacementStatus PLACED
     $gated setSigType CLOCK
