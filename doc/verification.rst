@@ -383,6 +383,25 @@ CI proves the placed partition's netlist, with its chains stitched and
 level's final netlist equal to its synthesized netlist and matches it with
 the RTL.
 
+At the partition that match is not a full proof. The rtl check proves every
+output, clock, reset and memory input, and 7,387 of the 8,088 registers'
+next states. The other 701 register bits rest on its 64 random runs of
+20,000 cycles, which find no difference. They are the upper bits of every
+product of data words (the lanes' half products, both scalers' partial
+products, the reciprocal square root's interpolation and the squares in the
+Cholesky engine and the frame scales), 77 bits of the lanes' accumulators
+and bit 32 of the frame energy. Every such register keeps its RTL name
+through synthesis and layout. The proof stops because synthesis builds
+products and add-or-subtract choices in a form that shares almost no
+internal signals with the check's reference. A ``keep`` attribute on these
+registers left 717 points open and added 774 cells, and a synthesis run
+without its hardest-to-prove rewrites left 727, so neither was kept. CI's
+proof, which reads the synthesis stages, covers these registers. These
+figures come from the rtl check run alone at commit 62ce776, on a rebuild
+whose synthesized netlist, final DEF and list of open points equal release
+1.2's (eq_top 25), and from the trials beside it (run record *Partition rtl
+check: points left to random cycles*).
+
 Timing across levels
 --------------------
 
@@ -458,6 +477,14 @@ Known weaknesses
      - the nearest NAND2 lies under the capture net's M4 wire, and its branch
        took a via to M4; the stage's layer check found it, and another
        patch could need the same choice
+   * - the sign-off's rtl check leaves 701 register bits of the
+       partition's products and accumulators to 64 random runs of 20,000
+       cycles
+     - a fault in those bits that the random runs miss would pass that
+       check. CI's equivalence proof of the placed netlist covers them, and
+       the sign-off's equiv check proves the final netlist equal to the
+       synthesized one, but the sign-off's own comparison with the RTL has
+       no proof for them
    * - the changed paths are timed through the five new nets of the patch
      - a changed path that passes none of them would be missed; by the
        patch's structure every changed register's data pin is driven by one

@@ -270,6 +270,15 @@ flow's final report otherwise.
      - 0
      - as the base; 5 spare cells in use at the top
      - ``eq_top_25.rst``
+   * - partition rtl check, rebuild of 62ce776 and two synthesis trials
+     - synthesis and layout of the partition, rtl check alone, PASS with 701, 717 and 727 points on random cycles
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - as the base; the trials' synthesis 774 cells more and 371 fewer
+     - ``rtl_check.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the

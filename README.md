@@ -134,6 +134,11 @@ Also not closed:
 - The sign-off's `[frozen] layers` names the layers that must stay as the
   base has them, so the configuration lists V3 to Pad, and the layers that
   the change uses are given in the patch table.
+- The sign-off's rtl check of the partition is not a full proof: 701
+  register bits of its products and accumulators rest on 64 random runs of
+  20,000 cycles, as in release 1.1 (635 in release 1.0). They keep their
+  names, and the proof stops at the arithmetic that synthesis builds. CI's
+  equivalence proof covers them (`doc/verification.rst`, Equivalence).
 - The 20 memories have a typical timing view only, so every figure on their
   paths is an estimate. The model's cycle count for three lanes (12,755) is a
   prediction; no three-lane design was built.
