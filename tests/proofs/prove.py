@@ -20,6 +20,16 @@ CHOLESKY_EDIT = {
     "module": ("eq_cholesky", "eq_cholesky_mutant"),
 }
 
+# the draw inverts the value that the if on line 54 gives access_write, so the copy assigns that
+# value, inverted, after the if: ~in_data[7] on a header and ~access_write on every other byte
+RING_NODE_EDIT = {
+    "file": "eq_ring_node.sv",
+    "line": 57,
+    "old": "end",
+    "new": "end\n      access_write <= ~(header ? in_data[7] : access_write);",
+    "module": ("eq_ring_node", "eq_ring_node_mutant"),
+}
+
 # survivors of the mutant draws that no input can tell apart from the design, or their parts that can be proved;
 # each proof must pass, and fail once its checker is given a real difference
 PROOFS = {
@@ -81,6 +91,16 @@ PROOFS = {
         "engine": "abc pdr",
         "depth": 20,
         "bad": ("reset_cycles >= 4'd8", "reset_cycles >= 4'd0"),
+    },
+    "ring_node_access": {
+        "mutant": "rtl/eq_ring_node.sv:54, the value of the if (header) inverted in access_write",
+        "top": "ring_node_access",
+        "rtl": ["eq_ring_node.sv"],
+        "edit": RING_NODE_EDIT,
+        "check": "ring_node_access.sv",
+        "engine": "smtbmc yices",
+        "depth": 4,
+        "bad": ("u_design.byte_index == 2'd0", "u_design.byte_index == 2'd1"),
     },
 }
 
