@@ -30,6 +30,41 @@ RING_NODE_EDIT = {
     "module": ("eq_ring_node", "eq_ring_node_mutant"),
 }
 
+# value[18] at 0 in the detector's compare, in a copy that the engine's copy takes for lane 1's
+# imaginary part alone (eq_saturate_lane, in the checker)
+SATURATE_EDITS = [
+    {
+        "file": "eq_saturate.sv",
+        "line": 8,
+        "old": "value[24:15] != {10{value[15]}}",
+        "new": "{value[24:19], 1'b0, value[17:15]} != {10{value[15]}}",
+        "module": ("eq_saturate", "eq_saturate_mutant"),
+    },
+    {
+        "file": "eq_cholesky.sv",
+        "line": 226,
+        "old": "eq_saturate u_saturate_im (",
+        "new": "eq_saturate_lane #(.LANE (l)) u_saturate_im (",
+        "module": ("eq_cholesky", "eq_cholesky_mutant"),
+    },
+]
+
+# both engines with their registers turned into shared inputs and their next states into outputs,
+# so that one step covers every state. The reader makes the reciprocal square root's table a ROM,
+# which the solver would hold as free state in each copy, so it goes back to logic first.
+ENGINE_MITER = [
+    "setattr -mod -unset top",
+    "hierarchy -check",
+    "proc",
+    "flatten",
+    "memory_map -rom-only",
+    "opt_clean",
+    "dffunmap",
+    "expose -dff -evert-dff saturate_design saturate_mutant",
+    "miter -equiv -flatten -make_assert saturate_design saturate_mutant saturate_miter",
+    "hierarchy -top saturate_miter",
+]
+
 # survivors of the mutant draws that no input can tell apart from the design, or their parts that can be proved;
 # each proof must pass, and fail once its checker is given a real difference
 PROOFS = {
@@ -102,6 +137,29 @@ PROOFS = {
         "depth": 4,
         "bad": ("u_design.byte_index == 2'd0", "u_design.byte_index == 2'd1"),
     },
+    "saturate_lane_tags": {
+        "mutant": "rtl/eq_saturate.sv:8, value[18] stuck at 0 in lane 1's imaginary detector, lane 1 tags",
+        "top": "eq_partition",
+        "rtl": None,
+        "check": "saturate_lane_tags.sv",
+        "part": True,
+        "engine": "abc pdr",
+        "depth": 20,
+        "bad": ("reset_cycles >= 4'd8", "reset_cycles >= 4'd0"),
+    },
+    "saturate_engine": {
+        "mutant": "rtl/eq_saturate.sv:8, value[18] stuck at 0 in lane 1's imaginary detector, engine",
+        "top": "saturate_miter",
+        "rtl": CHOLESKY,
+        "edit": SATURATE_EDITS,
+        "check": "saturate_engine.sv",
+        "part": True,
+        "tops": ["saturate_design", "saturate_mutant"],
+        "script": ENGINE_MITER,
+        "engine": "smtbmc yices",
+        "depth": 1,
+        "bad": ("lane_out_tag[1][7:3] != 5'b00001", "1'b1"),
+    },
 }
 
 
@@ -126,6 +184,10 @@ def build_mutant(edit, folder):
     return path
 
 
+def build_mutants(edits, folder):
+    return [build_mutant(edit, folder) for edit in (edits if isinstance(edits, list) else [edits])]
+
+
 def run(name, spec, out, bad):
     folder = out / (name + ("_bad" if bad else ""))
     folder.mkdir(parents=True, exist_ok=True)
@@ -138,13 +200,15 @@ def run(name, spec, out, bad):
     (folder / spec["check"]).write_text(check)
     rtl = partition_files() if spec["rtl"] is None else [RTL / f for f in spec["rtl"]]
     if "edit" in spec:
-        rtl = rtl + [build_mutant(spec["edit"], folder)]
+        rtl = rtl + build_mutants(spec["edit"], folder)
     files = [str(f) for f in rtl] + [str(HERE / "formal_icg.v"), str(folder / spec["check"])]
+    tops = " ".join(f"--top {module}" for module in spec.get("tops", [spec["top"]]))
+    script = spec.get("script", [f"prep -top {spec['top']}"])
     (folder / "proof.sby").write_text(
         "[options]\nmode {mode}\ndepth {depth}\n\n[engines]\n{engine}\n\n[script]\n"
-        "read_verilog -formal {memories}\nread_slang --top {top} {files}\nprep -top {top}\n".format(
-            mode=spec.get("mode", "prove"), depth=spec["depth"], engine=spec["engine"], top=spec["top"],
-            memories=HERE / "formal_memories.v", files=" ".join(files)))
+        "read_verilog -formal {memories}\nread_slang {tops} {files}\n{script}\n".format(
+            mode=spec.get("mode", "prove"), depth=spec["depth"], engine=spec["engine"], tops=tops,
+            memories=HERE / "formal_memories.v", files=" ".join(files), script="\n".join(script)))
     result = subprocess.run(["sby", "-f", "proof.sby"], cwd=folder, capture_output=True, text=True)
     (folder / "sby.log").write_text(result.stdout + result.stderr)
     status = "PASS" if result.returncode == 0 and "DONE (PASS" in result.stdout else \
