@@ -31,8 +31,10 @@ ci-model:
 	$(PYTHON) tests/gen_cases.py
 	git diff --exit-code --stat tests/cases
 
-# pivot loop, TAP power-up and partial Gram write-backs in the RTL, and the proofs of the mutants shown equivalent
+# pivot loop, TAP power-up and partial Gram write-backs in the RTL, the proofs of the mutants shown equivalent,
+# and the MBIST run that catches the address_delay mutant, on the RTL since no partition is routed yet
 ci-probes: probes mutant-proofs
+	$(MAKE) --no-print-directory mbist-address-mutant MBIST_MUTANT_VIEW=rtl
 
 # sources, bench and coverage of each level; mutants apart, since they take longest
 ci-function-top:

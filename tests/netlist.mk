@@ -54,7 +54,7 @@ define netlist_check
 $(if $(filter netlist mixed,$($(1)_VIEW)),$(call require_netlists,$(call level_netlists,$(1))))
 endef
 
-.PHONY: scan-eq_partition scan-eq_top mbist-eq_top tap-eq_top xcheck-eq_partition xcheck-eq_top \
+.PHONY: scan-eq_partition scan-eq_top mbist-eq_top mbist-address-mutant tap-eq_top xcheck-eq_partition xcheck-eq_top \
   xcheck-tap-eq_top netlist-eq_partition netlist-eq_top
 
 netlist-eq_partition: scan-eq_partition xcheck-eq_partition
@@ -92,6 +92,53 @@ mbist-eq_top: $(NETLIST_CELLS)
 	  +stuck_memory=$(MBIST_FAULT_INSTANCE) +stuck_address=$(MBIST_FAULT_ADDRESS) \
 	  +stuck_bit=$(MBIST_FAULT_BIT) +stuck_value=$(MBIST_FAULT_VALUE) \
 	  +fault_memory=$(MBIST_FAULT_MEMORY) +fault_address=$(MBIST_FAULT_ADDRESS) +fixed_wait)
+
+# the top draw's u_mbist.address_delay[6] stuck at 1, in a copy of the top's RTL around the routed
+# partitions (MBIST_MUTANT_VIEW=rtl for the partitions' RTL). The planted fault sits at an address
+# whose bit 6 is 0, so the design must report it and the mutant the address with bit 6 set.
+MBIST_MUTANT_BUILD := $(NETLIST_BUILD)/mbist_mutant
+MBIST_MUTANT_VIEW ?= mixed
+MBIST_MUTANT_ADDRESS ?= 37
+MBIST_MUTANT_LINE := 179
+MBIST_MUTANT_OLD := {address_delay[4:0], bist_address}
+# the first stage's bit 6 reads 1 wherever it is used, as a flip-flop output stuck at 1 gives it
+MBIST_MUTANT_NEW ?= {address_delay[4:1], address_delay[0] | 8'h40, bist_address}
+MBIST_MUTANT_ARGS = +stuck_memory=$(MBIST_FAULT_INSTANCE) +stuck_address=$(MBIST_MUTANT_ADDRESS) \
+  +stuck_bit=$(MBIST_FAULT_BIT) +stuck_value=$(MBIST_FAULT_VALUE) \
+  +fault_memory=$(MBIST_FAULT_MEMORY) +fault_address=$(MBIST_MUTANT_ADDRESS) +fixed_wait
+mbist_mutant_rtl = $(if $(filter mixed,$(MBIST_MUTANT_VIEW)),$(filter-out rtl/eq_partition.sv,$(NETLIST_RTL)) $(PARTITION_NETLIST),$(NETLIST_RTL))
+
+mbist-address-mutant: $(NETLIST_CELLS)
+	@if [ $$(( $(MBIST_MUTANT_ADDRESS) & 64 )) -ne 0 ]; then echo "MBIST_MUTANT_ADDRESS must have bit 6 at 0"; exit 1; fi
+	$(if $(filter mixed,$(MBIST_MUTANT_VIEW)),$(call require_netlists,$(PARTITION_NETLIST)))
+	rm -rf $(MBIST_MUTANT_BUILD)
+	$(NETLIST_PYTHON) tb/netlist/mutant_copy.py --rtl rtl --out $(MBIST_MUTANT_BUILD)/mutant/rtl \
+	  --file eq_mbist_controller.sv --line $(MBIST_MUTANT_LINE) --old "$(MBIST_MUTANT_OLD)" --new "$(MBIST_MUTANT_NEW)"
+	$(NETLIST_PYTHON) tb/netlist/stuck_memory.py $(NETLIST_MEMORIES) --out $(MBIST_MUTANT_BUILD)/stuck
+	@for copy in design mutant; do \
+	  mkdir -p $(MBIST_MUTANT_BUILD)/$$copy; \
+	  if [ $$copy = design ]; then files='$(mbist_mutant_rtl)'; \
+	  else files='$(patsubst rtl/%,$(MBIST_MUTANT_BUILD)/mutant/rtl/%,$(mbist_mutant_rtl))'; fi; \
+	  printf '%s\n' $(if $(filter mixed,$(MBIST_MUTANT_VIEW)),$(NETLIST_CELLS),tb/models/ICGx1_ASAP7_75t_R.v) \
+	    $(patsubst tb/models/%.v,$(MBIST_MUTANT_BUILD)/stuck/%.sv,$(NETLIST_MEMORIES)) $$files tb/netlist/mbist_tb.sv \
+	    > $(MBIST_MUTANT_BUILD)/$$copy/files.f; \
+	done
+	$(call netlist_simulation,mbist_tb,$(MBIST_MUTANT_BUILD)/design/files.f,$(MBIST_MUTANT_ARGS)) \
+	  > $(MBIST_MUTANT_BUILD)/design/run.log 2>&1; echo $$? > $(MBIST_MUTANT_BUILD)/design/status
+	$(call netlist_simulation,mbist_tb,$(MBIST_MUTANT_BUILD)/mutant/files.f,$(MBIST_MUTANT_ARGS)) \
+	  > $(MBIST_MUTANT_BUILD)/mutant/run.log 2>&1; echo $$? > $(MBIST_MUTANT_BUILD)/mutant/status
+	@for copy in design mutant; do \
+	  echo "$$copy, exit $$(cat $(MBIST_MUTANT_BUILD)/$$copy/status):"; \
+	  grep -E '^(mbist|memory|status|Error|ERROR)|stuck at|checks failed' $(MBIST_MUTANT_BUILD)/$$copy/run.log | sed 's/^/  /'; \
+	done
+	@wrong=$$(( $(MBIST_MUTANT_ADDRESS) | 64 )); \
+	test $$(cat $(MBIST_MUTANT_BUILD)/design/status) -eq 0 && \
+	grep -q '^mbist: done after a wait of [0-9]* tck cycles, memory $(MBIST_FAULT_MEMORY) alone failed, first at address $(MBIST_MUTANT_ADDRESS)$$' \
+	  $(MBIST_MUTANT_BUILD)/design/run.log || { echo "the design does not report address $(MBIST_MUTANT_ADDRESS)"; exit 1; }; \
+	test $$(cat $(MBIST_MUTANT_BUILD)/mutant/status) -ne 0 && \
+	grep -q "^memory $(MBIST_FAULT_MEMORY): fail flag 1 at address $$wrong, expected 1 at $(MBIST_MUTANT_ADDRESS)$$" \
+	  $(MBIST_MUTANT_BUILD)/mutant/run.log || { echo "the mutant is not caught at address $$wrong"; exit 1; }; \
+	echo "mutant caught: address $(MBIST_MUTANT_ADDRESS) reported as $$wrong"
 
 # IDCODE, instruction capture and bypass
 tap-eq_top: $(NETLIST_CELLS)
