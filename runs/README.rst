@@ -279,6 +279,15 @@ flow's final report otherwise.
      - not run
      - as the base; the trials' synthesis 774 cells more and 371 fewer
      - ``rtl_check.rst``
+   * - the top draw's ring node, lane 1 saturation and MBIST address survivors
+     - mutant proofs on the RTL; the MBIST bench on the top's RTL around the partition rebuilt to its base checksum, with and without the mutant
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - as the base
+     - ``top_survivor_proofs.rst``, ``mbist_address_mutant.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the
