@@ -232,15 +232,23 @@ releases and their answers:
    * - Place
      - Change
      - Reason
-   * - ``eq_ring_node``, ``access_write``
-     - the update inverted on every byte
-     - the register is read only on a packet's third byte, after two
-       updates, so no output changes
-   * - ``eq_mbist_controller``, ``address_delay[6]``
-     - stuck at 1
-     - stored only when a memory fails; the memory models never fail in
-       the signed-off bench, and the final-netlist MBIST simulation with a
-       planted fault covers the path
+   * - ``eq_ring_node`` line 54, ``access_write``
+     - the value of ``if (header)`` inverted, so the register takes the
+       header's ``WRITE`` bit inverted and then inverts itself on every
+       further byte
+     - equivalent: the register is read only on byte 2, where the two
+       inversions cancel. From the same state between packets, which reset
+       and every idle cycle give, the outputs agree in every cycle, with the
+       mutant's bit inverted on byte 1 and equal on byte 2 (proof
+       ``ring_node_access``)
+   * - ``eq_mbist_controller`` line 178, ``address_delay[6]``
+     - bit 6 of the first stage stuck at 1, which every later stage copies
+     - caught by ``make mbist-address-mutant``. The memory models never fail
+       in the sign-off's bench, and the final-netlist MBIST run plants its
+       fault at address 90, whose bit 6 is already 1, so neither can see it.
+       The same MBIST bench with the fault at address 37, on the top's RTL
+       around the routed partitions, reports 37 on the design and 101 on a
+       copy with the mutant, and fails that copy
    * - ``eq_gram``, ``back_final``
      - a range bound stuck
      - drops the saturation flag of band entries that the band scale keeps
@@ -264,10 +272,15 @@ releases and their answers:
        zero in the design and in the mutant alike: the taps after sample 255 are 0, so the
        Gram sums beyond column 255 are zero, and an update keeps a zero
        entry zero
-   * - ``eq_saturate`` in the Cholesky engine, lane 1
-     - one input bit stuck
-     - only lane 0 carries the operations whose saturation this detector
-       reports
+   * - ``eq_saturate`` line 8 in the Cholesky engine, lane 1
+     - ``value[18]`` stuck at 0 in the compare of the imaginary part's
+       detector, which then flags every negative value of 16 bits
+     - equivalent from the eighth reset cycle. The detector's outputs are
+       stored only for a pivot-row result on lane 1, and no unit issues a
+       pivot-row operation there, so lane 1 never returns one (proof
+       ``saturate_lane_tags``, on the whole partition). Wherever lane 1
+       returns none, the engine with the drawn detector gives the design's
+       outputs and next state in every state (proof ``saturate_engine``)
    * - partition, ``eq_substitution`` line 133, ``band_read``
      - bit 1 of the back limit 257 inverted (259)
      - equivalent: the row never passes 257 while going back (proof
@@ -301,12 +314,28 @@ releases and their answers:
        sums pass 16 bits while ``z`` stays clear of saturation. The
        sign-off's draw in eq_top 19 caught it with this run.
 
-``make mutant-proofs`` runs the six proofs (``tests/proofs``) with
+``make mutant-proofs`` runs the nine proofs (``tests/proofs``) with
 SymbiYosys on the RTL as it stands. Each checker asserts that the original
-and the mutated expression agree wherever the mutant could act, and each
-proof must fail once the checker is given a real difference. The clock
-gates are modelled as always open there, because no register that the
-properties read is on a gated clock, and the memories return free data.
+and the mutated expression agree wherever the mutant could act, or runs the
+design and the mutant side by side, and each proof must fail once the
+checker is given a real difference. The clock gates are modelled as always
+open there, because no register that the properties read is on a gated
+clock, and the memories return free data.
+
+The ring node and saturation proofs build the mutant from the RTL by the
+draw's edit, as the Cholesky proofs do. ``ring_node_access`` is a
+k-induction of both nodes on the same ring input from the same state, with
+``byte_index`` at 0 and each copy's ``access_write`` free.
+``saturate_engine`` takes the engine and a copy with the drawn detector on
+lane 1's imaginary part, both with lane 1's pivot-row results masked, and
+turns every register into an input that both share and every next state
+into an output, so that one step covers every state. The reciprocal square
+root's table is turned back from a ROM into logic first, since a ROM would
+be free state of its own in each copy. ``saturate_lane_tags`` shows on the
+partition that the mask never acts, counting the lanes empty after 8 reset
+cycles as ``lane_tags`` does. The run record on the ring node and lane 1
+saturation survivors gives the failing demonstrations and the other
+readings of the ring node draw, which fail the proof and the ``ring`` run.
 
 The two Cholesky proofs build the mutant from the RTL by the draw's edit, in
 a renamed copy of the module, and run it beside the design on the same
@@ -368,6 +397,21 @@ before this change passed on the same copy. On the routed netlists of
 revision B (run eq_top 25) the TAP bench read IDCODE 0x2EA07001, the MBIST
 bench found the sample port open 18 cycles after the write and passed both
 runs, and the x-check benches passed.
+
+``make mbist-address-mutant`` answers the top draw's ``address_delay[6]``
+survivor with the same MBIST bench. It plants the stuck bit at address 37,
+whose bit 6 is 0, and runs the bench with a fixed wait on the top's RTL
+around the routed partition netlist, once on ``rtl/`` and once on a copy in
+which bit 6 of the first stage reads 1. It fails unless the design reports
+memory 6 alone at address 37 and the mutant's run fails with address 101.
+The routed top cannot take the mutant, which is a change of its RTL.
+``MBIST_MUTANT_VIEW=rtl`` runs the partitions' RTL, as the ``ci-probes`` step
+of CI does, and the sign-off's project checks run the target after
+``mbist-eq_top``. With the partition rebuilt from this RTL (its final DEF
+has the base checksum) the design reported address 37 and the mutant 101,
+and the RTL view gave the same. With the fault at address 90 both reported 90, and
+with the bit held at 0 instead of 1 the target failed, since both copies
+then report 37 (run record *MBIST address mutant*).
 
 ``make chain-description`` runs both scan simulations and then traces the
 chains again into the chain table of *Richterite-EQ production test*,

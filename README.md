@@ -126,8 +126,12 @@ Also not closed:
   outputs and the whole state at row 0 as the design's. Row 255, where it
   needs the band entries beyond column 255 to be zero, and the scaler's first
   phases in row 0 are still argued (`runs/cholesky_lane_valid.rst`,
-  `doc/verification.rst`, Known weaknesses). The partition draw keeps three
-  survivors, proved equivalent.
+  `doc/verification.rst`, Known weaknesses). The top draw's `access_write`
+  and lane 1 `eq_saturate` survivors are proved equivalent, the latter from
+  the eighth reset cycle, and `make mbist-address-mutant` catches its
+  `address_delay[6]` survivor with the MBIST bench
+  (`runs/top_survivor_proofs.rst`, `runs/mbist_address_mutant.rst`). The
+  partition draw keeps three survivors, proved equivalent.
 - The spare for the IDCODE capture is named in the patch file: the nearest
   NAND2 took a via to the capture net's M4 wire, which the patch stage's
   layer check refused (`runs/revision_b.rst`).
@@ -226,6 +230,7 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 | `make layer-rc` | each routing layer's resistance and capacitance per um, the flow's against a fit to the sign-off's extraction (`runs/layer_rc.txt`) |
 | `make boundary-hold`, `make estimate-hold-eq_partition` | hold on the partitions' boundary pins at FF alone, with the views and flat, and the global route's hold estimate against the extraction, from which the hold margins are set (`runs/boundary_hold.txt`, `runs/estimate_hold.txt`) |
 | `make probes`, `make mutant-proofs` | the RTL monitors (pivot loop, tap slots, TAP power-up, list binding) and the proofs of the mutants shown equivalent |
+| `make mbist-address-mutant` | the MBIST bench with a planted fault on the top's RTL around the routed partitions and on a copy with the top draw's `address_delay[6]` mutant, which must report another address (`MBIST_MUTANT_VIEW=rtl` for the partitions' RTL) |
 
 `build/` is not committed. Each stage saves its database and redoes itself
 only when the content of its inputs changes.
