@@ -322,21 +322,6 @@ checker is given a real difference. The clock gates are modelled as always
 open there, because no register that the properties read is on a gated
 clock, and the memories return free data.
 
-The ring node and saturation proofs build the mutant from the RTL by the
-draw's edit, as the Cholesky proofs do. ``ring_node_access`` is a
-k-induction of both nodes on the same ring input from the same state, with
-``byte_index`` at 0 and each copy's ``access_write`` free.
-``saturate_engine`` takes the engine and a copy with the drawn detector on
-lane 1's imaginary part, both with lane 1's pivot-row results masked, and
-turns every register into an input that both share and every next state
-into an output, so that one step covers every state. The reciprocal square
-root's table is turned back from a ROM into logic first, since a ROM would
-be free state of its own in each copy. ``saturate_lane_tags`` shows on the
-partition that the mask never acts, counting the lanes empty after 8 reset
-cycles as ``lane_tags`` does. The run record on the ring node and lane 1
-saturation survivors gives the failing demonstrations and the other
-readings of the ring node draw, which fail the proof and the ``ring`` run.
-
 The two Cholesky proofs build the mutant from the RTL by the draw's edit, in
 a renamed copy of the module, and run it beside the design on the same
 inputs. In ``cholesky_lead_in`` each copy has its own lanes and its own
@@ -347,6 +332,20 @@ cycles to empty the lanes, the start, and the lead-in to row 0. A check of
 the scaler's pipelines later in row 0 had not finished after 25 minutes and
 was left out. The run record on the Cholesky ``lane_valid`` survivor gives
 the failing demonstrations.
+
+The ring node and saturation proofs build their mutants in the same way.
+``ring_node_access`` is a k-induction of both nodes on the same ring input
+from the same state, with ``byte_index`` at 0 and each copy's
+``access_write`` free. ``saturate_engine`` takes the engine and a copy with the drawn detector on
+lane 1's imaginary part, both with lane 1's pivot-row results masked, and
+turns every register into an input that both share and every next state
+into an output, so that one step covers every state. The reciprocal square
+root's table is turned back from a ROM into logic first, since a ROM would
+be free state of its own in each copy. ``saturate_lane_tags`` shows on the
+partition that the mask never acts, counting the lanes empty after 8 reset
+cycles as ``lane_tags`` does. The run record on the ring node and lane 1
+saturation survivors gives the failing demonstrations and the other
+readings of the ring node draw, which fail the proof and the ``ring`` run.
 
 Final-netlist simulations
 -------------------------
@@ -409,9 +408,9 @@ The routed top cannot take the mutant, which is a change of its RTL.
 of CI does, and the sign-off's project checks run the target after
 ``mbist-eq_top``. With the partition rebuilt from this RTL (its final DEF
 has the base checksum) the design reported address 37 and the mutant 101,
-and the RTL view gave the same. With the fault at address 90 both reported 90, and
-with the bit held at 0 instead of 1 the target failed, since both copies
-then report 37 (run record *MBIST address mutant*).
+and the RTL view gave the same. With the fault at address 90 both reported
+90, and with the bit held at 0 instead of 1 the target failed, since both
+copies then report 37 (run record *MBIST address mutant*).
 
 ``make chain-description`` runs both scan simulations and then traces the
 chains again into the chain table of *Richterite-EQ production test*,
