@@ -3,6 +3,12 @@ proc fail {message} {
   exit 1
 }
 
+proc held_scan_input {pin} {
+  if {![regexp {^(.*)/SI$} [get_full_name $pin] -> flop]} { return 0 }
+  set enable [sta::find_pin $flop/SE]
+  expr {$enable ne "NULL" && [sta::pin_sim_logic_value $enable] eq "0"}
+}
+
 source [file join [file dirname [info script]] flat_design.tcl]
 
 # the sign-off's helpers give each register's arrival midway between early and late
@@ -33,10 +39,7 @@ foreach min_max {max min} {
   foreach end $ends {
     if {[$end source_clk] eq "NULL"} continue
     set end_pin [[$end vertex] pin]
-    if {[regexp {^(.*)/SI$} [get_full_name $end_pin] -> flop]} {
-      set enable [sta::find_pin $flop/SE]
-      if {$enable ne "NULL" && [sta::pin_sim_logic_value $enable] eq "0"} continue
-    }
+    if {[held_scan_input $end_pin]} continue
     foreach pin [list $end_pin [$end startpoint]] {
       set name [get_full_name [$pin instance]]
       if {[lindex [split $name /] 0] in $partition_names} continue
@@ -66,6 +69,72 @@ dict for {clock pins} $arrivals {
     puts $line
     puts $summary $line
   }
+}
+close $summary
+
+# memories, with the registers of their clock on their input and output paths
+# The session reads no LEF, so the helpers take a memory's clk pin for a register's and the groups above
+# count the memories. Memories are left out of each other's launching and capturing registers.
+set memories [lsort -index 0 [lmap cell [get_cells -hierarchical -filter is_memory *] { list [get_full_name $cell] $cell }]]
+if {![llength $memories]} { fail "no memory in $top" }
+set memory_names [lmap memory $memories { lindex $memory 0 }]
+set path_limit 1000
+set summary [open $out/memories.txt w]
+foreach memory $memories {
+  lassign $memory name cell
+  set level top
+  if {[lindex [split $name /] 0] in $partition_names} { set level partitions }
+
+  # clock pin arrival, midway between early and late of the rising edge
+  set clock_pins [get_pins -of_objects $cell -filter "is_register_clock == 1"]
+  if {[llength $clock_pins] != 1} { fail "$name has [llength $clock_pins] clock pins, not one" }
+  set clock_pin_name [get_full_name $clock_pins]
+  with_output_to_variable report { report_arrival -digits 6 $clock_pins }
+  set rising [regexp -all -inline {\((\S+) \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report]
+  if {[llength $rising] != 4} { fail "$clock_pin_name has [expr {[llength $rising] / 4}] rising clock arrivals, not one" }
+  lassign $rising -> clock early late
+  set clock_object [lindex [get_clocks $clock] 0]
+  set latency [expr {($early + $late) / 2 - [sta::time_sta_ui [lindex [$clock_object waveform] 0]]}]
+  if {![dict exists $arrivals $clock]} { fail "$clock reaches $clock_pin_name but no register" }
+  set clock_arrivals [dict get $arrivals $clock]
+
+  # launching and capturing registers
+  set data_inputs [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_full_name $pin] eq $clock_pin_name} continue
+    set pin
+  }]
+  set launch {}
+  set capture {}
+  foreach min_max {max min} {
+    set per_input {}
+    foreach end [find_timing_paths -to $data_inputs -path_delay $min_max -group_path_count 1000000 \
+                   -endpoint_path_count $path_limit -unique_paths_to_endpoint] {
+      set input [get_full_name [[$end vertex] pin]]
+      dict incr per_input $input
+      if {[dict get $per_input $input] >= $path_limit} { fail "$input has $path_limit paths or more, so some registers may be missed" }
+      if {[$end source_clk] eq "NULL"} continue
+      set start [get_full_name [[$end startpoint] instance]]
+      if {$start in $memory_names || ![dict exists $clock_pin $start]} continue
+      set pin [dict get $clock_pin $start]
+      if {[dict exists $clock_arrivals $pin]} { dict set launch $pin [dict get $clock_arrivals $pin] }
+    }
+    foreach end [find_timing_paths -from $cell -path_delay $min_max -group_path_count 1000000 -endpoint_path_count 1] {
+      set end_pin [[$end vertex] pin]
+      if {[held_scan_input $end_pin]} continue
+      set finish [get_full_name [$end_pin instance]]
+      if {$finish in $memory_names || ![dict exists $clock_pin $finish]} continue
+      set pin [dict get $clock_pin $finish]
+      if {[dict exists $clock_arrivals $pin]} { dict set capture $pin [dict get $clock_arrivals $pin] }
+    }
+  }
+  if {![dict size $launch]} { fail "no register of $clock launches into $name" }
+  if {![dict size $capture]} { fail "no register of $clock captures from $name" }
+
+  set line [format "%-13s %-3s %-9s %-11s %-52s %8.1f %6d %8.1f %6d %8.1f" $mode $corner $clock $level $name $latency \
+    [dict size $launch] [expr {[tcl::mathop::+ {*}[dict values $launch]] / [dict size $launch]}] \
+    [dict size $capture] [expr {[tcl::mathop::+ {*}[dict values $capture]] / [dict size $capture]}]]
+  puts $line
+  puts $summary $line
 }
 close $summary
 exit 0

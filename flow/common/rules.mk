@@ -40,11 +40,14 @@ flat-timing-%:
 	  $(FLAT_TIMER) -no_splash -threads $(FLAT_THREADS) -exit flow/common/flat_timing.tcl > $(FLAT)/$(flat_mode)/$(flat_corner).log 2>&1 \
 	  || { grep '^flat timing: ' $(FLAT)/$(flat_mode)/$(flat_corner).log | tail -1; exit 1; }
 
-# clock arrival at the top's registers, the partitions' and those on port paths, flat, in every mode and corner
+# clock arrival at the top's registers, the partitions' and those on port paths, and at each memory
+# beside its launching and capturing registers, flat, in every mode and corner
 CLOCKS := $(BUILD)/clocks
 CLOCK_TABLE ?= runs/clock_insertion.txt
 CLOCK_INCLUDE ?= doc/integration_clocks.inc
 CLOCK_GROUPS ?= clk:top,partitions,ports ring_clk:top,ports jtag_tck:top,ports
+CLOCK_MEMORIES ?= partitions:16 top:4
+CLOCK_MEMORY_MODE ?= func
 
 clock-insertion:
 	@$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(addprefix clock-insertion-,$(FLAT_RUNS))
@@ -59,7 +62,8 @@ clock-insertion-%:
 
 clock-table:
 	$(PYTHON) flow/common/clock_table.py --measurements $(CLOCKS) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
-	  --expect $(CLOCK_GROUPS) --run '$(LAYOUT_RUN)' --target clock-insertion --table $(CLOCK_TABLE) --include $(CLOCK_INCLUDE)
+	  --expect $(CLOCK_GROUPS) --memories $(CLOCK_MEMORIES) --memory-mode $(CLOCK_MEMORY_MODE) \
+	  --run '$(LAYOUT_RUN)' --target clock-insertion --table $(CLOCK_TABLE) --include $(CLOCK_INCLUDE)
 
 # ports of the top from its final DEF, for the integration notes
 PIN_TABLE_DEF ?= $(BUILD)/signoff/eq_top/layout/final.def
