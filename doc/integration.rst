@@ -161,6 +161,17 @@ by a maximum delay are no port paths, and neither is a path into a scan input
 first flip-flop of 17 chains, which only ``scan_in`` reaches. The skew is
 the spread between the earliest and the latest port register.
 
+Every memory is clocked through its own clock gate and buffer, so the
+second table gives the arrival at each memory's ``clk`` pin in func,
+measured in the same way. Beside it stands the memory's offset from the mean
+arrival of the registers of its clock that launch into its inputs, and from
+those that capture from its outputs. A positive offset means that the memory
+is clocked later than those registers. ``runs/clock_insertion.txt`` gives the
+same figures in every mode and corner. Note that the flat timing links the
+design from Liberty alone, which cannot tell a memory's ``clk`` pin from a
+register's, so the counts of the top's and the partitions' registers include
+the 4 and 16 memories.
+
 .. include:: integration_clocks.inc
 
 The block's port budgets count from the mean arrival at the top's own

@@ -223,7 +223,7 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 | `make patch-table`, `make picture-revision-b-eq_top` | the patch's spare cells, nets and wire by layer from the final DEF against the base's, for the integration notes, and pictures of the changed nets |
 | `make bench-rtl BENCH_RUN=... BENCH_RTL_DIR=...` | one bench run in the simulator on this RTL or on another release's RTL folder |
 | `make flat-timing` | both levels timed flat in every mode and corner |
-| `make clock-insertion` | clock arrival at the top's, the partitions' and the port registers, flat, in every mode and corner (`runs/clock_insertion.txt`) |
+| `make clock-insertion` | clock arrival at the top's, the partitions' and the port registers, and at each memory beside the registers that launch into it and capture from it, flat, in every mode and corner (`runs/clock_insertion.txt`) |
 | `make targets` | the specification's layout targets that the sign-off leaves out, with the spare cells' area apart |
 | `make pin-table`, `make power-table`, `make spare-table` | the top's ports from its final DEF, both levels' workload power and static drop from the sign-off reports, and both levels' spare cells from their final DEFs, as tables for the integration notes |
 | `make unit-counts` | every unit of the partition synthesized alone, and its flip-flops and cells by unit (`runs/unit_counts.txt`) |
