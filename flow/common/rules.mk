@@ -6,7 +6,7 @@ kit_libs = $(foreach vt,$(1), \
   $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
   $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
 
-.PHONY: flat-timing targets clock-insertion clock-table pin-table power-table spare-table
+.PHONY: flat-timing targets clock-insertion clock-table pin-table power-table power-breakdown spare-table
 
 # flat timing of both levels, one session for each mode and corner
 # a sign-off run leaves OUT/layout/final.v and OUT/parasitics/CORNER.spef, where CORNER stands for the corner's name
@@ -78,6 +78,25 @@ POWER_INCLUDE ?= doc/integration_power.inc
 
 power-table:
 	$(PYTHON) flow/common/power_table.py $(POWER_REPORTS) --run '$(LAYOUT_RUN)' --target power-table --output $(POWER_INCLUDE)
+
+# workload power of both levels by unit, memory and class, and their register banks, from the sign-off reports;
+# POWER_SIGNOFF can name another run's sign-off folder, with POWER_RUN its label
+POWER_SIGNOFF ?= $(BUILD)/signoff
+POWER_RUN ?= $(LAYOUT_RUN)
+POWER_BREAKDOWN ?= runs/power_$(word 1,$(POWER_RUN))_$(word 2,$(POWER_RUN)).txt
+POWER_CORNER ?= TT
+# the clock pins' Liberty energy is read at this slew; at 20 ps it gives the partition's registers whose only
+# activity is the clock within 1% of the sign-off's own power
+POWER_CLOCK_SLEW_PS ?= 20
+
+power-breakdown:
+	@test -n '$(POWER_RUN)' || { echo "power breakdown: no run label, in POWER_RUN or $(BUILD)/run"; exit 1; }
+	$(PYTHON) flow/common/power_breakdown.py \
+	  --level eq_partition $(POWER_SIGNOFF)/eq_partition signoff/eq_partition.limits.toml \
+	  --level eq_top $(POWER_SIGNOFF)/eq_top signoff/eq_top.limits.toml \
+	  --liberty $(call kit_libs,L R SL,$(POWER_CORNER)) \
+	  --macro-liberty $(foreach m,$(PARTITION_MACROS) $(TOP_MEMORY),$(ASAP7_LIBS)/$(m).lib) \
+	  --clock-slew-ps $(POWER_CLOCK_SLEW_PS) --run '$(POWER_RUN)' --target power-breakdown --output $(POWER_BREAKDOWN)
 
 # spare cells of both levels from their final DEFs, for the integration notes
 SPARE_PARTITION_DEF ?= $(BUILD)/signoff/eq_partition/layout/final.def
