@@ -880,7 +880,7 @@ class Level:
             for net, function, inputs in grown:
                 logic[net] = (function, inputs)
             seen |= added
-            frontier = list(added)
+            frontier = sorted(added)
         return logic, sorted(leaves)
 
     def hold_conditions(self, instance, limit=16):
@@ -924,7 +924,7 @@ class Level:
             loaded = evaluate(next_state, {pin: value(self.pin_nets[(instance, pin)]) for pin in pins}, full)
             return loaded == state
 
-        nets = [net for net in leaves + [net for net, entry in logic.items() if entry[0] != "const"] if net != own[0]]
+        nets = sorted({net for net in leaves} | {net for net, entry in logic.items() if entry[0] != "const"} - {own[0]})
         found = [((net, level),) for net in nets for level in (0, 1) if holds({net: full if level else 0})]
         if found:
             return found
