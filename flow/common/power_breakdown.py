@@ -967,27 +967,36 @@ class Level:
             enabled = sum(1 for member in members if ENABLE_SUFFIX.search(member))
             conditions = {member: self.hold_conditions(member) for member in members}
             feedback = sum(1 for found in conditions.values() if found)
-            groups = self.enable_groups(conditions)
+            share = dict(zip(members, changes))
+
+            def saving_of(condition, grouped):
+                """Clock-pin power that a clock gate on the condition would save on these registers."""
+                if not grouped:
+                    return -gate_power_w
+                hold = self.hold_share(condition)
+                power = sum(self.pin_power.get(member, 0.0) for member in grouped)
+                # registers behind a clock gate of the RTL see only the cycles that it lets through
+                behind = {member_gate[member] for member in grouped}
+                if behind == {None}:
+                    return power * hold - gate_power_w
+                if None in behind or len(behind) > 1:
+                    return -gate_power_w
+                passed = self.gate_duty(next(iter(behind)))
+                return power * (1 - (1 - hold) / passed) - gate_power_w if passed > 1 - hold else -gate_power_w
+
+            groups = self.enable_groups(conditions, saving_of)
             saving = 0.0
             for condition, grouped in groups.items():
                 if condition is None:
                     continue
                 hold = self.hold_share(condition)
-                power = sum(self.pin_power.get(member, 0.0) for member in grouped)
-                most = max(changes[members.index(member)] for member in grouped)
+                most = max(share[member] for member in grouped)
                 # a register changes only while its enable is asserted; the margin covers duties that are not
                 # whole cycles
                 if 1 - hold < most - 0.005:
                     raise InputError(f"{self.name}: bank {name} changes in {most:.1%} of cycles, "
                                      f"more than its enable {describe(condition)} is asserted ({1 - hold:.1%})")
-                # registers behind a clock gate of the RTL see only the cycles that it lets through
-                behind = {member_gate[member] for member in grouped}
-                if behind == {None}:
-                    saving += max(power * hold - gate_power_w, 0.0)
-                elif None not in behind and len(behind) == 1:
-                    passed = self.gate_duty(behind.pop())
-                    if passed > 1 - hold:
-                        saving += max(power * (1 - (1 - hold) / passed) - gate_power_w, 0.0)
+                saving += max(saving_of(condition, grouped), 0.0)
             result.append({"name": name, "members": members, "clock_power": clock_power,
                            "change_low": max(changes), "change_high": min(1.0, sum(changes)),
                            "clocks": sorted(clocks), "gates": gates, "enabled": enabled, "feedback": feedback,
@@ -1005,17 +1014,24 @@ class Level:
                   ((self.net_activity(net)[1], level) for net, level in condition)]
         return max(0.0, sum(shares) - (len(shares) - 1))
 
-    def enable_groups(self, conditions):
-        """Registers of a bank by their most frequent hold condition, among those that hold the longest."""
-        counts = Counter(condition for found in conditions.values() if found for condition in set(found))
-        groups = defaultdict(list)
+    def enable_groups(self, conditions, saving_of):
+        """Registers of a bank by hold condition, taking first the condition that would save the most."""
+        covers = defaultdict(set)
         for member, found in conditions.items():
-            if not found:
-                groups[None].append(member)
-                continue
-            best = max(set(found), key=lambda condition: (round(self.hold_share(condition), 4), counts[condition], condition))
-            groups[best].append(member)
-        return dict(groups)
+            for condition in found or []:
+                covers[condition].add(member)
+        left = {member for member, found in conditions.items() if found}
+        groups = {}
+        while left:
+            best = max(covers, key=lambda condition: (saving_of(condition, covers[condition] & left),
+                                                      len(covers[condition] & left), condition))
+            groups[best] = sorted(covers.pop(best) & left)
+            left -= set(groups[best])
+            covers = {condition: covered for condition, covered in covers.items() if covered & left}
+        unheld = [member for member, found in conditions.items() if not found]
+        if unheld:
+            groups[None] = unheld
+        return groups
 
 
 def describe(condition):
@@ -1327,8 +1343,8 @@ def bank_section(level, args):
     lines += paragraph(
         "enable: registers that synthesis named as enable flip-flops ($_DFFE_, $_SDFFE_). hold: registers for which "
         "the netlist has a net, or a pair of nets, at whose value the cell functions in front of D load the register's "
-        "own output, with the mode's case analysis applied. enables: distinct such hold conditions, one clock gate "
-        "each. duty: the share of cycles outside the hold condition, from the activity file's duty of the net (for a "
+        "own output, with the mode's case analysis applied. enables: the hold conditions that the registers are "
+        "grouped by, one clock gate each, the condition that saves the most taken first. duty: the share of cycles outside the hold condition, from the activity file's duty of the net (for a "
         "pair, marked <=, the most that the two duties allow). Q changes: the share of cycles in which a register of "
         "the bank changes, at least that of its busiest register and at most the sum over all, from the toggle rates "
         "of the outputs against the clock's cycles. A register changes only outside its hold condition, and the "
