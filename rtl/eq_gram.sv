@@ -382,10 +382,17 @@ module eq_gram (
   end
 
   // sample of the next slot
-  always_ff @(posedge clk) begin
-    if (slot_end) begin
-      sample_value <= next_sample_exists ? bank_rdata : 32'd0;
-    end
+  logic sample_clk;
+
+  eq_clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (slot_end),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  always_ff @(posedge sample_clk) begin
+    sample_value <= next_sample_exists ? bank_rdata : 32'd0;
   end
 
 endmodule

@@ -1,6 +1,7 @@
 module eq_output_stage (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        start,
   input  logic [2:0]  scale_gain,
   output logic        idle,
@@ -74,10 +75,17 @@ module eq_output_stage (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_pending) begin
-      word <= bank_rdata;
-    end
+  logic word_clk;
+
+  eq_clock_gate u_word_gate (
+    .clk         (clk),
+    .enable      (read_pending),
+    .test_enable (scan_en),
+    .gated_clk   (word_clk)
+  );
+
+  always_ff @(posedge word_clk) begin
+    word <= bank_rdata;
   end
 
   // output scale 2^(2 - max(sg, 0))

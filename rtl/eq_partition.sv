@@ -648,6 +648,7 @@ module eq_partition (
   eq_output_stage u_output_stage (
     .clk          (clk),
     .rst_n        (reset_n),
+    .scan_en      (scan_en),
     .start        (output_start),
     .scale_gain   (bank_scale_gain[output_bank]),
     .idle         (output_idle),

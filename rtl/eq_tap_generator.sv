@@ -296,10 +296,22 @@ module eq_tap_generator (
     end
   end
 
-  always_ff @(posedge gated_clk) begin
-    if (slot_end) begin
-      taps <= taps_next;
-    end
+  // the taps change once a slot, at its end
+  logic taps_load;
+
+  assign taps_load = enable & slot_end;
+
+  logic taps_clk;
+
+  eq_clock_gate u_taps_gate (
+    .clk         (clk),
+    .enable      (taps_load),
+    .test_enable (scan_en),
+    .gated_clk   (taps_clk)
+  );
+
+  always_ff @(posedge taps_clk) begin
+    taps <= taps_next;
   end
 
   always_ff @(posedge clk) begin
