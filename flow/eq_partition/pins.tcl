@@ -26,3 +26,8 @@ set gap 2
 set_io_pin_constraint -pin_names $inputs -region bottom:0-[expr {$middle - $gap}]
 set_io_pin_constraint -pin_names $outputs -region bottom:[expr {$middle + $gap}]-$width
 set_io_pin_constraint -pin_names clk -region bottom:[expr {$middle - $gap / 2.0}]-[expr {$middle + $gap / 2.0}]
+
+# release 1.2's pins, which the hand-off keeps
+if {[info exists ::env(PIN_REFERENCE)]} {
+  source [file join [file dirname [info script]] .. common fixed_pins.tcl]
+}

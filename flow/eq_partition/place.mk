@@ -4,6 +4,9 @@ export PLACE_DENSITY = 0.62
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(FLOW_DIR)/scan_chains.tcl
 export PRE_IO_PLACEMENT_TCL          = $(FLOW_DIR)/pins.tcl
 
+# the pins of release 1.2's hand-off LEF, which integration has built on
+export PIN_REFERENCE = $(abspath $(FLOW_DIR)/../common/handoff_lef_1.2/eq_partition.txt)
+
 # spare cells for metal-only changes, after the chains are stitched so that they stay out of them
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/../common/spare_cells.tcl
 export SPARE_PITCH = 30

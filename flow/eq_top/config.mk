@@ -55,6 +55,8 @@ export IO_PLACER_H = M4 M6
 export IO_PLACER_V = M5
 export PLACE_PINS_ARGS = -min_distance 1 -min_distance_in_tracks
 export PRE_IO_PLACEMENT_TCL = $(TOP_FLOW_DIR)/south_pins.tcl
+# the pins of release 1.2's hand-off LEF, which integration has built on
+export PIN_REFERENCE = $(abspath $(TOP_FLOW_DIR)/../common/handoff_lef_1.2/eq_top.txt)
 
 # power grid
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl

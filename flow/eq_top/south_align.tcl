@@ -1,11 +1,6 @@
-source [file join [file dirname [info script]] south_tracks.tcl]
-
-# each south port under the cell that it meets in the central channel
+# each south port's cell under its port in the central channel
 # Placement and repair move those cells a little, and a port beside its cell needs a step east or west at one
-# end of its M7 run: over the partition no layer runs that way, and in the channel the tracks are scarce. The
-# pin takes a free track in the middle of the cell's global-route column, since one track over the column's
-# edge still needs the step and pin placement can move a pin by a track. Where a strap covers that column,
-# the cell moves to the nearest free track instead.
+# end of its M7 run: over the partition no layer runs that way, and in the channel the tracks are scarce.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -24,49 +19,32 @@ proc south_ports {block die} {
   return [lsort -integer -index 1 $ports]
 }
 
-proc clock_spans {block} {
-  set spans {}
-  foreach name {clk ring_clk jtag_tck} {
-    set box [[$block findBTerm $name] getBBox]
-    lappend spans [list [expr {[$box xMin] - 112}] [expr {[$box xMax] + 112}]]
-  }
-  return $spans
-}
-
-# cells under a strap, in up to three rounds since legalizing can move a cell back
+# The ports stand where release 1.2's hand-off has them, on tracks that the grid leaves free, so each cell
+# moves under its port's column instead, in up to three rounds since legalizing can move a cell back.
 for {set round 0} {$round < 3} {incr round} {
-  set taken [concat [grid_spans $block $die] [clock_spans $block]]
   set moved 0
   foreach port [south_ports $block $die] {
     lassign $port name x inst
-    set middle [expr {(floor(double($x) / $column) + 0.5) * $column}]
-    set track [free_track $middle $taken 64 16]
-    if {abs($track - $middle) <= $column / 2 - 128} continue
-    set target [expr {(floor(double($track) / $column) + 0.5) * $column}]
+    set box [[$block findBTerm $name] getBBox]
+    set pin [expr {([$box xMin] + [$box xMax]) / 2}]
+    if {floor(double($x) / $column) == floor(double($pin) / $column)} continue
+    set target [expr {(floor(double($pin) / $column) + 0.5) * $column}]
     lassign [$inst getLocation] cell_x cell_y
     $inst setLocation [expr {round($cell_x + $target - $x)}] $cell_y
-    lappend taken [list [expr {$track - 128}] [expr {$track + 128}]]
     incr moved
   }
-  puts "pins: round $round, $moved cells moved off straps"
+  puts "pins: round $round, $moved cells moved under their ports"
   if {!$moved} break
   detailed_placement
 }
 
-# pins under their cells
-set taken [concat [grid_spans $block $die] [clock_spans $block]]
-set shift 0
 set outside {}
 set ports [south_ports $block $die]
 foreach port $ports {
   lassign $port name x
   set box [[$block findBTerm $name] getBBox]
-  set middle [expr {(floor(double($x) / $column) + 0.5) * $column}]
-  set track [free_track $middle $taken 64 16]
-  if {abs($track - $middle) > $column / 2 - 128} { lappend outside $name }
-  set shift [expr {max($shift, abs($track - ([$box xMin] + [$box xMax]) / 2))}]
-  lappend taken [place_south $name $track $dbu]
+  set pin [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {floor(double($x) / $column) != floor(double($pin) / $column)} { lappend outside $name }
 }
-puts [format "pins: %d south ports under their cells, moved by %.2f um at most" [llength $ports] \
-  [expr {$shift / double($dbu)}]]
-if {[llength $outside]} { puts "pins: no free track in the cell's column for $outside" }
+puts "pins: [expr {[llength $ports] - [llength $outside]}] of [llength $ports] south ports over their cells' columns"
+if {[llength $outside]} { puts "pins: not in their port's column: $outside" }

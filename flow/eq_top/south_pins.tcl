@@ -46,3 +46,8 @@ foreach group $groups {
   puts [format "pins: %d south ports from x = %.1f to %.1f um, %.2f um apart" [llength $ports] $left $right $step]
 }
 puts "pins: $placed south ports on M7"
+
+# release 1.2's pins, which the hand-off keeps
+if {[info exists ::env(PIN_REFERENCE)]} {
+  source [file join [file dirname [info script]] .. common fixed_pins.tcl]
+}
