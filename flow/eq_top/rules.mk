@@ -41,7 +41,8 @@ TOP_SYNTH_ENV := \
   SYNTH_SDC=constraints/eq_top/flow.sdc
 
 .PHONY: synth-eq_top floorplan-eq_top place-eq_top cts-eq_top grt-eq_top route-eq_top \
-  finish-eq_top views-eq_top early-eq_top picture-eq_top check-floorplan-eq_top report-eq_top bumps-eq_top check-bumps-eq_top
+  finish-eq_top views-eq_top early-eq_top picture-eq_top congestion-map-eq_top check-floorplan-eq_top report-eq_top bumps-eq_top \
+  check-bumps-eq_top
 
 # synthesis, with the partitions as macros by their slow view
 $(TOP_STAMPS)/synth: $(TOP_RTL) constraints/eq_top/flow.sdc constraints/eq_top/eq_top.sdc \
@@ -198,6 +199,12 @@ picture-eq_top:
 	env QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(abspath $(TOP_RESULTS))/$(or $(STAGE),6_final).def \
 	  LAYOUT_LEFS='$(TOP_LEFS)' PICTURE=$(abspath runs)/eq_top_$(or $(STAGE),6_final).png \
 	  $(OPENROAD) -no_splash -exit $(PARTITION_FLOW)/picture.tcl
+
+# the global router's use and capacity by layer in the columns around x = X um, over the rows from Y0 to Y1 um,
+# and every cell over capacity, from a saved stage
+congestion-map-eq_top:
+	env MAP_DB=$(abspath $(TOP_RESULTS))/$(or $(STAGE),5_1_grt).odb MAP_X=$(X) MAP_Y0=$(Y0) MAP_Y1=$(Y1) \
+	  MAP_COLUMNS=$(or $(COLUMNS),3) $(router) $(TOP_FLOW)/congestion_map.tcl
 
 # timing, thresholds and hold buffers of a saved stage
 report-eq_top:
