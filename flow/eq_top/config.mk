@@ -104,5 +104,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/south_align.tcl
 export TOP_ROUTE_CELL = 0.57
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PRE_FILLCELL_TCL = $(TOP_FLOW_DIR)/fill.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_FLOW_DIR)/layer_rc.tcl
 export SKIP_REPORT_METRICS = 1

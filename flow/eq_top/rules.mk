@@ -88,7 +88,7 @@ floorplan-eq_top: $(TOP_RESULTS)/2_floorplan.odb
 # placement: chains stitched after the first global placement, spare cells after the second
 $(TOP_STAMPS)/place: $(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/scan_stitch.tcl \
   $(TOP_FLOW)/south_pins.tcl $(TOP_FLOW)/south_tracks.tcl $(TOP_FLOW)/south_buffers.tcl $(TOP_FLOW)/global_place.tcl \
-  flow/common/spare_cells.tcl flow/common/fixed_pins.tcl flow/common/handoff_lef_1.2/eq_top.txt FORCE
+  $(TOP_FLOW)/strap_keepout.tcl flow/common/spare_cells.tcl flow/common/fixed_pins.tcl flow/common/handoff_lef_1.2/eq_top.txt FORCE
 	$(call stamp,$^,$(TOP_THREADS))
 
 $(TOP_RESULTS)/3_place.odb: $(TOP_STAMPS)/place
@@ -119,7 +119,7 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
 grt-eq_top: $(TOP_RESULTS)/5_1_grt.odb
 
 # detailed route and fill
-$(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/config.mk FORCE
+$(TOP_STAMPS)/route: $(TOP_RESULTS)/5_1_grt.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/fill.tcl FORCE
 	$(call stamp,$^,$(TOP_THREADS))
 
 $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
