@@ -1,4 +1,5 @@
 # every signal pin where the reference listing has it, and FIRM, so that pin placement keeps it
+# The shapes are drawn as listed, since a pin placed by its centre moves by a unit where its width is odd.
 proc fixed_pins_fail {message} {
   utl::error FLW 3 "fixed pins: $message"
 }
@@ -24,10 +25,12 @@ foreach bterm [$block getBTerms] {
   if {[$bterm getSigType] in {POWER GROUND}} continue
   if {![dict exists $reference $name]} { fixed_pins_fail "$name is not in $::env(PIN_REFERENCE)" }
   lassign [dict get $reference $name] layer x1 y1 x2 y2
-  place_pin -pin_name $name -layer $layer -location [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]] \
-    -pin_size [list [expr {$x2 - $x1}] [expr {$y2 - $y1}]]
-  set box [$bterm getBBox]
   set want [lmap value [list $x1 $y1 $x2 $y2] { expr {round($value * $dbu)} }]
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] {*}$want
+  $bpin setPlacementStatus FIRM
+  set box [$bterm getBBox]
   if {[list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] ne $want} {
     fixed_pins_fail "$name lies at [$box xMin] [$box yMin] [$box xMax] [$box yMax], not at $want"
   }
