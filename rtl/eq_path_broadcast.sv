@@ -1,7 +1,6 @@
 module eq_path_broadcast (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_enable,
   input  logic             accept_enable,
   input  logic [63:0]      s_axis_path_tdata,
   input  logic             s_axis_path_tvalid,
@@ -84,21 +83,14 @@ module eq_path_broadcast (
     end
   end
 
-  logic input_clk;
-
-  eq_clock_gate u_input_gate (
-    .clk         (clk),
-    .enable      (accept),
-    .test_enable (test_enable),
-    .gated_clk   (input_clk)
-  );
-
-  always_ff @(posedge input_clk) begin
-    input_data <= s_axis_path_tdata;
-    input_last <= s_axis_path_tlast;
-    input_first <= ~in_progress;
-    input_end <= port_end;
-    input_index <= port_beat;
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      input_data <= s_axis_path_tdata;
+      input_last <= s_axis_path_tlast;
+      input_first <= ~in_progress;
+      input_end <= port_end;
+      input_index <= port_beat;
+    end
   end
 
   // one stage near each partition
@@ -110,19 +102,12 @@ module eq_path_broadcast (
     end
   end
 
-  for (genvar k = 0; k < 4; k++) begin : g_stage
-    logic stage_clk;
-
-    eq_clock_gate u_stage_gate (
-      .clk         (clk),
-      .enable      (input_valid),
-      .test_enable (test_enable),
-      .gated_clk   (stage_clk)
-    );
-
-    always_ff @(posedge stage_clk) begin
-      path_data[k] <= input_data;
-      path_last[k] <= input_last;
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      if (input_valid) begin
+        path_data[k] <= input_data;
+        path_last[k] <= input_last;
+      end
     end
   end
 

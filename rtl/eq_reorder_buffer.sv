@@ -96,20 +96,10 @@ module eq_reorder_buffer (
       end
     end
 
-    logic even_load;
-    logic even_clk;
-
-    assign even_load = sym_valid_q[k] & ~symbol_index[k][0];
-
-    eq_clock_gate u_even_gate (
-      .clk         (clk),
-      .enable      (even_load),
-      .test_enable (test_enable),
-      .gated_clk   (even_clk)
-    );
-
-    always_ff @(posedge even_clk) begin
-      even_symbol[k] <= sym_data_q[k];
+    always_ff @(posedge clk) begin
+      if (sym_valid_q[k] & ~symbol_index[k][0]) begin
+        even_symbol[k] <= sym_data_q[k];
+      end
     end
 
     // subblock complete in one half, until its last word is read
@@ -141,22 +131,10 @@ module eq_reorder_buffer (
     always_ff @(posedge clk) begin
       if (write_now[k]) begin
         port_addr[k] <= {write_half[k], symbol_index[k][7:1]};
+        port_wdata[k] <= {sym_data_q[k], even_symbol[k]};
       end else if (issue & (read_memory == k[1:0])) begin
         port_addr[k] <= {read_half, read_word[6:0]};
       end
-    end
-
-    logic write_clk;
-
-    eq_clock_gate u_write_gate (
-      .clk         (clk),
-      .enable      (write_now[k]),
-      .test_enable (test_enable),
-      .gated_clk   (write_clk)
-    );
-
-    always_ff @(posedge write_clk) begin
-      port_wdata[k] <= {sym_data_q[k], even_symbol[k]};
     end
 
     eq_sram_256x64 u_sram (
@@ -225,22 +203,10 @@ module eq_reorder_buffer (
     return_last <= request_last;
   end
 
-  for (genvar e = 0; e < 4; e++) begin : g_entry
-    logic entry_load;
-    logic entry_clk;
-
-    assign entry_load = return_valid & (fill_pointer[1:0] == 2'(e));
-
-    eq_clock_gate u_entry_gate (
-      .clk         (clk),
-      .enable      (entry_load),
-      .test_enable (test_enable),
-      .gated_clk   (entry_clk)
-    );
-
-    always_ff @(posedge entry_clk) begin
-      fifo_data[e] <= port_rdata[return_memory];
-      fifo_last[e] <= return_last;
+  always_ff @(posedge clk) begin
+    if (return_valid) begin
+      fifo_data[fill_pointer[1:0]] <= port_rdata[return_memory];
+      fifo_last[fill_pointer[1:0]] <= return_last;
     end
   end
 

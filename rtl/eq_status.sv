@@ -1,7 +1,6 @@
 module eq_status (
   input  logic             clk,
   input  logic             rst_n,
-  input  logic             test_enable,
   input  logic             frame_sent,
   input  logic             framing_error,
   input  logic             list_missing,
@@ -72,18 +71,11 @@ module eq_status (
   // it is their register at this end and lines up with their clear
   // no reset here: the ring side may be sampling these when a core reset
   // arrives, and only a snapshot loads them
-  logic snapshot_clk;
-
-  eq_clock_gate u_snapshot_gate (
-    .clk         (clk),
-    .enable      (snapshot),
-    .test_enable (test_enable),
-    .gated_clk   (snapshot_clk)
-  );
-
-  always_ff @(posedge snapshot_clk) begin
-    snapshot_data <= {stat_clamps, lists_malformed, lists_replaced, lists_missing, framing_errors, frames,
-                      3'd0, mbist_select, stat_saturated};
+  always_ff @(posedge clk) begin
+    if (snapshot) begin
+      snapshot_data <= {stat_clamps, lists_malformed, lists_replaced, lists_missing, framing_errors, frames,
+                        3'd0, mbist_select, stat_saturated};
+    end
   end
 
 endmodule

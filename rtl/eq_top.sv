@@ -138,7 +138,6 @@ module eq_top #(
   eq_path_broadcast u_broadcast (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
-    .test_enable           (scan_en),
     .accept_enable         (accept_enable),
     .s_axis_path_tdata     (s_axis_path_tdata),
     .s_axis_path_tvalid    (s_axis_path_tvalid),
@@ -360,7 +359,6 @@ module eq_top #(
   eq_status u_status (
     .clk             (clk),
     .rst_n           (core_rst_n),
-    .test_enable     (scan_en),
     .frame_sent      (frame_sent),
     .framing_error   (framing_error),
     .list_missing    (list_missing),
