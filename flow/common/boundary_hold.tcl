@@ -8,6 +8,22 @@ proc slack_ps {paths} {
   format %.2f [expr {[[lindex $paths 0] slack] * 1e12}]
 }
 
+# delay of the top's own hold buffers on a flat path ahead of the partition's pin
+proc top_hold_ps {paths instance} {
+  if {![llength $paths]} { return 0.00 }
+  set delay 0.0
+  set previous ""
+  foreach point [[lindex $paths 0] points] {
+    set name [get_full_name [$point pin]]
+    if {[string match $instance/* $name]} break
+    if {[regexp {^hold[0-9]+/Y$} $name] && $previous ne ""} {
+      set delay [expr {$delay + [$point arrival] - $previous}]
+    }
+    set previous [$point arrival]
+  }
+  format %.2f [expr {$delay * 1e12}]
+}
+
 set view $::env(BOUNDARY_VIEW)
 set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
@@ -43,10 +59,10 @@ set rows {}
 if {$view eq "partition"} {
   foreach port [all_inputs -no_clocks] {
     if {[llength [get_property $port clocks]]} continue
-    lappend rows [list - [get_full_name $port] in [slack_ps [find_timing_paths -path_delay min -from $port]]]
+    lappend rows [list - [get_full_name $port] in [slack_ps [find_timing_paths -path_delay min -from $port]] 0.00]
   }
   foreach port [all_outputs] {
-    lappend rows [list - [get_full_name $port] out [slack_ps [find_timing_paths -path_delay min -to $port]]]
+    lappend rows [list - [get_full_name $port] out [slack_ps [find_timing_paths -path_delay min -to $port]] 0.00]
   }
 } else {
   set partitions [get_cells -filter "ref_name == $::env(FLAT_PARTITION)" *]
@@ -63,7 +79,9 @@ if {$view eq "partition"} {
       }
       if {[llength [get_property [lindex $through 0] clocks]]} continue
       set paths [find_timing_paths -path_delay min -through $through]
-      lappend rows [list $instance $name [expr {$direction eq "input" ? "in" : "out"}] [slack_ps $paths]]
+      set top_hold 0.00
+      if {$view eq "flat" && $direction eq "input"} { set top_hold [top_hold_ps $paths $instance] }
+      lappend rows [list $instance $name [expr {$direction eq "input" ? "in" : "out"}] [slack_ps $paths] $top_hold]
     }
   }
 }

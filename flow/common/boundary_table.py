@@ -1,5 +1,6 @@
 import argparse
 import csv
+import re
 import sys
 from pathlib import Path
 
@@ -23,10 +24,10 @@ def load(view, mode):
         fail(f"missing {path}")
     slacks = {}
     for row in csv.reader(path.open(), delimiter="\t"):
-        if len(row) != 4:
+        if len(row) != 5:
             fail(f"unparsed line in {path}: {row}")
-        instance, pin, direction, slack = row
-        slacks[(instance, pin)] = (direction, None if slack == "none" else float(slack))
+        instance, pin, direction, slack, top_hold = row
+        slacks[(instance, pin)] = (direction, None if slack == "none" else float(slack), float(top_hold))
     return slacks
 
 
@@ -36,18 +37,27 @@ def worst(gaps, direction):
 
 
 lines = []
+ports = {}
 for mode in args.modes:
     alone = load("partition", mode)
     top = load("top", mode)
     flat = load("flat", mode)
     partition_gaps = []
     top_gaps = []
-    for (instance, pin), (direction, slack) in flat.items():
+    for (instance, pin), (direction, slack, top_hold) in flat.items():
         if slack is None:
             continue
         alone_slack = alone.get(("-", pin), (None, None))[1]
         if alone_slack is not None:
-            partition_gaps.append((alone_slack - slack, instance, pin, direction, alone_slack, slack))
+            gap = alone_slack - slack
+            partition_gaps.append((gap, instance, pin, direction, alone_slack, slack))
+            if direction == "in":
+                port = ports.setdefault(re.sub(r"\[\d+\]$", "", pin), {"pins": set(), "gap": None, "unbuffered": None})
+                port["pins"].add((instance, pin))
+                if port["gap"] is None or gap > port["gap"][0]:
+                    port["gap"] = (gap, f"{instance}/{pin}", mode)
+                if port["unbuffered"] is None or gap + top_hold > port["unbuffered"][0]:
+                    port["unbuffered"] = (gap + top_hold, f"{instance}/{pin}", mode)
         top_slack = top.get((instance, pin), (None, None))[1]
         if top_slack is not None:
             top_gaps.append((top_slack - slack, instance, pin, direction, top_slack, slack))
@@ -69,4 +79,10 @@ with open(args.table, "w") as table:
     table.write(f"{'mode':<13} {'timed as':<16} {'pins':<4} {'count':>5} {'gap':>8}  pin (level against flat)\n")
     for line in lines:
         table.write(line + "\n")
+    table.write("\npartition inputs by port, the largest over the modes: the gap, and the gap with the delay of the top's own\n")
+    table.write("hold buffers taken off the flat path, since the top adds those only where the partition's views leave hold short\n\n")
+    table.write(f"{'port':<16} {'pins':>5} {'gap':>8} {'unbuffered':>10}  pin (mode)\n")
+    for name, port in sorted(ports.items(), key=lambda item: -item[1]["unbuffered"][0]):
+        gap, pin, mode = port["unbuffered"]
+        table.write(f"{name:<16} {len(port['pins']):5d} {port['gap'][0]:8.2f} {gap:10.2f}  {pin} ({mode})\n")
 print(f"boundary table: {len(lines)} rows in {args.table}")
