@@ -20,8 +20,10 @@ export MEMORY_CLOCK_LEVELS = 2
 export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
 
-# Hold on the input ports is repaired 14 ps beyond that. Flat timing of eq_top 19 at FF
-# read the paths from the inputs up to 13.5 ps worse than the partition alone (path_data[37] of
-# u_partition1), in every mode. Flat timing read every output at least 46 ps better than the
-# partition alone, so the outputs get no margin.
-export PORT_HOLD_MARGIN = 14
+# The repair times every input but rst_n from PORT_HOLD_MARGIN ps ahead of the mean clock arrival,
+# in place of the constraints' minimum delays, so it takes the earliest of those, the memory test's
+# 39 ps (interface.sdc). With those delays flat timing of eq_top 25 at FF read no input better alone
+# than flat, even with the top's own hold buffers taken off its paths, so no margin is kept beyond
+# them. Flat timing read every output at least 64.5 ps better than the partition alone, so the
+# outputs get no margin.
+export PORT_HOLD_MARGIN = 39
