@@ -19,42 +19,37 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 set budget [expr {0.6 * $period}]
 
-# earliest arrivals from the top
-# The top clocks the registers that drive these inputs about 80 ps ahead of the partition's mean
-# clock arrival, and its shortest paths from them take 45 to 80 ps, so its data can arrive before
-# that mean. Each minimum delay is the largest hold gap, rounded up, by which the partition alone
-# at 0 read better than flat timing at the interface's pins, with the top's own hold buffers taken
-# off the flat paths, because the top adds those only where the partition's views leave hold short.
-# Flat timing of eq_top 25 at FF read 29.3 ps on the samples, 37.6 ps on the path list, 38.8 ps on
-# the memory test and 21.4 ps on cfg_clear. The symbols and scan inputs read no gap and keep 0.
+# earliest arrival from the top's registers
+# The top clocks the registers that drive these inputs about 70 to 95 ps earlier than the partition
+# alone assumes at its mean clock arrival, and its shortest path from one, a flip-flop and an
+# inverter, takes about 45 ps, so its data can arrive before that mean. With a minimum delay of 0,
+# flat timing at FF read the partition alone at most 38.8 ps better than flat on eq_top 25, and 44.9
+# and 33.2 ps on two rebuilds of the top on new partition views, over every such input and with the
+# top's own hold buffers taken off the flat paths, because the top adds those only where the views
+# leave hold short. The scan inputs come from the chains and lockup latches and read no such gap.
+set earliest -45
 
-# samples
-set_input_delay {*}$outside -max $budget [get_ports {smp_valid smp_data[*] smp_last}]
-set_input_delay {*}$outside -min -30 [get_ports {smp_valid smp_data[*] smp_last}]
-set_output_delay {*}$outside -max $budget [get_ports smp_ready]
-set_output_delay {*}$outside -min 0 [get_ports smp_ready]
-
-# path list
-set_input_delay {*}$outside -max $budget [get_ports {path_valid path_data[*] path_last}]
-set_input_delay {*}$outside -min -38 [get_ports {path_valid path_data[*] path_last}]
-set_output_delay {*}$outside -max $budget [get_ports path_ready]
-set_output_delay {*}$outside -min 0 [get_ports path_ready]
+# samples and path list
+set_input_delay {*}$outside -max $budget [get_ports {smp_valid smp_data[*] smp_last path_valid path_data[*] path_last}]
+set_input_delay {*}$outside -min $earliest [get_ports {smp_valid smp_data[*] smp_last path_valid path_data[*] path_last}]
+set_output_delay {*}$outside -max $budget [get_ports {smp_ready path_ready}]
+set_output_delay {*}$outside -min 0 [get_ports {smp_ready path_ready}]
 
 # symbols
 set_input_delay {*}$outside -max $budget [get_ports sym_ready]
-set_input_delay {*}$outside -min 0 [get_ports sym_ready]
+set_input_delay {*}$outside -min $earliest [get_ports sym_ready]
 set_output_delay {*}$outside -max $budget [get_ports {sym_valid sym_data[*] sym_last}]
 set_output_delay {*}$outside -min 0 [get_ports {sym_valid sym_data[*] sym_last}]
 
 # memory test
 set_input_delay {*}$outside -max $budget [get_ports {bist_enable bist_read bist_write bist_address[*] bist_pattern[*]}]
-set_input_delay {*}$outside -min -39 [get_ports {bist_enable bist_read bist_write bist_address[*] bist_pattern[*]}]
+set_input_delay {*}$outside -min $earliest [get_ports {bist_enable bist_read bist_write bist_address[*] bist_pattern[*]}]
 set_output_delay {*}$outside -max $budget [get_ports {bist_fail[*]}]
 set_output_delay {*}$outside -min 0 [get_ports {bist_fail[*]}]
 
 # configuration and status
 set_input_delay {*}$outside -max $budget [get_ports {partition_index[*] cfg_clear}]
-set_input_delay {*}$outside -min -22 [get_ports {partition_index[*] cfg_clear}]
+set_input_delay {*}$outside -min $earliest [get_ports {partition_index[*] cfg_clear}]
 set_output_delay {*}$outside -max $budget [get_ports {stat_clamps[*] stat_saturated}]
 set_output_delay {*}$outside -min 0 [get_ports {stat_clamps[*] stat_saturated}]
 

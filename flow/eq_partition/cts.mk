@@ -21,9 +21,10 @@ export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
 
 # The repair times every input but rst_n from PORT_HOLD_MARGIN ps ahead of the mean clock arrival,
-# in place of the constraints' minimum delays, so it takes the earliest of those, the memory test's
-# 39 ps (interface.sdc). With those delays flat timing of eq_top 25 at FF read no input better alone
-# than flat, even with the top's own hold buffers taken off its paths, so no margin is kept beyond
-# them. Flat timing read every output at least 64.5 ps better than the partition alone, so the
+# in place of the constraints' minimum delay of -45 ps (interface.sdc), so it keeps 7 ps beyond
+# them. Over eq_top 25 and two rebuilds of the top on new partition views, the largest gap at FF
+# between the partition alone and flat timing over the inputs, at a minimum delay of 0, ranged from
+# 33.2 to 44.9 ps with the top's tree and paths, and moved by 6.1 ps from eq_top 25 to the first
+# rebuild. Flat timing read every output at least 62 ps better than the partition alone, so the
 # outputs get no margin.
-export PORT_HOLD_MARGIN = 39
+export PORT_HOLD_MARGIN = 52
