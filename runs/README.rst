@@ -288,6 +288,78 @@ flow's final report otherwise.
      - not read
      - as the base
      - ``top_survivor_proofs.rst``, ``mbist_address_mutant.rst``
+   * - the top's global-route overflow, third attempt, on release 1.2's base
+     - placement to detailed route of the top alone
+     - +20.5 ps at global route (flow)
+     - 0
+     - +8.8 ps (flow)
+     - none over, against 3
+     - 0
+     - as the base
+     - ``overflow_third_attempt.rst``
+   * - the partition's input hold budget (R6), on two rebuilds of release 1.2's base
+     - both levels to detailed route; the partition's timing check
+     - +40.0 ps partition
+     - 0
+     - +4.7 ps partition
+     - not read
+     - 0
+     - as the base
+     - ``boundary_r6.rst``
+   * - eq_top 26, memory gates fed from the leaves' feed
+     - both levels to the ECO
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - as release 1.2; 317 more hold buffers in the partition
+     - ``eq_top_26_to_31.rst``
+   * - eq_top 27, memory gates off the net until the tree stands
+     - both levels to the ECO; timing, clocks and power checks
+     - +43.5 ps partition
+     - 0
+     - +8.1 ps partition, +11.4 ps top
+     - not read
+     - 0
+     - as release 1.2; partition 18.08 mW
+     - ``eq_top_26_to_31.rst``
+   * - eq_top 28, clock gates on seldom-loaded banks, fixed pins
+     - both levels to the ECO; timing and power checks, the partition's clocks check not finished
+     - met
+     - 0
+     - partition -18.4 ps at its inputs in scan capture and MBIST at FF
+     - 5 cells
+     - 0
+     - top hold buffers 10.1% of its cells; partition 17.88 mW
+     - ``eq_top_26_to_31.rst``
+   * - eq_top 29, gates moved up the tree
+     - both levels to the ECO
+     - +14.2 ps (flow)
+     - 0
+     - +9.3 ps (flow)
+     - 176 cells
+     - 0
+     - top hold buffers 15.0% of its cells
+     - ``eq_top_26_to_31.rst``
+   * - eq_top 30, no gates on the top's banks, strap keep-outs
+     - the top to the ECO
+     - not read
+     - not read
+     - not read
+     - 1 cell, in the central channel
+     - 0
+     - as release 1.2
+     - ``eq_top_26_to_31.rst``
+   * - eq_top 31, partition input budget of -45 ps
+     - both levels to the ECO; timing, clocks and power checks at the top
+     - -0.7 ps top at SS (port path)
+     - -0.7 ps
+     - +8.7 ps top
+     - 2 cells, in the east strip
+     - 0
+     - as release 1.2; top 8.32 mW without the partitions
+     - ``eq_top_26_to_31.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the
