@@ -6,7 +6,7 @@ and returns one stream of equalized symbols in frame order. A frame is 1,024
 complex samples in four subblocks of 256. This document gives everything that
 can be seen at the ports and in the registers of ``eq_top``. The arithmetic
 that produces each symbol is given in *Richterite-EQ arithmetic*. It
-describes revision B (release 1.2). The base of releases 1.0 and 1.1
+describes revision B (releases 1.2 and 1.3). The base of releases 1.0 and 1.1
 differs from it in the reset value of ``CONTROL`` and in the IDCODE, and
 each place where it does says so.
 

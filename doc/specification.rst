@@ -484,12 +484,24 @@ Memories
      - 4
      - top
 
-Every macro sits behind a wrapper that holds the BIST input multiplexer and
-the read-data comparator. The macros ship a typical view only, so their
+Every macro sits behind a wrapper that holds the BIST input multiplexer,
+the read-data comparator and the macro's clock gate. The macros ship a typical view only, so their
 timing carries a 10% derate, and every figure that rests on them is an
 estimate. The kit's simulation models OR each write into the old word, so
 the project has its own model of each macro (a write replaces the word, read
 data holds until the next read) for every simulation.
+
+Each macro is clocked through its own clock gate, whose enable is the
+macro's ``ce_in``: the datapath's access in mission mode and MBIST's read or
+write in MBIST, so at-speed MBIST reaches the macro in every cycle that it
+uses. A macro ignores an edge with ``ce_in`` low and holds its read data, so
+the gate changes no function. Its test enable is ``scan_en``, as for every
+other clock gate. In the layout the gate and a clock buffer stand beside the
+macro's clock pin, and the gate is fed from two buffer levels above the
+register leaves, so that the gate's stage takes the place of a level of the
+tree and the macro is clocked about 25 to 30 ps after the registers that
+feed it at FF, as in release 1.2. The clock table of the integration notes
+gives each macro's latency.
 
 Clocks, resets and modes
 ------------------------
@@ -632,16 +644,19 @@ east half and ``clk`` at its middle.
 
 Hold repair works on the global route's estimate, whose resistance and
 capacitance per layer are fitted to the sign-off's extraction of run
-eq_top 19 (``make layer-rc``). The repair keeps 14 ps of hold in hand on the
-paths from the partition's inputs, the largest gap at FF between the
-partition alone and flat timing on those paths (13.5 ps), and 7 ps on the
-top's paths into and out of the partitions (gaps of 6.3 and 5.3 ps, ``make
-boundary-hold``). Beyond them it keeps 5 ps over the partition, the 99th
-percentile by which the estimate reads hold better than the extraction
-(``make estimate-hold-eq_partition``), and 8 ps over the top, without which
-the top's hold buffers came to 10.0% of its cell area (run eq_top 20). The
-margins are the flow's own and appear in neither the sign-off's constraints
-nor the views.
+eq_top 19 (``make layer-rc``). The partition's constraints give every input
+that a top register drives a minimum delay of -45 ps against the partition's
+mean clock arrival, because the top clocks those registers 70 to 95 ps
+before the partition's mean and its shortest path takes about 45 ps: with a
+minimum delay of 0 the partition alone read hold up to 44.9 ps better than
+flat timing at its inputs (``runs/boundary_r6.rst``). The repair keeps 7 ps
+beyond that on the inputs, and 7 ps on the top's paths into and out of the
+partitions (gaps of 6.3 and 5.3 ps, ``make boundary-hold``). Beyond them it
+keeps 5 ps over the partition, the 99th percentile by which the estimate
+reads hold better than the extraction (``make estimate-hold-eq_partition``),
+and 8 ps over the top, without which the top's hold buffers came to 10.0% of
+its cell area (run eq_top 20). The margins are the flow's own and appear in
+neither the sign-off's constraints nor the views.
 
 The top puts the partitions in two rows, the north row in R0 and the south
 row mirrored about X, so that every pin edge faces the central horizontal
@@ -735,6 +750,20 @@ nearest VDD bump column, so straps of 1.6 um every 25 um gave 2.16% there
 On release 1.1's smaller die, with its own bumps, the drop is 1.58% on VDD
 and 1.27% on VSS (run eq_top 22), the worst beside a reorder buffer memory.
 
+The memories' Liberty views charge 1.345 pJ on each edge of their clock pin,
+whatever ``ce_in`` is, which made the memories' clock pins 9.2 mW of a
+partition's 25.6 mW and 8.6 mW of the top's own power in release 1.2. In
+the sustained workload ``ce_in`` is high in 6.5% of a sample bank's cycles,
+19.5% of a band memory's and 1.6% of a reorder memory's, so each memory is
+clocked through its own clock gate on ``ce_in`` (section Memories). Three
+register banks of the partition that load seldom are gated at their load
+enables as well: the tap generator's taps (at the end of each sample slot),
+the Gram builder's next sample and the output stage's word. Gates on the
+top's seldom-loaded banks saved 1.3 mW of its own power but raised its hold
+buffers past 10% of its cell area (runs eq_top 28 and 29), so the top has
+none. Leakage is about 3% of the workload power at TT, so no threshold
+recovery stage is run.
+
 Test
 ----
 
@@ -749,10 +778,12 @@ top segments, followed by a lockup latch clocked by ``ring_clk``, because a
 lockup latch only protects a crossing when the launching clock drives it. In
 scan shift ``clk`` and ``ring_clk`` are one 10 ns waveform from the tester,
 so those hops are timed. TAP flip-flops stay out of the chains, since the TAP
-runs the test. Clock gates take ``scan_en`` on their test enable.
+runs the test. Clock gates take ``scan_en`` on their test enable, the
+memories' gates included, so every gate is open through scan shift.
 
 MBIST reaches the partition memories through the registered ``bist_*``
-ports. The partition compares its read data locally and returns one fail bit
+ports. Each MBIST read or write raises the memory's ``ce_in``, so its clock
+gate opens in every cycle that the test uses. The partition compares its read data locally and returns one fail bit
 for each memory 4 cycles after the read at its pins, from which the
 controller takes the first failing address.
 
@@ -781,7 +812,7 @@ and the symbols of every case are exactly those of the base.
 
    * - Function
      - Base, releases 1.0 and 1.1
-     - Revision B, release 1.2
+     - Revision B, releases 1.2 and 1.3
    * - ring's ``CONTROL`` at reset
      - 0x01 (``ENABLE`` = 1)
      - 0x00 (``ENABLE`` = 0)
@@ -804,15 +835,10 @@ base also accepts. Every other rule of the transfers between ring and core
 is unchanged. The version field of the IDCODE (bits 31:28) lets a tester
 tell revision B from the base, which the ring's ``ID`` does not.
 
-Revision B is built on the spare cells of release 1.1, on that release's
-layouts of both levels (run eq_top 22, commit c12e48f), which stay frozen as
-its base. Every ``make signoff`` rebuilds the base from revision 1 of the
-RTL and checks both levels' final DEFs against the checksums of eq_top 23,
-the rebuild of release 1.1 at commit ebf6881, whose figures equal those of
-eq_top 22. The partition is not touched. At the top only metal and vias
-change: every cell, the spare cells included, keeps its master and its
-place, and the changed logic is made from spare cells that the patch
-connects. The top's parameter ``REVISION`` selects the function of its RTL:
+Release 1.2 made revision B by a metal-only patch on release 1.1's layouts.
+From release 1.3 both levels are laid out from the RTL at revision B, so
+there is no patch. The top's parameter ``REVISION`` selects the function of
+its RTL:
 
 .. list-table::
    :header-rows: 1
@@ -822,12 +848,9 @@ connects. The top's parameter ``REVISION`` selects the function of its RTL:
      - Use
    * - 1
      - the base of releases 1.0 and 1.1
-     - only to rebuild the frozen base layout
+     - only to rebuild those releases' function
    * - 2, the default
      - revision B
-     - the function that the patched top must have
+     - every layout from release 1.3
 
-No other value is defined. The patched top's netlist must be equivalent to
-the top's RTL with ``REVISION`` = 2. The spare cells used, the nets changed
-and the layers that carry the patch are given in the patch table of the
-integration notes.
+No other value is defined.

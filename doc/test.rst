@@ -10,7 +10,7 @@ Scan
 Every flip-flop on ``clk`` and ``ring_clk`` is a scan flip-flop, except the
 two stages of each reset synchronizer. TAP flip-flops are not scanned,
 because the TAP runs the test. Clock gates take ``scan_en`` on their test
-enable, so every gated register shifts.
+enable, so every gated register shifts and every memory is clocked.
 
 .. list-table::
    :header-rows: 1
@@ -72,8 +72,7 @@ Flip-flops are stitched in placement order. The kit's scan flip-flop has an
 inverting output alone, so a chain may invert its data. The spare
 flip-flops for metal-only changes are left out of the chains, and the
 table's last paragraph gives their count. The table is traced from release
-1.1's routed netlists, the frozen base on which revision B (release 1.2) is
-made (*Richterite-EQ specification*, section Revision B).
+1.3's routed netlists.
 
 .. include:: scan_chains.inc
 
@@ -100,7 +99,7 @@ have part number 0xEA07, and they differ in the version field alone.
    * - Revision
      - Version, bits 31:28
      - IDCODE, manufacturer field 0
-   * - revision B (release 1.2)
+   * - revision B (releases 1.2 and 1.3)
      - 2
      - 0x2EA07001
    * - base (releases 1.0 and 1.1)

@@ -212,6 +212,18 @@ on anything but ``BENCH PASS``.
      - no read unlike the bound list in any run; three lists needed for up
        to 6,727 cycles at a time in the workload run; a copy with one list
        for both banks fails, and so does its bench
+   * - ``probe-memory-gates``
+     - every run, with each of the 20 memories' ``ce_in`` sampled at every
+       ``clk`` edge and its gated clock watched for that edge: no edge with
+       ``ce_in`` high may be stopped by the memory's clock gate
+     - no stopped edge in any run of the 12; in the workload run ``ce_in``
+       is high on 4,096 of 63,127 edges of each sample bank (6.5%), 12,288
+       of each band memory (19.5%) and 1,024 of each reorder memory (1.6%)
+   * - ``probe-memory-gates-cut``
+     - the workload run on a copy whose first reorder memory loses its
+       gate's enable on its 100th access (``tests/memory_gate_cut.patch``)
+     - the probe reports that memory alone, with one stopped edge, and the
+       bench then fails on the symbols that the lost write held
 
 Mutants
 -------
@@ -507,19 +519,17 @@ Known weaknesses
        Lane timing), not by a proof
      - a schedule change that lets a write land in those cycles would be
        found only by the bench's symbols
-   * - the hold margins on the boundary paths were sized on release 1.0's
-       layouts, and the frozen base keeps them. On the base (eq_top 23),
-       ``make boundary-hold`` read a gap of 28.2 ps at the partition's inputs
-       against its margin of 14 ps, and 4.4 ps into and 2.8 ps out of the
-       partitions at the top against 7 ps
-     - the partition's inputs are covered only by flat timing, where the
-       boundary hold at FF is +18.3 ps and the worst flat hold +6.0 ps. A
-       new margin waits for the next base
-   * - the patch's spare for the IDCODE capture is named in the patch file
-       by hand
-     - the nearest NAND2 lies under the capture net's M4 wire, and its branch
-       took a via to M4; the stage's layer check found it, and another
-       patch could need the same choice
+   * - the partition's input hold budget of -45 ps is set from the gaps of
+       eq_top 25 and two rebuilds of the top, and the top's tree and paths
+       move it from build to build
+     - a later top whose shortest path into a partition is much shorter
+       than about 45 ps would need a new budget; ``make boundary-hold`` reads
+       it on every build
+   * - the top's clock tree is four levels deep in some builds and five in
+       others, with about 60 ps more insertion, from small changes of
+       placement (runs eq_top 26 to 31)
+     - the partitions' clock tap and the ring delay follow the tree, but
+       hold repair at the top varies with it
    * - the sign-off's rtl check leaves 701 register bits of the
        partition's products and accumulators to 64 random runs of 20,000
        cycles
@@ -528,6 +538,3 @@ Known weaknesses
        the sign-off's equiv check proves the final netlist equal to the
        synthesized one, but the sign-off's own comparison with the RTL has
        no proof for them
-   * - the changed paths are timed through the five new nets of the patch
-     - a changed path that passes none of them would be missed; by the
-       patch's structure every changed register's data pin is driven by one
