@@ -1095,7 +1095,8 @@ def memory_rows(level, slew_s):
         cell = level.cells[level.instances[instance][0]]
         clock_pin = next(iter(cell.clock_pins))
         clock, _ = level.sink_root[(instance, clock_pin)]
-        clock_rate = level.pin_activity(instance, clock_pin)[0]
+        # cycles of the root clock, since a memory's own clock pin may sit behind its clock gate
+        clock_rate = level.clock_rate[clock]
         edge_energy = cell.cycle_energy(clock_pin, slew_s, {}) / 2
         rate, duty = level.pin_activity(instance, "ce_in")
         window_s = level.figures["workload_ns"] * 1e-9
