@@ -74,9 +74,10 @@ export SCAN_CHAINS = 20
 export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
 # the partitions are tapped this many levels above the top's leaves, at depth 1 at least
 export TOP_PARTITION_CLOCK_LEVELS = 4
-# each memory's gate and buffer are fed from this many buffer levels above the top's leaves, so that
-# the gate's stage takes the place of a level of the tree
-export MEMORY_CLOCK_LEVELS = 2
+# Each memory's gate and buffer are fed from the net that feeds the nearest leaf, as release 1.2 fed
+# the memory's buffer. The top's tree has four levels, and fed from two levels above the leaves, the
+# reorder memories were clocked 15 to 25 ps before the registers that feed them at FF (eq_top 32).
+export MEMORY_CLOCK_LEVELS = 1
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl
@@ -90,10 +91,11 @@ export TOP_RING_DELAY_MAX = 40
 export HOLD_SLACK_MARGIN = 8
 export SETUP_SLACK_MARGIN = 0
 
-# Hold into and out of the partitions is repaired 7 ps beyond that. At FF, timed with the
-# partitions' views, eq_top 19 read those paths up to 6.3 ps better than flat timing into a partition
-# (bist_pattern[1]) and 5.3 ps better out of one (bist_fail[3]), in every mode.
-export TOP_PARTITION_HOLD_MARGIN = 7
+# Hold into and out of the partitions is repaired 10 ps beyond that. At FF, timed with the
+# partitions' views, eq_top 32 read those paths up to 8.2 ps better than flat timing into a partition
+# (smp_data[8] of u_partition3) and 2.5 ps better out of one (bist_fail[2]), in every mode; eq_top 19
+# read 6.3 and 5.3 ps.
+export TOP_PARTITION_HOLD_MARGIN = 10
 
 # wires
 export LAYER_PARASITICS_FILE = $(TOP_FLOW_DIR)/wire_rc.tcl
