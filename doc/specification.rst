@@ -497,11 +497,12 @@ write in MBIST, so at-speed MBIST reaches the macro in every cycle that it
 uses. A macro ignores an edge with ``ce_in`` low and holds its read data, so
 the gate changes no function. Its test enable is ``scan_en``, as for every
 other clock gate. In the layout the gate and a clock buffer stand beside the
-macro's clock pin, and the gate is fed from two buffer levels above the
-register leaves, so that the gate's stage takes the place of a level of the
-tree and the macro is clocked about 25 to 30 ps after the registers that
-feed it at FF, as in release 1.2. The clock table of the integration notes
-gives each macro's latency.
+macro's clock pin. In the partition the gate is fed from two buffer levels
+above the register leaves, so that the gate's stage takes the place of a
+level of the tree. The top's tree is shallower, so there the gate is fed
+from the net that feeds the nearest leaf, as release 1.2 fed the macro's
+buffer. The clock table of the integration notes gives each macro's latency
+beside the registers that talk to it.
 
 Clocks, resets and modes
 ------------------------

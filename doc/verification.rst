@@ -228,8 +228,9 @@ on anything but ``BENCH PASS``.
 Mutants
 -------
 
-Both draws passed their bars on the RTL of release 1.1 (eq_top 22) and of
-revision B (eq_top 25) alike, the
+Both draws passed their bars on the RTL of release 1.1 (eq_top 22), of
+revision B (eq_top 25) and of release 1.3 with its clock gates (eq_top 33)
+alike, drawing the same survivors, the
 partition's with 27 of 30 and 20 of 20 caught and the top's with 26 of 30 and
 20 of 20. The partition's survivors are the ``band_read``, ``slot_taps`` and
 ``amplitude_valid`` mutants below, and the top's the ``access_write``,
@@ -405,9 +406,12 @@ term in the core's accept enable fails three checks: the sample port is
 open after ``START`` is updated, both ports are open at the status read, and
 a port is open at 11,840 ``clk`` edges while MBIST is selected. The bench
 before this change passed on the same copy. On the routed netlists of
-revision B (run eq_top 25) the TAP bench read IDCODE 0x2EA07001, the MBIST
-bench found the sample port open 18 cycles after the write and passed both
-runs, and the x-check benches passed.
+revision B (run eq_top 25), and again on those of release 1.3 with the
+memories' clock gates (run eq_top 33), the TAP bench read IDCODE
+0x2EA07001, the MBIST bench found the sample port open 18 cycles after the
+write and passed both runs, and the x-check benches passed. In release 1.3
+the clean run took the same 12,640 ``clk`` cycles, so the gates pass every
+cycle that MBIST uses (``runs/netlist_simulations.txt``).
 
 ``make mbist-address-mutant`` answers the top draw's ``address_delay[6]``
 survivor with the same MBIST bench. It plants the stuck bit at address 37,
@@ -455,7 +459,9 @@ proof, which reads the synthesis stages, covers these registers. These
 figures come from the rtl check run alone at commit 62ce776, on a rebuild
 whose synthesized netlist, final DEF and list of open points equal release
 1.2's (eq_top 25), and from the trials beside it (run record *Partition rtl
-check: points left to random cycles*).
+check: points left to random cycles*). On release 1.3 (eq_top 33) the note
+reads 702 of 24,683 points, led by the same ``u_cholesky.square_im_high``
+bits.
 
 Timing across levels
 --------------------
@@ -530,7 +536,7 @@ Known weaknesses
        placement (runs eq_top 26 to 31)
      - the partitions' clock tap and the ring delay follow the tree, but
        hold repair at the top varies with it
-   * - the sign-off's rtl check leaves 701 register bits of the
+   * - the sign-off's rtl check leaves 702 register bits of the
        partition's products and accumulators to 64 random runs of 20,000
        cycles
      - a fault in those bits that the random runs miss would pass that

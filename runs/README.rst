@@ -360,6 +360,24 @@ flow's final report otherwise.
      - 0
      - as release 1.2; top 8.32 mW without the partitions
      - ``eq_top_26_to_31.rst``
+   * - eq_top 32, first sign-off of the gated base
+     - ``make signoff`` from an empty build; PASS at both levels, all project checks; release runs stopped
+     - +34.6 ps flat, +8.1 ps top
+     - 0
+     - +6.5 ps partition, +8.7 ps top
+     - none at the end
+     - 0
+     - partition 17.87 mW, top with partitions 79.78 mW; boundary gap 8.2 ps at the top against 7 ps
+     - ``eq_top_32.rst``
+   * - eq_top 33, release 1.3
+     - ``make signoff`` from an empty build; PASS at both levels, all project checks; ``--release`` runs
+     - +34.6 ps flat, +42.7 ps top (0 in shift, latch borrow 482.5 ps)
+     - 0
+     - +6.5 ps partition, +9.6 ps top
+     - 3 cells in the east strip, none in the central channel
+     - 0
+     - partition 17.87 mW, top with partitions 79.78 mW
+     - ``eq_top_33.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the

@@ -213,3 +213,16 @@ global route. The trials on saved databases in the section on the cause ran
 the router alone, outside the flow, and are not committed. The change alters the base top, so ``make check-base`` and the
 revision B patch, which hold release 1.1's base, do not apply to a layout
 built with it.
+
+On the gated base
+-----------------
+
+The keep-outs are part of release 1.3's flow. In eq_top 30 the top's global
+route ended with 1 cell one track over in the central channel, at
+(163.6, 180.7) um, and in eq_top 31 to 33 with none there. Run eq_top 33
+ends with 3 cells one track over in the east strip beside the memories, at
+x = 238.8 to 240.5 um, each with free tracks, and detailed routing is clean
+(``eq_top_26_to_31.rst``, ``eq_top_33.rst``). The ports stayed where release
+1.2 has them, since every pin is now drawn from that release's LEF listing
+and each south port's cell moves under its port.
+
