@@ -109,9 +109,9 @@ on M7. The west and east pins stand on M4 and M6.
 
 Signal layers M2 to M7 are the block's own, and M8 and M9 carry its supply
 grid: straps 2 um wide on both layers, a pair of them every 12.5 um. The
-LEF obstructs M1 to M9 over the whole outline, and in run eq_top 22 the
-obstruction reaches 0.009 um past the south edge and 0.023 um past the north
-edge. The chip places no cell and routes no wire inside that keep-out, and
+LEF obstructs M1 to M9 over the whole outline, and in run eq_top 33, as in
+release 1.2, the obstruction reaches 0.009 um past the south edge and
+0.023 um past the north edge. The chip places no cell and routes no wire inside that keep-out, and
 reaches every signal pin from outside it on the pin's own layer. The chip's bumps feed VDD and VSS onto the
 M9 straps at a 50 um pitch per rail over the block. The static drop below
 was computed with the bumps at the positions in ``signoff/eq_top_bumps.toml``
