@@ -1,15 +1,13 @@
 # Richterite-EQ
 
-Release 1.2 (revision B). Figures come from the layouts of commit fe79cb2,
-built from an empty `build/` by `make signoff` (run eq_top 25). Later commits
-add the check that the patch covers exactly the registers whose function
-changed (`make revision-b-difference`, run on eq_top 25's synthesized
-netlists and now part of `make signoff`), and change documents and records.
-Release 1.1 stands at commit ebf6881 (figures of c12e48f, run eq_top 22),
-and release 1.0 at commit 0c667da (figures of b61c17c, run eq_top 19):
-`git checkout` either and `make signoff` rebuild it.
+Release 1.3, a power recovery on a new base. Figures come from the layouts
+of commit 7fadb9b, built from an empty `build/` by `make signoff` (run
+eq_top 33). Release 1.2 stands at commit 62ce776 (figures of fe79cb2, run
+eq_top 25), release 1.1 at commit ebf6881 (figures of c12e48f, run
+eq_top 22) and release 1.0 at commit 0c667da (figures of b61c17c, run
+eq_top 19): `git checkout` any of them and `make signoff` rebuilds it.
 
-<img src="runs/eq_top_25_final.png" alt="eq_top layout" width="280" align="right">
+<img src="runs/eq_top_33_final.png" alt="eq_top layout" width="280" align="right">
 
 Richterite-EQ is the OTFS LMMSE block equalizer of a high-mobility test
 modem, in ASAP7 at 800 MHz. Each 1,024-sample frame arrives as four subblocks
@@ -25,161 +23,158 @@ The block is delivered as one hard macro, `eq_top`, with its views built by
 The test team's chain description, shift protocol and MBIST and TAP
 procedure are in `doc/test.rst`.
 
-## Revision B
+## Release 1.3
 
-Revision B changes two functions of the top. The ring side's `CONTROL`
-resets to 0x00, so the block comes out of either reset with the sample and
-path-list ports closed, and a ring reset alone closes them. Software opens
-them by writing `CONTROL` with `ENABLE` = 1 after every reset. The IDCODE's
-version field becomes 2 (0x2EA07001), so that a tester can tell revision B
-from the base. The partitions, the datapath and every case's symbols are
-unchanged (specification, section Revision B; interface, reset rules).
+Release 1.3 has revision B's function, laid out anew at release 1.1's
+outlines. The RTL is synthesized at the top's default `REVISION` of 2, so
+release 1.2's metal patch, its checks and its frozen comparison have left the
+flow. The pins, the pin order, the macro places and the power grid are
+release 1.2's: every pin is drawn from the listing of release 1.2's hand-off
+LEF, and `make compare-lef` finds both levels' outlines and pins equal to it.
 
-It is a metal-only change on release 1.1's layouts. Every `make signoff`
-rebuilds the base of both levels from revision 1 of the RTL and checks their
-final DEFs against the checksums of eq_top 23, the rebuild of release 1.1 at
-ebf6881. A register-by-register comparison of the two synthesized tops finds
-the three registers whose next state differs, and the patch file gives each
-its function on spare cells. The patch stage then connects five of the top's spare cells on the
-routed base and routes the changed nets on M2 and M3 while every other net
-is held. The partition is not touched. The top's sign-off compares its cells,
-placement, pins, pin order, outline, clock tree and every layer from V3
-upwards with the base, and proves the patched netlist equal to revision B's
-synthesized RTL. The patch table with each spare cell, net and layer is in
-the integration notes, section Revision B.
+Each of the 20 memories is clocked through its own clock gate, enabled by
+the memory's `ce_in`, which is the datapath's access or MBIST's. The gate's
+test enable is `scan_en`, and the gate and a clock buffer stand beside the
+memory's clock pin, fed from the tree two buffer levels above the register
+leaves in the partition and from the leaves' feed at the top. A probe over every run of the bench checks that
+no memory sees `ce_in` high on an edge that its gate stops, and fails on a
+copy that cuts one gate's enable for one access. Three seldom-loaded register
+banks of the partition are gated at their load enables too: the tap
+generator's taps, the Gram builder's next sample and the output stage's word.
+Gates on the top's own banks saved 1.3 mW but took its hold buffers past the
+specification's 10% of its cell area, so they were dropped
+(`runs/eq_top_26_to_31.rst`). Leakage is 3.2% of the workload power at TT,
+so no threshold recovery stage was added.
+
+The partition's inputs now carry a minimum delay of -45 ps in its
+constraints, the top's earliest arrival, where 0 had let the partition alone
+read hold up to 28.2 ps better than flat timing (`runs/boundary_r6.rst`).
+The boundary table of eq_top 33 shows every gap within its margin. The top
+draw's `access_write` and lane 1 `eq_saturate` survivors now have proofs,
+and `make mbist-address-mutant` catches the `address_delay[6]` survivor.
+
+The memories' part of the saving is what their Liberty views charge per
+clock edge: 1.345 pJ on each edge of the clock pin, whatever `ce_in` is. A
+memory whose model charges only enabled cycles would show a smaller saving.
 
 ## Status
 
 Both levels are signed off. One `make signoff` from an empty `build/` at
-fe79cb2 rebuilt the base, made the patch and gave SIGNOFF PASS at each,
-goals and the top's frozen check included (`runs/eq_top_25.rst`,
-`runs/eq_top_25_signoff.txt`, `runs/eq_top_25_partition_signoff.txt`). In
-the same run every project check passed: the base's checksums, the bump
-file, the hand-off views, scan shift through all 20 chains and the chain
-description, MBIST clean and with a planted fault, the TAP reading
-0x2EA07001 and its power-up check, the four-state checks of both levels,
-flat timing in all four modes at SS and FF, the changed paths at the top and
-flat, the clock table, the targets report, the floorplan check and the pin,
-power, spare and patch tables (`runs/netlist_simulations.txt`,
-`runs/flat_timing.txt`, `runs/changed_paths.txt`). `signoff run --release`
-then gave SIGNOFF PASS at both levels on the same layouts
-(`runs/eq_top_25_release.txt`, `runs/eq_top_25_partition_release.txt`), and
-`runs/signoff.csv` holds the run's figures.
+7fadb9b gave SIGNOFF PASS at each, goals included (`runs/eq_top_33.rst`,
+`runs/eq_top_33_signoff.txt`, `runs/eq_top_33_partition_signoff.txt`), and
+every project check passed: the bump file, the hand-off views and their LEF
+comparison with release 1.2, scan shift through all 20 chains and the chain
+description, MBIST clean and with a planted fault, the MBIST run that
+catches the `address_delay[6]` mutant, the TAP reading 0x2EA07001 and its
+power-up check, the four-state checks of both levels, flat timing in all
+four modes at SS and FF, the clock table, the targets report, the floorplan
+check and the pin, power, power breakdown and spare tables
+(`runs/netlist_simulations.txt`, `runs/flat_timing.txt`,
+`runs/power_eq_top_33.txt`). `signoff run --release` then gave SIGNOFF PASS
+at both levels on the same layouts (`runs/eq_top_33_release.txt`,
+`runs/eq_top_33_partition_release.txt`), and `runs/signoff.csv` holds the
+run's figures.
 
-The bench changed only where revision B asks, and the `ring` run now ends
-with a ring reset in mid-traffic that must close both ports within the
-resend time, read `CONTROL` as 0x00 and reopen them on `ENABLE` = 1 with the
-frames exact. That sequence fails on release 1.1's RTL with the ports open
-and `CONTROL` at 0x01 (`runs/bench_ring_reset.rst`). The final-netlist MBIST
-bench now opens both ports before MBIST, so that its check of the ports'
-gating can fail again.
-
-| Figure | Release 1.1 (eq_top 22) | Release 1.2 (eq_top 25) |
+| Figure | Release 1.2 (eq_top 25) | Release 1.3 (eq_top 33) |
 |---|---|---|
-| spare cells used, partition and top | none | none in the partition; 5 at the top (AOI22, NOR2, NAND2, AO22, OAI21) |
-| spare cells left, partition and top | 843, 180 | 843, 175 (of them 50 tie cells and 10 flip-flops) |
-| nets changed | none | 22 (5 new, 8 routed anew after losing a pin, 9 with a branch added) |
-| wire added and removed | none | M2 +193.1 um and -2.8 um, M3 +82.0 um and -3.2 um; V1 24 vias added and 22 removed, V2 172 and 17 |
-| layers changed (masks) | none | M1, V1, M2, V2, M3: 3 metal and 2 via layers, M1 by the V1 enclosures alone |
-| frozen check (cells added, removed, resized, moved; nets rerouted) | not run | 0, 0, 0, 0; 22 |
-| changed paths, top with views | none | setup +908.3 ps at SS (the 1.25 ns bound from MBIST status into IDCODE bit 28), hold +54.6 ps at FF (bit 29) |
-| changed paths, flat | none | setup +908.3 ps at SS, hold +54.6 ps at FF |
-| worst setup at SS (func) | +33.9 ps partition, +72.1 ps top, +33.7 ps flat | +33.9 ps partition, +72.2 ps top, +33.7 ps flat |
-| worst hold at FF | +6.0 ps partition, +9.0 ps top, +6.0 ps flat | +6.0 ps partition, +9.0 ps top, +6.0 ps flat |
-| workload power | 25.7 mW a partition, 119.5 mW the top | 25.6 mW a partition, 119.4 mW the top |
-| static IR drop | 0.15% partition, 1.58% top | 0.15% partition, 1.58% top |
+| workload power, a partition | 25.65 mW | 17.87 mW (-30.3%, target 19.2 mW) |
+| workload power, the top with its partitions | 119.39 mW | 79.78 mW (-33.2%, target 89.5 mW) |
+| partition by class: memories (allowance + Liberty), clock, sequential, combinational; leakage | 16.57 (7.40 + 9.17), 1.86, 3.68, 3.55; 0.57 mW | 9.08 (7.40 + 1.68), 1.77, 3.52, 3.49; 0.58 mW |
+| the top's own by class: memories (allowance + Liberty), clock, sequential, combinational; leakage | 13.93 (4.80 + 9.13), 0.97, 1.86, 0.04; 0.52 mW | 5.46 (4.80 + 0.66), 0.95, 1.86, 0.04; 0.52 mW |
+| clock gates added, with their enable's duty in the workload | none | 20 memory gates: sample banks 6.49%, band memories 19.47%, reorder memories 1.62%; 3 a partition: taps 1.7%, the Gram builder's next sample 1.7%, the output word 1.6% |
+| worst setup at SS | +33.9 ps partition, +72.2 ps top, +33.7 ps flat | +35.0 ps partition, +42.7 ps top, +34.6 ps flat |
+| worst hold at FF | +6.0 ps partition, +9.0 ps top, +6.0 ps flat | +6.5 ps partition, +9.6 ps top, +6.5 ps flat |
+| boundary hold gap (`make boundary-hold`, largest over the modes) | partition inputs 28.2 ps against a margin of 14 ps; top 4.4 ps in and 2.8 ps out against 7 ps (base, eq_top 23) | partition inputs -10.1 ps against a margin of 7 ps beyond the -45 ps budget; top 8.6 ps in and 2.5 ps out against 10 ps |
+| global-route overflow of the top | 3 cells one track over, 2 in the central channel | none in the central channel; 3 cells one track over in the east strip beside the memories |
+| static IR drop | 0.15% partition, 1.58% top | 0.09% partition, 0.91% top |
+| cells, partition synthesized and placed; both levels | 42,837 and 50,612; 179,244 | 42,215 and 50,493; 176,857 |
+| hold-buffer area | 1.8% partition, 4.7% top | 2.3% partition, 6.2% top |
+| SLVT share | 5.8% partition, 0% top | 6.7% partition, 0% top |
+| utilization, spare cells apart | 53.2% partition, 51.7% top | 53.0% partition, 51.6% top |
 | `frame_cycles` | 14,859 | 14,859 |
-| CI, `.ci/run` from a fresh clone with an empty home | 11 of 11 steps, 2,414 s at 629e47f, beside a release run | 11 of 11 steps, 2,631 s of steps at 6bde94b (2,669 s in all, apt included), beside the sign-off and release runs of eq_top 25 |
-
-The changed paths are timed in every mode at SS and FF (`runs/changed_paths.txt`).
-Their endpoints are on `ring_clk` and `jtag_tck`. The slacks of every other
-path stay within 0.01 ps of release 1.1's, where a patched net's new branch
-loads a path that the change does not own, and the workload power moves by
-0.1% because each run of the bench now waits for the ports to open after
-reset (`runs/eq_top_24.rst`). In scan shift the flat summary gives the
-latch borrow of 553.3 ps at `scan_lockup_clk_4` apart from the worst setup
-slack of the other endpoints, +4,278.2 ps at SS.
+| CI, `.ci/run` from a fresh clone with an empty home | 11 of 11 steps, 2,631 s of steps at 6bde94b | 11 of 11 steps, 3,055 s of steps at 7fadb9b (3,059 s in all, apt included), at a lower priority beside the sign-off and release runs of eq_top 33 |
 
 ## Open items
 
-One item of the plan is open and listed in `signoff/pending`, as a row of
-the project's own that the sign-off command does not judge. The top's
-global route ends with 3 cells one track over the router's adjusted
-capacity, 2 of them in the central channel at x = 167 um, where the
-south-east partition's input pins meet it and the plan asks for none. Every
-such cell has free tracks, and detailed routing is clean. A metal-only
-change on the frozen base is no attempt at it, so it waits for the next base.
+`signoff/pending` holds no row. The top's global-route overflow in the central
+channel, open since release 1.0, is closed by the third attempt
+(`runs/overflow_third_attempt.rst`): standard cells are kept off the router
+columns under the grid's M5 straps in the central channel, over the east
+partitions' input pins. The global route of eq_top 33 ends with no cell over
+the router's adjusted capacity in the channel. Three cells in the east strip
+beside the memories (x = 238.8 to 240.5 um) end one track over, each with
+free tracks, where the plan sets no bound, and detailed routing is clean.
 
 Also not closed:
 
-- The hold margins on the partitions' boundary were sized on release 1.0's
-  layouts and stay frozen with the base. On the base (eq_top 23),
-  `make boundary-hold` read a gap of 28.2 ps at the partition's inputs
-  against a margin of 14 ps, and 4.4 ps into and 2.8 ps out of the
-  partitions at the top against 7 ps. Flat timing covers the first: the
-  boundary hold at FF is +18.3 ps flat (`runs/eq_top_23.rst`). A new margin
-  waits for the next base.
-- The worst hold at FF is +6.0 ps, inside the partition, alone and flat
-  alike.
-- The top draw's Cholesky `lane_valid` survivor is now proved in part, by
-  two proofs in `make mutant-proofs`: its extra updates in row -7 leave the
-  outputs and the whole state at row 0 as the design's. Row 255, where it
-  needs the band entries beyond column 255 to be zero, and the scaler's first
-  phases in row 0 are still argued (`runs/cholesky_lane_valid.rst`,
-  `doc/verification.rst`, Known weaknesses). The top draw's `access_write`
-  and lane 1 `eq_saturate` survivors are proved equivalent, the latter from
-  the eighth reset cycle, and `make mbist-address-mutant` catches its
-  `address_delay[6]` survivor with the MBIST bench
-  (`runs/top_survivor_proofs.rst`, `runs/mbist_address_mutant.rst`). The
-  partition draw keeps three survivors, proved equivalent.
-- The spare for the IDCODE capture is named in the patch file: the nearest
-  NAND2 took a via to the capture net's M4 wire, which the patch stage's
-  layer check refused (`runs/revision_b.rst`).
-- The sign-off's `[frozen] layers` names the layers that must stay as the
-  base has them, so the configuration lists V3 to Pad, and the layers that
-  the change uses are given in the patch table.
-- The sign-off's rtl check of the partition is not a full proof: 701
-  register bits of its products and accumulators rest on 64 random runs of
-  20,000 cycles, as in release 1.1 (635 in release 1.0). They keep their
-  names, and the proof stops at the arithmetic that synthesis builds. CI's
-  equivalence proof covers them (`doc/verification.rst`, Equivalence).
+- The sign-off's rtl check of the partition is not a full proof: 702 of its 24,683
+  compare points, the upper bits of the products and the accumulators behind
+  them, rest on 20,000 random cycles. Keeping those registers' names and a
+  synthesis mode that avoids the hardest rewrites both left more points open,
+  so neither was kept (`runs/rtl_check.rst`). CI's equivalence proof of the
+  placed partition, with the synthesis stages as hints, covers them.
+- The top draw's Cholesky `lane_valid` survivor is proved in part: row 255
+  and the scaler's first phases in row 0 are still argued
+  (`runs/cholesky_lane_valid.rst`). The top draw's `access_write` and lane 1
+  `eq_saturate` survivors are proved equivalent, each within a stated window,
+  and the `address_delay[6]` survivor is caught by `make mbist-address-mutant`
+  (`runs/top_survivor_proofs.rst`, `runs/mbist_address_mutant.rst`).
+- The partition's input hold budget of -45 ps is set from the gaps of three
+  builds of the top; `make boundary-hold` reads the gaps on every build.
+- Every specification target is met, but some figures are worse than
+  release 1.2's: the SLVT share (6.7% against 5.8% in the partition, 893
+  more SLVT cells spread over the whole partition, 12 of them in the 58
+  cells of the memory gates' enable cones), the hold-buffer area (2.3%
+  against 1.8% in the partition and 6.2% against 4.7% at the top; the
+  -45 ps input budget alone added 312 to the partition on release 1.2's
+  base, and the top went from 619 in eq_top 32 to 1,220 with its 10 ps
+  boundary margin and the later memory clocks), the top's worst setup (+42.7 ps against +72.2 ps), the
+  partition's clock slew (33.5 ps against 29.4 ps) and the top's port skew
+  (24.8 ps against 12.4 ps). No threshold recovery stage was run to take the
+  SLVT share back.
+- The trial runs eq_top 27 to 31 have the sign-off's power figures in their
+  record but no power table, since the table needs a whole run's top figure
+  with its partitions.
+- The top's tree offers its memory gates only whole levels of about 25 ps.
+  Fed from the leaves' feed, the reorder memories are clocked 3.6 to 17.4 ps
+  after the registers that launch into them at FF and 20.6 to 36.6 ps at SS
+  (release 1.2: up to 9.4 and 13.8 ps); fed from one level higher they were
+  15 to 25 ps ahead at FF (`runs/eq_top_32.rst`). The partition's memories
+  are within 8.4 ps (`runs/clock_insertion.txt`).
+- The top's clock tree is four levels deep in some builds and five in others,
+  with about 60 ps more insertion, from small changes of placement.
 - The 20 memories have a typical timing view only, so every figure on their
   paths is an estimate. The model's cycle count for three lanes (12,755) is a
   prediction; no three-lane design was built.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 800 MHz, flat across levels too | partition setup +33.9 ps, hold +6.0 ps; top setup +72.2 ps, hold +9.0 ps; flat setup +33.7 ps, hold +6.0 ps | sign-off, all four modes, SS, TT and FF; flat timing, all four modes, SS and FF (eq_top 25) |
-| ring and TCK clocks | 100 MHz, 25 MHz, asynchronous | met at both levels; the patch's paths setup +908.3 ps at SS, hold +54.6 ps at FF, at the top and flat | sign-off (eq_top 25) |
-| scan shift | 100 MHz, `clk` and `ring_clk` one waveform | met, hold +6.0 ps at FF flat; `rst_n` hold into the partitions +47.7 ps; latch borrow 553.3 ps at SS, other endpoints setup +4,278.2 ps flat | sign-off, flat timing (eq_top 25) |
-| port budgets | 50%, 40%, 65%, 45% and 50% of the period outside | met in every mode and corner | sign-off slack check (eq_top 25) |
-| clock tree | slew at registers 60 ps at most (typical), port registers within 30 ps of the mean | slew 29.4 ps partition, 28.3 ps top; port skew 18.1 ps partition, 12.4 ps top | sign-off clocks check (eq_top 25) |
-| throughput | 25,600 cycles a frame at most, 24,320 for release 1.1 | 14,859 | testbench workload, `frame_cycles` (eq_top 25) |
+| core clock at SS, 0.63 V, 100 C | 800 MHz, flat across levels too | partition setup +35.0 ps, hold +6.5 ps; top setup +42.7 ps, hold +9.6 ps; flat setup +34.6 ps, hold +6.5 ps | sign-off, all four modes, SS, TT and FF; flat timing, all four modes, SS and FF (eq_top 33) |
+| ring and TCK clocks | 100 MHz, 25 MHz, asynchronous | met at both levels | sign-off (eq_top 33) |
+| scan shift | 100 MHz, `clk` and `ring_clk` one waveform | met, hold +6.5 ps at FF flat; `rst_n` hold into the partitions +60.3 ps; latch borrow 482.5 ps at SS, other endpoints setup +4,208.8 ps flat | sign-off, flat timing (eq_top 33) |
+| port budgets | 50%, 40%, 65%, 45% and 50% of the period outside | met in every mode and corner | sign-off slack check (eq_top 33) |
+| clock tree | slew at registers 60 ps at most (typical), port registers within 30 ps of the mean | slew 33.5 ps partition, 30.7 ps top; port skew 12.8 ps partition, 24.8 ps top | sign-off clocks check (eq_top 33) |
+| throughput | 25,600 cycles a frame at most, 24,320 for release 1.1 | 14,859 | testbench workload, `frame_cycles` (eq_top 33) |
 | pivot recursion | 16 cycles at most | 14 cycles in every loop | `make probe-pivot` |
 | accuracy against double-precision LMMSE | none stated | -34 to -75 dB on well-conditioned channels, -59.8 dB on the headroom case | `model/check_accuracy.py` |
-| partition flip-flops | 3,000 fewer than release 1.0 | 3,498 fewer (8,088) | synthesis, `make unit-counts` |
-| partition outline | 1.5:1, SRAMs on the long edges, 22,400 um2 at most for release 1.1 | 117.72 x 176.58 um, 20,787 um2, 1.500 | sign-off goals, targets report (eq_top 25) |
-| top outline | 110,100 um2 at most, aspect 1.35 to 1.5, channels of 12 um at most | 257.26 x 365.58 um, 94,048 um2, 1.421; channels 2.23 to 11.88 um | sign-off goals, targets report (eq_top 25) |
-| utilization | 54% partition, 52% top (all cells and macros of both levels over the die) | 53.2% partition, 51.7% top, spare cells apart | targets report (eq_top 25) |
-| global-route overflow | none in the central channel (plan) | 2 cells one track over there, 1 in the east strip (open); the frozen base keeps them | router log (eq_top 22) |
-| layers | partition M6, top M7, M8 and M9 for power | as specified | sign-off routing check (eq_top 25) |
-| SLVT share | 32% of cells at most | 5.8% partition, 0% top | targets report (eq_top 25) |
-| hold buffers | under 10% of cell area | 1.8% partition, 4.7% top | targets report (eq_top 25) |
-| spare cells | about 1% of the cell area, a cluster about every 30 um | 1.09% at both levels; 5 of the top's 180 in use for revision B | targets report, spare table (eq_top 25) |
-| static IR drop | 0.5% inside a partition, 1.9% at the top | 0.15% partition, 1.58% top | sign-off, workload power (eq_top 25) |
-| workload power | none stated | 25.6 mW a partition, 119.4 mW the top with the partitions | sign-off (eq_top 25) |
-| scan | 20 chains within 5%, lockup latches | 1,721 to 1,723 flip-flops, 0.1% | chain description, scan simulation (eq_top 25) |
-| MBIST and TAP | pass/fail and first address through the TAP | clean run passes, planted fault reported with memory and address; IDCODE 0x2EA07001 | final-netlist simulation (eq_top 25) |
-| coverage and mutants | 90% of lines and branches, 85% of the mutants and 70% of the control mutants caught | lines 99.2% at both levels, branches 98.8% partition and 98.2% top; mutants 27 of 30 and 20 of 20 partition, 26 of 30 and 20 of 20 top | sign-off (eq_top 25) |
-| cells | about 25,000 a partition, 112,000 placed in all | 42,837 a partition after synthesis (50,612 placed), 179,244 at both levels with the top counted by revision B's synthesized netlist | synthesis, sign-off (eq_top 25) |
+| partition flip-flops | 3,000 fewer than release 1.0 | 3,500 fewer (8,086) | sign-off size figures (eq_top 33) |
+| partition outline | 1.5:1, SRAMs on the long edges, 22,400 um2 at most for release 1.1 | 117.72 x 176.58 um, 20,787 um2, 1.500 | sign-off goals, targets report (eq_top 33) |
+| top outline | 110,100 um2 at most, aspect 1.35 to 1.5, channels of 12 um at most | 257.26 x 365.58 um, 94,048 um2, 1.421; channels 2.23 to 11.88 um | sign-off goals, targets report (eq_top 33) |
+| utilization | 54% partition, 52% top (all cells and macros of both levels over the die) | 53.0% partition, 51.6% top, spare cells apart | targets report (eq_top 33) |
+| global-route overflow | none in the central channel (plan) | none there; 3 cells one track over in the east strip | router log (eq_top 33) |
+| layers | partition M6, top M7, M8 and M9 for power | as specified | sign-off routing check (eq_top 33) |
+| SLVT share | 32% of cells at most | 6.7% partition, 0% top | targets report (eq_top 33) |
+| hold buffers | under 10% of cell area | 2.3% partition, 6.2% top | targets report (eq_top 33) |
+| spare cells | about 1% of the cell area, a cluster about every 30 um | 1.07% at both levels, none in use | targets report, spare table (eq_top 33) |
+| static IR drop | 0.5% inside a partition, 1.9% at the top | 0.09% partition, 0.91% top | sign-off, workload power (eq_top 33) |
+| workload power | 19.2 mW a partition and 89.5 mW the top with its partitions for release 1.3, 25% below release 1.2 | 17.87 mW a partition, 79.78 mW the top with its partitions | sign-off (eq_top 33) |
+| scan | 20 chains within 5%, lockup latches | 1,721 to 1,722 flip-flops, 0.1% | chain description, scan simulation (eq_top 33) |
+| MBIST and TAP | pass/fail and first address through the TAP | clean run passes, planted fault reported with memory and address; IDCODE 0x2EA07001 | final-netlist simulation (eq_top 33) |
+| coverage and mutants | 90% of lines and branches, 85% of the mutants and 70% of the control mutants caught | lines 99.2% at both levels, branches 98.8% partition and 98.2% top; mutants 27 of 30 and 20 of 20 partition, 26 of 30 and 20 of 20 top | sign-off (eq_top 33) |
+| cells | about 25,000 a partition, 112,000 placed in all | 42,215 a partition after synthesis (50,493 placed), 176,857 at both levels | synthesis, sign-off (eq_top 33) |
 
 The partition is about 1.7 times the requirements' cell estimate, and the
 specification gives the reasons (section Size against the estimate).
-
-The last RTL change is revision B's parameter, which gives `CONTROL`'s
-ring-side reset value and the IDCODE's version field (specification,
-section Revision B). The area recovery of release 1.1 (commit 70c27c4) is
-the last change to the partition's RTL.
 
 ## Layout of the repository
 
@@ -210,17 +205,13 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 
 | Command | Result |
 |---|---|
-| `make ci` | the checks that run on every change; this is the test command. From a fresh clone of commit 6bde94b, with an empty home, its 11 steps passed in 2,631 s (2,669 s in all, apt included), run at a lower priority beside the sign-off and release runs of eq_top 25; the aim of 20 minutes was not met that way, and the longest steps are the two mutant draws (530 s and 811 s) |
+| `make ci` | the checks that run on every change; this is the test command. From a fresh clone of commit 7fadb9b, with an empty home, its 11 steps passed in 3,055 s (3,059 s in all, apt included), run at a lower priority beside the sign-off and release runs of eq_top 33; the aim of 20 minutes was not met that way, and the longest steps are the two mutant draws (1,265 s and 876 s) |
 | `make route-eq_partition` | the partition through detailed routing |
 | `make views-eq_partition` | the partition's hand-off views for the top |
 | `make route-eq_top` | the top through detailed routing |
 | `make views` | GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF and the SDC of each mode, of both levels in `build/handoff/` |
 | `make handoff-parasitics` | the sign-off's own SPEF of each corner in place of the flow's, once the sign-off has run (part of `make signoff`) |
-| `make signoff` | every level from a clean checkout to GDS, the base and then revision B's patch at the top, then the sign-off command and the project's own checks (45 minutes on 4 threads in eq_top 25) |
-| `make revision-b-eq_top` | revision B's metal-only patch on the routed base top, from `flow/eq_top/revision_b.patch`, with its own route and layer checks |
-| `make check-base` | both levels' base DEFs against the checksums of release 1.1's rebuild (`flow/common/base_layouts.sha256`) |
-| `make changed-paths` | the paths through the patch's new nets at the top with the partitions' views and flat, in every mode and corner (`runs/changed_paths.txt`) |
-| `make patch-table`, `make picture-revision-b-eq_top` | the patch's spare cells, nets and wire by layer from the final DEF against the base's, for the integration notes, and pictures of the changed nets |
+| `make signoff` | every level from a clean checkout to GDS, then the sign-off command and the project's own checks (46 minutes on 4 threads in eq_top 33) |
 | `make bench-rtl BENCH_RUN=... BENCH_RTL_DIR=...` | one bench run in the simulator on this RTL or on another release's RTL folder |
 | `make flat-timing` | both levels timed flat in every mode and corner |
 | `make clock-insertion` | clock arrival at the top's, the partitions' and the port registers, and at each memory beside the registers that launch into it and capture from it, flat, in every mode and corner (`runs/clock_insertion.txt`) |
@@ -231,7 +222,7 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 | `make unit-counts` | every unit of the partition synthesized alone, and its flip-flops and cells by unit (`runs/unit_counts.txt`) |
 | `make layer-rc` | each routing layer's resistance and capacitance per um, the flow's against a fit to the sign-off's extraction (`runs/layer_rc.txt`) |
 | `make boundary-hold`, `make estimate-hold-eq_partition` | hold on the partitions' boundary pins at FF alone, with the views and flat, and the global route's hold estimate against the extraction, from which the hold margins are set (`runs/boundary_hold.txt`, `runs/estimate_hold.txt`) |
-| `make probes`, `make mutant-proofs` | the RTL monitors (pivot loop, tap slots, TAP power-up, list binding) and the proofs of the mutants shown equivalent |
+| `make probes`, `make mutant-proofs` | the RTL monitors (pivot loop, tap slots, TAP power-up, list binding, memory clock gates and their failing copy) and the proofs of the mutants shown equivalent |
 | `make mbist-address-mutant` | the MBIST bench with a planted fault on the top's RTL around the routed partitions and on a copy with the top draw's `address_delay[6]` mutant, which must report another address (`MBIST_MUTANT_VIEW=rtl` for the partitions' RTL) |
 
 `build/` is not committed. Each stage saves its database and redoes itself
