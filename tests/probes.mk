@@ -1,7 +1,7 @@
 # bench runs with monitors that look inside the design, which the sign-off bench may not do
 PROBE_BUILD := $(BUILD)/probes
 PROBE_RTL = tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) $(NETLIST_RTL) tb/eq_top_tb.sv
-PROBE_PERIOD := +period_ns=1.25
+PROBE_PERIOD := +period_ns=1.0
 
 .PHONY: probes probe-pivot probe-tap-power-up probe-gram-writes probe-lists probe-memory-gates probe-memory-gates-cut \
   mutant-proofs bench-rtl

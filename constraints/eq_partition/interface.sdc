@@ -1,5 +1,6 @@
-# clock
-set_clock_uncertainty -setup [expr {0.03 * $period}] [get_clocks clk]
+# clock: 3% of the period, and never under the specification's floor of 37.5 ps, which is
+# 3.75% of the 1.0 ns period
+set_clock_uncertainty -setup [expr {max(37.5, 0.03 * $period)}] [get_clocks clk]
 set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # on-chip variation

@@ -1,4 +1,4 @@
-set period 1250
+set period 1000
 create_clock -name clk -period $period [get_ports clk]
 
 # scan enable held low

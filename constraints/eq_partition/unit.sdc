@@ -1,1 +1,1 @@
-create_clock -name clk -period 1250 [get_ports clk]
+create_clock -name clk -period 1000 [get_ports clk]

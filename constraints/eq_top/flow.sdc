@@ -1,4 +1,4 @@
-set clk_period 1250
+set clk_period 1000
 set clk_setup_uncertainty 37.5
 set ring_clk_period 10000
 set jtag_tck_period 40000

@@ -52,7 +52,7 @@ module mbist_tb;
   int                       tck_count = 0;
   int                       edge_clock [$];
 
-  always #0.625 clk = ~clk;
+  always #0.5 clk = ~clk;
   always #5 ring_clk = ~ring_clk;
 
   eq_top dut (

@@ -22,7 +22,7 @@ module tap_tb;
   int         errors = 0;
   int         checks = 0;
 
-  always #0.625 clk = ~clk;
+  always #0.5 clk = ~clk;
   always #5 ring_clk = ~ring_clk;
 
   eq_top dut (

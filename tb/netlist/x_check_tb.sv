@@ -16,7 +16,7 @@ module x_check_tb;
   int   select_errors = 0;
 `endif
 
-  always #0.625 clk = ~clk;
+  always #0.5 clk = ~clk;
 
 `ifdef TOP_LEVEL
   logic       ring_clk = 1'b0;
