@@ -218,3 +218,19 @@ estimate-hold-eq_partition:
 	  > $(ESTIMATE)/eq_partition_6_final.log 2>&1 || { tail -3 $(ESTIMATE)/eq_partition_6_final.log; exit 1; }
 	$(PYTHON) flow/common/estimate_table.py --level eq_partition --run '$(ESTIMATE_RUN)' --table $(ESTIMATE_TABLE) \
 	  --estimate $(ESTIMATE)/eq_partition_5_1_grt.tsv --extracted $(ESTIMATE)/eq_partition_6_final.tsv
+
+# setup path ends within ENDPOINT_SLACK ps at a saved stage, tabled by unit and class
+ENDPOINT_STAGE ?= 3_place
+ENDPOINT_SLACK ?= 0
+ENDPOINT_COUNT ?= 20000
+
+.PHONY: endpoints-eq_partition endpoints-eq_top
+
+endpoints-eq_partition endpoints-eq_top: endpoints-%:
+	mkdir -p $(BUILD)/endpoints
+	$(if $(filter eq_top,$*),$(top_orfs),$(partition_orfs)) run RUN_SCRIPT=$(abspath flow/common/endpoints.tcl) \
+	  ENDPOINT_STAGE=$(ENDPOINT_STAGE) ENDPOINT_SLACK=$(ENDPOINT_SLACK) ENDPOINT_COUNT=$(ENDPOINT_COUNT) \
+	  ENDPOINT_REPORT=$(abspath $(BUILD))/endpoints/$*_$(ENDPOINT_STAGE) RUN_LOG_NAME_STEM=endpoints \
+	  > $(BUILD)/endpoints/$*_$(ENDPOINT_STAGE).log 2>&1 || { tail -5 $(BUILD)/endpoints/$*_$(ENDPOINT_STAGE).log; exit 1; }
+	$(PYTHON) flow/common/endpoint_table.py $(BUILD)/endpoints/$*_$(ENDPOINT_STAGE).summary \
+	  --limit $(ENDPOINT_SLACK) --stage $(ENDPOINT_STAGE)

@@ -20,7 +20,7 @@ export MEMORY_CLOCK_LEVELS = 2
 export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
 
-# The repair times every input but rst_n from PORT_HOLD_MARGIN ps ahead of the mean clock arrival,
+# The repair times every input but rst_n and the scan inputs from PORT_HOLD_MARGIN ps ahead of the mean clock arrival,
 # in place of the constraints' minimum delay of -45 ps (interface.sdc), so it keeps 7 ps beyond
 # them. Over eq_top 25 and two rebuilds of the top on new partition views, the largest gap at FF
 # between the partition alone and flat timing over the inputs, at a minimum delay of 0, ranged from

@@ -85,7 +85,13 @@ set_propagated_clock [all_clocks]
 # The inputs' earliest arrival moves earlier by the margin, so that only paths from the ports are
 # repaired beyond the constraints. The written SDC keeps it for the repair after global routing,
 # while the views and the sign-off read the constraints as committed.
-set inputs [lsearch -all -inline -not -exact [lmap port [all_inputs -no_clocks] { get_full_name $port }] rst_n]
+# The scan inputs keep the constraints' own minimum, because the top drives them from its chains
+# and lockup latches and scan_mode is held constant in every mode that the sign-off times.
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  if {$name ne "rst_n" && ![string match scan_* $name]} { lappend inputs $name }
+}
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(PORT_HOLD_MARGIN)}] [get_ports $inputs]
 estimate_parasitics -placement
 
