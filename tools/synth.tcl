@@ -31,7 +31,7 @@ if {[llength $gates]} { set_dont_touch $gates }
 
 read_sdc -read_dir /opt/signoff -read_dir [file dirname [var SYNTH_SDC]] [var SYNTH_SDC]
 
-synthesize -stages $out/stages
+synthesize -effort high -stages $out/stages
 
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
