@@ -77,3 +77,15 @@ reason = "scan_mode bypasses the synchronizer, so the tester drives the reset di
 
 [power]
 workload = "test=workload"
+
+# goals of the 1 GHz grade
+[[goal]]
+figure = "bench_frame_cycles"
+max = 16500
+
+# energy of one frame in nJ: workload power at TT times the measured frame time, at most 1.10 times
+# release 1.3's 331.8 nJ
+[[goal]]
+figure = "frame_energy_nj"
+value = "power_mw * bench_frame_cycles * period_ns / 1000"
+max = 365

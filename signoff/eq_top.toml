@@ -103,6 +103,18 @@ reason = "lockup latches between segments, each on the clock that launches into 
 [power]
 workload = "test=workload"
 
+# goals of the 1 GHz grade
+[[goal]]
+figure = "bench_frame_cycles"
+max = 16500
+
+# energy of one frame in nJ, partitions included: workload power at TT times the measured frame time,
+# at most 1.10 times release 1.3's 1,481.8 nJ
+[[goal]]
+figure = "frame_energy_nj"
+value = "power_mw * bench_frame_cycles * period_ns / 1000"
+max = 1630
+
 # clock-domain crossings
 [[crossing]]
 scheme = "other"
