@@ -36,5 +36,6 @@ synthesize -effort high -stages $out/stages
 report_results > $out/results.rpt
 report_cell_usage > $out/cells.rpt
 report_checks -path_count 20 > $out/paths.rpt
+report_estimate > $out/estimate.rpt
 write_register_record $out/registers.txt
 write_netlist $out/netlist.v
