@@ -128,7 +128,7 @@ Clocks
      - Function, scan capture and MBIST
      - Scan shift
    * - ``clk``
-     - 1.25 ns (800 MHz)
+     - 1.0 ns (1 GHz)
      - 10 ns, the same waveform as ``ring_clk``
    * - ``ring_clk``
      - 10 ns (100 MHz), asynchronous to ``clk``
@@ -145,7 +145,7 @@ waveform from one source, aligned at the block's pins, because the chains
 pass from ``ring_clk`` flip-flops into ``clk`` flip-flops and that crossing
 is timed only as one domain. For that crossing ``ring_clk``'s tree carries a
 chain of buffers at its root, which brings its registers to ``clk``'s mean
-arrival at the top's registers. In scan capture ``clk`` runs at up to 800 MHz
+arrival at the top's registers. In scan capture ``clk`` runs at up to 1 GHz
 and ``ring_clk`` at up to 100 MHz, and a capture cycle pulses only one of
 them.
 
@@ -236,7 +236,7 @@ is budgeted against that edge.
 The symbol port drives the delay-Doppler transform across the die with no
 retiming flip-flop between this block and the transform, which is why 65%
 of the period is allowed outside. ``m_axis_sym_tready`` therefore arrives
-with 437 ps left inside the block. It loads only the output register stage
+with 350 ps left inside the block. It loads only the output register stage
 of the reorder buffer (``tvalid``, ``tlast``, the enables of ``tdata``) and
 the prefetch FIFO's drain pointer. The drain pointer in turn steers the
 reorder memory reads, one cycle later, because reads are issued from
@@ -344,7 +344,7 @@ The block has one supply, VDD and VSS, with no power switch. The sign-off
 takes the power of each level from the final netlist with its parasitics,
 running the testbench's sustained workload (four frames back to back,
 samples and path lists offered in every cycle, ``m_axis_sym_tready`` held
-high) with ``clk`` at 1.25 ns. The top's figure includes the four
+high) with ``clk`` at 1.0 ns. The top's figure includes the four
 partitions. Static drop is held to 3% per rail at 1.25 times that power,
 which is 2.4% at the workload's power, shared as 0.5% inside a partition
 (from its M6 pins) and 1.9% at the top (from the bumps to the partitions'
@@ -438,12 +438,12 @@ beside it in the SDC. The layout files (``flow.sdc`` of the top and
    * - ``set_false_path -setup -from ring_rst_n -to ring_out_valid``
      - scan_shift, scan_capture, layout
      - ``ring_out_valid`` follows ``ring_rst_n`` in the same way
-   * - ``set_max_delay -ignore_clock_latency`` 1.25 ns ``-from rst_n`` to
+   * - ``set_max_delay -ignore_clock_latency`` 1.0 ns ``-from rst_n`` to
        every asynchronous register pin
      - func, mbist
      - ``rst_n`` is asserted at any time and released through the top's
        reset synchronizer
-   * - ``set_max_delay -ignore_clock_latency`` 1.25 ns
+   * - ``set_max_delay -ignore_clock_latency`` 1.0 ns
        ``-to u_partition*/rst_n``
      - func, mbist
      - each partition takes ``rst_n`` raw into its own reset synchronizer,
@@ -466,12 +466,12 @@ beside it in the SDC. The layout files (``flow.sdc`` of the top and
    * - ``set_false_path -hold -from jtag_trst_n``
      - all
      - no hold relation to ``jtag_tck`` exists for an asynchronous reset
-   * - ``set_max_delay -ignore_clock_latency`` 1.25 ns from ``ring_clk``
+   * - ``set_max_delay -ignore_clock_latency`` 1.0 ns from ``ring_clk``
        to ``clk``
      - func, scan_capture, mbist, layout
      - ring requests and acknowledges pass two-flop synchronizers, and their
        data stand still while the handshake runs
-   * - ``set_max_delay -ignore_clock_latency`` 1.25 ns from ``clk`` to
+   * - ``set_max_delay -ignore_clock_latency`` 1.0 ns from ``clk`` to
        ``ring_clk``
      - func, scan_capture, mbist, layout
      - core acknowledges and snapshot data return to the ring under the same
@@ -481,12 +481,12 @@ beside it in the SDC. The layout files (``flow.sdc`` of the top and
      - the ring and core clocks are asynchronous, so no hold relation exists.
        The layout pads these crossings for hold as if both clocks ran from
        one waveform, as they do in scan shift
-   * - ``set_max_delay -ignore_clock_latency`` 1.25 ns from ``jtag_tck``
+   * - ``set_max_delay -ignore_clock_latency`` 1.0 ns from ``jtag_tck``
        to ``clk``
      - all
      - the MBIST select and start bits pass two-flop synchronizers into
        ``clk``
-   * - ``set_max_delay -ignore_clock_latency`` 1.25 ns from ``clk`` to
+   * - ``set_max_delay -ignore_clock_latency`` 1.0 ns from ``clk`` to
        ``jtag_tck``
      - all
      - Capture-DR loads the MBIST status, which stands still once ``DONE``

@@ -21,7 +21,7 @@ Clocks and resets
      - Description
    * - ``clk``
      - in
-     - Core clock, 800 MHz in operation, 100 MHz during scan shift
+     - Core clock, 1 GHz in operation, 100 MHz during scan shift
    * - ``rst_n``
      - in
      - Core reset, active low

@@ -1,15 +1,15 @@
 Richterite-EQ specification
 ===========================
 
-Richterite-EQ is the OTFS LMMSE block equalizer of a high-mobility test
-modem. It is built in ASAP7 for 800 MHz at the slow corner (SS, 0.63 V,
-100 C). A frame of 1,024 samples arrives as four subblocks of 256, separated
-by zero guards, so each subblock's time-domain channel matrix ``H`` is lower
-banded with delays 0 to 7 and can be solved alone as
-``x = (H^H H + s2 I)^-1 H^H y``. Four identical hardened partitions each
-solve one subblock of every frame. The top distributes samples and the path
-list, reorders the equalized symbols into frame order, and holds the register
-ring, the memory BIST controller and the TAP.
+Richterite-EQ is the OTFS LMMSE block equalizer of a high-mobility test modem.
+It is built in ASAP7 for 1 GHz at the slow corner (SS, 0.63 V, 100 C). Release
+1.3 is the same design at 800 MHz. A frame of 1,024 samples arrives as four
+subblocks of 256, separated by zero guards, so each subblock's time-domain
+channel matrix ``H`` is lower banded with delays 0 to 7 and can be solved
+alone as ``x = (H^H H + s2 I)^-1 H^H y``. Four identical hardened partitions
+each solve one subblock of every frame. The top distributes samples and the
+path list, reorders the equalized symbols into frame order, and holds the
+register ring, the memory BIST controller and the TAP.
 
 Release 1.2 is revision B of the block, a metal-only change of the top on
 release 1.1's layouts (section Revision B). Where the figures below
@@ -449,7 +449,7 @@ Top
        registers; configuration and status cross to ``clk`` through
        request and acknowledge handshakes with the data held stable
    * - MBIST controller
-     - March C- at 800 MHz over all 20 memories in parallel, with a solid
+     - March C- at 1 GHz over all 20 memories in parallel, with a solid
        and a checkerboard background
    * - TAP
      - IEEE 1149.1 controller with a 4-bit instruction register, BYPASS,
@@ -514,7 +514,7 @@ Clocks, resets and modes
      - Period
      - Domain
    * - ``clk``
-     - 1.25 ns; 10 ns in scan shift
+     - 1.0 ns; 10 ns in scan shift
      - partitions, distributor, broadcast, reorder buffer, MBIST controller,
        core side of the ring handshakes
    * - ``ring_clk``
@@ -542,7 +542,7 @@ requires TRST* to reset the TAP with TCK stopped.
      - ``scan_mode``
      - MBIST select
    * - func
-     - 1.25 ns
+     - 1.0 ns
      - 0
      - 0
      - 0
@@ -552,17 +552,18 @@ requires TRST* to reset the TAP with TCK stopped.
      - 1
      - 0
    * - scan_capture
-     - 1.25 ns
+     - 1.0 ns
      - 0
      - 1
      - 0
    * - mbist
-     - 1.25 ns
+     - 1.0 ns
      - 0
      - 0
      - 1
 
-Uncertainty is 3% of the period for setup and 10 ps for hold in every mode.
+Setup uncertainty is 3% of the period, but never under 37.5 ps, which is
+3.75% of the 1.0 ns period. Hold uncertainty is 10 ps in every mode.
 Every mode is closed at the slow and the fast corner with 5% on-chip
 variation.
 
@@ -584,14 +585,14 @@ Port budgets
      - Used outside
      - Left inside
    * - samples
-     - 50% of 1.25 ns
-     - 625 ps
+     - 50% of 1.0 ns
+     - 500 ps
    * - path list
      - 40%
-     - 750 ps
+     - 600 ps
    * - symbols and ``m_axis_sym_tready``
      - 65%
-     - 437 ps
+     - 350 ps
    * - ring
      - 45% of 10 ns
      - 5.5 ns

@@ -28,7 +28,7 @@ enable, so every gated register shifts and every memory is clocked.
    * - scan capture
      - 1
      - 0
-     - up to 800 MHz (1.25 ns)
+     - up to 1 GHz (1.0 ns)
      - up to 100 MHz (10 ns)
 
 Shift protocol
@@ -55,7 +55,7 @@ marked inverted in the table below delivers the inverse of every bit applied
 at ``scan_in``.
 
 To capture, ``scan_en`` is set to 0 for the capture cycle, and ``clk`` is
-pulsed at up to 800 MHz and ``ring_clk`` at up to 100 MHz. Paths between the
+pulsed at up to 1 GHz and ``ring_clk`` at up to 100 MHz. Paths between the
 two clocks have no hold check in capture, because the clocks are
 asynchronous in operation, so a capture cycle pulses only one of them.
 ``scan_en`` then returns to 1 before the next shift edge.
@@ -132,7 +132,7 @@ is released.
 Procedure
 ~~~~~~~~~
 
-With ``scan_mode`` and ``scan_en`` at 0, ``clk`` at 800 MHz, ``ring_clk``
+With ``scan_mode`` and ``scan_en`` at 0, ``clk`` at 1 GHz, ``ring_clk``
 running and functional traffic stopped:
 
 1. Pulse ``jtag_trst_n`` low for at least 40 ns. ``jtag_tck`` may be
@@ -186,17 +186,17 @@ Run length
 
 ``DONE`` rises 5,131 ``clk`` cycles after the Update-DR that sets
 ``START``: 2 synchronizer stages, 1 cycle to start, the 5,120 operations and
-8 cycles in which the last reads return their fail bits. That is 6.41 us at
-800 MHz, or 160.3 ``jtag_tck`` cycles at 25 MHz. ``DONE`` reaches the status
+8 cycles in which the last reads return their fail bits. That is 5.13 us at
+1 GHz, or 128.3 ``jtag_tck`` cycles at 25 MHz. ``DONE`` reaches the status
 register through a two-flop synchronizer on ``jtag_tck``, so a Capture-DR
-sees it 2 ``jtag_tck`` cycles later. At 25 MHz and 800 MHz the capture must
-therefore come at least 163 ``jtag_tck`` cycles after that Update-DR, and
+sees it 2 ``jtag_tck`` cycles later. At 25 MHz and 1 GHz the capture must
+therefore come at least 131 ``jtag_tck`` cycles after that Update-DR, and
 step 8's wait of 160 cycles after the 10 of step 7 and the 3 of the status
 scan's start gives 173.
 
 The final-netlist MBIST simulation (``make mbist-eq_top``, on release 1.1's
 netlists of the chain table) follows steps 1 to 11 with ``jtag_tck`` at
-25 MHz and ``clk`` at 800 MHz, once with clean memories and polling in
+25 MHz and ``clk`` at 1 GHz, once with clean memories and polling in
 step 8, and once with bit 77 of address 90 stuck at 1 in memory 6
 (partition 1, band rows, entries 0 to 3) and the fixed wait. It checks every value that steps 4 to 10
 give above, and the whole status word.
