@@ -72,6 +72,54 @@ dict for {clock pins} $arrivals {
 }
 close $summary
 
+# tree depth: cells from the clock's port to each of the top's register clock pins
+# Buffers, inverters and clock gates count as stages. The trace stops at the partitions' pins, whose own
+# trees the partitions' rows above measure by arrival.
+set cell_stages {BUF* INV* CKINV* ICG*}
+set summary [open $out/depth.txt w]
+foreach clock [dict keys $arrivals] {
+  set registers {}
+  foreach pin [dict keys [dict get $arrivals $clock]] {
+    set name [get_full_name $pin]
+    if {[lindex [split $name /] 0] ni $partition_names} { dict set registers $name 1 }
+  }
+  set depths {}
+  set queue {}
+  foreach source [get_property [lindex [get_clocks $clock] 0] sources] {
+    set net [get_nets -quiet -of_objects $source]
+    if {![llength $net]} { fail "the source [get_full_name $source] of $clock has no net" }
+    lappend queue [list $net 0]
+  }
+  set seen {}
+  while {[llength $queue]} {
+    lassign [lindex $queue 0] net stage
+    set queue [lrange $queue 1 end]
+    foreach load [get_pins -quiet -leaf -of_objects $net -filter "direction == input"] {
+      set name [get_full_name $load]
+      if {[dict exists $seen $name] || [lindex [split $name /] 0] in $partition_names} continue
+      dict set seen $name 1
+      if {[dict exists $registers $name]} {
+        lappend depths $stage
+        continue
+      }
+      set cell [get_cells -of_objects $load]
+      if {[lsearch -glob $cell_stages [get_property $cell ref_name]] < 0} continue
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        set next [get_nets -quiet -of_objects $output]
+        if {[llength $next]} { lappend queue [list $next [expr {$stage + 1}]] }
+      }
+    }
+  }
+  if {[llength $depths] != [dict size $registers]} {
+    fail "$clock reaches [llength $depths] of the top's [dict size $registers] registers through buffers, inverters and gates"
+  }
+  set line [format "%-13s %-3s %-9s %-11s %6d %6d %6d" $mode $corner $clock top [llength $depths] \
+    [tcl::mathfunc::min {*}$depths] [tcl::mathfunc::max {*}$depths]]
+  puts $line
+  puts $summary $line
+}
+close $summary
+
 # memories, with the registers of their clock on their input and output paths
 # The session reads no LEF, so the helpers take a memory's clk pin for a register's and the groups above
 # count the memories. Memories are left out of each other's launching and capturing registers.

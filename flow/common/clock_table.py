@@ -64,6 +64,29 @@ def read_memories(path, mode, corner, rows):
     return memories
 
 
+def read_depths(path, mode, corner, rows):
+    if not path.is_file() or path.stat().st_size == 0:
+        fail(f"missing measurement {path}")
+    depths = {}
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        words = line.split()
+        if len(words) != 7 or words[0] != mode or words[1] != corner or words[3] != "top":
+            fail(f"{path}:{number} is no depth measurement of {mode} {corner}: {line!r}")
+        try:
+            count, low, high = (int(word) for word in words[4:])
+        except ValueError:
+            fail(f"{path}:{number} has a field that is no whole number: {line!r}")
+        if count <= 0 or not 0 < low <= high:
+            fail(f"{path}:{number} is out of order or empty: {line!r}")
+        clock = words[2]
+        if (clock, "top") not in rows:
+            fail(f"{path}:{number} gives a depth for {clock}, which has no arrival at the top's registers: {line!r}")
+        if clock in depths:
+            fail(f"{path}:{number} repeats {clock}")
+        depths[clock] = (count, low, high)
+    return depths
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--measurements", required=True, help="folder with MODE/CORNER/insertion.txt and memories.txt")
@@ -96,6 +119,7 @@ def main():
 
     measured = {}
     memories = {}
+    depths = {}
     for mode in args.modes:
         for corner in args.corners:
             rows = read_run(Path(args.measurements, mode, corner, "insertion.txt"), mode, corner)
@@ -109,6 +133,11 @@ def main():
                 if count != memory_counts.get(level, 0):
                     fail(f"{mode} {corner} has {count} memories in the {level}, not {memory_counts.get(level, 0)}")
             memories[mode, corner] = found
+            found_depths = read_depths(Path(args.measurements, mode, corner, "depth.txt"), mode, corner, rows)
+            missing = sorted({clock for clock, group in expected if group == "top"} - set(found_depths))
+            if missing:
+                fail(f"{mode} {corner} has no tree depth of {', '.join(missing)}")
+            depths[mode, corner] = found_depths
     (first_mode, first_corner), first = next(iter(memories.items()))
     for (mode, corner), found in memories.items():
         for name in sorted(set(first) ^ set(found)):
@@ -122,6 +151,13 @@ def main():
     for (mode, corner), rows in measured.items():
         for (clock, group), (count, low, mean, high, skew) in sorted(rows.items(), key=lambda item: (item[0][0], GROUPS.index(item[0][1]))):
             table.append(f"{mode:<13} {corner:<6} {clock:<9} {group:<11} {count:>6} {low:>8.1f} {mean:>8.1f} {high:>8.1f} {skew:>8.1f}")
+    table += ["",
+              "# tree depth: buffers, inverters and clock gates from the clock port to the top's register clock pins",
+              "",
+              f"{'mode':<13} {'corner':<6} {'clock':<9} {'registers':>9} {'min':>6} {'max':>6}"]
+    for (mode, corner), found in depths.items():
+        for clock, (count, low, high) in sorted(found.items()):
+            table.append(f"{mode:<13} {corner:<6} {clock:<9} {count:>9} {low:>6} {high:>6}")
     table += ["",
               "# memories: arrival at the clk pin in ps, midway between early and late, beside the mean arrival of the registers "
               "of its clock that launch into its inputs and capture from its outputs; offset is the memory less that mean",
@@ -155,6 +191,19 @@ def main():
                 else:
                     include.append("     - none")
             include.append(f"     - {rows[clock, 'ports'][4]:.1f}" if (clock, "ports") in rows else "     - none")
+
+    include += ["",
+                f".. list-table:: Depth of the top's clock trees in {args.memory_mode}, in cells from the clock port to the "
+                f"top's register clock pins, {args.run}",
+                "   :header-rows: 1",
+                "",
+                "   * - Clock"]
+    include += [f"     - {corner} depth" for corner in args.corners]
+    for clock in sorted(depths[args.memory_mode, args.corners[0]]):
+        include.append(f"   * - ``{clock}``")
+        for corner in args.corners:
+            _, low, high = depths[args.memory_mode, corner][clock]
+            include.append(f"     - {low}" if low == high else f"     - {low} to {high}")
 
     include += ["",
                 f".. list-table:: Clock arrival at the memories in {args.memory_mode} in ps, and its offset from the "
