@@ -71,13 +71,27 @@ export SPARE_CLOCK = clk
 export SCAN_CHAINS = 20
 
 # clock tree
+# The trunk of clk stands at points that the floorplan fixes: the root on the central channel's first row
+# above the clk port, a branch to each half of the channel and one to the east strip, and taps along the
+# channel and in the strip's gaps between the memories. The builder builds only the trees below the taps,
+# which were two levels deep at every tap in a trial build.
 export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
-# the partitions are tapped this many levels above the top's leaves, at depth 1 at least
-export TOP_PARTITION_CLOCK_LEVELS = 4
-# Each memory's gate and buffer are fed from the net that feeds the nearest leaf, as release 1.2 fed
-# the memory's buffer. The top's tree has four levels, and fed from two levels above the leaves, the
-# reorder memories were clocked 15 to 25 ps before the registers that feed them at FF (eq_top 32).
-export MEMORY_CLOCK_LEVELS = 1
+export TOP_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_L
+export TOP_CLOCK_BRANCH_CELL = BUFx16f_ASAP7_75t_L
+export TOP_CLOCK_TAP_CELL = BUFx12_ASAP7_75t_L
+export TOP_CLOCK_CHANNEL_TAPS = 8
+# Stages of delay ahead of the branches clock the top's registers later, so that the partitions, fed from the
+# root, would meet them. The inputs' budgets follow the top's mean arrival, though, so each stage also takes
+# from rst_n and scan_in into the partitions. In trial builds the partitions' registers came 155 to 173 ps
+# after the top's registers that talk to them at SS with no stage, 50 to 81 ps after with four and -25 to
+# +7 ps with eight. Setup at global route was met with none, and missed by 102 ps with four and by 22 ps with
+# eight, with 1,150, 1,030 and 1,806 hold buffers. With stages, a buffer of the root's size follows them
+# and drives the branches; that buffer alone, with no stage, left setup 40 ps short at m_axis_sym_tvalid.
+export TOP_CLOCK_DELAY_CELL = BUFx2_ASAP7_75t_L
+export TOP_CLOCK_DELAY_STAGES = 0
+# each memory's clock gate is fed from the clock net within this reach of its pin, in um, whose arrival at
+# the memory comes nearest its registers' mean at both corners
+export TOP_MEMORY_CLOCK_REACH = 60
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl

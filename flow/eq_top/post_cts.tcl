@@ -1,59 +1,30 @@
 set block [ord::get_db_block]
-set root [[$block findBTerm clk] getNet]
+set dbu [$block getDbUnitsPerMicron]
 
-# clock nets by depth below the port
-set depth [dict create [$root getName] 0]
-set leaves {}
-set queue [list $root]
+# clock nets of clk below the port
+set clock_nets {}
+set queue [list [[$block findBTerm clk] getNet]]
 while {[llength $queue]} {
   set net [lindex $queue 0]
   set queue [lrange $queue 1 end]
-  set level [dict get $depth [$net getName]]
-  set registers 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    if {![string match BUF* [[$inst getMaster] getName]]} {
-      incr registers
-      continue
-    }
+    if {![string match BUF* [[$inst getMaster] getName]]} continue
     set next [[$inst findITerm Y] getNet]
-    if {$next eq "NULL" || [dict exists $depth [$next getName]]} continue
-    dict set depth [$next getName] [expr {$level + 1}]
+    if {$next eq "NULL" || [$next getName] in $clock_nets} continue
+    lappend clock_nets [$next getName]
     lappend queue $next
   }
-  if {$registers > 0 && $level > 0} { lappend leaves $net }
 }
-puts "clock: [llength $leaves] leaf nets, [dict size $depth] nets in all"
+set trunk_nets [lsearch -all -inline $clock_nets clknet_trunk_*]
+puts "clock: [llength $clock_nets] nets below the port, [llength $trunk_nets] of them in the trunk"
 
-proc nearest_driver {nets x y} {
-  set best ""
-  set best_distance 0
-  foreach net $nets {
-    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
-    set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  return $best
-}
-
-# memories on the leaf nearest their clock pin
-# partitions on a buffer of their own, fed from high in the tree
-# a partition's own tree already delays its registers, and its views count that into every arc; clocking it
-# from a leaf would add the top's tree on top and turn each of its inputs into a hold repair
-# The tap counts up from the leaves, since the builder's tree is 4 to 6 levels deep from run to run. Tapped
-# 2 levels below the port in a tree of 4, the partitions were clocked so late against the top's registers
-# that repair after the tree put 1,940 hold buffers on the paths into them, against 1,027 when tapped at 1.
-set leaf_depth [tcl::mathfunc::max {*}[lmap net $leaves { dict get $depth [$net getName] }]]
-set tap_depth [expr {max(1, $leaf_depth - $::env(TOP_PARTITION_CLOCK_LEVELS))}]
-set upper {}
-dict for {name level} $depth {
-  if {$level == $tap_depth} { lappend upper [$block findNet $name] }
-}
+# macros on buffers of their own, first on the root
+# a memory's clock gate and a buffer of its own stand beside its pin; the pin's load on a tree net would
+# slow that net's edges at its registers, and on the gate itself the gate's own
 set held [open $::env(RESULTS_DIR)/macro_clock_pins.txt]
+set feeds {}
 set count 0
 set memory_count 0
 foreach line [split [string trim [read $held]] \n] {
@@ -61,28 +32,19 @@ foreach line [split [string trim [read $held]] \n] {
   set inst [$block findInst $inst_name]
   set iterm [$inst findITerm $pin]
   lassign [$iterm getAvgXY] found x y
+  set root [$block findNet clknet_trunk_root]
   if {[[$inst getMaster] getName] ne $::env(PARTITION_MASTER)} {
-    # a memory's clock gate and a buffer of its own stand beside its pin, fed from the net that feeds
-    # the nearest leaf, so that it is clocked with the registers; the pin's load on a leaf would slow
-    # that leaf's edges at its registers, and on the gate itself the gate's own
-    set leaf [[[nearest_driver $leaves $x $y] getFirstOutput] getInst]
-    set feed [[$leaf findITerm A] getNet]
-    for {set level 1} {$level < $::env(MEMORY_CLOCK_LEVELS)} {incr level} {
-      set driver [$feed getFirstOutput]
-      if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} break
-      set feed [[[$driver getInst] findITerm A] getNet]
-    }
     set gated [$block findNet $held_net]
     set gate [[$gated getFirstOutput] getInst]
     if {![string match ICG* [[$gate getMaster] getName]]} {
       error "$inst_name is clocked by [[$gate getMaster] getName], not by its clock gate"
     }
-    [$gate findITerm CLK] connect $feed
+    [$gate findITerm CLK] connect $root
     $gate setLocation [expr {$x - [ord::microns_to_dbu 8]}] $y
     $gate setPlacementStatus PLACED
     $gated setSigType CLOCK
 
-    set buffer [odb::dbInst_create $block [$leaf getMaster] clkbuf_memory$memory_count]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CLOCK_TAP_CELL)] clkbuf_memory$memory_count]
     set net [odb::dbNet_create $block clknet_memory$memory_count]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $gated
@@ -90,16 +52,14 @@ foreach line [split [string trim [read $held]] \n] {
     $iterm connect $net
     $buffer setLocation [expr {$x - [ord::microns_to_dbu 4]}] $y
     $buffer setPlacementStatus PLACED
-    puts "clock: $inst_name/$pin on [$net getName], gated by [$gate getName]"
+    lappend feeds [list $inst_name [$gate findITerm CLK] $x $y $clock_nets 0]
     incr memory_count
     continue
   }
-  set source [nearest_driver $upper $x $y]
-  set driver [[$source getFirstOutput] getInst]
-  set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_partition$count]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::env(TOP_CLOCK_TAP_CELL)] clkbuf_partition$count]
   set net [odb::dbNet_create $block clknet_partition$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $source
+  [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $net
   $iterm connect $net
   set die [$block getDieArea]
@@ -107,7 +67,7 @@ foreach line [split [string trim [read $held]] \n] {
   set by [expr {$y > ([$die yMax] / 2) ? $y - $step : $y + $step}]
   $buffer setLocation $x $by
   $buffer setPlacementStatus PLACED
-  puts "clock: $inst_name/$pin on [$net getName], from [$source getName] at depth $tap_depth of $leaf_depth"
+  lappend feeds [list $inst_name [$buffer findITerm A] $x $by $trunk_nets 1]
   incr count
 }
 close $held
@@ -117,6 +77,107 @@ global_connect
 set ::clock_tree_built 1
 source $::env(TOP_SDC_FILE)
 set_propagated_clock [all_clocks]
+
+# each macro's feed, by timing
+# A memory is fed from the clock net near it whose arrival at its pin, through its gate and buffer, comes
+# nearest the mean arrival at the registers that write and read it, at both corners. A partition is fed
+# from the trunk net that clocks its registers nearest the top's registers that talk to it. Its views count
+# its own tree into every arc, so its registers are clocked that much after its pin; the latency is read
+# from the views at the pin's slew.
+proc rising_arrival {pin corner} {
+  with_output_to_variable report { report_arrival -scene $corner -digits 6 $pin }
+  if {![regexp {\(clk \^\) r (-?[0-9.]+):(-?[0-9.]+)} $report -> early late]} {
+    error "no rising clk arrival at [get_full_name $pin] at $corner"
+  }
+  expr {($early + $late) / 2}
+}
+
+proc view_latency {lib slew} {
+  set file [open $lib]
+  set text [read $file]
+  close $file
+  set at [string first {pin("clk")} $text]
+  set times {}
+  foreach side {min max} {
+    set pattern [format {%s_clock_tree_path;\s*cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"} $side]
+    if {$at < 0 || ![regexp -start $at $pattern $text -> template values]} {
+      error "$lib gives no $side clock tree path at its clk pin"
+    }
+    if {![regexp [format {lu_table_template\(%s\) \{[^\}]*index_1\("([^"]+)"} $template] $text -> index]} {
+      error "$lib has no template $template"
+    }
+    set index [split $index ,]
+    set values [split $values ,]
+    set last [expr {[llength $index] - 2}]
+    for {set i 0} {$i < $last && $slew > [lindex $index $i+1]} {incr i} {}
+    lassign [lrange $index $i $i+1] x0 x1
+    lassign [lrange $values $i $i+1] y0 y1
+    lappend times [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+  }
+  expr {([lindex $times 0] + [lindex $times 1]) / 2}
+}
+
+set corners {slow fast}
+set view_libs [dict create slow $::env(PARTITION_SLOW_LIB) fast $::env(PARTITION_FAST_LIB)]
+set register_arrivals [::clock_arrival::sinks clk]
+set reach [ord::microns_to_dbu $::env(TOP_MEMORY_CLOCK_REACH)]
+estimate_parasitics -placement
+foreach feed $feeds {
+  lassign $feed inst_name input x y candidates partition
+  set cell [get_cells $inst_name]
+  set clock_pin [get_pins -of_objects $cell -filter "is_clock == 1"]
+
+  # registers that talk to the macro
+  set data_inputs [lmap pin [get_pins -of_objects $cell -filter "direction == input"] {
+    if {[get_property $pin is_clock]} continue
+    set pin
+  }]
+  set talking {}
+  foreach end [concat [get_fanin -to $data_inputs -startpoints_only -flat] \
+                 [get_fanout -from [get_pins -of_objects $cell -filter "direction == output"] -endpoints_only -flat]] {
+    if {[get_property $end is_port]} continue
+    set other [get_cells -of_objects $end]
+    if {[get_property $other is_macro]} continue
+    foreach pin [get_pins -of_objects $other -filter "is_clock == 1"] { dict set talking [get_full_name $pin] 1 }
+  }
+  set targets {}
+  foreach corner $corners {
+    set times [lmap {pin time} [dict get $register_arrivals $corner] {
+      if {![dict exists $talking [get_full_name $pin]]} continue
+      set time
+    }]
+    if {![llength $times]} { error "no register of clk talks to $inst_name" }
+    dict set targets $corner [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  }
+
+  # candidates within reach
+  set best ""
+  foreach name $candidates {
+    set net [$block findNet $name]
+    lassign [[[$net getFirstOutput] getInst] getLocation] dx dy
+    if {!$partition && abs($dx - $x) + abs($dy - $y) > $reach} continue
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set offsets {}
+    foreach corner $corners {
+      set arrival [rising_arrival $clock_pin $corner]
+      if {$partition} {
+        set slew [get_property $clock_pin slew_max]
+        set arrival [expr {$arrival + [view_latency [dict get $view_libs $corner] $slew]}]
+      }
+      lappend offsets [expr {$arrival - [dict get $targets $corner]}]
+    }
+    set cost [tcl::mathop::+ {*}[lmap offset $offsets { expr {$offset * $offset} }]]
+    if {$best eq "" || $cost < [lindex $best 0]} { set best [list $cost $net $offsets] }
+  }
+  if {$best eq ""} { error "no clock net of clk lies within reach of $inst_name" }
+  lassign $best cost net offsets
+  $input disconnect
+  $input connect $net
+  puts [format "clock: %s fed from %s, %+.1f ps from its %d registers at SS, %+.1f ps at FF" $inst_name [$net getName] \
+    [lindex $offsets 0] [dict size $talking] [lindex $offsets 1]]
+}
 
 # partition hold margin
 # Paths into a partition end at its clock pin, and paths out of one at the clock pins of the top's
