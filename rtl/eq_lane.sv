@@ -46,54 +46,34 @@ module eq_lane #(
   assign b_re_high = input_b[15:8];
   assign b_im_high = input_b[31:24];
 
+  // Each pair of half products is summed as it is registered, so the product stage adds two words.
+  // conj(a) flips the sign of the a_im terms.
   logic                 half_valid;
-  logic                 half_conj;
   logic                 half_sub;
   logic [TAG_WIDTH-1:0] half_tag;
-  logic signed [24:0]   rr_low;
-  logic signed [24:0]   ii_low;
-  logic signed [24:0]   ri_low;
-  logic signed [24:0]   ir_low;
-  logic signed [24:0]   rr_high;
-  logic signed [24:0]   ii_high;
-  logic signed [24:0]   ri_high;
-  logic signed [24:0]   ir_high;
+  logic signed [25:0]   re_low;
+  logic signed [25:0]   re_high;
+  logic signed [25:0]   im_low;
+  logic signed [25:0]   im_high;
 
   always_ff @(posedge clk) begin
     half_valid <= input_valid;
-    half_conj <= input_conj;
     half_sub <= input_sub;
     half_tag <= input_tag;
-    rr_low <= a_re * b_re_low;
-    ii_low <= a_im * b_im_low;
-    ri_low <= a_re * b_im_low;
-    ir_low <= a_im * b_re_low;
-    rr_high <= a_re * b_re_high;
-    ii_high <= a_im * b_im_high;
-    ri_high <= a_re * b_im_high;
-    ir_high <= a_im * b_re_high;
-  end
-
-  // complex product, conj(a) flips the sign of the a_im terms
-  logic signed [33:0] re_low;
-  logic signed [33:0] re_high;
-  logic signed [33:0] im_low;
-  logic signed [33:0] im_high;
-
-  always_comb begin
-    if (half_conj) begin
-      re_low = 34'(rr_low) + 34'(ii_low);
-      re_high = 34'(rr_high) + 34'(ii_high);
-      im_low = 34'(ri_low) - 34'(ir_low);
-      im_high = 34'(ri_high) - 34'(ir_high);
+    if (input_conj) begin
+      re_low <= 26'(a_re * b_re_low) + 26'(a_im * b_im_low);
+      re_high <= 26'(a_re * b_re_high) + 26'(a_im * b_im_high);
+      im_low <= 26'(a_re * b_im_low) - 26'(a_im * b_re_low);
+      im_high <= 26'(a_re * b_im_high) - 26'(a_im * b_re_high);
     end else begin
-      re_low = 34'(rr_low) - 34'(ii_low);
-      re_high = 34'(rr_high) - 34'(ii_high);
-      im_low = 34'(ri_low) + 34'(ir_low);
-      im_high = 34'(ri_high) + 34'(ir_high);
+      re_low <= 26'(a_re * b_re_low) - 26'(a_im * b_im_low);
+      re_high <= 26'(a_re * b_re_high) - 26'(a_im * b_im_high);
+      im_low <= 26'(a_re * b_im_low) + 26'(a_im * b_re_low);
+      im_high <= 26'(a_re * b_im_high) + 26'(a_im * b_re_high);
     end
   end
 
+  // complex product
   logic                 product_valid;
   logic                 product_sub;
   logic [TAG_WIDTH-1:0] product_tag;
@@ -104,8 +84,8 @@ module eq_lane #(
     product_valid <= half_valid;
     product_sub <= half_sub;
     product_tag <= half_tag;
-    product_re <= re_low + (re_high <<< 8);
-    product_im <= im_low + (im_high <<< 8);
+    product_re <= 34'(re_low) + (34'(re_high) <<< 8);
+    product_im <= 34'(im_low) + (34'(im_high) <<< 8);
   end
 
   // accumulate; the client presents in_acc three cycles after the issue, as the product arrives

@@ -104,10 +104,9 @@ module cholesky_pair (
 
   for (genvar l = 0; l < 2; l++) begin : g_same_lane
     assign same_lane[l] = `LANE(l, input_valid) && `LANE(l, input_a) && `LANE(l, input_b) && `LANE(l, input_conj) &&
-                          `LANE(l, input_sub) && `LANE(l, input_tag) && `LANE(l, half_valid) && `LANE(l, half_conj) &&
-                          `LANE(l, half_sub) && `LANE(l, half_tag) && `LANE(l, rr_low) && `LANE(l, ii_low) &&
-                          `LANE(l, ri_low) && `LANE(l, ir_low) && `LANE(l, rr_high) && `LANE(l, ii_high) &&
-                          `LANE(l, ri_high) && `LANE(l, ir_high) && `LANE(l, product_valid) && `LANE(l, product_sub) &&
+                          `LANE(l, input_sub) && `LANE(l, input_tag) && `LANE(l, half_valid) &&
+                          `LANE(l, half_sub) && `LANE(l, half_tag) && `LANE(l, re_low) && `LANE(l, re_high) &&
+                          `LANE(l, im_low) && `LANE(l, im_high) && `LANE(l, product_valid) && `LANE(l, product_sub) &&
                           `LANE(l, product_tag) && `LANE(l, product_re) && `LANE(l, product_im) &&
                           `LANE(l, out_valid) && `LANE(l, out_tag) && `LANE(l, out_acc);
   end
