@@ -18,3 +18,8 @@ source constraints/eq_top/eq_top.sdc
 # scan_mode is static within each mode, and every sign-off mode holds it by case analysis; left timed here,
 # its reset-bypass paths into the ring outputs would bound a clk input against ring_clk
 set_false_path -from [get_ports scan_mode]
+
+# scan_en moves only in shift, where the sign-off times it at 10 ns, and is held low in capture, so the
+# layout gives its trees in the top and in the partitions the whole core period; the partitions' views
+# carry their own scan_en trees as setup on that pin
+set_input_delay {*}$clk_outside -max 0 [get_ports scan_en]

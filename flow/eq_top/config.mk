@@ -75,7 +75,11 @@ export SCAN_CHAINS = 20
 # above the clk port, a branch to each half of the channel and one to the east strip, and taps along the
 # channel and in the strip's gaps between the memories. The builder builds only the trees below the taps,
 # which were two levels deep at every tap in a trial build.
-export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
+# ring_clk and jtag_tck get stock trees from the same call. With BUFx4 in the list, one build put a BUFx4
+# on a long wire near ring_clk's root (132 ps), so ring_clk's registers came 74 ps after clk's mean at SS
+# and the root delay that matches the two for scan shift could not work; hold repair then took 1,223
+# buffers after the tree. Without BUFx4 ring_clk's mean arrival fell from 438 to 263 ps at SS.
+export CTS_ARGS = -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} -max_skew 30
 export TOP_CLOCK_ROOT_CELL = BUFx16f_ASAP7_75t_L
 export TOP_CLOCK_BRANCH_CELL = BUFx16f_ASAP7_75t_L
 export TOP_CLOCK_TAP_CELL = BUFx12_ASAP7_75t_L
@@ -92,6 +96,8 @@ export TOP_CLOCK_DELAY_STAGES = 0
 # each memory's clock gate is fed from the clock net within this reach of its pin, in um, whose arrival at
 # the memory comes nearest its registers' mean at both corners
 export TOP_MEMORY_CLOCK_REACH = 60
+# the layers of the global routes on which the tree's hook times its choices, those of routing
+export TOP_CLOCK_ESTIMATE_LAYERS = M2-M7
 export PRE_CTS_TCL = $(TOP_FLOW_DIR)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_FLOW_DIR)/post_cts.tcl

@@ -197,7 +197,22 @@ foreach end [get_fanout -from $partition_outputs -endpoints_only -flat] {
 set margin_pins [lsort -unique $margin_pins]
 set_clock_uncertainty -hold [expr {10 + $::env(TOP_PARTITION_HOLD_MARGIN)}] $margin_pins
 puts "clock: hold margin of $::env(TOP_PARTITION_HOLD_MARGIN) ps on [llength $margin_pins] clock pins"
-estimate_parasitics -placement
+# clock wires on global routes
+# The trunk runs on M6 and M7 and the trees below the taps on M2 and M3, which no single wire value for
+# clock nets estimates. On placement estimates clk came 70 ps later and ring_clk 30 ps earlier than on
+# the global routes that the later stages time, so ring_clk's root delay was 100 ps off and repair after
+# global routing added 1,247 hold buffers (a trial build). Every clock choice below is timed on global
+# routes, which follow each edit incrementally.
+set_routing_layers -signal $::env(TOP_CLOCK_ESTIMATE_LAYERS)
+global_route
+global_route -start_incremental
+proc estimate_on_routes {} {
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+}
+
+estimate_on_routes
 
 # ring_clk delayed at its root to clk's mean arrival, over both corners
 # In scan shift the tester drives clk and ring_clk from one waveform, and the ring's data and the chains pass
@@ -227,7 +242,7 @@ while {$count < $::env(TOP_RING_DELAY_MAX) && $gap > $step / 2} {
   $buffer setLocation $ring_x [expr {$ring_y + ($count + 1) * [ord::microns_to_dbu 0.27]}]
   $buffer setPlacementStatus PLACED
   global_connect
-  estimate_parasitics -placement
+  estimate_on_routes
   set before $gap
   lassign [ring_clk_gap] gap
   set step [expr {$before - $gap}]
@@ -236,6 +251,8 @@ while {$count < $::env(TOP_RING_DELAY_MAX) && $gap > $step / 2} {
 lassign [ring_clk_gap] gap slow fast
 puts [format "clock: ring_clk delayed by %d buffers, %.1f ps short of clk at SS, %.1f ps at FF" $count $slow $fast]
 if {$gap < -$step} { error "ring_clk passed clk's mean arrival by [format %.1f [expr {-$gap}]] ps" }
+global_route -end_incremental
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 repair_timing_helper
