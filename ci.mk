@@ -28,8 +28,9 @@ ci-model:
 	$(PYTHON) model/gen_tables.py $(CI_OUT)/tables
 	cmp $(CI_OUT)/tables/eq_phasor_table.sv rtl/eq_phasor_table.sv
 	cmp $(CI_OUT)/tables/eq_rsqrt_table.sv rtl/eq_rsqrt_table.sv
-	$(PYTHON) tests/gen_cases.py
-	git diff --exit-code --stat tests/cases
+	rm -rf $(CI_OUT)/cases
+	$(PYTHON) tests/gen_cases.py $(CI_OUT)/cases
+	diff -rq $(CI_OUT)/cases tests/cases
 
 # pivot loop, TAP power-up and partial Gram write-backs in the RTL, the proofs of the mutants shown equivalent,
 # and the MBIST run that catches the address_delay mutant, on the RTL since no partition is routed yet

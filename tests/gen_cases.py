@@ -444,6 +444,9 @@ def realign(rng):
 
 
 def main():
+    global CASES
+    if len(sys.argv) > 1:
+        CASES = sys.argv[1]
     os.makedirs(CASES, exist_ok=True)
 
     frames = write_case("workload", workload(np.random.default_rng(11)), plain(range(4)))
