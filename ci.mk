@@ -1,23 +1,68 @@
 CI_OUT := $(BUILD)/ci
+CI_LOGS := $(CI_OUT)/logs
 PARTITION_REPORTS := $(PARTITION_BUILD)/reports/asap7/eq_partition/base
 PARTITION_SETTINGS := $(addprefix $(PARTITION_FLOW)/,config.mk floorplan.mk place.mk cts.mk route.mk)
 
 CI_STEPS := ci-model ci-probes ci-function-top ci-mutants-top ci-function-partition ci-mutants-partition \
   ci-place ci-floorplan ci-early-partition ci-equivalence ci-early-top
 
-.PHONY: ci $(CI_STEPS)
+# lanes that run side by side, each one step after another
+# The layout steps keep to one lane, since two makes must never build the same stage of the partition's flow at once.
+CI_LANES := function top-mutants partition-mutants layout
+CI_LANE_function := ci-model ci-probes ci-function-top ci-function-partition
+CI_LANE_top-mutants := ci-mutants-top
+CI_LANE_partition-mutants := ci-mutants-partition
+CI_LANE_layout := ci-place ci-floorplan ci-early-partition ci-equivalence ci-early-top
 
-# every step runs, timed, and the last line counts them
+# cores of each lane, the router taking THREADS in the layout lane
+CI_FUNCTION_THREADS ?= 2
+CI_TOP_MUTANT_THREADS ?= 6
+CI_PARTITION_MUTANT_THREADS ?= 4
+CI_LOG_TAIL ?= 30
+
+ci_lane_steps := $(foreach lane,$(CI_LANES),$(CI_LANE_$(lane)))
+
+# Name the steps here and not through CI_STEPS, so that a step in CI_STEPS with no rule fails.
+.PHONY: ci $(addprefix ci-lane-,$(CI_LANES)) ci-model ci-probes ci-function-top ci-mutants-top ci-function-partition \
+  ci-mutants-partition ci-place ci-floorplan ci-early-partition ci-equivalence ci-early-top
+
+# each step into its own log, the results read back in the order of CI_STEPS
+# A step that left no result failed, as when its lane was killed.
 ci:
-	@passed=0; failed=0; \
+	@if [ '$(sort $(CI_STEPS))' != '$(sort $(ci_lane_steps))' ] || [ $(words $(CI_STEPS)) -ne $(words $(ci_lane_steps)) ]; then \
+	  echo "ci: the lanes must hold each step of CI_STEPS once"; exit 1; fi
+	@rm -rf $(CI_LOGS) && mkdir -p $(CI_LOGS)
+	@start=$$(date +%s); \
+	for lane in $(CI_LANES); do $(MAKE) --no-print-directory ci-lane-$$lane < /dev/null & done; \
+	wait; \
+	seconds=$$(($$(date +%s) - start)); \
+	passed=0; failed=0; summary=; \
 	for step in $(CI_STEPS); do \
-	  echo "== $$step"; start=$$(date +%s); \
-	  if $(MAKE) --no-print-directory $$step < /dev/null; then passed=$$((passed + 1)); result=passed; \
-	  else failed=$$((failed + 1)); result=FAILED; fi; \
-	  echo "== $$step $$result in $$(($$(date +%s) - start)) s"; \
+	  if [ -s $(CI_LOGS)/$$step.result ]; then read -r result taken < $(CI_LOGS)/$$step.result; line="$$result in $$taken s"; \
+	  else result=FAILED; line="FAILED, no result"; fi; \
+	  if [ "$$result" = passed ]; then passed=$$((passed + 1)); \
+	  else \
+	    failed=$$((failed + 1)); \
+	    echo "== last $(CI_LOG_TAIL) lines of $(CI_LOGS)/$$step.log"; \
+	    tail -n $(CI_LOG_TAIL) $(CI_LOGS)/$$step.log 2> /dev/null || echo "no log"; \
+	  fi; \
+	  summary="$$summary== $$step $$line\n"; \
 	done; \
+	printf "$$summary"; \
+	echo "ci: $$seconds s in all, logs in $(CI_LOGS)"; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Run each step with -j 1, so that make -j N ci still builds the flow's stages one at a time.
+$(addprefix ci-lane-,$(CI_LANES)): ci-lane-%:
+	@mkdir -p $(CI_LOGS)
+	@for step in $(CI_LANE_$*); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory -j 1 $$step > $(CI_LOGS)/$$step.log 2>&1 < /dev/null; then result=passed; else result=FAILED; fi; \
+	  taken=$$(($$(date +%s) - start)); \
+	  echo "$$result $$taken" > $(CI_LOGS)/$$step.result; \
+	  echo "ci: $$step $$result in $$taken s"; \
+	done
 
 # model, tables and test cases
 ci-model:
@@ -39,16 +84,16 @@ ci-probes: probes mutant-proofs
 
 # sources, bench and coverage of each level; mutants apart, since they take longest
 ci-function-top:
-	signoff run -j $(THREADS) signoff/eq_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/eq_top-function
+	signoff run -j $(CI_FUNCTION_THREADS) signoff/eq_top.toml --only lock,design,bench,coverage --out $(CI_OUT)/eq_top-function
 
 ci-mutants-top:
-	signoff run -j $(THREADS) signoff/eq_top.toml --only mutants --out $(CI_OUT)/eq_top-mutants
+	signoff run -j $(CI_TOP_MUTANT_THREADS) signoff/eq_top.toml --only mutants --out $(CI_OUT)/eq_top-mutants
 
 ci-function-partition:
-	signoff run -j $(THREADS) signoff/eq_partition.toml --only lock,design,bench,coverage --out $(CI_OUT)/eq_partition-function
+	signoff run -j $(CI_FUNCTION_THREADS) signoff/eq_partition.toml --only lock,design,bench,coverage --out $(CI_OUT)/eq_partition-function
 
 ci-mutants-partition:
-	signoff run -j $(THREADS) signoff/eq_partition.toml --only mutants --out $(CI_OUT)/eq_partition-mutants
+	signoff run -j $(CI_PARTITION_MUTANT_THREADS) signoff/eq_partition.toml --only mutants --out $(CI_OUT)/eq_partition-mutants
 
 # the partition through global placement, held to its constraints, macros and supplies
 ci-place: place-eq_partition
