@@ -205,7 +205,7 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 
 | Command | Result |
 |---|---|
-| `make ci` | the checks that run on every change; this is the test command. From a fresh clone of commit 7fadb9b, with an empty home, its 11 steps passed in 3,055 s (3,059 s in all, apt included), run at a lower priority beside the sign-off and release runs of eq_top 33; the aim of 20 minutes was not met that way, and the longest steps are the two mutant draws (1,265 s and 876 s) |
+| `make ci` | the checks that run on every change; this is the test command. Its 11 steps run in four lanes side by side, and each step writes its own log in `build/ci/logs/`. The model, probes and function benches share one lane, each mutant draw has a lane of its own with 6 and 4 cores (`CI_TOP_MUTANT_THREADS`, `CI_PARTITION_MUTANT_THREADS`), and the layout steps keep to one lane, since they build the partition's flow in turn. The summary lists the steps in a fixed order, with the end of each failing step's log. From a fresh clone of commit eaf7829, with an empty home, all 11 passed in 944 s (apt apart), run at a lower priority beside other flows at a load average between 9 and 39; the layout lane took longest, and the top's mutant draw 838 s |
 | `make route-eq_partition` | the partition through detailed routing |
 | `make views-eq_partition` | the partition's hand-off views for the top |
 | `make route-eq_top` | the top through detailed routing |
