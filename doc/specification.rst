@@ -645,20 +645,22 @@ The pin edge is the south edge, with inputs in its west half, outputs in its
 east half and ``clk`` at its middle.
 
 Hold repair works on the global route's estimate, whose resistance and
-capacitance per layer are fitted to the sign-off's extraction of run
-eq_top 19 (``make layer-rc``). The partition's constraints give every input
-that a top register drives a minimum delay of -45 ps against the partition's
-mean clock arrival, because the top clocks those registers 70 to 95 ps
-before the partition's mean and its shortest path takes about 45 ps: with a
-minimum delay of 0 the partition alone read hold up to 44.9 ps better than
-flat timing at its inputs (``runs/boundary_r6.rst``). The repair keeps 7 ps
-beyond that on the inputs, and 7 ps on the top's paths into and out of the
-partitions (gaps of 6.3 and 5.3 ps, ``make boundary-hold``). Beyond them it
-keeps 5 ps over the partition, the 99th percentile by which the estimate
-reads hold better than the extraction (``make estimate-hold-eq_partition``),
-and 8 ps over the top, without which the top's hold buffers came to 10.0% of
-its cell area (run eq_top 20). The margins are the flow's own and appear in
-neither the sign-off's constraints nor the views.
+capacitance per layer are fitted to the sign-off's extraction of run eq_top 19
+(``make layer-rc``). The partition's constraints give every input that a top
+register drives a minimum delay of -41 ps against the partition's mean clock
+arrival. The top feeds each partition's clock pin from its trunk's root, so it
+clocks those registers 77 to 96 ps before the partition's at FF, and its
+shortest path takes about 45 ps. With -45 ps the partition alone read hold at
+least 4.65 ps worse than flat timing at every such input on the release 1.4
+trunk (``make boundary-hold``), and with 0 up to 44.9 ps better on release
+1.3's tree (``runs/boundary_r6.rst``). The repair keeps 7 ps beyond that on
+the inputs, and 10 ps on the top's paths into and out of the partitions (gaps
+of 8.2 and 2.5 ps on eq_top 32, ``make boundary-hold``). Beyond them it keeps
+5 ps over the partition, the 99th percentile by which the estimate reads hold
+better than the extraction (``make estimate-hold-eq_partition``), and 8 ps
+over the top, without which the top's hold buffers came to 10.0% of its cell
+area (run eq_top 20). The margins are the flow's own and appear in neither the
+sign-off's constraints nor the views.
 
 The top puts the partitions in two rows, the north row in R0 and the south
 row mirrored about X, so that every pin edge faces the central horizontal

@@ -21,14 +21,13 @@ set outside [at_mean_arrival clk]
 set budget [expr {0.6 * $period}]
 
 # earliest arrival from the top's registers
-# The top clocks the registers that drive these inputs about 70 to 95 ps earlier than the partition
-# alone assumes at its mean clock arrival, and its shortest path from one, a flip-flop and an
-# inverter, takes about 45 ps, so its data can arrive before that mean. With a minimum delay of 0,
-# flat timing at FF read the partition alone at most 38.8 ps better than flat on eq_top 25, and 44.9
-# and 33.2 ps on two rebuilds of the top on new partition views, over every such input and with the
-# top's own hold buffers taken off the flat paths, because the top adds those only where the views
-# leave hold short. The scan inputs come from the chains and lockup latches and read no such gap.
-set earliest -45
+# The top feeds each partition's clock pin from its trunk's root, so its own registers, which drive these
+# inputs, are clocked 77 to 96 ps before the partition's at FF, and its shortest path from one takes
+# about 45 ps. On the release 1.4 trunk, with -45 ps here, the partition alone read hold on every such
+# input at least 4.65 ps worse than flat timing (bist_read of u_partition1, make boundary-hold on a
+# trial build), so the earliest arrival is set 4 ps later. The scan inputs come from the chains and
+# lockup latches and read no such gap.
+set earliest -41
 
 # samples and path list
 set_input_delay {*}$outside -max $budget [get_ports {smp_valid smp_data[*] smp_last path_valid path_data[*] path_last}]

@@ -20,11 +20,8 @@ export MEMORY_CLOCK_LEVELS = 2
 export HOLD_SLACK_MARGIN  = 5
 export SETUP_SLACK_MARGIN = 0
 
-# The repair times every input but rst_n and the scan inputs from PORT_HOLD_MARGIN ps ahead of the mean clock arrival,
-# in place of the constraints' minimum delay of -45 ps (interface.sdc), so it keeps 7 ps beyond
-# them. Over eq_top 25 and two rebuilds of the top on new partition views, the largest gap at FF
-# between the partition alone and flat timing over the inputs, at a minimum delay of 0, ranged from
-# 33.2 to 44.9 ps with the top's tree and paths, and moved by 6.1 ps from eq_top 25 to the first
-# rebuild. Flat timing read every output at least 62 ps better than the partition alone, so the
-# outputs get no margin.
-export PORT_HOLD_MARGIN = 52
+# The repair times every input but rst_n and the scan inputs from PORT_HOLD_MARGIN ps ahead of the
+# mean clock arrival, in place of the constraints' minimum delay of -41 ps (interface.sdc), so it keeps
+# 7 ps beyond them, as in release 1.3. Flat timing read every output at least 62 ps better than the
+# partition alone, so the outputs get no margin.
+export PORT_HOLD_MARGIN = 48
