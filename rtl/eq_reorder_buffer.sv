@@ -56,6 +56,13 @@ module eq_reorder_buffer (
   logic [63:0]      head_data;
   logic             head_last;
   logic             phase;
+  logic             feed;
+  logic [31:0]      feed_data;
+  logic             feed_last;
+  logic             skid_valid;
+  logic [31:0]      skid_data;
+  logic             skid_last;
+  logic             next_valid;
   logic             out_valid;
   logic             out_load;
 
@@ -210,37 +217,59 @@ module eq_reorder_buffer (
     end
   end
 
-  // output register, the only load of tready
+  // prefetch FIFO to the skid register, from registers alone
   assign fifo_empty = (fill_pointer == drain_pointer);
   assign head_data = fifo_data[drain_pointer[1:0]];
   assign head_last = fifo_last[drain_pointer[1:0]];
+  assign feed = ~fifo_empty & ~skid_valid;
+  assign feed_data = phase ? head_data[63:32] : head_data[31:0];
+  assign feed_last = phase & head_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      phase <= 1'b0;
+      drain_pointer <= 3'd0;
+    end else if (feed) begin
+      phase <= ~phase;
+      if (phase) begin
+        drain_pointer <= drain_pointer + 3'd1;
+      end
+    end
+  end
+
+  // skid register, loaded whenever it is empty
+  always_ff @(posedge clk) begin
+    if (~skid_valid) begin
+      skid_data <= feed_data;
+      skid_last <= feed_last;
+    end
+  end
+
+  // output register, the only load of tready with the skid's valid
+  assign next_valid = skid_valid | ~fifo_empty;
   assign out_load = ~out_valid | m_axis_sym_tready;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
-      phase <= 1'b0;
-      drain_pointer <= 3'd0;
+      skid_valid <= 1'b0;
       frame_sent <= 1'b0;
       m_axis_sym_tlast <= 1'b0;
     end else begin
       frame_sent <= out_valid & m_axis_sym_tready & m_axis_sym_tlast;
+      skid_valid <= ~out_load & next_valid;
       if (out_load) begin
-        out_valid <= ~fifo_empty;
-        if (~fifo_empty) begin
-          m_axis_sym_tlast <= phase & head_last;
-          phase <= ~phase;
-          if (phase) begin
-            drain_pointer <= drain_pointer + 3'd1;
-          end
+        out_valid <= next_valid;
+        if (next_valid) begin
+          m_axis_sym_tlast <= skid_valid ? skid_last : feed_last;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load & ~fifo_empty) begin
-      m_axis_sym_tdata <= phase ? head_data[63:32] : head_data[31:0];
+    if (out_load & next_valid) begin
+      m_axis_sym_tdata <= skid_valid ? skid_data : feed_data;
     end
   end
 
