@@ -95,6 +95,7 @@ foreach port [all_inputs -no_clocks] {
 set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(PORT_HOLD_MARGIN)}] [get_ports $inputs]
 estimate_parasitics -placement
 
+source $::env(HOLD_CELLS_TCL)
 repair_timing_helper
 detailed_placement
 check_placement -verbose
