@@ -6,6 +6,17 @@ kit_libs = $(foreach vt,$(1), \
   $(ASAP7_LIBS)/asap7sc7p5t_SIMPLE_$(vt)VT_$(2)_nldm_211120.lib.gz \
   $(ASAP7_LIBS)/asap7sc7p5t_SEQ_$(vt)VT_$(2)_nldm_220123.lib)
 
+# threshold recovery after the detailed route, at both levels
+# The TT libraries join as a third corner, since TT is the sign-off's power corner. Each level writes its
+# cells by threshold, worst slack and leakage, before and after, to vt_recovery.txt among its reports.
+# The margin is 1% of the 1.0 ns period. Recovery leaves many paths near it, and the sign-off's own
+# extraction read a routed path 1.0 ps worse than the router's (eq_top 31).
+VT_RECOVERY_MARGIN ?= 10
+VT_RECOVERY_STEPS ?= SL:L L:R
+VT_RECOVERY_SETTINGS = $(VT_RECOVERY_MARGIN) $(VT_RECOVERY_STEPS)
+VT_RECOVERY_VARS = VT_RECOVERY_MARGIN=$(VT_RECOVERY_MARGIN) VT_RECOVERY_STEPS='$(VT_RECOVERY_STEPS)' \
+  CORNERS='slow fast typical' TYPICAL_LIB_FILES='$$(TC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)'
+
 .PHONY: flat-timing targets clock-insertion clock-table pin-table power-table power-breakdown spare-table
 
 # flat timing of both levels, one session for each mode and corner

@@ -32,7 +32,7 @@ PARTITION_SYNTH_ENV := \
   SYNTH_SDC=constraints/eq_partition/layout.sdc
 
 .PHONY: synth-eq_partition floorplan-eq_partition place-eq_partition cts-eq_partition \
-  grt-eq_partition route-eq_partition finish-eq_partition views-eq_partition early-eq_partition \
+  grt-eq_partition route-eq_partition vt-recovery-eq_partition finish-eq_partition views-eq_partition early-eq_partition \
   picture-eq_partition report-eq_partition
 
 # synthesis
@@ -113,8 +113,25 @@ $(PARTITION_RESULTS)/5_route.odb: $(PARTITION_STAMPS)/route
 
 route-eq_partition: $(PARTITION_RESULTS)/5_route.odb
 
+# threshold recovery on the routed layout
+# The stage rewrites 5_route.odb, which the finish reads, so it starts each time from the router's
+# own result, which the flow keeps as 5_3_fillcell.odb.
+$(PARTITION_STAMPS)/vt_recovery: flow/common/vt_recovery.tcl $(PARTITION_FLOW)/config.mk FORCE | $(PARTITION_RESULTS)/5_route.odb
+	$(call stamp,$(PARTITION_RESULTS)/5_3_fillcell.odb $(PARTITION_RESULTS)/5_route.sdc $^,$(VT_RECOVERY_SETTINGS) $(THREADS))
+
+$(PARTITION_RESULTS)/5_4_vt_recovery.odb: $(PARTITION_STAMPS)/vt_recovery
+	rm -f $@
+	cp $(PARTITION_RESULTS)/5_3_fillcell.odb $(PARTITION_RESULTS)/5_route.odb
+	$(partition_orfs) run RUN_SCRIPT=$(abspath flow/common/vt_recovery.tcl) $(VT_RECOVERY_VARS) RUN_LOG_NAME_STEM=5_4_vt_recovery \
+	  > $(PARTITION_BUILD)/vt_recovery.log 2>&1 || { rm -f $@; grep '^vt recovery: ' $(PARTITION_BUILD)/vt_recovery.log | tail -3; exit 1; }
+	grep '^vt recovery: ' $(PARTITION_BUILD)/vt_recovery.log
+	cp $@ $(PARTITION_RESULTS)/5_route.odb
+	$(call partition_def,5_route)
+
+vt-recovery-eq_partition: $(PARTITION_RESULTS)/5_4_vt_recovery.odb
+
 # final netlist, SPEF, GDS and reports
-$(PARTITION_RESULTS)/6_final.odb: $(PARTITION_RESULTS)/5_route.odb
+$(PARTITION_RESULTS)/6_final.odb: $(PARTITION_RESULTS)/5_4_vt_recovery.odb
 	$(partition_orfs) do-finish do-gds
 	$(call partition_def,6_final)
 
