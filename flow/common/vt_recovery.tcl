@@ -83,7 +83,8 @@ proc fixed {inst} {
 
 proc slack {pin side} {
   set value [get_property $pin slack_$side]
-  if {![string is double -strict $value]} { return 1e30 }
+  if {$value eq "INF"} { return 1e30 }
+  if {![string is double -strict $value]} { error "no slack at [get_full_name $pin]: $value" }
   return $value
 }
 
