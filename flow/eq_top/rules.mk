@@ -40,7 +40,7 @@ TOP_SYNTH_ENV := \
   SYNTH_RTL='$(TOP_RTL)' \
   SYNTH_SDC=constraints/eq_top/flow.sdc
 
-.PHONY: synth-eq_top floorplan-eq_top place-eq_top cts-eq_top grt-eq_top route-eq_top \
+.PHONY: synth-eq_top floorplan-eq_top place-eq_top cts-eq_top grt-eq_top route-eq_top vt-recovery-eq_top \
   finish-eq_top views-eq_top early-eq_top picture-eq_top congestion-map-eq_top check-floorplan-eq_top report-eq_top bumps-eq_top \
   check-bumps-eq_top
 
@@ -128,8 +128,23 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 
 route-eq_top: $(TOP_RESULTS)/5_route.odb
 
+# threshold recovery on the routed layout, from the router's own result, as at the partition
+$(TOP_STAMPS)/vt_recovery: flow/common/vt_recovery.tcl $(TOP_FLOW)/config.mk $(TOP_PARTITION_FILES) FORCE | $(TOP_RESULTS)/5_route.odb
+	$(call stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $^,$(VT_RECOVERY_SETTINGS) $(TOP_THREADS))
+
+$(TOP_RESULTS)/5_4_vt_recovery.odb: $(TOP_STAMPS)/vt_recovery
+	rm -f $@
+	cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb
+	$(top_orfs) run RUN_SCRIPT=$(abspath flow/common/vt_recovery.tcl) $(VT_RECOVERY_VARS) RUN_LOG_NAME_STEM=5_4_vt_recovery \
+	  > $(TOP_BUILD)/vt_recovery.log 2>&1 || { rm -f $@; grep '^vt recovery: ' $(TOP_BUILD)/vt_recovery.log | tail -3; exit 1; }
+	grep '^vt recovery: ' $(TOP_BUILD)/vt_recovery.log
+	cp $@ $(TOP_RESULTS)/5_route.odb
+	$(call top_def,5_route)
+
+vt-recovery-eq_top: $(TOP_RESULTS)/5_4_vt_recovery.odb
+
 # final netlist, SPEF, GDS and reports
-$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_route.odb
+$(TOP_RESULTS)/6_final.odb: $(TOP_RESULTS)/5_4_vt_recovery.odb
 	$(top_orfs) do-finish do-gds
 	$(call top_def,6_final)
 
