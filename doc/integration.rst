@@ -236,12 +236,12 @@ is budgeted against that edge.
 The symbol port drives the delay-Doppler transform across the die with no
 retiming flip-flop between this block and the transform, which is why 65%
 of the period is allowed outside. ``m_axis_sym_tready`` therefore arrives
-with 350 ps left inside the block. It loads only the output register stage
-of the reorder buffer (``tvalid``, ``tlast``, the enables of ``tdata``) and
-the prefetch FIFO's drain pointer. The drain pointer in turn steers the
-reorder memory reads, one cycle later, because reads are issued from
-registered pointers alone, so ``tready`` never reaches a memory pin in the
-same cycle.
+with 350 ps left inside the block. It loads only the enables of the reorder
+buffer's output register (``tdata``, ``tlast``) and the valids of the output
+and skid registers. The prefetch FIFO drains into the skid stage on the skid
+register's valid alone, and reorder memory reads are issued from registered
+pointers, so ``tready`` reaches neither the FIFO nor a memory pin in the same
+cycle.
 
 Resets
 ------

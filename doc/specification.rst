@@ -443,7 +443,8 @@ Top
    * - reorder buffer
      - four 256 x 64 memories, memory ``k`` holding subblock ``k`` of two
        frames, two symbols a word; reads in frame order into a 4-entry
-       prefetch FIFO and a skid register that drive the output port
+       prefetch FIFO, which feeds the output register through a skid
+       register
    * - register ring
      - an 8-bit ring node on ``ring_clk`` with the configuration and status
        registers; configuration and status cross to ``clk`` through
@@ -456,9 +457,11 @@ Top
        IDCODE and the MBIST control and status registers
 
 The symbol port is the timing risk of the top. ``m_axis_sym_tready`` arrives
-with 65% of the period used outside, so it drives only the skid register and
-the FIFO read pointer. Memory reads are issued from the FIFO's registered
-credit count, so ``tready`` never reaches a memory pin in the same cycle.
+with 65% of the period used outside, so it drives only the enables of the
+output register and the valids of the output and skid registers. The FIFO
+drains into the skid stage on the skid register's valid alone, and memory
+reads are issued from the FIFO's registered pointers, so ``tready`` reaches
+neither the FIFO nor a memory pin in the same cycle.
 
 Memories
 --------
