@@ -94,7 +94,7 @@ foreach clock [dict keys $arrivals] {
   while {[llength $queue]} {
     lassign [lindex $queue 0] net stage
     set queue [lrange $queue 1 end]
-    foreach load [get_pins -quiet -leaf -of_objects $net -filter "direction == input"] {
+    foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
       set name [get_full_name $load]
       if {[dict exists $seen $name] || [lindex [split $name /] 0] in $partition_names} continue
       dict set seen $name 1
@@ -103,7 +103,8 @@ foreach clock [dict keys $arrivals] {
         continue
       }
       set cell [get_cells -of_objects $load]
-      if {[lsearch -glob $cell_stages [get_property $cell ref_name]] < 0} continue
+      set ref [get_property $cell ref_name]
+      if {![llength [lmap pattern $cell_stages { expr {[string match $pattern $ref] ? 1 : [continue]} }]]} continue
       foreach output [get_pins -of_objects $cell -filter "direction == output"] {
         set next [get_nets -quiet -of_objects $output]
         if {[llength $next]} { lappend queue [list $next [expr {$stage + 1}]] }
