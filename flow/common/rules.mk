@@ -96,10 +96,11 @@ POWER_SIGNOFF ?= $(BUILD)/signoff
 POWER_RUN ?= $(LAYOUT_RUN)
 POWER_BREAKDOWN ?= runs/power_$(word 1,$(POWER_RUN))_$(word 2,$(POWER_RUN)).txt
 POWER_CORNER ?= TT
-# the clock pins' Liberty energy is read at this slew; at 25 ps it gives the registers whose only activity is
+# the clock pins' Liberty energy is read at this slew. At 25 ps it gave the registers whose only activity is
 # the clock within 3% of the sign-off's own power on release 1.2's layouts and on the gated layouts of
-# eq_top 27, where 20 ps was 3.3% off
-POWER_CLOCK_SLEW_PS ?= 25
+# eq_top 27, where 20 ps was 3.3% off. On the 1 GHz layouts of eq_top 34, whose trees have sharper edges,
+# 25 ps was 4.3% off in the partition and 20 ps within 2.6% at both levels.
+POWER_CLOCK_SLEW_PS ?= 20
 
 power-breakdown:
 	@test -n '$(POWER_RUN)' || { echo "power breakdown: no run label, in POWER_RUN or $(BUILD)/run"; exit 1; }
