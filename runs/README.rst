@@ -378,6 +378,24 @@ flow's final report otherwise.
      - 0
      - partition 17.87 mW, top with partitions 79.78 mW
      - ``eq_top_33.rst``
+   * - 1 GHz trials A to L
+     - both levels at 1.0 ns to global route or GDS, some with ``--only slack,clocks,electrical``
+     - partition -12.5 ps on SE pins in A, then met; top +12.0 ps at global route
+     - 0 after repair
+     - met
+     - 4 cells in the east strip
+     - not run
+     - partition 55.0% in A to 52.5% in L at the same outline
+     - ``grade_1ghz_trials.rst``
+   * - eq_top 34, release 1.4
+     - ``make signoff`` from an empty build at 1.0 ns; PASS at both levels with goals; power breakdown rerun after its slew setting; ``--release`` runs
+     - +6.3 ps flat, +9.5 ps top, +13.2 ps partition (0 in shift, latch borrow 506.4 ps)
+     - 0
+     - +6.5 ps partition, +12.7 ps top
+     - 4 cells in the east strip, none in the central channel
+     - 0
+     - partition 19.73 mW, top with partitions 88.22 mW; 52.5% and 51.1%
+     - ``eq_top_34.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the
