@@ -681,9 +681,14 @@ pins, and every other south port stands below the east column, so that none
 crosses the cut at the vertical channel. The ring node, the TAP and the
 MBIST controller are placed in the central channel just east of the
 crossing. ``clk``, ``ring_clk`` and ``jtag_tck`` enter at the foot of the
-vertical channel and run up it on M7, because the tree builder puts each
-root buffer beside its port and a buffer beside a pin over the south row
-would be moved into the east region. The south row stands one row pair
+vertical channel and run up it on M7, because a root buffer beside a pin
+over the south row would be moved into the east region. ``clk``'s trunk is
+placed by the flow: its root on the central channel's first row above the
+port, a branch to each half of the channel and one to the east strip, and
+fourteen taps, eight along the channel and six between the memories. The
+tree builder builds only below the taps. Each partition's clock pin has a
+buffer of its own on the root, and each reorder memory's gate is fed from
+the net whose arrival best meets the registers that write and read it. The south row stands one row pair
 (0.54 um) above the south edge, in a strip without rows, where a port's run
 can step east or west to its track, since no layer runs that way over a
 partition.
@@ -768,8 +773,16 @@ enables as well: the tap generator's taps (at the end of each sample slot),
 the Gram builder's next sample and the output stage's word. Gates on the
 top's seldom-loaded banks saved 1.3 mW of its own power but raised its hold
 buffers past 10% of its cell area (runs eq_top 28 and 29), so the top has
-none. Leakage is about 3% of the workload power at TT, so no threshold
-recovery stage is run.
+none.
+
+At 1.0 ns the repair turns about 9% of the partition's cells to SLVT. A
+threshold recovery stage after the detailed route then turns cells with
+setup slack from SLVT to LVT and from LVT to RVT, keeping 10 ps of setup at
+every endpoint that a swap touches and their hold, and times the layout
+again. In release 1.4 it took the partition's SLVT share from 8.9% to 1.9%
+and its cells' leakage at TT from 56.8 to 25.2 uW, and the top's LVT share
+from 16.8% to 4.3%. Clock-tree cells, flip-flops, clock gates and spare
+cells keep their threshold.
 
 Test
 ----
