@@ -183,7 +183,8 @@ setup +12.0 ps, hold +8.1 ps and 989 hold buffers (5.0%).
 Registered stream ports
 -----------------------
 
-A registered form of the sample and path-list ports was built and run: every
+A registered form of the sample and path-list ports was built and run (branch
+``grade-ports``, commit 9a676db, with its probe and proof): every
 input bit into a register, each ``tready`` chosen by the registered offer
 among eight registers set a cycle ahead. It kept every bench run's port
 timing cycle for cycle (``frame_cycles`` 14,859), but the top's mutant draw
