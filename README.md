@@ -76,7 +76,10 @@ power-up check, the four-state checks of both levels, flat timing in all
 four modes at SS and FF, the clock table, the targets report, the floorplan
 check and the pin, power and spare tables (`runs/netlist_simulations.txt`,
 `runs/flat_timing.txt`, `runs/clock_insertion.txt`,
-`runs/power_eq_top_34.txt`). RELEASE_LINE
+`runs/power_eq_top_34.txt`). `signoff run --release` then gave SIGNOFF PASS
+at both levels on the same layouts (`runs/eq_top_34_release.txt`,
+`runs/eq_top_34_partition_release.txt`), and `runs/signoff.csv` holds the
+run's figures.
 
 | Figure | Release 1.3 (eq_top 33) | Release 1.4 (eq_top 34) |
 |---|---|---|
