@@ -100,7 +100,7 @@ run's figures.
 | the top's `clk` tree: depth, port skew, clock slew | 4 or 5 buffer levels by build, 24.8 ps, 30.7 ps (partition 33.5 ps) | 5 to 6 cells from the port, 43.0 ps, 26.4 ps (partition 30.1 ps) |
 | reorder memories against the registers that launch into them, SS and FF | up to +36.6 ps and +17.4 ps | +13.2 to +54.1 ps and +5.8 to +32.6 ps |
 | CI, `.ci/run` from a fresh clone with an empty home | 11 of 11 steps, 3,055 s one after another at 7fadb9b | CI_LINE |
-| worst path at 1.0 ns | | partition: lane 1 `input_b[19]` to `im_low[24]`, the summed half products, +13.2 ps; top: `m_axis_sym_tready` to `u_reorder.skid_valid`, +9.5 ps, through the input buffer, five hold buffers and two gates |
+| worst path | at 1.25 ns: partition, lane 1 `ii_low[0]` to `product_re[28]`, +35.0 ps; top, `m_axis_sym_tready` to `u_reorder.m_axis_sym_tdata`, +42.7 ps, seven levels after the port | at 1.0 ns: partition: lane 1 `input_b[19]` to `im_low[24]`, the summed half products, +13.2 ps; top: `m_axis_sym_tready` to `u_reorder.skid_valid`, +9.5 ps, through the input buffer, five hold buffers and two gates |
 
 ## Open items
 
@@ -120,8 +120,9 @@ run's figures.
   corners meets.
 - The top's port skew rose from 24.8 to 43.0 ps, within the sign-off's
   limit of 5% of the period, and its worst setup is +9.5 ps against
-  +42.7 ps. The trunk's depth was the same in two builds of one placement,
-  but two builds from different placements were not compared.
+  +42.7 ps. Two builds from different placements, a trial build at commit
+  04c1df1 and eq_top 34, gave the same depth (5 to 6 cells from the port)
+  and a mean insertion at the top's registers of 307.9 and 311.0 ps at SS.
 - The sample and path-list ports are not registered before their logic. A
   registered form (every input bit into a register, each `tready` chosen
   among eight registers set a cycle ahead) kept every bench run's timing cycle
