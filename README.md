@@ -99,7 +99,7 @@ run's figures.
 | static IR drop | 0.09% partition, 0.91% top | 0.12% partition, 1.00% top |
 | the top's `clk` tree: depth, port skew, clock slew | 4 or 5 buffer levels by build, 24.8 ps, 30.7 ps (partition 33.5 ps) | 5 to 6 cells from the port, 43.0 ps, 26.4 ps (partition 30.1 ps) |
 | reorder memories against the registers that launch into them, SS and FF | up to +36.6 ps and +17.4 ps | +13.2 to +54.1 ps and +5.8 to +32.6 ps |
-| CI, `.ci/run` from a fresh clone with an empty home | 11 of 11 steps, 3,055 s one after another at 7fadb9b | CI_LINE |
+| CI, `.ci/run` from a fresh clone with an empty home | 11 of 11 steps, 3,055 s one after another at 7fadb9b | 11 of 11 steps in four lanes side by side, 969 s at 7e13903 (16 min 13 s with the package install), within the 40-minute aim |
 | worst path | at 1.25 ns: partition, lane 1 `ii_low[0]` to `product_re[28]`, +35.0 ps; top, `m_axis_sym_tready` to `u_reorder.m_axis_sym_tdata`, +42.7 ps, seven levels after the port | at 1.0 ns: partition: lane 1 `input_b[19]` to `im_low[24]`, the summed half products, +13.2 ps; top: `m_axis_sym_tready` to `u_reorder.skid_valid`, +9.5 ps, through the input buffer, five hold buffers and two gates |
 
 ## Open items
@@ -206,7 +206,7 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 
 | Command | Result |
 |---|---|
-| `make ci` | the checks that run on every change; this is the test command. Its 11 steps run in four lanes side by side, and each step writes its own log in `build/ci/logs/`. The model, probes and function benches share one lane, each mutant draw has a lane of its own with 6 and 4 cores (`CI_TOP_MUTANT_THREADS`, `CI_PARTITION_MUTANT_THREADS`), and the layout steps keep to one lane, since they build the partition's flow in turn. The summary lists the steps in a fixed order, with the end of each failing step's log. From a fresh clone of commit eaf7829, with an empty home, all 11 passed in 944 s (apt apart), run at a lower priority beside other flows at a load average between 9 and 39; the layout lane took longest, and the top's mutant draw 838 s |
+| `make ci` | the checks that run on every change; this is the test command. Its 11 steps run in four lanes side by side, and each step writes its own log in `build/ci/logs/`. The model, probes and function benches share one lane, each mutant draw has a lane of its own with 6 and 4 cores (`CI_TOP_MUTANT_THREADS`, `CI_PARTITION_MUTANT_THREADS`), and the layout steps keep to one lane, since they build the partition's flow in turn. The summary lists the steps in a fixed order, with the end of each failing step's log. From a fresh clone of commit 7e13903, with an empty home, all 11 passed in 969 s, 16 min 13 s with the package install; the layout lane took longest, and the top's mutant draw 513 s |
 | `make route-eq_partition` | the partition through detailed routing |
 | `make views-eq_partition` | the partition's hand-off views for the top |
 | `make route-eq_top` | the top through detailed routing |
