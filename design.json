@@ -72,7 +72,8 @@
   "bench": {
     "top": "eq_top_tb",
     "files": [
-      "tb/eq_top_tb.sv"
+      "tb/eq_top_tb.sv",
+      "tb/eq_stream_checker.sv"
     ],
     "inc": [],
     "data": [

@@ -166,7 +166,9 @@ toward the path-list window (see Binding to frames).
 * the block is filling a frame after an early ``tlast``;
 * the next sample starts a subblock and the target partition has no free
   sample bank (each partition holds two);
-* the next sample is sample 0 of a frame and a path list is partly received.
+* the next sample is sample 0 of a frame and the path-list port holds the
+  slot of sample 0 (see Binding to frames), as it does while a path list is
+  partly received.
 
 While the block discards, only the first two apply. The sustained rate is set
 by the partitions (see Throughput). Samples are accepted one per cycle while
@@ -264,10 +266,30 @@ list's ``tlast``. Lists are accepted only in a window:
   discards, and lists taken then bind to the frame that starts after the
   discard;
 * after ``rst_n``, the window for the first frame is open until its sample 0;
-* outside the window ``s_axis_path_tready`` is low;
+* outside the window ``s_axis_path_tready`` is low, and inside it high,
+  whether or not a list is offered, except in the slot of sample 0 below;
 * sample 0 of a frame is not accepted while a list is in progress, in a cycle
   in which a path beat is accepted, or in the two cycles after a ``tlast`` is
   accepted on the path list.
+
+The slot of sample 0 is every cycle in which the next sample that the block
+accepts is sample 0 of a frame, with no fill or discard under way. The
+window is open there. While ``CONTROL.ENABLE`` is 1 and ``SELECT`` is 0,
+from the ninth cycle after ``rst_n`` rises, exactly one of
+``s_axis_smp_tready`` and ``s_axis_path_tready`` is high in each such cycle.
+The path-list port holds the cycle when, in the cycle before it:
+
+* a path beat was accepted, or a list was partly received;
+* the last beat of a list had been accepted in the cycle before that; or
+* a list was offered, and either no list has ended since the last sample 0
+  was accepted (or since ``rst_n``), or no sample was offered.
+
+Otherwise the sample port holds it if the partition of sample 0 has a free
+sample bank, and the path-list port if not. Both ready outputs leave
+registers, so the holder follows from the ports one cycle ahead: a list
+first offered in a cycle that the sample port holds is not accepted in that
+cycle, and if sample 0 is accepted there, the list waits for the next
+window. This order has stood since release 1.4.
 
 The source presents each frame's list once, while that frame's window is
 open. A list presented earlier is held off by ``s_axis_path_tready`` only

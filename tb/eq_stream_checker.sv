@@ -234,6 +234,8 @@ module eq_stream_checker (
   logic [1:0] pending_set = 2'b00;
   logic [1:0] transfer_set = EITHER;
   bit transfer_dropped = 1'b0;
+  // a transfer in flight when rst_n fell may or may not land once the core leaves reset
+  bit transfer_reset = 1'b0;
   bit settle_pending = 1'b0;
   real settle_time = 0.0;
   int ring_events_taken = 0;
@@ -254,7 +256,10 @@ module eq_stream_checker (
   longint window_first_cycle = -1;
   int list_beats = 0;
   int since_path_tlast = 3;
-  bit path_waited = 1'b0;
+  bit list_ended = 1'b0;
+  bit list_end_before = 1'b0;
+  bit path_holds_slot = 1'b0;
+  bit slot_rule_known = 1'b0;
   bit bank_seen_free = 1'b0;
 
   int frames_started = 0;
@@ -273,6 +278,8 @@ module eq_stream_checker (
   longint smp_low_checks = 0;
   longint path_high_checks = 0;
   longint path_low_checks = 0;
+  longint slot_checks = 0;
+  longint slot_path_checks = 0;
   longint sym_low_checks = 0;
   longint stall_checks = 0;
   longint symbols_checked = 0;
@@ -289,6 +296,7 @@ module eq_stream_checker (
     settle_pending = 1'b1;
     transfer_set = ring_enable;
     transfer_dropped = 1'b0;
+    if (rst_n === 1'b1) transfer_reset = 1'b0;
     pending_set |= transfer_set;
   endfunction
 
@@ -328,7 +336,10 @@ module eq_stream_checker (
     window_first_cycle = -1;
     list_beats = 0;
     since_path_tlast = 3;
-    path_waited = 1'b0;
+    list_ended = 1'b0;
+    list_end_before = 1'b0;
+    path_holds_slot = 1'b0;
+    slot_rule_known = 1'b0;
     bank_seen_free = 1'b0;
     frames_started = 0;
     frames_ended = 0;
@@ -360,7 +371,9 @@ module eq_stream_checker (
     bit sym_take;
     bit list_open;
     bit subblock_start;
-    bit slot_contested;
+    bit slot;
+    bit judged;
+    bit list_end;
     bit bank_free;
 
     cycle++;
@@ -375,7 +388,8 @@ module eq_stream_checker (
     // the deadlines bound the core's copy of CONTROL, and the ports may follow it a cycle later
     take_ring_events();
     if (settle_pending && $realtime >= settle_time + clk_period) begin
-      enable_set = transfer_dropped ? enable_set | pending_set : transfer_set;
+      enable_set = (transfer_dropped || transfer_reset) ? enable_set | pending_set : transfer_set;
+      transfer_reset = 1'b0;
       pending_set = 2'b00;
       settle_pending = 1'b0;
     end
@@ -383,6 +397,7 @@ module eq_stream_checker (
     if (rst_n === 1'b0) begin
       low_edges++;
       if (low_edges >= RESET_ACTED_CYCLES) reset_acted = 1'b1;
+      if (settle_pending) transfer_reset = 1'b1;
       if (reset_acted) begin
         if (!low(smp_tready, smp_low_checks)) violation($sformatf("s_axis_smp_tready %b in reset", smp_tready));
         if (!low(path_tready, path_low_checks)) violation($sformatf("s_axis_path_tready %b in reset", path_tready));
@@ -467,27 +482,43 @@ module eq_stream_checker (
         list_open = list_beats != 0;
         subblock_start = !discarding && position % SUBBLOCK == 0;
 
-        // the document does not say which port takes the slot of sample 0 while neither is
-        // offered; a list first offered there is judged from the second cycle of its offer
-        slot_contested = !discarding && position == 0 && !list_open && !path_waited;
+        // the slot of sample 0: the next sample starts a frame, with no fill or discard under way;
+        // the window is open there, and exactly one port holds the slot
+        slot = !discarding && !filling && position == 0;
+        judged = released && enable_core == ONE && select_core == ZERO;
 
         // path-list window
         if (window_open == ZERO) begin
           if (!low(path_tready, path_low_checks))
             violation($sformatf("s_axis_path_tready %b outside the path-list window, at sample %0d of frame %0d",
                                 path_tready, position, frames_started - 1));
-        end else if (window_open == ONE && released && enable_core == ONE && select_core == ZERO
-                     && path_tvalid === 1'b1 && !slot_contested) begin
+        end else if (slot) begin
+          if (judged && slot_rule_known) begin
+            slot_checks++;
+            if (path_holds_slot) begin
+              slot_path_checks++;
+              if (!high(path_tready, path_high_checks))
+                violation($sformatf("s_axis_path_tready %b in the slot of sample 0, which the path-list port holds after the cycle before it",
+                                    path_tready));
+              if (!low(smp_tready, smp_low_checks))
+                violation($sformatf("s_axis_smp_tready %b in the slot of sample 0, which the path-list port holds after the cycle before it",
+                                    smp_tready));
+            end else if ($isunknown(path_tready) || $isunknown(smp_tready) || path_tready === smp_tready) begin
+              violation($sformatf("s_axis_path_tready %b and s_axis_smp_tready %b in the slot of sample 0, where exactly one is high",
+                                  path_tready, smp_tready));
+            end
+          end
+        end else if (window_open == ONE && judged) begin
           if (!high(path_tready, path_high_checks)) begin
             if (cycle == window_first_cycle)
-              violation($sformatf("s_axis_path_tready %b in the cycle after sample 768 of frame %0d was accepted, with a list offered",
+              violation($sformatf("s_axis_path_tready %b in the cycle after sample 768 of frame %0d was accepted",
                                   path_tready, frames_started - 1));
             else
-              violation($sformatf("s_axis_path_tready %b in the path-list window with a list offered", path_tready));
+              violation($sformatf("s_axis_path_tready %b in the path-list window, at sample %0d", path_tready, position));
           end
         end
         if (cycle == window_first_cycle) begin
-          if (path_tvalid === 1'b1 && released && enable_core == ONE && select_core == ZERO) begin
+          if (judged) begin
             if (path_tready === 1'b1) windows_as_specified++;
           end else begin
             windows_unoffered++;
@@ -508,7 +539,8 @@ module eq_stream_checker (
         if (smp_tready === 1'b1 && subblock_start) bank_seen_free = 1'b1;
         bank_free = bank_seen_free || (position == 0 ? frames_started < 2 : frames_started <= 2);
         if (released && enable_core == ONE && select_core == ZERO && !filling && smp_tvalid === 1'b1
-            && (!subblock_start || (bank_free && (position != 0 || (!list_open && !path_take && since_path_tlast >= 2))))) begin
+            && (!subblock_start || (bank_free && (position != 0
+                                                     || (!list_open && !path_take && since_path_tlast >= 2 && !path_holds_slot))))) begin
           if (!high(smp_tready, smp_high_checks)) begin
             if (discarding)
               violation($sformatf("s_axis_smp_tready %b while discarding with a sample offered", smp_tready));
@@ -542,8 +574,18 @@ module eq_stream_checker (
           if (index == FRAME - 1) frames_checked++;
         end
 
+        // who holds the next cycle's slot of sample 0, from this cycle: the path-list port after a
+        // beat accepted, inside a list, in the cycle after a list's last beat, and for a list offered
+        // while no list has ended since the last sample 0 or while no sample is offered
+        if ($isunknown(path_tvalid) || $isunknown(smp_tvalid)) defined = 1'b0;
+        list_end = path_take && (path_tlast === 1'b1 || list_beats == LIST_BEATS - 1);
+        path_holds_slot = path_take || list_open || list_end_before
+                          || (path_tvalid === 1'b1 && (!list_ended || smp_tvalid !== 1'b1));
+        slot_rule_known = 1'b1;
+        list_end_before = list_end;
+        if (list_end) list_ended = 1'b1;
+
         // path list progress; a list ends at its tlast or its ninth beat
-        path_waited = path_tvalid === 1'b1 && !path_take;
         since_path_tlast = since_path_tlast < 3 ? since_path_tlast + 1 : 3;
         if (path_take) begin
           list_beats++;
@@ -563,6 +605,7 @@ module eq_stream_checker (
               frames_started++;
               window_open = ZERO;
               window_pending = 1'b0;
+              list_ended = 1'b0;
             end
             if (position == WINDOW_SAMPLE) begin
               window_open = ONE;
@@ -611,12 +654,14 @@ module eq_stream_checker (
   end
 
   final begin
-    $display("STREAM CHECK: %0d windows opened as specified and %0d unjudged with no list waiting, of %0d; sample tready judged high %0d and low %0d times; path tready judged high %0d and low %0d times; %0d symbols in %0d whole frames checked, %0d stalled beats held; %0d fills, %0d discards; %0d violations",
-             windows_as_specified, windows_unoffered, windows_opened, smp_high_checks, smp_low_checks,
-             path_high_checks, path_low_checks, symbols_checked, frames_checked, stall_checks, fills, discards,
-             violations + reset_fall_violations);
+    $display("STREAM CHECK: %0d windows opened as specified and %0d unjudged, of %0d; %0d slot cycles of sample 0 judged, %0d held by the path-list port; sample tready judged high %0d and low %0d times; path tready judged high %0d and low %0d times; %0d symbols in %0d whole frames checked, %0d stalled beats held; %0d fills, %0d discards; %0d violations",
+             windows_as_specified, windows_unoffered, windows_opened, slot_checks, slot_path_checks,
+             smp_high_checks, smp_low_checks, path_high_checks, path_low_checks, symbols_checked, frames_checked,
+             stall_checks, fills, discards, violations + reset_fall_violations);
     if (samples_taken > 0 && smp_high_checks == 0)
       $error("stream check: %0d samples accepted, but no cycle in which sample tready had to be high was judged", samples_taken);
+    if (samples_taken > 0 && slot_checks == 0)
+      $error("stream check: %0d samples accepted, but no slot of sample 0 was judged", samples_taken);
     if (beats_taken > 0 && path_high_checks == 0)
       $error("stream check: %0d path beats accepted, but no cycle in which path tready had to be high was judged", beats_taken);
     if (symbols_taken > 0 && symbols_checked == 0)
@@ -624,30 +669,3 @@ module eq_stream_checker (
   end
 
 endmodule
-
-bind eq_top_tb eq_stream_checker u_stream_checker (
-  .clk            (clk),
-  .rst_n          (rst_n),
-  .smp_tvalid     (s_axis_smp_tvalid),
-  .smp_tready     (s_axis_smp_tready),
-  .smp_tlast      (s_axis_smp_tlast),
-  .path_tvalid    (s_axis_path_tvalid),
-  .path_tready    (s_axis_path_tready),
-  .path_tlast     (s_axis_path_tlast),
-  .sym_tdata      (m_axis_sym_tdata),
-  .sym_tvalid     (m_axis_sym_tvalid),
-  .sym_tready     (m_axis_sym_tready),
-  .sym_tlast      (m_axis_sym_tlast),
-  .ring_clk       (ring_clk),
-  .ring_rst_n     (ring_rst_n),
-  .ring_in_data   (ring_in_data),
-  .ring_in_valid  (ring_in_valid),
-  .ring_out_data  (ring_out_data),
-  .ring_out_valid (ring_out_valid),
-  .jtag_tck       (jtag_tck),
-  .jtag_trst_n    (jtag_trst_n),
-  .jtag_tms       (jtag_tms),
-  .jtag_tdi       (jtag_tdi),
-  .scan_en        (scan_en),
-  .scan_mode      (scan_mode)
-);

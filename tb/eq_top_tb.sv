@@ -100,6 +100,34 @@ module eq_top_tb;
     .scan_out           (scan_out)
   );
 
+  // stream-port checker, on the nets that drive and read the ports of dut
+  eq_stream_checker u_stream_checker (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .smp_tvalid     (s_axis_smp_tvalid),
+    .smp_tready     (s_axis_smp_tready),
+    .smp_tlast      (s_axis_smp_tlast),
+    .path_tvalid    (s_axis_path_tvalid),
+    .path_tready    (s_axis_path_tready),
+    .path_tlast     (s_axis_path_tlast),
+    .sym_tdata      (m_axis_sym_tdata),
+    .sym_tvalid     (m_axis_sym_tvalid),
+    .sym_tready     (m_axis_sym_tready),
+    .sym_tlast      (m_axis_sym_tlast),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_valid  (ring_in_valid),
+    .ring_out_data  (ring_out_data),
+    .ring_out_valid (ring_out_valid),
+    .jtag_tck       (jtag_tck),
+    .jtag_trst_n    (jtag_trst_n),
+    .jtag_tms       (jtag_tms),
+    .jtag_tdi       (jtag_tdi),
+    .scan_en        (scan_en),
+    .scan_mode      (scan_mode)
+  );
+
   // run options
   string test_name = "workload";
   int seed = 1;

@@ -1,6 +1,6 @@
 # bench runs with monitors that look inside the design, which the sign-off bench may not do
 PROBE_BUILD := $(BUILD)/probes
-PROBE_RTL = tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) $(NETLIST_RTL) tb/eq_top_tb.sv
+PROBE_RTL = tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) $(NETLIST_RTL) tb/eq_top_tb.sv tb/eq_stream_checker.sv
 PROBE_PERIOD := +period_ns=1.0
 
 .PHONY: probes probe-pivot probe-tap-power-up probe-gram-writes probe-lists probe-memory-gates probe-memory-gates-cut \
@@ -100,7 +100,7 @@ probe-memory-gates-cut:
 	@cp -r rtl $(PROBE_BUILD)/gates_cut/rtl
 	@cd $(PROBE_BUILD)/gates_cut && patch -s -p0 < $(abspath tests/memory_gate_cut.patch)
 	@printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) $(patsubst rtl/%,$(PROBE_BUILD)/gates_cut/rtl/%,$(NETLIST_RTL)) \
-	  tb/eq_top_tb.sv tb/eq_memory_gate_monitor.sv > $(PROBE_BUILD)/gates_cut/files.f
+	  tb/eq_top_tb.sv tb/eq_stream_checker.sv tb/eq_memory_gate_monitor.sv > $(PROBE_BUILD)/gates_cut/files.f
 	@$(call netlist_simulation,eq_top_tb,$(PROBE_BUILD)/gates_cut/files.f,+test=workload $(PROBE_PERIOD)) \
 	  > $(PROBE_BUILD)/gates_cut/run.log 2>&1; \
 	  grep -E '^MEMORY GATE .* [1-9][0-9]* stopped|ce_in high on a clk edge' $(PROBE_BUILD)/gates_cut/run.log | head -3; \
@@ -115,8 +115,7 @@ mutant-proofs:
 # bench's own files from design.json; it fails on the stream checker's errors and on a missing summary
 BENCH_RTL_DIR ?= rtl
 BENCH_RUN ?= +test=workload
-BENCH_FILES = $(shell $(NETLIST_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))') \
-  tb/eq_stream_checker.sv
+BENCH_FILES = $(shell $(NETLIST_PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))')
 
 # $(call bench_files,FOLDER,RTL_FOLDER) and $(call bench_run,FOLDER,RTL_FOLDER,PLUSARGS)
 bench_files = mkdir -p $(1) && printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) \
