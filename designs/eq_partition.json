@@ -50,7 +50,8 @@
       "rtl/eq_mbist_controller.sv",
       "rtl/eq_tap.sv",
       "rtl/eq_sync.sv",
-      "tb/eq_top_tb.sv"
+      "tb/eq_top_tb.sv",
+      "tb/eq_stream_checker.sv"
     ],
     "inc": [],
     "data": [
