@@ -229,14 +229,50 @@ grep -q -E '^ERROR: .*stream check: $(strip $(4))' $(PROBE_BUILD)/$(1)/run.log
 @echo "$(1): the stream checker reports the broken rule"
 endef
 
-.PHONY: stream-checker-mutants checker-window-late checker-enable-reset checker-blind checker-faults
+.PHONY: stream-checker-mutants checker-window-late checker-window-slot checker-enable-reset checker-blind checker-faults \
+  probe-registered-ports probe-registered-survivor
 
-stream-checker-mutants: checker-window-late checker-enable-reset checker-blind checker-faults
+stream-checker-mutants: checker-window-late checker-window-slot checker-enable-reset checker-blind checker-faults
 
 # the path-list window opens one cycle after the cycle that follows sample 768
 checker-window-late:
 	@$(call stream_checker_mutant,$@,tests/path_window_late.patch,+test=workload,\
 	  s_axis_path_tready 0 in the cycle after sample 768 of frame [0-9]+ was accepted)
+
+# the registered form of the sample and path-list ports, kept in the history at this commit and left out
+# of the release: $(call registered_rtl,FOLDER) writes its rtl/ and design.json there
+REGISTERED_PORTS ?= 3bb8124
+registered_rtl = rm -rf $(1) && mkdir -p $(1) && git archive $(REGISTERED_PORTS) rtl design.json | tar -x -C $(1)
+
+# on the registered form, its window entry for a sample offered with tlast stuck at 0
+# (tests/window_open_slot.patch): the checker reports the slot of sample 0 with neither port ready, and
+# the bench alone, with an empty module in the checker's place, passes on the same copy
+checker-window-slot:
+	@$(call registered_rtl,$(PROBE_BUILD)/$@)
+	@cd $(PROBE_BUILD)/$@ && patch -s -p0 < $(abspath tests/window_open_slot.patch)
+	@$(call bench_run,$(PROBE_BUILD)/$@,$(PROBE_BUILD)/$@/rtl,+test=workload)
+	@grep -E '^(ERROR: .*stream check|STREAM CHECK|BENCH)' $(PROBE_BUILD)/$@/run.log | cut -c1-240 | tail -4
+	@! $(call bench_passed,$(PROBE_BUILD)/$@)
+	@grep -q -E '^ERROR: .*stream check: s_axis_path_tready 0 and s_axis_smp_tready 0 in the slot of sample 0' $(PROBE_BUILD)/$@/run.log
+	@echo "$@: the stream checker reports the broken rule"
+	@sed 's|^tb/eq_stream_checker.sv$$|tests/stream_checker_absent.sv|' $(PROBE_BUILD)/$@/files.f > $(PROBE_BUILD)/$@/alone.f
+	@grep -q '^tests/stream_checker_absent.sv$$' $(PROBE_BUILD)/$@/alone.f
+	@$(call netlist_simulation,eq_top_tb,$(PROBE_BUILD)/$@/alone.f,+test=workload $(PROBE_PERIOD)) \
+	  > $(PROBE_BUILD)/$@/alone.log 2>&1; echo $$? > $(PROBE_BUILD)/$@/alone.status
+	@test "$$(cat $(PROBE_BUILD)/$@/alone.status)" -eq 0 && grep -q '^BENCH PASS' $(PROBE_BUILD)/$@/alone.log && \
+	  ! grep -q '^STREAM CHECK' $(PROBE_BUILD)/$@/alone.log && echo "$@: the bench alone passes on the same copy"
+
+# the registered form's port timing against release 1.5's, in every run
+probe-registered-ports:
+	@$(call registered_rtl,$(PORT_BUILD)/registered_root)
+	@$(MAKE) --no-print-directory probe-port-timing PORT_TRACE_ROOT=$(PORT_BUILD)/registered_root PORT_TRACE_NAME=registered
+
+# the survivor of the top's draw on the registered form (tests/list_busy_tready_stuck.patch): its port
+# trace equals release 1.5's in every run, so no check at the ports can catch it in this bench
+probe-registered-survivor:
+	@$(call registered_rtl,$(PORT_BUILD)/survivor_root)
+	@cd $(PORT_BUILD)/survivor_root && patch -s -p0 < $(abspath tests/list_busy_tready_stuck.patch)
+	@$(MAKE) --no-print-directory probe-port-timing PORT_TRACE_ROOT=$(PORT_BUILD)/survivor_root PORT_TRACE_NAME=survivor
 
 # the core's copy of CONTROL resets to ENABLE = 1, so both ports open after rst_n before the
 # ring has sent the register's 0
