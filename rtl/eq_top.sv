@@ -38,10 +38,13 @@ module eq_top #(
   logic             core_rst_n;
   logic             ring_rst_sync_n;
   logic             accept_enable;
-  logic             list_busy_next;
-  logic             list_seen;
-  logic             window_open_next;
-  logic             frame_start_slot_next;
+  logic             sample_offer_valid;
+  logic             sample_offer_last;
+  logic             path_offer_valid;
+  logic [1:0]       list_busy_next;
+  logic             list_seen_next;
+  logic [2:0]       window_open_next;
+  logic [1:0][2:0]  frame_start_slot_next;
   logic             frame_start;
   logic             framing_error;
   logic             list_missing;
@@ -122,9 +125,11 @@ module eq_top #(
     .s_axis_smp_tvalid     (s_axis_smp_tvalid),
     .s_axis_smp_tready     (s_axis_smp_tready),
     .s_axis_smp_tlast      (s_axis_smp_tlast),
-    .path_offered          (s_axis_path_tvalid),
+    .offer_valid           (sample_offer_valid),
+    .offer_last            (sample_offer_last),
+    .path_offer_valid      (path_offer_valid),
     .list_busy_next        (list_busy_next),
-    .list_seen             (list_seen),
+    .list_seen_next        (list_seen_next),
     .window_open_next      (window_open_next),
     .frame_start_slot_next (frame_start_slot_next),
     .frame_start           (frame_start),
@@ -143,11 +148,14 @@ module eq_top #(
     .s_axis_path_tvalid    (s_axis_path_tvalid),
     .s_axis_path_tready    (s_axis_path_tready),
     .s_axis_path_tlast     (s_axis_path_tlast),
+    .offer_valid           (path_offer_valid),
+    .sample_offer_valid    (sample_offer_valid),
+    .sample_offer_last     (sample_offer_last),
     .window_open_next      (window_open_next),
     .frame_start_slot_next (frame_start_slot_next),
     .frame_start           (frame_start),
     .list_busy_next        (list_busy_next),
-    .list_seen             (list_seen),
+    .list_seen_next        (list_seen_next),
     .path_ready            (path_ready),
     .path_valid            (path_valid),
     .path_data             (path_data),
