@@ -24,7 +24,8 @@ module eq_sample_distributor (
   logic [31:0]     offer_data;
   logic            offer_ready;
   logic            offer_enable;
-  logic [3:0]      offer_bank_free;
+  logic [3:1]      offer_bank_free;
+  logic [3:0]      offer_banks;
   logic            tready;
   logic [2:0]      tready_row;
   logic [1:0][2:0] tready_next;
@@ -77,7 +78,9 @@ module eq_sample_distributor (
   assign fill_next = tlast_early | (fill & ~(fill_ready & count_end));
   assign discard_next = tlast_missing | (discard & ~(accept & offer_last));
 
-  assign bank_open = (count_next[7:0] != 8'd0) | offer_bank_free[count_next[9:8]];
+  // a fill ends at sample 1023 and never waits for bank 0, so no flag is kept for it
+  assign offer_banks = {offer_bank_free, 1'b0};
+  assign bank_open = (count_next[7:0] != 8'd0) | offer_banks[count_next[9:8]];
   assign fill_ready_next = offer_enable & fill_next & bank_open;
   assign frame_start = take & (count == 10'd0);
 
@@ -85,7 +88,7 @@ module eq_sample_distributor (
     if (!rst_n) begin
       offer_ready <= 1'b0;
       offer_enable <= 1'b0;
-      offer_bank_free <= 4'd0;
+      offer_bank_free <= 3'd0;
       fill <= 1'b0;
       fill_ready <= 1'b0;
       discard <= 1'b0;
@@ -94,7 +97,7 @@ module eq_sample_distributor (
     end else begin
       offer_ready <= tready;
       offer_enable <= accept_enable;
-      offer_bank_free <= smp_ready_q;
+      offer_bank_free <= smp_ready_q[3:1];
       fill <= fill_next;
       fill_ready <= fill_ready_next;
       discard <= discard_next;
