@@ -4,7 +4,7 @@ PROBE_RTL = tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) $(NETLIST_RTL) tb/
 PROBE_PERIOD := +period_ns=1.0
 
 .PHONY: probes probe-pivot probe-tap-power-up probe-gram-writes probe-lists probe-memory-gates probe-memory-gates-cut \
-  mutant-proofs bench-rtl bench-rtl-runs
+  mutant-proofs bench-rtl bench-rtl-runs probe-port-trace probe-port-timing probe-port-timing-delayed
 
 probes: probe-pivot probe-tap-power-up probe-gram-writes probe-lists probe-memory-gates probe-memory-gates-cut
 
@@ -145,6 +145,75 @@ bench-rtl-runs:
 	  grep -h -E '^(STREAM CHECK|ERROR|BENCH)' $(PROBE_BUILD)/bench_runs/run$$run/run.log | head -8 | sed 's/^/  /'; \
 	done < tb/runs.txt; \
 	test $$failed -eq 0
+
+# every transfer and every change of tready and of the symbol tvalid at the stream ports, over every
+# run of the bench, on the RTL of a folder that holds rtl/ and design.json
+PORT_TRACE_ROOT ?= .
+PORT_TRACE_NAME ?= working
+PORT_BUILD := $(PROBE_BUILD)/ports
+PORT_TRACE_BUILD = $(PORT_BUILD)/$(PORT_TRACE_NAME)
+
+probe-port-trace:
+	@rm -rf $(PORT_TRACE_BUILD) && mkdir -p $(PORT_TRACE_BUILD)
+	@{ printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES); \
+	  $(NETLIST_PYTHON) -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
+	    $(PORT_TRACE_ROOT)/design.json $(PORT_TRACE_ROOT) && \
+	  printf '%s\n' tb/eq_top_tb.sv tb/eq_stream_checker.sv tb/eq_port_trace.sv; } > $(PORT_TRACE_BUILD)/files.f || exit 1; \
+	failed=0; run=0; \
+	while read -r line; do \
+	  run=$$((run + 1)); \
+	  $(call netlist_simulation,eq_top_tb,$(PORT_TRACE_BUILD)/files.f,$$line $(PROBE_PERIOD)) \
+	    > $(PORT_TRACE_BUILD)/run$$run.log 2>&1 || failed=1; \
+	  grep '^PORT ' $(PORT_TRACE_BUILD)/run$$run.log | grep -v '^PORT TRACE END' > $(PORT_TRACE_BUILD)/run$$run.trace; \
+	  grep -q '^BENCH PASS' $(PORT_TRACE_BUILD)/run$$run.log || failed=1; \
+	  grep -q '^PORT TRACE END' $(PORT_TRACE_BUILD)/run$$run.log || failed=1; \
+	  test -s $(PORT_TRACE_BUILD)/run$$run.trace || failed=1; \
+	  echo "$(PORT_TRACE_NAME) $$line: $$(wc -l < $(PORT_TRACE_BUILD)/run$$run.trace) lines," \
+	    "$$(grep -E '^BENCH (PASS|FAIL)' $(PORT_TRACE_BUILD)/run$$run.log || echo 'no bench result')"; \
+	done < tb/runs.txt; \
+	test $$run -gt 0 && test $$failed -eq 0
+
+# the trace above on release 1.5's RTL and on the RTL of PORT_TRACE_ROOT, compared line for line
+PORT_REFERENCE ?= da9c8c1
+
+probe-port-timing:
+	@rm -rf $(PORT_BUILD)/reference_root && mkdir -p $(PORT_BUILD)/reference_root
+	@git archive -o $(PORT_BUILD)/reference.tar $(PORT_REFERENCE) rtl design.json
+	@tar -x -C $(PORT_BUILD)/reference_root -f $(PORT_BUILD)/reference.tar
+	@failed=0; \
+	$(MAKE) --no-print-directory probe-port-trace PORT_TRACE_ROOT=$(PORT_BUILD)/reference_root PORT_TRACE_NAME=reference || failed=1; \
+	$(MAKE) --no-print-directory probe-port-trace PORT_TRACE_ROOT=$(PORT_TRACE_ROOT) PORT_TRACE_NAME=$(PORT_TRACE_NAME) || failed=1; \
+	rm -f $(PORT_TRACE_BUILD)/differences.txt; \
+	run=0; \
+	while read -r line; do \
+	  run=$$((run + 1)); \
+	  reference=$(PORT_BUILD)/reference/run$$run.trace; \
+	  trace=$(PORT_TRACE_BUILD)/run$$run.trace; \
+	  if [ ! -s $$reference ] || [ ! -s $$trace ]; then \
+	    echo "$$line: trace missing or empty"; failed=1; continue; \
+	  fi; \
+	  if ! diff $$reference $$trace > $(PORT_TRACE_BUILD)/run$$run.diff; then \
+	    echo "$$line: $$(grep -c '^[<>]' $(PORT_TRACE_BUILD)/run$$run.diff) lines differ, first:"; \
+	    grep '^[<>]' $(PORT_TRACE_BUILD)/run$$run.diff | head -4; \
+	    echo "$$line" >> $(PORT_TRACE_BUILD)/differences.txt; \
+	    failed=1; \
+	  else \
+	    echo "$$line: $$(wc -l < $$trace) lines alike"; \
+	  fi; \
+	done < tb/runs.txt; \
+	test $$run -gt 0 && test $$failed -eq 0
+
+# the comparison on a copy whose path-list tready rises a cycle late (tests/port_tready_delay.patch):
+# it must fail on a difference in the traces
+probe-port-timing-delayed:
+	@rm -rf $(PORT_BUILD)/delayed_root && mkdir -p $(PORT_BUILD)/delayed_root
+	@cp -r rtl design.json $(PORT_BUILD)/delayed_root
+	@cd $(PORT_BUILD)/delayed_root && patch -s -p0 < $(abspath tests/port_tready_delay.patch)
+	@if $(MAKE) --no-print-directory probe-port-timing PORT_TRACE_ROOT=$(PORT_BUILD)/delayed_root PORT_TRACE_NAME=delayed; then \
+	  echo "probe-port-timing-delayed: the comparison passed a late tready"; exit 1; \
+	fi; \
+	test -s $(PORT_BUILD)/delayed/differences.txt && \
+	  echo "probe-port-timing-delayed: the comparison fails on $$(wc -l < $(PORT_BUILD)/delayed/differences.txt) runs"
 
 # the stream checker on copies of the RTL that break one rule each: the run must fail with the
 # checker's error for that rule
