@@ -264,6 +264,12 @@ delay instead (see Timing exceptions). Each chain ends in a lockup latch of
 its partition, which passes the bit on at the falling edge, so ``scan_out``
 is budgeted against that edge.
 
+The sample and path-list inputs enter registers with no logic before them,
+so the time left inside them is spent on the input wire alone. Each of
+``s_axis_smp_tready`` and ``s_axis_path_tready`` leaves six registers through
+a selector, which the registered offers of both ports steer, and the reset
+gate. No input reaches either ``tready`` in the same cycle.
+
 The symbol port drives the delay-Doppler transform across the die with no
 retiming flip-flop between this block and the transform, which is why 65%
 of the period is allowed outside. ``m_axis_sym_tready`` therefore arrives

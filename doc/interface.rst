@@ -174,6 +174,12 @@ While the block discards, only the first two apply. The sustained rate is set
 by the partitions (see Throughput). Samples are accepted one per cycle while
 banks are free.
 
+``s_axis_smp_tdata``, ``tvalid`` and ``tlast`` enter registers with no logic
+before them. ``s_axis_smp_tready`` in a cycle depends on the block's state and
+on the offers of the cycle before at both input ports, never on an input of
+its own cycle. It leaves registers through a selector, which the registered
+offers steer, and the reset gate.
+
 Reset in mid-frame
 ~~~~~~~~~~~~~~~~~~
 
@@ -298,6 +304,10 @@ the previous one is taken must wait for the window itself.
 
 ``s_axis_path_tready`` is also low during reset and while
 ``CONTROL.ENABLE`` is 0.
+
+``s_axis_path_tdata``, ``tvalid`` and ``tlast`` enter registers with no logic
+before them, and ``s_axis_path_tready`` is formed as ``s_axis_smp_tready`` is,
+from the offers of the cycle before at both input ports.
 
 The frame is solved with the last list received in its window if that list
 is well formed. Otherwise, or if no list arrived, it is solved with no paths

@@ -432,14 +432,15 @@ Top
    * - Unit
      - Job
    * - sample distributor
-     - takes the sample stream, counts samples in the frame, sends samples
+     - registers the sample port, counts samples in the frame, sends samples
        ``256k`` to ``256k + 255`` to partition ``k``, holds ``tready`` low
        while the target bank is busy or the core is in reset, ends a frame
        early at ``tlast`` with a zero fill or discards after a missing
        ``tlast``, and counts framing errors
    * - path-list broadcast
-     - keeps the list window, checks and counts lists, and registers each
-       beat once for each partition, near that partition
+     - registers the path-list port, keeps the list window, checks and
+       counts lists, and registers each beat once for each partition, near
+       that partition
    * - reorder buffer
      - four 256 x 64 memories, memory ``k`` holding subblock ``k`` of two
        frames, two symbols a word; reads in frame order into a 4-entry
@@ -462,6 +463,62 @@ output register and the valids of the output and skid registers. The FIFO
 drains into the skid stage on the skid register's valid alone, and memory
 reads are issued from the FIFO's registered pointers, so ``tready`` reaches
 neither the FIFO nor a memory pin in the same cycle.
+
+Sample and path-list ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every ``tdata``, ``tvalid`` and ``tlast`` bit of the sample and path-list
+ports enters a port register with no logic before it, and is captured in
+every cycle. The distributor's frame state and the broadcast's list framing
+run one cycle behind the ports, on the registered offer and the ``tready``
+registered with it, and their next-state values are the state of the current
+cycle. The port registers take the place of the units' former input
+registers, so a sample or beat still reaches the partition bus two edges
+after its transfer. A port's ``tready`` in a cycle depends on the offers of
+the cycle before, which only the port registers hold by then. Each unit
+therefore computes, from the current state, its ``tready`` for each offer that
+the port registers may take at the next edge, and registers the six values.
+In the following cycle the registered offers choose among them, and the
+result passes the reset gate to the port. The offers are no path offer or one,
+each with no sample, a sample, or a sample with ``tlast``. The list counters
+run one more cycle behind, because a frame start is known only a cycle after
+its offer. The handshakes at every port fall in the same cycles as with a
+decision on the offer in its own cycle, which ``make probe-port-timing``
+checks against release 1.4's RTL in every run of the bench.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Registers
+     - Unit
+     - Bits
+   * - port registers, sample port
+     - distributor
+     - 34
+   * - port registers, path-list port
+     - broadcast
+     - 66
+   * - ``tready`` for each offer
+     - distributor, broadcast
+     - 6 each
+   * - ``tready``, ``accept_enable`` and the flags of banks 1 to 3 of the
+       offer's cycle, for the zero fill
+     - distributor
+     - 5
+   * - ``tready`` of the offer's cycle
+     - broadcast
+     - 1
+   * - list events of the cycle before (first beat, well-formed end,
+       malformed end)
+     - broadcast
+     - 3
+
+The units' former input registers (sample data and index, beat data, last,
+first, end and index) and the registers of the framing error, the list end
+and the list counters' events are gone, and each unit's former ``tready``
+register keeps the ``tready`` of the offer's cycle. The two units hold 453
+register bits, one fewer than in release 1.4. The path from each of these
+inputs to its first register is the input wire alone.
 
 Memories
 --------

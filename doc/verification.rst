@@ -226,6 +226,20 @@ on anything but ``BENCH PASS``.
        gate's enable on its 100th access (``tests/memory_gate_cut.patch``)
      - the probe reports that memory alone, with one stopped edge, and the
        bench then fails on the symbols that the lost write held
+   * - ``probe-port-timing``
+     - every run on the RTL in the tree and on release 1.4's RTL (commit
+       71cfd60, ``PORT_REFERENCE``), each with a monitor that prints every
+       transfer at the three stream ports, every change of either ``tready``
+       and of ``m_axis_sym_tvalid``, with the cycle since reset, and the
+       handshake outputs 1 ps after ``rst_n`` falls; the two traces of each
+       run must be alike line for line, and none may be empty
+     - all 12 runs alike, 2,075 to 25,455 lines a run; a copy with an empty
+       ``eq_top.sv`` fails on empty traces in every run
+   * - ``probe-port-timing-delayed``
+     - the comparison on a copy whose ``s_axis_path_tready`` rises a cycle
+       late (``tests/port_tready_delay.patch``)
+     - the traces differ in all 12 runs, while the bench passes each of
+       them with ``frame_cycles`` at 14,859
 
 Mutants
 -------
