@@ -113,10 +113,10 @@ module eq_sample_distributor (
     logic [9:0] position;
     logic [2:0] first_at;
     logic [2:0] window_at;
-    logic [2:0] bank_free_at;
+    logic [2:0] bank_open_at;
     logic [1:0] frame_first;
     logic [1:0] window;
-    logic [1:0] bank_free;
+    logic [1:0] bank_ready;
     logic       end_now;
     logic       accept_offer;
     logic       last_offer;
@@ -133,13 +133,13 @@ module eq_sample_distributor (
       position = count + 10'(step);
       first_at[step] = (position == 10'd0);
       window_at[step] = first_at[step] | (position > 10'd768);
-      bank_free_at[step] = (position[7:0] != 8'd0) | smp_ready_q[position[9:8]];
+      bank_open_at[step] = (position[7:0] != 8'd0) | smp_ready_q[position[9:8]];
     end
 
     for (int step = 0; step < 2; step++) begin
       frame_first[step] = store ? first_at[step + 1] : first_at[step];
       window[step] = store ? window_at[step + 1] : window_at[step];
-      bank_free[step] = store ? bank_free_at[step + 1] : bank_free_at[step];
+      bank_ready[step] = store ? bank_open_at[step + 1] : bank_open_at[step];
     end
     end_now = store ? (count == 10'd1022) : count_end;
 
@@ -160,7 +160,7 @@ module eq_sample_distributor (
         start_allowed = ~list_busy_next[path] & ~path_first;
         tready_next[path][offer] = accept_enable
                                  & (discard_offer
-                                    | (~fill_offer & bank_free[store_offer]
+                                    | (~fill_offer & bank_ready[store_offer]
                                        & (~frame_first[store_offer] | start_allowed)));
         frame_start_slot_next[path][offer] = tready_next[path][offer] & frame_first[store_offer] & ~discard_offer;
       end
