@@ -229,14 +229,27 @@ grep -q -E '^ERROR: .*stream check: $(strip $(4))' $(PROBE_BUILD)/$(1)/run.log
 @echo "$(1): the stream checker reports the broken rule"
 endef
 
-.PHONY: stream-checker-mutants checker-window-late checker-enable-reset checker-blind checker-faults
+.PHONY: stream-checker-mutants checker-window-late checker-window-slot checker-enable-reset checker-blind checker-faults
 
-stream-checker-mutants: checker-window-late checker-enable-reset checker-blind checker-faults
+stream-checker-mutants: checker-window-late checker-window-slot checker-enable-reset checker-blind checker-faults
 
 # the path-list window opens one cycle after the cycle that follows sample 768
 checker-window-late:
 	@$(call stream_checker_mutant,$@,tests/path_window_late.patch,+test=workload,\
 	  s_axis_path_tready 0 in the cycle after sample 768 of frame [0-9]+ was accepted)
+
+# the ready table's window entry for a sample offered with tlast stuck at 0, the survivor of a sign-off
+# draw on the registered ports: the checker reports the slot of sample 0 with neither port ready, and the
+# bench alone, with an empty module in the checker's place, passes on the same copy
+checker-window-slot:
+	@$(call stream_checker_mutant,$@,tests/window_open_slot.patch,+test=workload,\
+	  s_axis_path_tready 0 and s_axis_smp_tready 0 in the slot of sample 0)
+	@sed 's|^tb/eq_stream_checker.sv$$|tests/stream_checker_absent.sv|' $(PROBE_BUILD)/$@/files.f > $(PROBE_BUILD)/$@/alone.f
+	@grep -q '^tests/stream_checker_absent.sv$$' $(PROBE_BUILD)/$@/alone.f
+	@$(call netlist_simulation,eq_top_tb,$(PROBE_BUILD)/$@/alone.f,+test=workload $(PROBE_PERIOD)) \
+	  > $(PROBE_BUILD)/$@/alone.log 2>&1; echo $$? > $(PROBE_BUILD)/$@/alone.status
+	@test "$$(cat $(PROBE_BUILD)/$@/alone.status)" -eq 0 && grep -q '^BENCH PASS' $(PROBE_BUILD)/$@/alone.log && \
+	  ! grep -q '^STREAM CHECK' $(PROBE_BUILD)/$@/alone.log && echo "$@: the bench alone passes on the same copy"
 
 # the core's copy of CONTROL resets to ENABLE = 1, so both ports open after rst_n before the
 # ring has sent the register's 0
