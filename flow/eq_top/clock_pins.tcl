@@ -95,6 +95,37 @@ foreach {port master} $::env(TOP_CLOCK_PIN_CELLS) {
     [expr {double($x) / $dbu}] [expr {double([[$row getBBox] yMin]) / $dbu}]]
   incr row_index 2
 }
+
+# a cell at each port of TOP_FOOT_PORT_CELLS, on the next free foot row
+# rst_n's pin stands below the east column, 68 um east of the channel. Left to the port buffering, its cell
+# stood in the central channel straight above the pin, at the end of 178 um of M7, and the sign-off's port
+# driver took 86 ps into that run at SS (slew 161 ps) on the worst path of scan capture (trial p1). Here
+# the port's net runs along the south strip to the channel (26 ps in trial q3), and the cell drives the
+# run up the channel. The port's net is left alone by the port buffering and the repairs.
+foreach {port master} $::env(TOP_FOOT_PORT_CELLS) {
+  set net [[$block findBTerm $port] getNet]
+  set loads [$net getITerms]
+  set load_net [odb::dbNet_create $block footnet_pin_$port]
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $load_net
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] footbuf_pin_$port]
+  [$inst findITerm A] connect $net
+  [$inst findITerm Y] connect $load_net
+  set row [lindex $foot_rows $row_index]
+  if {$row eq ""} { utl::error FLW 31 "no foot row left for $port's cell" }
+  set width [[$inst getMaster] getWidth]
+  set x [expr {$cell_x + (($cell_sites * $site_width - $width) / 2 / $site_width) * $site_width}]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x [[$row getBBox] yMin]
+  $inst setPlacementStatus FIRM
+  $inst setDoNotTouch 1
+  $net setDoNotTouch 1
+  puts [format "foot cells: %s drives %s (%s) at %.3f %.3f um" $port [$inst getName] $master \
+    [expr {double($x) / $dbu}] [expr {double([[$row getBBox] yMin]) / $dbu}]]
+  incr row_index 2
+}
 global_connect
 
 # the pins' corridor

@@ -2,7 +2,7 @@ set block [ord::get_db_block]
 
 # corridor open again, and the foot rows kept for the pin cells and their taps
 odb::dbObstruction_destroy $::clock_pin_corridor
-set cells [lmap inst [$block getInsts] { if {[regexp {^(clkbuf_pin_|foot_tap_)} [$inst getName]]} { set inst } else continue }]
+set cells [lmap inst [$block getInsts] { if {[regexp {^(clkbuf_pin_|footbuf_pin_|foot_tap_)} [$inst getName]]} { set inst } else continue }]
 set rows [lmap row [$block getRows] { if {[string match foot_row_* [$row getName]]} { set row } else continue }]
 set blockages 0
 foreach row $rows {

@@ -65,10 +65,15 @@ export PRE_PDN_TCL = $(TOP_FLOW_DIR)/clock_pins.tcl
 export PDN_TCL = $(TOP_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL = $(TOP_FLOW_DIR)/clock_pins_grid.tcl
 export TOP_FOOT_CLEARANCE = 0.432
-export TOP_FOOT_ROWS = 6
+export TOP_FOOT_ROWS = 8
 # the M7 corridor of the clock outputs starts this far into the foot rows, west of the pins' columns
 export TOP_FOOT_CORRIDOR_OFFSET = 0.1
 export TOP_CLOCK_PIN_CELLS = clk BUFx16f_ASAP7_75t_L ring_clk BUFx12_ASAP7_75t_L jtag_tck BUFx12_ASAP7_75t_L
+# the first cell of these ports, on a foot row after the clock pins' cells (clock_pins.tcl), each with a free
+# row above it. With rst_n's cell there, scan capture's worst setup at SS came to +19.6 ps with a BUFx6f and
+# +32.8 ps with a BUFx12f (trials q3 and r1), against +0.3 ps with the cell left in the central channel
+# (trial q2), all with the setup margin below.
+export TOP_FOOT_PORT_CELLS = rst_n BUFx12f_ASAP7_75t_L
 
 # placement
 export PLACE_DENSITY = 0.60
@@ -133,7 +138,11 @@ export TOP_RING_DELAY_MAX = 40
 # them there took 1,451 buffers. Hold buffers came to 10.0% of the top's cell area at 0 ps and 8.3% at
 # 8 ps, against the specification's 10%, on the same partition views.
 export HOLD_SLACK_MARGIN = 8
-export SETUP_SLACK_MARGIN = 0
+# Setup is repaired 35 ps beyond the constraints, for the specification's clock target of +25 ps at the
+# sign-off, where the port paths of release 1.5 had ended at +5.7 to +15.0 ps with no margin. At 45 ps the
+# repair took the margin for out of reach on the port paths and stopped earlier, and the ECO's setup came
+# out at 6.5 and 8.9 ps (trials r2 and r3) against 26.8 ps at 35 ps (trial r1).
+export SETUP_SLACK_MARGIN = 35
 
 # Hold into and out of the partitions is repaired 10 ps beyond that. At FF, timed with the
 # partitions' views, eq_top 32 read those paths up to 8.2 ps better than flat timing into a partition

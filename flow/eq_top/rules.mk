@@ -129,6 +129,9 @@ $(TOP_RESULTS)/5_route.odb: $(TOP_STAMPS)/route
 route-eq_top: $(TOP_RESULTS)/5_route.odb
 
 # threshold recovery on the routed layout, from the router's own result, as at the partition
+# The top keeps 35 ps, 10 ps beyond the specification's clock target of +25 ps.
+TOP_VT_RECOVERY_MARGIN ?= 35
+$(TOP_STAMPS)/vt_recovery $(TOP_RESULTS)/5_4_vt_recovery.odb: VT_RECOVERY_MARGIN = $(TOP_VT_RECOVERY_MARGIN)
 $(TOP_STAMPS)/vt_recovery: flow/common/vt_recovery.tcl $(TOP_FLOW)/config.mk $(TOP_PARTITION_FILES) FORCE | $(TOP_RESULTS)/5_route.odb
 	$(call stamp,$(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.sdc $^,$(VT_RECOVERY_SETTINGS) $(TOP_THREADS))
 

@@ -13,6 +13,8 @@ proc south_ports {block die} {
     if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk ring_clk jtag_tck}} continue
     if {[[$bterm getBBox] yMin] > [$die yMin] || [llength [$net getITerms]] != 1} continue
     set iterm [lindex [$net getITerms] 0]
+    # the foot rows' port cells stand where the floorplan put them
+    if {[string match footbuf_pin_* [[$iterm getInst] getName]]} continue
     lassign [$iterm getAvgXY] found x y
     if {$found} { lappend ports [list [$bterm getName] $x [$iterm getInst]] }
   }

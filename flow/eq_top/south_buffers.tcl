@@ -25,6 +25,8 @@ foreach bterm [$block getBTerms] {
     continue
   }
   set inst [[lindex $iterms 0] getInst]
+  # the foot rows' port cells stand where the floorplan put them
+  if {[string match footbuf_pin_* [$inst getName]]} continue
   set site_x [expr {round(double($x) / $dbu / 0.054) * 0.054}]
   $inst setLocation [expr {round($site_x * $dbu)}] [expr {round($row * $dbu)}]
   $inst setPlacementStatus PLACED
