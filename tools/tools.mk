@@ -9,6 +9,8 @@ synthesize = $(SYNTHESIS) tools/synth.tcl
 ROUTER := /usr/local/bin/laypnr
 ROUTER_FLOW_VARS := OPENROAD_EXE=$(ROUTER) PRE_FLOORPLAN_TCL=$(abspath tools/router.tcl)
 router = $(ROUTER) -no_splash -exit
+# the top's settings of the router's floorplan hook (router.tcl)
+ROUTER_TOP_VARS := ROUTER_CLOSE_REACHABLE=1
 
 # simulation
 SIMULATOR := poppy
