@@ -29,7 +29,7 @@ TOP_PARTITION_CONTENT_LEFS := $(foreach vt,L R SL,$(ASAP7_LEFS)/asap7sc7p5t_28_$
   $(foreach m,$(PARTITION_MACROS),$(ASAP7_LEFS)/$(m).lef)
 
 top_orfs = $(call orfs,eq_top) NUM_CORES=$(TOP_THREADS) DONT_USE_CELLS='$(TOP_DONT_USE)' \
-  PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS))
+  PARTITION_VIEWS=$(abspath $(TOP_PARTITION_VIEWS)) $(ROUTER_TOP_VARS)
 
 TOP_SYNTH_ENV := \
   SYNTH_OUT=$(TOP_BUILD)/synth SYNTH_THREADS=$(TOP_THREADS) SYNTH_TOP=eq_top \
@@ -70,7 +70,7 @@ synth-eq_top: $(TOP_RESULTS)/1_synth.odb
 $(TOP_STAMPS)/floorplan: $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/outline.tcl \
   $(TOP_PARTITION_VIEWS)/eq_partition.v $(TOP_FLOW)/partition_content.py $(TOP_FLOW)/macro_place.tcl $(TOP_FLOW)/pdn.tcl $(TOP_FLOW)/clock_pins.tcl $(TOP_FLOW)/clock_pins_grid.tcl $(TOP_FLOW)/pins.tcl $(TOP_FLOW)/scan_common.tcl \
   $(TOP_FLOW)/scan_replace.tcl $(TOP_FLOW)/wire_rc.tcl $(wildcard tools/router.tcl) FORCE
-	$(call stamp,$^,$(TOP_DONT_USE) $(TOP_THREADS) $(ROUTER_FLOW_VARS))
+	$(call stamp,$^,$(TOP_DONT_USE) $(TOP_THREADS) $(ROUTER_FLOW_VARS) $(ROUTER_TOP_VARS))
 
 $(TOP_RESULTS)/2_floorplan.odb: $(TOP_STAMPS)/floorplan
 	rm -f $(TOP_BUILD)/outline.txt
