@@ -233,16 +233,20 @@ Stream-port checker
 -------------------
 
 ``tb/eq_stream_checker.sv`` watches the stream ports of ``eq_top`` in every
-run of the testbench. A ``bind`` statement places it in ``eq_top_tb``. The
-sign-off command's design check counts any ``bind`` as the bench reaching
-inside the design (see Targets and results), so the checker is not listed
-among the bench's files in ``design.json``. The project's own bench targets
-and CI run it, and it counts in neither the sign-off's coverage nor its
-mutant draw. It reads only the testbench signals that connect to the
-ports of ``dut``. It was written from *Richterite-EQ interface*, not from
-the RTL. Each violation is reported with ``$error``, naming the rule and
-the ``clk`` cycle, and a line beginning ``STREAM CHECK:`` gives the counts
-at the end of the run.
+run of the testbench. ``eq_top_tb`` instantiates it beside ``dut``, wired to
+the nets that it drives into and reads from the ports of ``dut``, and the
+checker's file is among the bench's files in ``design.json``. It therefore
+counts in the sign-off command's bench, gate simulations, coverage and
+mutant draws like the rest of the bench. It was written from
+*Richterite-EQ interface*, not from the RTL. Each violation is reported with
+``$error``, naming the rule and the ``clk`` cycle, which fails the run; a
+line beginning ``STREAM CHECK:`` gives the counts at the end of the run.
+
+Until release 1.5 a ``bind`` statement placed the checker in ``eq_top_tb``,
+and the sign-off command's design check counted it as the bench reaching
+inside the design (item ``bench/inside``), so the checker ran only in the
+project's own targets. The instance replaces the ``bind``; no other line of
+the bench changed.
 
 Rules
 ~~~~~
@@ -260,8 +264,14 @@ Rules
        low while the synchronized ``SELECT`` is 1
      - Clocks and resets, Registers, MBIST control register
    * - ``s_axis_path_tready`` low outside the path-list window, and high in
-       the window whenever a list beat is offered, from the cycle after
-       sample 768 is accepted
+       the window, whether or not a list is offered, from the cycle after
+       sample 768 is accepted, except in the slot of sample 0
+     - Binding to frames
+   * - in the slot of sample 0, exactly one ready output high; the path-list
+       port's when, in the cycle before, a beat was accepted, a list was
+       partly received, a list had ended the cycle before that, or a list
+       was offered while no list had ended since the last sample 0 or while
+       no sample was offered
      - Binding to frames
    * - ``s_axis_smp_tready`` low while a frame is filled after an early
        ``tlast``, and at sample 0 while a list is partly received
@@ -283,16 +293,19 @@ The checker follows ``CONTROL.ENABLE`` from the ring ports. A write to
 ``CONTROL`` counts only when the node returns its header with ``DONE`` set,
 and its value is taken as uncertain until the transfer's bound has passed
 (8 ``ring_clk`` plus 8 ``clk`` cycles, or 16 plus 16 after a reset, added
-up when transfers queue), plus one ``clk`` cycle for the port. It follows
-``SELECT`` through a model of the TAP, and honours the rule that the
-controller ignores ``SELECT`` after ``rst_n`` until it has seen it at 0.
-The interface gives no latency for the ``SELECT`` synchronizers, so a change
-is judged 40 ``clk`` cycles after the TAP has made it, one ``jtag_tck``
-period at 25 MHz against ``clk`` at 1 GHz. After ``SELECT`` or scan the frame state counts as
+up when transfers queue), plus one ``clk`` cycle for the port. A transfer
+that is in flight while ``rst_n`` is low counts as uncertain when it ends,
+since the interface lets a reset repeat or drop it. It follows ``SELECT``
+through a model of the TAP, and honours the rule that the controller ignores
+``SELECT`` after ``rst_n`` until it has seen it at 0. The interface gives no
+latency for the ``SELECT`` synchronizers, so a change is judged 40 ``clk``
+cycles after the TAP has made it, one ``jtag_tck`` period at 25 MHz against
+``clk`` at 1 GHz. After ``SELECT`` or scan the frame state counts as
 undefined until the next ``rst_n``, and only the reset, ``ENABLE``,
-``SELECT`` and stall rules apply. The checker fails at the end of a run
-in which samples, path beats or symbols were transferred but no cycle of
-that stream was judged.
+``SELECT`` and stall rules apply. The checker fails at the end of a run in
+which samples, path beats or symbols were transferred but no cycle of that
+stream was judged, or samples were accepted but no slot of sample 0 was
+judged.
 
 Left unchecked
 ~~~~~~~~~~~~~~
@@ -303,14 +316,16 @@ ports decide:
 * Bank occupancy is known only for the first two frames after ``rst_n``,
   whose banks the reset frees. At a subblock start of a later frame the port
   is judged only after it has been seen open there, and must then stay
-  open until the sample is taken.
+  open until the sample is taken. In the slot of sample 0 with an unknown
+  bank, only the rule of exactly one ready output is judged.
 * A fill stores at most one sample a cycle, so the earliest end of a fill
   and the earliest opening of a window during it are checked, but not the
-  actual times.
-* No port is required high while nothing is offered to it.
-* At the slot of sample 0, with no list in progress, the interface does not
-  say which port takes the slot while neither is offered. A list first
-  offered there is judged from the second cycle of its offer.
+  actual times. The slot of sample 0 after a fill is judged from the cycle
+  in which the sample port is first seen open.
+* The sample port is not required high while no sample is offered, except
+  as the holder of the slot of sample 0.
+* No port is judged in a cycle in which ``ENABLE`` or ``SELECT`` is
+  uncertain, so the first cycle after ``ENABLE`` rises is not judged.
 * The throughput bound of 25,600 cycles is not checked, because no run
   offers lists in every cycle. The workload run's ``FIGURE frame_cycles``
   measures it.
@@ -321,93 +336,102 @@ ports decide:
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-``make bench-rtl`` takes the bench's files from ``design.json``, adds the
-checker, and fails
-on the checker's errors or a missing summary. ``make bench-rtl-runs`` does
-the same for every run of ``tb/runs.txt``. On commit 59b497a all 12 runs
-passed in the simulator with no violation, as the table below gives. The
-sign-off command's bench (``--only bench``) passed with 17 of 17 items and
-no violation in any run, with counts within a few percent of these, and its
-12 runs took 28.0 s together. The sign-off command's design check
-(``--only design``) fails on the same commit with one finding, item
-``bench/inside``, because it counts the ``bind`` statement as the bench
-reaching inside the design, although its target is ``eq_top_tb``. The
-checker was then taken out of the bench's files in ``design.json``.
+``make bench-rtl`` takes the bench's files from ``design.json``, which now
+include the checker, and fails on the checker's errors or a missing
+summary. ``make bench-rtl-runs`` does the same for every run of
+``tb/runs.txt``. On commit e769aa9 all 12 runs passed in the simulator with
+no violation, as the table below gives. The sign-off command's design and
+bench checks (``--only design,bench``) passed on commit 5cfcc03, whose
+bench and RTL are the same, with 14 of 14 and 17 of 17 items at the top and
+14 of 14 and 13 of 13 at the partition.
 
 .. list-table::
    :header-rows: 1
 
    * - Run
      - Windows opened as specified, of all
+     - Slot cycles of sample 0 judged, held by the path-list port
      - Sample ready judged high, low
      - Path ready judged high, low
      - Symbols checked
    * - ``workload``
-     - 3 of 4
+     - 4 of 4
+     - 58,819, 0
      - 4,076, 363
-     - 27, 3,433
+     - 1,020, 3,433
      - 4,096
    * - ``stalls``
-     - 1 of 3
+     - 3 of 3
+     - 44,264, 0
      - 3,065, 371
-     - 12, 3,593
+     - 1,116, 3,593
      - 3,072 (460 stalled beats)
    * - ``lists``
-     - 6 of 8
-     - 8,192, 1,325
-     - 56, 6,505
+     - 8 of 8
+     - 114,748, 944
+     - 8,192, 2,269
+     - 2,984, 6,505
      - 8,192
    * - ``channels``
-     - 0 of 5
-     - 5,120, 383
-     - 27, 4,201
+     - 5 of 5
+     - 86,987, 37
+     - 5,120, 420
+     - 1,312, 4,201
      - 5,120
    * - ``resets``
-     - 2 of 5
-     - 4,977, 36,763
-     - 76, 50,266
+     - 5 of 5
+     - 70,676, 3,004
+     - 4,977, 39,767
+     - 4,279, 50,266
      - 3,533
    * - ``ring``
-     - 4 of 7
-     - 6,906, 8,329
-     - 43, 15,913
+     - 7 of 7
+     - 108,866, 13
+     - 6,906, 8,342
+     - 1,709, 15,913
      - 7,168
    * - ``tap``
-     - 0 of 1
-     - 1,024, 25,533
-     - 7, 26,295
+     - 1 of 1
+     - 59,906, 9
+     - 1,024, 25,542
+     - 264, 26,295
      - 1,024
    * - ``random``, seed 2
-     - 2 of 3
+     - 3 of 3
+     - 45,805, 0
      - 3,056, 366
-     - 10, 2,878
+     - 826, 2,878
      - 3,072 (2,295 stalled beats)
    * - ``random``, seed 3
-     - 2 of 3
+     - 3 of 3
+     - 44,754, 0
      - 3,051, 361
-     - 6, 3,396
+     - 1,364, 3,396
      - 3,072 (811 stalled beats)
    * - ``framing``
-     - 10 of 11
+     - 11 of 11
+     - 92,352, 0
      - 12,887, 1,069
-     - 67, 69,948
+     - 19,671, 69,948
      - 12,288 (2 fills, 2 discards)
    * - ``realign``
-     - 5 of 6
+     - 6 of 6
+     - 85,991, 0
      - 6,891, 1,723
-     - 34, 8,010
+     - 18,733, 8,010
      - 7,168 (2 fills)
    * - ``headroom``
-     - 2 of 3
+     - 3 of 3
+     - 44,983, 0
      - 3,051, 362
-     - 10, 2,665
+     - 765, 2,665
      - 3,072
 
-A window that opens with no list waiting cannot be judged in its first
-cycle. All such windows, and those of single-frame runs, are among the
-remainder in the second column. In Verilator from all-ones and random
-starts of the testbench's variables (``+verilator+rand+reset+1`` and
-``+2``) every run also passed on the RTL.
+The slot of sample 0 lasts while the partition of sample 0 has no free
+bank, so most of its cycles are judged only by the rule of exactly one
+ready output. In Verilator from all-ones and random starts of the
+testbench's variables (``+verilator+rand+reset+1`` and ``+2``) every run
+also passed on the RTL, on commit 59b497a, before the rules of the slot.
 
 ``make stream-checker-mutants`` shows the checker failing where the bench
 alone passes:
@@ -422,23 +446,30 @@ alone passes:
      - the window's opening waits one register
        (``tests/path_window_late.patch``)
      - ``BENCH PASS``, and the checker reports ``s_axis_path_tready`` low
-       in the cycle after sample 768 for all three frames with a list
-       waiting
+       in the cycle after sample 768
+   * - ``checker-window-slot``
+     - on the registered form of the ports (see Registered ports), the
+       window entry of the ready table for a sample offered with ``tlast``
+       stuck at 0 (``tests/window_open_slot.patch``)
+     - the checker reports neither ready output high in the slot of sample
+       0; the bench with an empty module in the checker's place
+       (``tests/stream_checker_absent.sv``) passes on the same copy
    * - ``checker-enable-reset``
      - the core's copy of ``CONTROL`` resets to ``ENABLE`` = 1
        (``tests/control_copy_set.patch``)
      - ``BENCH PASS``, and the checker reports both ports open after the
        power-on ``rst_n`` while ``ENABLE`` is 0
    * - ``checker-blind``
-     - a second checker instance that sees ``scan_mode`` at 1
+     - a second checker instance, bound to ``eq_top_tb``, that sees
+       ``scan_mode`` at 1
      - that instance fails, having judged no cycle of any stream
 
-All four targets passed on commit d38522b, whose checker and bench are
-those of 59b497a. ``checker-faults`` binds five more instances into the
-``stalls`` run, each
-seeing one port changed (``tests/stream_checker_faults.sv``). The bench and
-the bound checker pass, and each instance reports the rule that its change
-breaks:
+All five targets passed on commit e769aa9. ``checker-faults`` binds five
+more instances into the ``stalls`` run, each seeing one port changed
+(``tests/stream_checker_faults.sv``). These extra instances are project
+tests only; the sign-off's bench holds only the instance in ``eq_top_tb``.
+The bench and that instance pass, and each extra instance reports the rule
+that its change breaks:
 
 .. list-table::
    :header-rows: 1
@@ -465,3 +496,28 @@ breaks:
 The rules for ``SELECT``, the fall with ``rst_n`` between clock edges, the
 fill, the discard and sample 0 against the path list are not yet shown
 failing by such a change.
+
+Registered ports
+~~~~~~~~~~~~~~~~
+
+A form of the sample and path-list ports in which every ``tvalid``,
+``tdata`` and ``tlast`` bit enters a register at the pin, and each
+``tready`` is chosen among registers by the registered offers, stands at
+commit 3bb8124 (taken from commit 5a79131 and its branch). It is not in
+the release. ``make probe-registered-ports`` shows its port timing equal to
+release 1.5's in all 12 runs, and the checker catches its window mutant
+(``checker-window-slot``). The sign-off command's bench on that form with
+the mutant failed 10 of 12 runs on the rule of the slot of sample 0, from
+``clk`` cycle 2,551 of ``workload`` on; ``channels`` and ``tap`` passed.
+
+The sign-off command's mutant draw on that form drew another survivor in
+its place: in ``eq_path_broadcast`` line 98, the path port's ``tready``
+stuck at 1 in the busy flag for a beat offered in the cycle,
+``list_busy_next[1]``. The top's draw was 25 of 30, against the bar of 26.
+``make probe-registered-survivor`` shows that this mutant leaves the port
+trace of every run equal to release 1.5's. Read from the RTL, and not
+proved, it can change the ports only in the first cycle after the ports
+open again in the slot of sample 0 while a second list and sample 0 are
+both offered: no run of the bench reaches that case, and the checker does
+not judge that cycle. The form therefore stays out until a bench run
+reaches it.

@@ -36,9 +36,10 @@ symbol against the model's output in ``tests/cases/``, which
 ports are closed at every ``clk`` edge after power-on until 64 cycles past
 the resend time, and then writes ``ENABLE`` = 1. ``tb/runs.txt`` lists the
 twelve runs of the bench of ``design.json``, which is the most that the
-sign-off command takes. A stream-port checker bound into the testbench
-judges the ready and valid outputs in every run, as *Richterite-EQ
-production test*, section Stream-port checker, describes.
+sign-off command takes. A stream-port checker instantiated in the
+testbench judges the ready and valid outputs in every run, in the sign-off
+command's bench too, as *Richterite-EQ production test*, section
+Stream-port checker, describes.
 
 .. list-table::
    :header-rows: 1
