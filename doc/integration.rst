@@ -141,7 +141,9 @@ Clocks
 
 Each clock pin drives one cell of its own, a ``BUFx16f`` for ``clk`` and a
 ``BUFx12`` for ``ring_clk`` and ``jtag_tck``, which stands on the foot rows
-of the vertical channel directly above the pins. The chip's clock driver
+of the vertical channel directly above the pins. From release 1.6
+``rst_n`` also drives one ``BUFx12f`` there, 68 um west of its pin, in
+place of a cell in the central channel 178 um north of it. The chip's clock driver
 therefore sees a small load, and the block's trees start from a sharp edge.
 With the constraints' driving cell (``BUFx2_ASAP7_75t_R``) at SS, in run
 eq_top 37:

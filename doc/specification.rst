@@ -669,7 +669,13 @@ of 8.2 and 2.5 ps on eq_top 32, ``make boundary-hold``). Beyond them it keeps
 5 ps over the partition, the 99th percentile by which the estimate reads hold
 better than the extraction (``make estimate-hold-eq_partition``), and 8 ps
 over the top, without which the top's hold buffers came to 10.0% of its cell
-area (run eq_top 20). The margins are the flow's own and appear in neither the
+area (run eq_top 20). Setup is repaired 35 ps beyond the constraints at the
+top (30 ps in the timing ECO, and the Vt recovery keeps 35 ps), for the
+clock target of +25 ps at the sign-off; release 1.5 repaired to 0 ps and
+ended at +15.0 ps in func and +5.7 ps in scan capture. At 45 ps the repair
+took the margin for out of reach on the port paths and ended worse (trials
+r2 and r3, ``runs/setup_trials_1_6.rst``). The partition repairs setup to
+0 ps as before. The margins are the flow's own and appear in neither the
 sign-off's constraints nor the views.
 
 The top puts the partitions in two rows, the north row in R0 and the south
@@ -682,7 +688,14 @@ so most M7 tracks over a partition are free.
 
 The ring, TAP, scan and reset ports stand on M7 along the south edge and run
 north on M7 over the south row to the central channel, where the cell that
-each port meets is placed directly above its pin. The west column's scan
+each port meets is placed directly above its pin. ``rst_n`` is the exception:
+its first cell, a ``BUFx12f``, stands on the foot rows of the vertical
+channel beside the clock pins' cells, and the port's net runs 68 um west
+along the south strip to it. Left in the central channel at the end of
+178 um of M7, that cell had the sign-off's port driver take 86 ps into the
+run at SS, on the worst path of scan capture; on the foot rows the port's
+net took 26 ps (trials p1 and q3), and the cell drives the run up the
+channel. The west column's scan
 outputs stand below it, next to the lockup latches beside those partitions'
 pins, and every other south port stands below the east column, so that none
 crosses the cut at the vertical channel. The ring node, the TAP and the
@@ -693,8 +706,10 @@ crossing.
 channel, where each pin drives a cell of its own (a ``BUFx16f`` for ``clk``
 and a ``BUFx12`` for the others), so that a pin carries under 3 fF and its
 edge at that cell stays near 20 ps at SS with the constraints' driving cell.
-The cells stand on six foot rows of 25 sites between the partitions, 0.43 um
-from each, with a well tap at the start of each row. For those rows the
+The cells stand on eight foot rows of 25 sites between the partitions,
+0.43 um from each, with a well tap at the start of each row: the clock
+pins' cells on the first, third and fifth, ``rst_n``'s cell on the seventh,
+each with a free row above it for its output's via stack. For those rows the
 partitions' halos are cut on the sides that face the vertical channel, and
 the west column's halo also at the die's west edge, where it held nothing.
 The grid then carries the foot rows' rails to a strap of each supply on M5
