@@ -15,17 +15,17 @@ eq_partition,synth_cells,41209
 eq_partition,timed_endpoints,64609
 eq_partition,wire_length_um,442523
 eq_top,bench_frame_cycles,14859
-eq_top,cell_area_um2,1605.91
+eq_top,cell_area_um2,1633.18
 eq_top,core_area_um2,93908.7
 eq_top,die_area_um2,94047.6
 eq_top,excepted_endpoints,5604
 eq_top,exceptions,28
-eq_top,frame_energy_nj,1312.64
-eq_top,hold_slack_ns,0.011098
+eq_top,frame_energy_nj,1312.74
+eq_top,hold_slack_ns,0.011761
 eq_top,max_delays_ns,11
 eq_top,period_ns,1
-eq_top,power_mw,88.3398
+eq_top,power_mw,88.3467
 eq_top,setup_slack_ns,0
 eq_top,synth_cells,8295
 eq_top,timed_endpoints,21873
-eq_top,wire_length_um,164382
+eq_top,wire_length_um,168515
