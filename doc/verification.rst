@@ -238,7 +238,13 @@ partition's with 27 of 30 and 20 of 20 caught and the top's with 26 of 30 and
 20 of 20. The partition's survivors are the ``band_read``, ``slot_taps`` and
 ``amplitude_valid`` mutants below, and the top's the ``access_write``,
 ``address_delay[6]``, Cholesky ``lane_valid`` and lane 1 ``eq_saturate``
-mutants. The sign-off command counts the mutants proved below as survivors,
+mutants. In release 1.6 the stream-port checker joined the bench, and the
+draws of eq_top 38 again caught 27 of 30 and 20 of 20 at the partition and
+26 of 30 and 20 of 20 at the top, with the same survivors. On the
+registered form of the sample and path-list ports (commit 3bb8124) the top's
+draw caught 25 of 30, with a fifth survivor that changes no port in any run
+(*Richterite-EQ production test*, section Registered ports), so that form
+was left out. The sign-off command counts the mutants proved below as survivors,
 because its own proof did not show them equivalent. The survivors of both
 releases and their answers:
 
