@@ -432,6 +432,33 @@ flow's final report otherwise.
      - 0
      - partition 19.73 mW, top with partitions 88.34 mW; top hold repair 494 cells, 1.95%
      - ``eq_top_37.rst``
+   * - registered ports, commit 3bb8124 with the checker in the bench
+     - ``--only design,bench,coverage,mutants`` at the top, FAIL (mutants 25 of 30 against 26); ``--only design,bench`` on the window mutant, FAIL in 10 of 12 runs, and with the checker left out, PASS
+     - not timed
+     -
+     -
+     -
+     -
+     - draw 25 of 30 and 20 of 20; port traces of the new survivor equal release 1.5's in 12 runs
+     - ``registered_ports_1_6.rst``
+   * - setup trials p1, p2, q1 to q3 and r1 to r3, the top alone on release 1.5's partition
+     - floorplan to GDS at 1.0 ns; ``--only timing`` on p1, p2, q1 to q3 and r1
+     - +16.5 ps func, +6.7 ps scan capture (p1) to +38.8 ps and +32.8 ps (r1)
+     - 0
+     - +11.4 to +12.5 ps top
+     - not read
+     - not run
+     - hold repair 462 to 515 cells in the flow's logs
+     - ``setup_trials_1_6.rst``
+   * - eq_top 38, release 1.6
+     - ``make signoff`` from an empty build at 1.0 ns; PASS at both levels with goals, all project checks (targets: 41 met, 2 open with a reason); ``--release`` runs PASS at both levels
+     - +13.2 ps flat and partition, +38.8 ps top (+32.8 ps in scan capture; 0 in shift, latch borrow 583.2 ps)
+     - 0
+     - +6.5 ps partition, +11.8 ps top
+     - 7 cells in the east strip, none in the central channel
+     - 0
+     - partition 19.73 mW, top with partitions 88.35 mW; top hold repair 461 cells, 1.79%
+     - ``eq_top_38.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the
