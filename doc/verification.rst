@@ -196,9 +196,11 @@ on anything but ``BENCH PASS``.
      - the workload run with ``jtag_trst_n`` held high, ``jtag_tck``
        stopped and the TAP's MBIST select and start registers forced to 1
        at time 0: exact frames, and MBIST select and every memory enable at
-       0 after ``rst_n``
-     - passes on 63,054 cycles; fails on the RTL before the select was
-       armed
+       0 after ``rst_n``. The stream-port checker cannot know ``SELECT`` from
+       the ports with the TAP never reset, so an empty module
+       (``tests/stream_checker_absent.sv``) stands in its place here
+     - passes on 63,054 cycles (63,333 on commit 44b9923); fails on the RTL
+       before the select was armed
    * - ``probe-gram-writes``
      - every run, with the band entries written back before their row is
        complete held within 16 bits after rounding at the band scale, and
