@@ -52,6 +52,10 @@ changes no other:
 ``signoff run signoff/eq_top.toml --only design,bench`` passed 14 of 14
 and 17 of 17 items, and the partition's 14 of 14 and 13 of 13.
 
+On the registered form (commit 3bb8124) the checker also passed every run:
+``make bench-rtl-runs BENCH_RTL_DIR=`` its ``rtl/``, 12 of 12, and the
+sign-off command's bench in the draw below, 17 of 17 items.
+
 The slot of sample 0
 --------------------
 
