@@ -12,6 +12,7 @@ module eq_sample_distributor (
   output logic        window_open_next,
   output logic        frame_start_slot_next,
   output logic        frame_start,
+  output logic        sample_zero_offered,
   input  logic [3:0]  smp_ready,
   output logic [3:0]  smp_valid,
   output logic [31:0] smp_data,
@@ -89,6 +90,7 @@ module eq_sample_distributor (
   // it; later lists take the slot only while no sample is offered
   assign path_first = path_offered & (~list_seen | ~s_axis_smp_tvalid);
   assign frame_start_allowed = ~list_busy_next & ~path_first;
+  assign sample_zero_offered = s_axis_smp_tvalid & frame_first_now & ~discard & ~fill;
 
   // discarded samples wait for nothing but the enable
   assign tready_next = accept_enable

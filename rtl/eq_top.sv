@@ -39,6 +39,7 @@ module eq_top #(
   logic             ring_rst_sync_n;
   logic             accept_enable;
   logic             list_busy_next;
+  logic             sample_zero_offered;
   logic             list_seen;
   logic             window_open_next;
   logic             frame_start_slot_next;
@@ -128,6 +129,7 @@ module eq_top #(
     .window_open_next      (window_open_next),
     .frame_start_slot_next (frame_start_slot_next),
     .frame_start           (frame_start),
+    .sample_zero_offered   (sample_zero_offered),
     .smp_ready             (smp_ready),
     .smp_valid             (smp_valid),
     .smp_data              (smp_data),
@@ -146,6 +148,7 @@ module eq_top #(
     .window_open_next      (window_open_next),
     .frame_start_slot_next (frame_start_slot_next),
     .frame_start           (frame_start),
+    .sample_zero_offered   (sample_zero_offered),
     .list_busy_next        (list_busy_next),
     .list_seen             (list_seen),
     .path_ready            (path_ready),
