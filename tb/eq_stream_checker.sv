@@ -31,6 +31,9 @@ module eq_stream_checker (
   localparam int SUBBLOCK = 256;
   localparam int WINDOW_SAMPLE = 768;
   localparam int LIST_BEATS = 9;
+  // a list in progress ends once sample 0 has been offered in this many cycles of its slot since
+  // the source last offered a path beat
+  localparam int LIST_END_CYCLES = 1024;
   localparam int RELEASE_CYCLES = 8;
   localparam int RESET_ACTED_CYCLES = 4;
   localparam int MAX_REPORTED = 10;
@@ -260,6 +263,13 @@ module eq_stream_checker (
   bit list_end_before = 1'b0;
   bit path_holds_slot = 1'b0;
   bit slot_rule_known = 1'b0;
+  // the cycles counted toward a list's end: surely, and possibly where the end of a fill is not
+  // seen at the ports; from the last counted cycle to sample 0 the path-list port is low
+  int list_wait_sure = 0;
+  int list_wait_possible = 0;
+  bit list_cut = 1'b0;
+  bit list_cut_unsure = 1'b0;
+  longint list_cut_end = 0;
   bit bank_seen_free = 1'b0;
 
   int frames_started = 0;
@@ -280,6 +290,7 @@ module eq_stream_checker (
   longint path_low_checks = 0;
   longint slot_checks = 0;
   longint slot_path_checks = 0;
+  int lists_cut = 0;
   longint sym_low_checks = 0;
   longint stall_checks = 0;
   longint symbols_checked = 0;
@@ -340,6 +351,10 @@ module eq_stream_checker (
     list_end_before = 1'b0;
     path_holds_slot = 1'b0;
     slot_rule_known = 1'b0;
+    list_wait_sure = 0;
+    list_wait_possible = 0;
+    list_cut = 1'b0;
+    list_cut_unsure = 1'b0;
     bank_seen_free = 1'b0;
     frames_started = 0;
     frames_ended = 0;
@@ -485,13 +500,17 @@ module eq_stream_checker (
         // the slot of sample 0: the next sample starts a frame, with no fill or discard under way;
         // the window is open there, and exactly one port holds the slot
         slot = !discarding && !filling && position == 0;
-        judged = released && enable_core == ONE && select_core == ZERO;
+        judged = released && enable_core == ONE && select_core == ZERO && !list_cut_unsure;
 
         // path-list window
         if (window_open == ZERO) begin
           if (!low(path_tready, path_low_checks))
             violation($sformatf("s_axis_path_tready %b outside the path-list window, at sample %0d of frame %0d",
                                 path_tready, position, frames_started - 1));
+        end else if (list_cut) begin
+          if (!low(path_tready, path_low_checks))
+            violation($sformatf("s_axis_path_tready %b after the block ended a path list of %0d beats, before sample 0 is accepted",
+                                path_tready, list_beats));
         end else if (slot) begin
           if (judged && slot_rule_known) begin
             slot_checks++;
@@ -531,16 +550,17 @@ module eq_stream_checker (
             violation($sformatf("s_axis_smp_tready %b while filling after an early tlast, %0d cycles before the fill can end",
                                 smp_tready, fill_last_cycle - cycle + 1));
         end
-        if (!discarding && position == 0 && list_open) begin
+        if (!discarding && position == 0 && list_open && !list_cut_unsure) begin
           if (!low(smp_tready, smp_low_checks))
             violation($sformatf("s_axis_smp_tready %b at sample 0 while a path list is partly received (%0d beats)",
                                 smp_tready, list_beats));
         end
         if (smp_tready === 1'b1 && subblock_start) bank_seen_free = 1'b1;
         bank_free = bank_seen_free || (position == 0 ? frames_started < 2 : frames_started <= 2);
-        if (released && enable_core == ONE && select_core == ZERO && !filling && smp_tvalid === 1'b1
+        if (released && enable_core == ONE && select_core == ZERO && !filling && !list_cut_unsure && smp_tvalid === 1'b1
             && (!subblock_start || (bank_free && (position != 0
-                                                     || (!list_open && !path_take && since_path_tlast >= 2 && !path_holds_slot))))) begin
+                                                     || (!list_open && !path_take && since_path_tlast >= 2
+                                                         && (!path_holds_slot || list_cut)))))) begin
           if (!high(smp_tready, smp_high_checks)) begin
             if (discarding)
               violation($sformatf("s_axis_smp_tready %b while discarding with a sample offered", smp_tready));
@@ -553,7 +573,7 @@ module eq_stream_checker (
         // sample 0 of a frame against the path list
         if (smp_take && !discarding && position == 0) begin
           if (path_take) violation("sample 0 accepted in a cycle in which a path beat is accepted");
-          if (since_path_tlast < 2) violation($sformatf("sample 0 accepted %0d cycles after a path tlast", since_path_tlast + 1));
+          if (since_path_tlast < 2 && !list_cut_unsure) violation($sformatf("sample 0 accepted %0d cycles after a path tlast", since_path_tlast + 1));
         end
 
         // symbols leave in frame order, 1,024 a frame with tlast on the last, after the frame's samples
@@ -594,6 +614,30 @@ module eq_stream_checker (
           if ($isunknown(path_tlast)) defined = 1'b0;
         end
 
+        // a list whose source has stopped: the cycles of the slot of sample 0 with sample 0 offered
+        // count from the last path beat offered, and at the last of them the block ends the list,
+        // with beats of its own up to the ninth, in the cycles after it; the end counts as a tlast
+        if (list_cut && cycle == list_cut_end) begin
+          list_beats = 0;
+          since_path_tlast = 0;
+          list_ended = 1'b1;
+          list_end_before = 1'b1;
+        end
+        if (!list_open || list_cut || path_tvalid === 1'b1) begin
+          list_wait_sure = 0;
+          list_wait_possible = 0;
+        end else if (smp_tvalid === 1'b1 && !discarding && position == 0) begin
+          if (!filling) list_wait_sure++;
+          if (!filling || cycle > fill_last_cycle) list_wait_possible++;
+          if (list_wait_sure == LIST_END_CYCLES) begin
+            list_cut = 1'b1;
+            lists_cut++;
+            list_cut_end = cycle + LIST_BEATS - list_beats;
+          end else if (list_wait_possible >= LIST_END_CYCLES) begin
+            list_cut_unsure = 1'b1;
+          end
+        end
+
         // sample position
         if (smp_take) begin
           if ($isunknown(smp_tlast)) defined = 1'b0;
@@ -606,6 +650,10 @@ module eq_stream_checker (
               window_open = ZERO;
               window_pending = 1'b0;
               list_ended = 1'b0;
+              // no list is in progress when sample 0 is accepted
+              list_cut = 1'b0;
+              list_cut_unsure = 1'b0;
+              list_beats = 0;
             end
             if (position == WINDOW_SAMPLE) begin
               window_open = ONE;
@@ -654,8 +702,8 @@ module eq_stream_checker (
   end
 
   final begin
-    $display("STREAM CHECK: %0d windows opened as specified and %0d unjudged, of %0d; %0d slot cycles of sample 0 judged, %0d held by the path-list port; sample tready judged high %0d and low %0d times; path tready judged high %0d and low %0d times; %0d symbols in %0d whole frames checked, %0d stalled beats held; %0d fills, %0d discards; %0d violations",
-             windows_as_specified, windows_unoffered, windows_opened, slot_checks, slot_path_checks,
+    $display("STREAM CHECK: %0d windows opened as specified and %0d unjudged, of %0d; %0d slot cycles of sample 0 judged, %0d held by the path-list port; %0d lists ended by the block; sample tready judged high %0d and low %0d times; path tready judged high %0d and low %0d times; %0d symbols in %0d whole frames checked, %0d stalled beats held; %0d fills, %0d discards; %0d violations",
+             windows_as_specified, windows_unoffered, windows_opened, slot_checks, slot_path_checks, lists_cut,
              smp_high_checks, smp_low_checks, path_high_checks, path_low_checks, symbols_checked, frames_checked,
              stall_checks, fills, discards, violations + reset_fall_violations);
     if (samples_taken > 0 && smp_high_checks == 0)
