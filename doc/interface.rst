@@ -247,10 +247,10 @@ followed by ``P`` path beats, with ``tlast`` on the last beat.
      - reserved, write 0
      -
 
-A list ends at its ``tlast`` or at its ninth beat, whichever comes first. It
-is well formed when ``P`` is 8 or less and ``tlast`` arrives on beat ``P``
-(beat 0 being the header). Any other list is malformed. Reserved bits are
-ignored.
+A list ends at its ``tlast`` or at its ninth beat, whichever comes first, or
+where the block ends it (see Binding to frames). It is well formed when ``P``
+is 8 or less and ``tlast`` arrives on beat ``P`` (beat 0 being the header).
+Any other list is malformed. Reserved bits are ignored.
 
 Binding to frames
 ~~~~~~~~~~~~~~~~~
@@ -270,13 +270,21 @@ list's ``tlast``. Lists are accepted only in a window:
   whether or not a list is offered, except in the slot of sample 0 below;
 * sample 0 of a frame is not accepted while a list is in progress, in a cycle
   in which a path beat is accepted, or in the two cycles after a ``tlast`` is
-  accepted on the path list.
+  accepted on the path list;
+* a list in progress ends, malformed, at the 1,024th cycle of the slot of
+  sample 0 in which sample 0 is offered, counted from the last cycle in which
+  a path beat was offered. The block then ends it inside, in at most 8
+  cycles, as if a ``tlast`` were accepted there; ``s_axis_path_tready`` is
+  low from the cycle after the 1,024th until sample 0 is accepted, and sample
+  0 is accepted within 11 cycles of the 1,024th if its partition has a free
+  sample bank.
 
 The slot of sample 0 is every cycle in which the next sample that the block
 accepts is sample 0 of a frame, with no fill or discard under way. The
 window is open there. While ``CONTROL.ENABLE`` is 1 and ``SELECT`` is 0,
 from the ninth cycle after ``rst_n`` rises, exactly one of
-``s_axis_smp_tready`` and ``s_axis_path_tready`` is high in each such cycle.
+``s_axis_smp_tready`` and ``s_axis_path_tready`` is high in each such cycle,
+except after the block has ended a list as above.
 The path-list port holds the cycle when, in the cycle before it:
 
 * a path beat was accepted, or a list was partly received;
@@ -315,7 +323,8 @@ is well formed. Otherwise, or if no list arrived, it is solved with no paths
    * - a window closes without a well-formed last list
      - ``LISTS_MISSING`` + 1
 
-A lost, repeated or reset-cleared list therefore affects one frame at most.
+A lost, repeated, unfinished or reset-cleared list therefore affects one frame
+at most.
 A list cut short by ``rst_n`` is lost, and the beats that follow the reset
 are taken as a new list, which is malformed unless it happens to start with
 a header.
