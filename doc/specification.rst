@@ -439,7 +439,10 @@ Top
        ``tlast``, and counts framing errors
    * - path-list broadcast
      - keeps the list window, checks and counts lists, and registers each
-       beat once for each partition, near that partition
+       beat once for each partition, near that partition. A list whose
+       source stops while sample 0 waits is ended after 1,024 cycles with
+       beats of the broadcast's own up to the ninth, which the partitions
+       end by their own rule, without a change to the partition
    * - reorder buffer
      - four 256 x 64 memories, memory ``k`` holding subblock ``k`` of two
        frames, two symbols a word; reads in frame order into a 4-entry

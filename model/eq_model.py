@@ -74,9 +74,10 @@ def pack_path_list(s2, paths):
     return beats
 
 
-def parse_path_list(beats):
-    # tlast is taken to be on the last beat given
-    if not beats:
+def parse_path_list(beats, tlast=True):
+    # tlast is on the last beat given, unless the list ended at its ninth beat or was ended by the
+    # block after its source stopped, which leaves it malformed
+    if not beats or not tlast:
         return None
     count = (beats[0] >> 16) & 0xF
     if count > 8 or len(beats) != count + 1:

@@ -65,6 +65,7 @@ def test_malformed_lists():
     assert m.parse_path_list(beats[:3]) is None
     assert m.parse_path_list(beats + [beats[1]]) is None
     assert m.parse_path_list([]) is None
+    assert m.parse_path_list(m.pack_path_list(5, [(100, 200, 300, 1)] * 2), tlast=False) is None
     nine = m.pack_path_list(100, [(100, 0, 0, 0)] * 9)
     assert (nine[0] >> 16) & 0xF == 9
     assert m.parse_path_list(nine) is None

@@ -28,7 +28,8 @@ def gain(magnitude, angle=0.0):
     return q15(magnitude * math.cos(angle)), q15(magnitude * math.sin(angle))
 
 
-# a list ends at its tlast or at its ninth beat, whichever comes first
+# a list ends at its tlast or at its ninth beat, whichever comes first; one still in progress when its
+# source stops is ended by the block before sample 0, malformed
 def split_lists(beats):
     lists, current = [], []
     for word, last in beats:
