@@ -323,7 +323,7 @@ ring registers clear at the following ``ring_clk`` edges: ``CONTROL`` returns
 to 0x00, the snapshot registers to 0, pending commands are dropped, and the
 request to the core falls, so the core drops its acknowledge and completes
 its half of the handshake alone. The transfer's data registers have no reset
-and hold their values for it. After the release the ring sends ``CONTROL``
+and are loaded again at the second ``ring_clk`` edge of the reset. After the release the ring sends ``CONTROL``
 to the core, and because its reset value has ``ENABLE`` at 0, a ring reset
 alone closes the sample and path-list ports. A ring reset while samples
 arrive therefore stops the sample and path-list ports, in mid-frame if it
@@ -534,7 +534,7 @@ beside it in the SDC. The layout files (``flow.sdc`` of the top and
        holds it by case analysis. Left timed in the layout, its reset-bypass
        paths into the ring outputs would bound a ``clk`` input against
        ``ring_clk``
-   * - partition: ``set_max_delay -ignore_clock_latency`` 500 ps
+   * - partition: ``set_max_delay -ignore_clock_latency`` 400 ps (40% of the period)
        ``-from rst_n``, ``set_false_path -hold -from rst_n``
      - every partition mode, layout
      - ``rst_n`` is the raw core reset, asynchronous to ``clk``. Its paths
@@ -589,8 +589,3 @@ What the sign-off leaves out
 * The kit's behavioural memory models OR each write into the stored word.
   Every simulation of this block uses the models in ``tb/models/``, where a
   write replaces the word and read data holds until the next read.
-
-One item of the plan is open in ``signoff/pending``: the top's global
-route ends with a few cells one track over the router's adjusted capacity,
-three of them in the central channel, with free tracks in every one and
-detailed routing clean.

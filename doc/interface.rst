@@ -6,8 +6,8 @@ and returns one stream of equalized symbols in frame order. A frame is 1,024
 complex samples in four subblocks of 256. This document gives everything that
 can be seen at the ports and in the registers of ``eq_top``. The arithmetic
 that produces each symbol is given in *Richterite-EQ arithmetic*. It
-describes revision B (releases 1.2 and 1.3). The base of releases 1.0 and 1.1
-differs from it in the reset value of ``CONTROL`` and in the IDCODE, and
+describes revision B, which every release from 1.2 on implements. The base of
+releases 1.0 and 1.1 differs from it in the reset value of ``CONTROL`` and in the IDCODE, and
 each place where it does says so.
 
 Clocks and resets
@@ -37,6 +37,9 @@ Clocks and resets
    * - ``jtag_trst_n``
      - in
      - Test reset, active low
+
+Each clock may run at any rate up to the one given (``clk`` down to 100 MHz),
+in any ratio and phase to the others.
 
 Each reset is asserted asynchronously and released in its own clock domain.
 The minimum lengths below must be met with the clock running, except for
@@ -73,7 +76,8 @@ While ``rst_n`` is low, and for 8 ``clk`` cycles after it rises,
 low. They fall as soon as ``rst_n`` falls, without waiting for a clock edge,
 so no transfer completes at an edge at which ``rst_n`` is low. In the same
 way ``ring_out_valid`` is low while ``ring_rst_n`` is low, and
-``ring_in_valid`` is ignored. A reset of one domain alone leaves the
+``ring_in_valid`` is ignored while ``ring_rst_n`` is low and at the first two
+``ring_clk`` edges after it rises. A reset of one domain alone leaves the
 state of the other domains intact, except for the core's copy of
 ``CONTROL`` described below. A configuration or snapshot transfer that a
 reset interrupts is repeated or dropped as described under Register ring.
@@ -167,10 +171,11 @@ toward the path-list window (see Binding to frames).
 * the next sample starts a subblock and the target partition has no free
   sample bank (each partition holds two);
 * the next sample is sample 0 of a frame and the path-list port holds the
-  slot of sample 0 (see Binding to frames), as it does while a path list is
-  partly received.
+  slot of sample 0, or a path list is partly received or has just ended (see
+  Binding to frames).
 
-While the block discards, only the first two apply. The sustained rate is set
+While the block discards, only the first two apply. It is high in every other
+cycle, apart from MBIST (section TAP). The sustained rate is set
 by the partitions (see Throughput). Samples are accepted one per cycle while
 banks are free.
 
@@ -281,7 +286,8 @@ list's ``tlast``. Lists are accepted only in a window:
 
 The slot of sample 0 is every cycle in which the next sample that the block
 accepts is sample 0 of a frame, with no fill or discard under way. The
-window is open there. While ``CONTROL.ENABLE`` is 1 and ``SELECT`` is 0,
+window is open there. While ``CONTROL.ENABLE`` is 1 and ``SELECT`` is not in
+effect,
 from the ninth cycle after ``rst_n`` rises, exactly one of
 ``s_axis_smp_tready`` and ``s_axis_path_tready`` is high in each such cycle,
 except after the block has ended a list as above.
@@ -356,7 +362,8 @@ AXI4-Stream, 32 bits, on ``clk``.
 Symbols leave in frame order, 1,024 for every frame that the block starts
 (flagged frames included), symbol ``i`` being the estimate of the transmitted
 sample at position ``i``. The output of a frame starts once all four
-subblocks are solved. ``m_axis_sym_tdata``, ``tvalid`` and ``tlast`` leave registers;
+subblocks are solved. With ``m_axis_sym_tready`` held low from an idle block,
+``s_axis_smp_tready`` stays low after 4,096 samples (four frames). ``m_axis_sym_tdata``, ``tvalid`` and ``tlast`` leave registers;
 ``m_axis_sym_tready`` reaches only registers.
 
 Throughput
@@ -455,17 +462,18 @@ ignored.
    * - 0x02
      - ``COMMAND``
      - rw
-     - 0x00
+     - 0x04
      - Write bit 0 ``SNAPSHOT`` to copy the status counters into registers
        0x03 to 0x11. Write bit 1 ``CLEAR`` to clear the status counters in the
        core. Reads give bit 0 snapshot busy, bit 1 clear busy, bit 2
-       configuration transfer busy.
+       configuration transfer busy. Bit 2 reads 1 from each reset until the
+       configuration transfer that follows it ends. Bits 7:3 read 0.
    * - 0x03
      - ``FLAGS``
      - r, snapshot
      - 0x00
      - Bits 3:0 saturation seen in partition 0 to 3 (sticky until
-       ``CLEAR``), bit 4 MBIST select active
+       ``CLEAR`` or ``rst_n``), bit 4 MBIST select in effect
    * - 0x04, 0x05
      - ``FRAMES``
      - r, snapshot
@@ -646,8 +654,8 @@ from taking the memories from functional traffic. ``SELECT`` must therefore
 be loaded after ``rst_n`` has been released, following a 0 from
 ``jtag_trst_n``, Test-Logic-Reset or an Update-DR of 00.
 
-While the synchronized ``SELECT`` is 1, ``s_axis_smp_tready`` and
-``s_axis_path_tready`` are low and no symbols are sent. After ``SELECT``
+While ``SELECT`` is in effect (synchronized, and honoured under the rule
+above), ``s_axis_smp_tready`` and ``s_axis_path_tready`` are low and no symbols are sent. After ``SELECT``
 returns to 0, ``rst_n`` must be pulsed before functional traffic, because the
 memories and the partitions' state are left undefined.
 

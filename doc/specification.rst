@@ -11,10 +11,9 @@ each solve one subblock of every frame. The top distributes samples and the
 path list, reorders the equalized symbols into frame order, and holds the
 register ring, the memory BIST controller and the TAP.
 
-Release 1.2 is revision B of the block, a metal-only change of the top on
-release 1.1's layouts (section Revision B). Where the figures below
-describe the current layouts, they are release 1.1's, which revision B
-keeps as its base.
+Every release from 1.2 on is revision B of the block (section Revision B).
+Where the figures below describe the current layouts, they are those of the
+release that *Richterite-EQ integration notes* names.
 
 What is seen at the ports and registers is specified in *Richterite-EQ
 interface*. The fixed-point operations are specified in *Richterite-EQ
@@ -36,10 +35,12 @@ Numbers that set the design
      - 0 to 8
      - path list format
    * - air rate
-     - 30.72 Msample/s, one frame every 26,667 ``clk`` cycles
+     - 30.72 Msample/s, one frame every 26,667 ``clk`` cycles at 800 MHz
+       (33,333 at 1 GHz)
      - requirements
    * - schedule limit
-     - 25,600 ``clk`` cycles a subblock (32 Msample/s)
+     - 25,600 ``clk`` cycles a subblock (32 Msample/s at 800 MHz, 40 at
+       1 GHz)
      - requirements
    * - lanes per partition
      - 2
@@ -442,7 +443,7 @@ Top
        beat once for each partition, near that partition. A list whose
        source stops while sample 0 waits is ended after 1,024 cycles with
        beats of the broadcast's own up to the ninth, which the partitions
-       end by their own rule, without a change to the partition
+       end by their own rule
    * - reorder buffer
      - four 256 x 64 memories, memory ``k`` holding subblock ``k`` of two
        frames, two symbols a word; reads in frame order into a 4-entry
@@ -903,7 +904,7 @@ and the symbols of every case are exactly those of the base.
 
    * - Function
      - Base, releases 1.0 and 1.1
-     - Revision B, releases 1.2 and 1.3
+     - Revision B, every release from 1.2 on
    * - ring's ``CONTROL`` at reset
      - 0x01 (``ENABLE`` = 1)
      - 0x00 (``ENABLE`` = 0)

@@ -99,7 +99,7 @@ have part number 0xEA07, and they differ in the version field alone.
    * - Revision
      - Version, bits 31:28
      - IDCODE, manufacturer field 0
-   * - revision B (releases 1.2 and 1.3)
+   * - revision B (every release from 1.2 on)
      - 2
      - 0x2EA07001
    * - base (releases 1.0 and 1.1)
