@@ -9,6 +9,7 @@ module eq_top_tb;
   localparam int HOLD_PAUSE = 600;
   localparam int FRAME_CYCLES_LIMIT = 25600;
   localparam int MAX_REPORTED = 40;
+  localparam int LIST_END_CYCLES = 1024;
 
   localparam logic [7:0] REG_ID = 8'h00;
   localparam logic [7:0] REG_CONTROL = 8'h01;
@@ -338,6 +339,7 @@ module eq_top_tb;
   bit window_open = 1'b1;
   bit list_in_progress = 1'b0;
   int list_beats = 0;
+  int list_wait = 0;
   int since_tlast = 3;
   bit expect_disabled = 1'b0;
   int beats_accepted = 0;
@@ -350,6 +352,7 @@ module eq_top_tb;
       window_open <= 1'b1;
       list_in_progress <= 1'b0;
       list_beats <= 0;
+      list_wait <= 0;
       since_tlast <= 3;
       first_transfer <= 0;
     end else if (checks_on) begin
@@ -381,6 +384,19 @@ module eq_top_tb;
         list_in_progress <= !s_axis_path_tlast && list_beats < 8;
         list_beats <= (s_axis_path_tlast || list_beats == 8) ? 0 : list_beats + 1;
       end
+
+      // or at the 1,024th slot cycle of sample 0 with sample 0 offered since a beat was offered;
+      // a fill may run past fill_end_cycle, so this can end the list early, which only eases the checks
+      if (!list_in_progress || s_axis_path_tvalid) begin
+        list_wait <= 0;
+      end else if (s_axis_smp_tvalid && frame_position == 0 && !discarding && cycle >= fill_end_cycle) begin
+        list_wait <= list_wait + 1;
+        if (list_wait == LIST_END_CYCLES - 1) begin
+          list_in_progress <= 1'b0;
+          list_beats <= 0;
+        end
+      end
+
       if (s_axis_smp_tvalid && s_axis_smp_tready === 1'b1) begin
         if (samples_accepted < 2048) sample_cycles[samples_accepted] <= cycle;
         samples_accepted <= samples_accepted + 1;
@@ -1130,6 +1146,89 @@ module eq_top_tb;
     check_counters("after the headroom frames");
   endtask
 
+  // a list that lost its tlast, ended by the block in the slot of sample 0 of frame 1
+  localparam int LIST_END_ACCEPT = 11;
+  localparam int GIVE_UP_CYCLES = 4096;
+
+  task automatic give_up(string what);
+    fail(what);
+    finish_run();
+  endtask
+
+  task automatic run_list_tlast_lost();
+    int taken;
+    int offered;
+    int path_low;
+    int waited;
+    bit accepted;
+    load_case("workload");
+
+    // frame 1: a header of two paths and both path beats, tlast lost
+    beats_mem[BEAT_SLOTS] = {1'b0, 44'h0, 4'd2, beats_mem[BEAT_SLOTS][15:0]};
+    beats_mem[BEAT_SLOTS + 2][64] = 1'b0;
+    info_mem[INFO_WORDS] = 3;
+
+    // solved with no paths: one list missing, one malformed, no clamp or saturation
+    for (int w = 4; w < INFO_WORDS; w++) info_mem[INFO_WORDS + w] = 0;
+    info_mem[INFO_WORDS + 4] = 1;
+    info_mem[INFO_WORDS + 6] = 1;
+    for (int n = 0; n < FRAME; n++) symbols_mem[FRAME + n] = '0;
+    schedule = '{0, 1, 2};
+    start_traffic();
+
+    // its beats in the three cycles after sample 768 of frame 0
+    taken = 0;
+    for (int c = 0; c < GIVE_UP_CYCLES && taken < 3; c++) begin
+      @(posedge clk);
+      if (windows_opened >= 1 && s_axis_path_tvalid && s_axis_path_tready === 1'b1) begin
+        if (cycle != sample_cycles[768] + 1 + taken)
+          fail($sformatf("beat %0d of the list of frame 1 accepted %0d cycles after sample 768 of frame 0",
+                         taken, cycle - sample_cycles[768]));
+        taken++;
+      end
+    end
+    if (taken < 3) give_up($sformatf("%0d beats of the list of frame 1 accepted in %0d cycles", taken, GIVE_UP_CYCLES));
+
+    // sample 0 of frame 1, offered from the cycle after sample 1,023 of frame 0
+    offered = 0;
+    path_low = 0;
+    accepted = 1'b0;
+    for (int c = 0; c < GIVE_UP_CYCLES && !accepted; c++) begin
+      @(posedge clk);
+      if (s_axis_path_tvalid === 1'b1) fail("path beat offered before the window of frame 2");
+      if (s_axis_smp_tvalid && frame_position == 0 && !discarding) begin
+        offered++;
+        accepted = s_axis_smp_tready === 1'b1;
+        if (offered > LIST_END_CYCLES && s_axis_path_tready === 1'b0) path_low++;
+      end
+    end
+    $display("sample 0 of frame 1 offered in %0d cycles, %s; path tready low in %0d of the %0d after the %0dth",
+             offered, accepted ? "accepted in the last" : "not accepted", path_low,
+             offered > LIST_END_CYCLES ? offered - LIST_END_CYCLES : 0, LIST_END_CYCLES);
+    if (!accepted)
+      give_up($sformatf("sample 0 of frame 1 not accepted in %0d cycles offered, bound %0d", offered,
+                        LIST_END_CYCLES + LIST_END_ACCEPT));
+    if (offered <= LIST_END_CYCLES)
+      fail($sformatf("sample 0 of frame 1 accepted in cycle %0d offered, with the list in progress", offered));
+    if (offered > LIST_END_CYCLES + LIST_END_ACCEPT)
+      fail($sformatf("sample 0 of frame 1 accepted in cycle %0d offered, bound %0d", offered,
+                     LIST_END_CYCLES + LIST_END_ACCEPT));
+    if (path_low != offered - LIST_END_CYCLES)
+      fail($sformatf("path tready high in %0d cycles between the end of the list and sample 0 of frame 1",
+                     offered - LIST_END_CYCLES - path_low));
+
+    // sample 0 of frame 2 waits for the bank of frame 0 in partition 0, a wait the throughput bounds
+    waited = 0;
+    while (frames_started < 3 && waited < 2 * FRAME_CYCLES_LIMIT) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (frames_started < 3) give_up($sformatf("sample 0 of frame 2 not accepted within %0d cycles", waited));
+    wait_drain(3);
+    if (frames_out != 3) fail($sformatf("%0d frames out, expected 3", frames_out));
+    check_counters("after a list that lost its tlast");
+  endtask
+
   task automatic run_ring();
     logic [7:0] seen;
     int count_then;
@@ -1814,6 +1913,7 @@ module eq_top_tb;
       "framing": run_stream("framing");
       "realign": run_stream("realign");
       "ring_reset": run_ring_reset();
+      "list_tlast_lost": run_list_tlast_lost();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_clk(100);
