@@ -92,7 +92,8 @@
       "+test=random +seed=3",
       "+test=framing",
       "+test=realign",
-      "+test=headroom"
+      "+test=headroom",
+      "+test=list_tlast_lost"
     ]
   },
   "spec": "doc/specification.rst",
