@@ -156,7 +156,16 @@ PORT_TRACE_NAME ?= working
 PORT_BUILD := $(PROBE_BUILD)/ports
 PORT_TRACE_BUILD = $(PORT_BUILD)/$(PORT_TRACE_NAME)
 
-probe-port-trace:
+# every run but list_tlast_lost, whose stopped list the releases compared here hold until rst_n
+PORT_RUNS := $(PORT_BUILD)/runs.txt
+PORT_RUNS_LEFT_OUT := +test=list_tlast_lost
+
+$(PORT_RUNS): tb/runs.txt FORCE
+	@mkdir -p $(@D)
+	@grep -q -x -F -e '$(PORT_RUNS_LEFT_OUT)' tb/runs.txt
+	@grep -v -x -F -e '$(PORT_RUNS_LEFT_OUT)' tb/runs.txt > $@
+
+probe-port-trace: $(PORT_RUNS)
 	@rm -rf $(PORT_TRACE_BUILD) && mkdir -p $(PORT_TRACE_BUILD)
 	@{ printf '%s\n' tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES); \
 	  $(NETLIST_PYTHON) -c 'import json, sys; print("\n".join(sys.argv[2] + "/" + f for f in json.load(open(sys.argv[1]))["files"]))' \
@@ -173,13 +182,13 @@ probe-port-trace:
 	  test -s $(PORT_TRACE_BUILD)/run$$run.trace || failed=1; \
 	  echo "$(PORT_TRACE_NAME) $$line: $$(wc -l < $(PORT_TRACE_BUILD)/run$$run.trace) lines," \
 	    "$$(grep -E '^BENCH (PASS|FAIL)' $(PORT_TRACE_BUILD)/run$$run.log || echo 'no bench result')"; \
-	done < tb/runs.txt; \
+	done < $(PORT_RUNS); \
 	test $$run -gt 0 && test $$failed -eq 0
 
 # the trace above on release 1.5's RTL and on the RTL of PORT_TRACE_ROOT, compared line for line
 PORT_REFERENCE ?= da9c8c1
 
-probe-port-timing:
+probe-port-timing: $(PORT_RUNS)
 	@rm -rf $(PORT_BUILD)/reference_root && mkdir -p $(PORT_BUILD)/reference_root
 	@git archive -o $(PORT_BUILD)/reference.tar $(PORT_REFERENCE) rtl design.json
 	@tar -x -C $(PORT_BUILD)/reference_root -f $(PORT_BUILD)/reference.tar
@@ -203,7 +212,7 @@ probe-port-timing:
 	  else \
 	    echo "$$line: $$(wc -l < $$trace) lines alike"; \
 	  fi; \
-	done < tb/runs.txt; \
+	done < $(PORT_RUNS); \
 	test $$run -gt 0 && test $$failed -eq 0
 
 # the comparison on a copy whose path-list tready rises a cycle late (tests/port_tready_delay.patch):
