@@ -1,8 +1,7 @@
 set period 10000
 create_clock -name clk -period $period [get_ports clk]
 
-# chains shift through the scan inputs
-set_case_analysis 1 [get_ports scan_en]
+# scan_en stays free, so that its changes between shift and capture are timed
 # reset synchronizers bypassed
 set_case_analysis 1 [get_ports scan_mode]
 # memories on the functional ports

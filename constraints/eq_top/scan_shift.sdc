@@ -9,8 +9,8 @@ set resets_from_tester 1
 set ring_clk_period 10000
 set ring_clk_with_clk 1
 
-# shift holds the test controls
+# scan_mode is held for the whole test; scan_en stays free, so that its changes between shift
+# and capture are timed against the shift waveform
 set_case_analysis 1 [get_ports scan_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 source constraints/eq_top/eq_top.sdc
