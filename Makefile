@@ -100,6 +100,7 @@ handoff-parasitics:
 # chain-description runs the scan shift of both levels; flat timing and the targets read the sign-off's layouts
 SIGNOFF_CHECKS := check-bumps-eq_top $(addprefix signoff-,$(LEVELS)) handoff-parasitics chain-description xcheck-eq_partition \
   mbist-eq_top mbist-address-mutant tap-eq_top xcheck-eq_top xcheck-tap-eq_top flat-timing clock-insertion hold-classes flat-partition \
+  scan-enable-timing \
   targets check-floorplan-eq_top \
   pin-table power-table power-breakdown spare-table compare-lef
 SIGNOFF_ARGS ?= --record

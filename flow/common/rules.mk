@@ -359,3 +359,53 @@ hold-classes-%:
 	  HOLD_SPEF=$(BUILD)/signoff/$(hold_level)/parasitics/$(HOLD_CORNER).spef HOLD_SDC=constraints/$(hold_level)/$(hold_mode).sdc \
 	  $(FLAT_TIMER) -no_splash -threads $(FLAT_THREADS) -exit flow/common/hold_classes.tcl > $(HOLD)/$(hold_level)/$(hold_mode).log 2>&1 \
 	  || { grep '^hold classes: ' $(HOLD)/$(hold_level)/$(hold_mode).log | tail -1; exit 1; }
+
+# scan_en in scan shift at both levels: every scan flip-flop's and clock gate's SE, and each partition's
+# scan_en pin, found through scan_en's buffer tree, must be timed from the port and meet setup at SS and
+# hold at FF, on the final database and the sign-off's extraction
+SCAN_ENABLE := $(BUILD)/scan_enable
+SCAN_ENABLE_MODE ?= scan_shift
+SCAN_ENABLE_RUNS = $(foreach level,$(LEVELS),$(level)@SS@setup $(level)@FF@hold)
+SCAN_ENABLE_VIEW_SS := slow
+SCAN_ENABLE_VIEW_FF := fast
+SCAN_ENABLE_SDC_eq_top ?= constraints/eq_top/$(SCAN_ENABLE_MODE).sdc
+SCAN_ENABLE_SDC_eq_partition ?= constraints/eq_partition/$(SCAN_ENABLE_MODE).sdc
+scan_enable_level = $(word 1,$(subst @, ,$*))
+scan_enable_corner = $(word 2,$(subst @, ,$*))
+scan_enable_check = $(word 3,$(subst @, ,$*))
+scan_enable_libs_eq_top = $(call kit_libs,L R SL,$(1)) $(ASAP7_LIBS)/$(TOP_MEMORY).lib \
+  $(BUILD)/handoff/eq_partition/eq_partition_$(SCAN_ENABLE_VIEW_$(1)).lib
+scan_enable_libs_eq_partition = $(call kit_libs,L R SL,$(1)) $(foreach m,$(PARTITION_MACROS),$(ASAP7_LIBS)/$(m).lib)
+
+.PHONY: scan-enable-timing scan-enable-timing-held
+
+scan-enable-timing:
+	@$(MAKE) --no-print-directory -k -j $(FLAT_JOBS) $(addprefix scan-enable-timing-,$(SCAN_ENABLE_RUNS)); status=$$?; \
+	  cat $(foreach run,$(SCAN_ENABLE_RUNS),$(SCAN_ENABLE)/$(subst @,/,$(run))/summary.txt) 2> /dev/null; exit $$status
+
+scan-enable-timing-%:
+	@rm -rf $(SCAN_ENABLE)/$(subst @,/,$*) && mkdir -p $(SCAN_ENABLE)/$(subst @,/,$*)
+	@env SCAN_ENABLE_LEVEL=$(scan_enable_level) SCAN_ENABLE_CORNER=$(scan_enable_corner) SCAN_ENABLE_CHECK=$(scan_enable_check) \
+	  SCAN_ENABLE_OUT=$(SCAN_ENABLE)/$(subst @,/,$*) SCAN_ENABLE_DB=$(HOLD_DB_$(scan_enable_level)) \
+	  SCAN_ENABLE_LIBS='$(strip $(call scan_enable_libs_$(scan_enable_level),$(scan_enable_corner)))' \
+	  SCAN_ENABLE_SPEF=$(BUILD)/signoff/$(scan_enable_level)/parasitics/$(scan_enable_corner).spef \
+	  SCAN_ENABLE_SDC=$(SCAN_ENABLE_SDC_$(scan_enable_level)) \
+	  $(FLAT_TIMER) -no_splash -threads $(FLAT_THREADS) -exit flow/common/scan_enable.tcl > $(SCAN_ENABLE)/$(subst @,/,$*).log 2>&1 \
+	  || { grep '^scan enable: ' $(SCAN_ENABLE)/$(subst @,/,$*).log | tail -1; exit 1; }
+
+# the check on release 1.6's scan shift constraints, which held scan_en at 1: it must fail at both levels
+# for want of a timed path
+SCAN_ENABLE_HELD ?= fa072a0
+
+scan-enable-timing-held:
+	@rm -rf $(SCAN_ENABLE)/held && mkdir -p $(SCAN_ENABLE)/held
+	@git archive $(SCAN_ENABLE_HELD) constraints | tar -x -C $(SCAN_ENABLE)/held
+	@grep -q 'set_case_analysis 1 \[get_ports scan_en\]' $(SCAN_ENABLE)/held/constraints/eq_top/scan_shift.sdc
+	@for level in $(LEVELS); do \
+	  if $(MAKE) --no-print-directory scan-enable-timing-$$level@SS@setup SCAN_ENABLE=$(SCAN_ENABLE)/held/runs \
+	      SCAN_ENABLE_SDC_$$level=$(SCAN_ENABLE)/held/constraints/$$level/$(SCAN_ENABLE_MODE).sdc; then \
+	    echo "scan-enable-timing-held: $$level passed with scan_en held"; exit 1; \
+	  fi; \
+	  grep -q 'with no timed path from scan_en' $(SCAN_ENABLE)/held/runs/$$level/SS/setup.log || exit 1; \
+	done; \
+	echo "scan-enable-timing-held: both levels fail with scan_en held at 1"
