@@ -3,11 +3,12 @@
 # netlist, parasitics, DEF and GDS all come from it
 TOP_ECO := $(TOP_RESULTS)/6_eco.odb
 
-# The ECO repairs hold to the constraints alone. The routed SDC still holds the flow's margin on the
-# partitions' paths (post_cts.tcl), so those keep it here. Setup keeps 30 ps, 5 ps beyond the
+# The ECO repairs hold 3 ps beyond the constraints, since the sign-off's extraction read two hold paths
+# from m_axis_sym_tready 1.1 ps short of the router's zero. The routed SDC still holds the flow's margin
+# on the partitions' paths (post_cts.tcl), so those keep it here. Setup keeps 30 ps, 5 ps beyond the
 # specification's clock target of +25 ps: the sign-off's extraction read the m_axis_sym_tready path 1.0 ps
 # worse than the router's, -0.7 ps against +0.3 ps (eq_top 31).
-ECO_MARGINS := ECO_HOLD_MARGIN=0 ECO_SETUP_MARGIN=30
+ECO_MARGINS := ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=30
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco.mk \
   $(TOP_FLOW)/config.mk $(TOP_PARTITION_FILES) $(ROUTER_ECO_FILES) FORCE

@@ -67,7 +67,9 @@ remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_ROUTING_LAYERS)
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -verbose
-repair_timing -hold -hold_margin $hold_margin -verbose
+# hold cells must leave setup its margin, since the m_axis_sym_tready paths are both setup and hold
+# critical and a hold cell after the port delays them all
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
 
 # only new and resized cells move
 set changed {}
