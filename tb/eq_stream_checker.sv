@@ -509,8 +509,8 @@ module eq_stream_checker (
                                 path_tready, position, frames_started - 1));
         end else if (list_cut) begin
           if (!low(path_tready, path_low_checks))
-            violation($sformatf("s_axis_path_tready %b after the block ended a path list of %0d beats, before sample 0 is accepted",
-                                path_tready, list_beats));
+            violation($sformatf("s_axis_path_tready %b after the block ended a path list, before sample 0 is accepted",
+                                path_tready));
         end else if (slot) begin
           if (judged && slot_rule_known) begin
             slot_checks++;

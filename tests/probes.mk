@@ -242,14 +242,19 @@ grep -q -E '^ERROR: .*stream check: $(strip $(4))' $(PROBE_BUILD)/$(1)/run.log
 endef
 
 .PHONY: stream-checker-mutants checker-window-late checker-window-slot checker-enable-reset checker-blind checker-faults \
-  probe-registered-ports probe-registered-survivor
+  probe-registered-ports probe-registered-survivor checker-list-cut
 
-stream-checker-mutants: checker-window-late checker-window-slot checker-enable-reset checker-blind checker-faults
+stream-checker-mutants: checker-window-late checker-window-slot checker-enable-reset checker-blind checker-faults checker-list-cut
 
 # the path-list window opens one cycle after the cycle that follows sample 768
 checker-window-late:
 	@$(call stream_checker_mutant,$@,tests/path_window_late.patch,+test=workload,\
 	  s_axis_path_tready 0 in the cycle after sample 768 of frame [0-9]+ was accepted)
+
+# the path-list port left open after the block has ended a stopped list
+checker-list-cut:
+	@$(call stream_checker_mutant,$@,tests/list_cut_port_open.patch,+test=list_tlast_lost,\
+	  s_axis_path_tready 1 after the block ended a path list)
 
 # the registered form of the sample and path-list ports, kept in the history at this commit and left out
 # of the release: $(call registered_rtl,FOLDER) writes its rtl/ and design.json there
