@@ -244,7 +244,7 @@ loads 10 fF. In scan shift the share is of the 10 ns period.
    * - ``scan_out``
      - ``clk``, falling edge
      - 50%
-   * - ``scan_en``, ``scan_mode``
+   * - ``scan_en``, in scan shift
      - ``clk``
      - 20%
    * - ``ring_in_data``, ``ring_in_valid``, ``ring_out_data``,
@@ -262,7 +262,16 @@ loads 10 fF. In scan shift the share is of the 10 ns period.
      - 50%
 
 In function and MBIST the resets are asynchronous and bounded by a maximum
-delay instead (see Timing exceptions). Each chain ends in a lockup latch of
+delay instead (see Timing exceptions).
+
+``scan_en`` changes only between shift and capture, and is timed in scan
+shift against the 10 ns waveform. A change must reach the port between 0 and
+2.0 ns after a rising edge of ``clk``, so at least 8.0 ns before the next
+edge, and every scan flip-flop, clock gate and partition then takes it by
+that edge (``make scan-enable-timing`` at both levels). In the other modes it
+is held by case analysis. ``scan_mode`` is static: it is set before a test,
+held for all of it, and held by case analysis in every mode, so no mode
+times it. Each chain ends in a lockup latch of
 its partition, which passes the bit on at the falling edge, so ``scan_out``
 is budgeted against that edge.
 
@@ -555,7 +564,7 @@ Each mode also holds the test controls by case analysis:
      - partition ``bist_enable`` 0
    * - scan_shift
      - 1
-     - 1
+     - free, timed
      - partition ``bist_enable`` 0
    * - scan_capture
      - 1

@@ -60,6 +60,11 @@ two clocks have no hold check in capture, because the clocks are
 asynchronous in operation, so a capture cycle pulses only one of them.
 ``scan_en`` then returns to 1 before the next shift edge.
 
+Each change of ``scan_en`` must come between 0 and 2.0 ns after a rising edge
+of ``clk``, and at least 8.0 ns before the next one, which is then the first
+edge to see it at every scan flip-flop and clock gate. The first capture
+pulse therefore follows the fall of ``scan_en`` by at least 8.0 ns.
+
 Chains
 ~~~~~~
 
@@ -261,7 +266,7 @@ Rules
        of a cycle after ``rst_n`` falls
      - Clocks and resets
    * - both ready outputs low while ``CONTROL.ENABLE`` is 0, and all three
-       low while the synchronized ``SELECT`` is 1
+       low while ``SELECT`` is in effect
      - Clocks and resets, Registers, MBIST control register
    * - ``s_axis_path_tready`` low outside the path-list window, and high in
        the window, whether or not a list is offered, from the cycle after
@@ -272,6 +277,13 @@ Rules
        partly received, a list had ended the cycle before that, or a list
        was offered while no list had ended since the last sample 0 or while
        no sample was offered
+     - Binding to frames
+   * - a list in progress ended at the 1,024th slot cycle of sample 0 with
+       sample 0 offered, counted from the last path beat offered; from the
+       next cycle until sample 0 is accepted ``s_axis_path_tready`` low,
+       and the list's ninth beat, 9 - ``b`` cycles after the 1,024th for
+       ``b`` beats received, taken as a path ``tlast`` by the two rules on
+       sample 0 below
      - Binding to frames
    * - ``s_axis_smp_tready`` low while a frame is filled after an early
        ``tlast``, and at sample 0 while a list is partly received
@@ -324,6 +336,10 @@ ports decide:
   in which the sample port is first seen open.
 * The sample port is not required high while no sample is offered, except
   as the holder of the slot of sample 0.
+* The count toward the end of a stopped list is not known where a fill's
+  end is not seen at the ports. From the cycle in which it may have reached
+  1,024 until sample 0 is accepted, the slot and the path-list port are not
+  judged.
 * No port is judged in a cycle in which ``ENABLE`` or ``SELECT`` is
   uncertain, so the first cycle after ``ENABLE`` rises is not judged.
 * The throughput bound of 25,600 cycles is not checked, because no run
@@ -336,14 +352,12 @@ ports decide:
 Targets and results
 ~~~~~~~~~~~~~~~~~~~
 
-``make bench-rtl`` takes the bench's files from ``design.json``, which now
+``make bench-rtl`` takes the bench's files from ``design.json``, which
 include the checker, and fails on the checker's errors or a missing
 summary. ``make bench-rtl-runs`` does the same for every run of
-``tb/runs.txt``. On commit e769aa9 all 12 runs passed in the simulator with
-no violation, as the table below gives. The sign-off command's design and
-bench checks (``--only design,bench``) passed on commit 5cfcc03, whose
-bench and RTL are the same, with 14 of 14 and 17 of 17 items at the top and
-14 of 14 and 13 of 13 at the partition.
+``tb/runs.txt``. On commit 9fdf097 all 13 runs passed in the simulator with
+no violation, as the table below gives. The sign-off command's bench check
+ran the same 13 runs on commit b044bc9 and passed (18 of 18 items).
 
 .. list-table::
    :header-rows: 1
@@ -351,80 +365,100 @@ bench and RTL are the same, with 14 of 14 and 17 of 17 items at the top and
    * - Run
      - Windows opened as specified, of all
      - Slot cycles of sample 0 judged, held by the path-list port
+     - Lists ended by the block
      - Sample ready judged high, low
      - Path ready judged high, low
      - Symbols checked
    * - ``workload``
      - 4 of 4
      - 58,819, 0
+     - 0
      - 4,076, 363
      - 1,020, 3,433
      - 4,096
-   * - ``stalls``
+   * - ``stalls``, seed 1
      - 3 of 3
      - 44,264, 0
+     - 0
      - 3,065, 371
      - 1,116, 3,593
      - 3,072 (460 stalled beats)
    * - ``lists``
      - 8 of 8
      - 114,748, 944
+     - 0
      - 8,192, 2,269
      - 2,984, 6,505
      - 8,192
    * - ``channels``
      - 5 of 5
      - 86,987, 37
+     - 0
      - 5,120, 420
      - 1,312, 4,201
      - 5,120
    * - ``resets``
      - 5 of 5
      - 70,676, 3,004
+     - 0
      - 4,977, 39,767
      - 4,279, 50,266
      - 3,533
    * - ``ring``
      - 7 of 7
      - 108,866, 13
+     - 0
      - 6,906, 8,342
      - 1,709, 15,913
      - 7,168
    * - ``tap``
      - 1 of 1
      - 59,906, 9
+     - 0
      - 1,024, 25,542
      - 264, 26,295
      - 1,024
    * - ``random``, seed 2
      - 3 of 3
      - 45,805, 0
+     - 0
      - 3,056, 366
      - 826, 2,878
      - 3,072 (2,295 stalled beats)
    * - ``random``, seed 3
      - 3 of 3
      - 44,754, 0
+     - 0
      - 3,051, 361
      - 1,364, 3,396
      - 3,072 (811 stalled beats)
    * - ``framing``
      - 11 of 11
      - 92,352, 0
+     - 0
      - 12,887, 1,069
      - 19,671, 69,948
      - 12,288 (2 fills, 2 discards)
    * - ``realign``
      - 6 of 6
      - 85,991, 0
+     - 0
      - 6,891, 1,723
      - 18,733, 8,010
      - 7,168 (2 fills)
    * - ``headroom``
      - 3 of 3
      - 44,983, 0
+     - 0
      - 3,051, 362
      - 765, 2,665
+     - 3,072
+   * - ``list_tlast_lost``
+     - 3 of 3
+     - 44,973, 1,024
+     - 1
+     - 3,052, 2,417
+     - 1,789, 2,674
      - 3,072
 
 The slot of sample 0 lasts while the partition of sample 0 has no free
@@ -441,7 +475,7 @@ alone passes:
 
    * - Target
      - Change
-     - Result on the workload run
+     - Result on the workload run unless named
    * - ``checker-window-late``
      - the window's opening waits one register
        (``tests/path_window_late.patch``)
@@ -463,8 +497,15 @@ alone passes:
      - a second checker instance, bound to ``eq_top_tb``, that sees
        ``scan_mode`` at 1
      - that instance fails, having judged no cycle of any stream
+   * - ``checker-list-cut``
+     - the path-list port left open after the block has ended a stopped list
+       (``tests/list_cut_port_open.patch``), in the ``list_tlast_lost`` run
+     - the checker reports ``s_axis_path_tready`` high after the block
+       ended the list, before sample 0 is accepted (the bench's own check
+       fails there too)
 
-All five targets passed on commit e769aa9. ``checker-faults`` binds five
+The first five targets passed on commit e769aa9, and ``checker-list-cut`` on
+commit 9fdf097. ``checker-faults`` binds five
 more instances into the ``stalls`` run, each seeing one port changed
 (``tests/stream_checker_faults.sv``). These extra instances are project
 tests only; the sign-off's bench holds only the instance in ``eq_top_tb``.

@@ -34,9 +34,11 @@ symbol against the model's output in ``tests/cases/``, which
 ``tests/gen_cases.py`` writes. The partitions are tested where they stand.
 ``CONTROL`` resets to 0x00, so every run but ``ring`` first checks that both
 ports are closed at every ``clk`` edge after power-on until 64 cycles past
-the resend time, and then writes ``ENABLE`` = 1. ``tb/runs.txt`` lists the
-twelve runs of the bench of ``design.json``, which is the most that the
-sign-off command takes. A stream-port checker instantiated in the
+the resend time, and then writes ``ENABLE`` = 1. ``tb/runs.txt``, the
+specification's locked run list, gives the thirteen runs of the bench of
+``design.json``. The sign-off command's design check takes twelve at most,
+so its item ``bench/runs`` stands open in ``signoff/pending``. Its bench
+check and ``make bench-rtl-runs`` run all thirteen. A stream-port checker instantiated in the
 testbench judges the ready and valid outputs in every run, in the sign-off
 command's bench too, as *Richterite-EQ production test*, section
 Stream-port checker, describes.
@@ -82,6 +84,14 @@ Stream-port checker, describes.
        carrying the symbol 0.5 + 0.5j, whose matched-filter sums before
        delay 7 pass 16 bits at the band scale; no clamp and no saturation
        flag
+   * - ``list_tlast_lost``
+     - frame 1's list (a header with P = 2 and two path beats) loses its
+       ``tlast`` and the source stops until frame 2's window: sample 0 of
+       frame 1 accepted after the 1,024th and by the 1,035th cycle in which
+       it is offered, with the path-list port low from the 1,025th, frame 1
+       as 1,024 zero symbols, frames 0 and 2 exact, ``LISTS_MALFORMED`` and
+       ``LISTS_MISSING`` at 1. On release 1.6's RTL the run fails, with
+       sample 0 of frame 1 not accepted in 3,844 cycles
    * - ``ring_reset``, alone or at the end of ``ring``
      - a ring reset alone with frames in flight closes both ports within
        the resend time, ``CONTROL`` reads 0x00, ``ENABLE`` = 1 reopens
@@ -568,3 +578,13 @@ Known weaknesses
        the sign-off's equiv check proves the final netlist equal to the
        synthesized one, but the sign-off's own comparison with the RTL has
        no proof for them
+   * - the end of a stopped path list runs in one case only
+       (``list_tlast_lost``: three beats received, the bank of sample 0
+       free, no fill before it)
+     - the closing beats for other beat counts, the end with no free bank
+       and the end just after a fill are reached by no run; the stream-port
+       checker does not judge the last of these, whose count it cannot see
+   * - ``scan_en`` is timed at each level, not flat
+     - ``make scan-enable-timing`` reads the top with the partitions as
+       their views, whose ``scan_en`` arcs carry the partition's tree; flat
+       timing leaves input ports to the levels
