@@ -72,8 +72,9 @@ export TOP_CLOCK_PIN_CELLS = clk BUFx16f_ASAP7_75t_L ring_clk BUFx12_ASAP7_75t_L
 # the first cell of these ports, on a foot row after the clock pins' cells (clock_pins.tcl), each with a free
 # row above it. With rst_n's cell there, scan capture's worst setup at SS came to +19.6 ps with a BUFx6f and
 # +32.8 ps with a BUFx12f (trials q3 and r1), against +0.3 ps with the cell left in the central channel
-# (trial q2), all with the setup margin below.
-export TOP_FOOT_PORT_CELLS = rst_n BUFx12f_ASAP7_75t_L
+# (trial q2), all with the setup margin below. On release 1.7's RTL a BUFx12f gave +15.1 ps and a BUFx16f,
+# which drives the 176 um run up the channel straight to the reset's bypass mux, +22.6 ps (trials a and b).
+export TOP_FOOT_PORT_CELLS = rst_n BUFx16f_ASAP7_75t_L
 
 # placement
 export PLACE_DENSITY = 0.60

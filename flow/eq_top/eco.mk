@@ -5,10 +5,11 @@ TOP_ECO := $(TOP_RESULTS)/6_eco.odb
 
 # The ECO repairs hold 3 ps beyond the constraints, since the sign-off's extraction read two hold paths
 # from m_axis_sym_tready 1.1 ps short of the router's zero. The routed SDC still holds the flow's margin
-# on the partitions' paths (post_cts.tcl), so those keep it here. Setup keeps 30 ps, 5 ps beyond the
-# specification's clock target of +25 ps: the sign-off's extraction read the m_axis_sym_tready path 1.0 ps
-# worse than the router's, -0.7 ps against +0.3 ps (eq_top 31).
-ECO_MARGINS := ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=30
+# on the partitions' paths (post_cts.tcl), so those keep it here. Setup keeps 50 ps, against the
+# specification's clock target of +25 ps: the sign-off's extraction reads the paths from rst_n, which run
+# 176 um up the vertical channel, up to 8 ps worse than the router's (+22.6 against +29.8 ps in trial b),
+# and the ECO still gains on them at 40 and 50 ps (trials e and e2).
+ECO_MARGINS := ECO_HOLD_MARGIN=3 ECO_SETUP_MARGIN=50
 
 $(TOP_STAMPS)/eco: $(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(TOP_FLOW)/eco.tcl $(TOP_FLOW)/eco.mk \
   $(TOP_FLOW)/config.mk $(TOP_PARTITION_FILES) $(ROUTER_ECO_FILES) FORCE
