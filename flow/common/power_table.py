@@ -21,8 +21,13 @@ def level_row(path):
     if not path.is_file():
         fail(f"missing report {path}")
     report = json.loads(path.read_text())
-    if report.get("verdict") != "PASS":
+    # an open verdict serves only where the power and drop checks themselves passed
+    if report.get("verdict") not in ("PASS", "OPEN"):
         fail(f"{path} has the verdict {report.get('verdict')}")
+    for check in ("power", "ir"):
+        status = report.get("checks", {}).get(check, {}).get("status")
+        if status != "pass":
+            fail(f"{path} has the {check} check {status}")
     figures = report.get("figures", {})
     if "power_mw" not in figures:
         fail(f"{path} has no power figure")
