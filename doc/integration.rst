@@ -9,17 +9,13 @@ and registers are specified in *Richterite-EQ interface*, and the test
 procedures in *Richterite-EQ production test*.
 
 Every figure below names the run whose layouts gave it. The current views
-and tables come from run eq_top 37 (commit 2a78fcf), release 1.5. The tables
+and tables come from run eq_top 39 (commit ab3170e), release 1.7. The tables
 are generated from the layouts and the sign-off reports, and are written
-again by ``make signoff``. Release 1.5 keeps release 1.4's function, pins and
-outline, with ``clk`` at 1.0 ns, and rebuilds the top's clock distribution
-from its pins (section Clocks).
-
-Release 1.3 has revision B's function (section Revision B), in which
-``CONTROL`` resets to 0x00 and the IDCODE reads 0x2EA07001, on new layouts of
-both levels with the same outlines, pins, pin order, macro places and power
-grid as releases 1.1 and 1.2. Each memory is clocked through its own clock
-gate (section Power).
+again by ``make signoff``. The block has revision B's function (section
+Revision B), in which ``CONTROL`` resets to 0x00 and the IDCODE reads
+0x2EA07001, with ``clk`` at 1.0 ns. The outlines, pins, pin order, macro
+places and power grid of both levels are those of release 1.1, and each
+memory is clocked through its own clock gate (section Power).
 
 Views
 -----
@@ -141,12 +137,12 @@ Clocks
 
 Each clock pin drives one cell of its own, a ``BUFx16f`` for ``clk`` and a
 ``BUFx12`` for ``ring_clk`` and ``jtag_tck``, which stands on the foot rows
-of the vertical channel directly above the pins. From release 1.6
-``rst_n`` also drives one ``BUFx12f`` there, 68 um west of its pin, in
-place of a cell in the central channel 178 um north of it. The chip's clock driver
+of the vertical channel directly above the pins. ``rst_n`` also drives one
+``BUFx16f`` there, 68 um west of its pin, in place of a cell in the central
+channel 178 um north of it. The chip's clock driver
 therefore sees a small load, and the block's trees start from a sharp edge.
 With the constraints' driving cell (``BUFx2_ASAP7_75t_R``) at SS, in run
-eq_top 37:
+eq_top 39:
 
 .. list-table::
    :header-rows: 1
@@ -161,7 +157,7 @@ eq_top 37:
      - 1.38 fF (1.16 and 0.22)
      - 16.2 ps
    * - ``jtag_tck``
-     - 1.38 fF (1.16 and 0.22)
+     - 1.39 fF (1.16 and 0.22)
      - 16.3 ps
 
 ``make clock-insertion`` measures these figures in every mode

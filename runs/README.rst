@@ -459,6 +459,24 @@ flow's final report otherwise.
      - 0
      - partition 19.73 mW, top with partitions 88.35 mW; top hold repair 461 cells, 1.79%
      - ``eq_top_38.rst``
+   * - setup trials a0 to a2, b, d, e, e2 and g, the top alone on release 1.7's RTL
+     - floorplan or ECO to GDS at 1.0 ns; ``--only timing`` on each
+     - +15.1 ps (a2) to +26.5 ps (e2) in scan capture; -11.1 ps (d), -0.2 ps (g)
+     - 0 but d and g
+     - -1.1 ps (a0) to +13.0 ps top
+     - not read
+     - not run
+     - hold repair 512 to 568 cells, 2.01% to 2.23%
+     - ``setup_trials_1_7.rst``
+   * - eq_top 39, release 1.7
+     - ``make signoff`` from an empty build at 1.0 ns; PASS at the partition, OPEN at the top on the tool row ``design:bench/runs`` (13 runs, the command takes 12); targets and power table failed and passed on the same layouts after commits 257194f and 2b05c2e (40 met, 3 open with a reason)
+     - +13.2 ps flat and partition, +30.8 ps top (+26.5 ps in scan capture; 0 in shift, latch borrow 601.9 ps)
+     - 0
+     - +6.5 ps partition, +10.3 ps top
+     - 4 cells in the east strip, none in the central channel
+     - 0
+     - partition 19.73 mW, top with partitions 88.37 mW; top hold repair 562 cells, 2.21%
+     - ``eq_top_39.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the
