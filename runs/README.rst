@@ -469,7 +469,7 @@ flow's final report otherwise.
      - hold repair 512 to 568 cells, 2.01% to 2.23%
      - ``setup_trials_1_7.rst``
    * - eq_top 39, release 1.7
-     - ``make signoff`` from an empty build at 1.0 ns; PASS at the partition, OPEN at the top on the tool row ``design:bench/runs`` (13 runs, the command takes 12); targets and power table failed and passed on the same layouts after commits 257194f and 2b05c2e (40 met, 3 open with a reason)
+     - ``make signoff`` from an empty build at 1.0 ns; PASS at the partition, OPEN at the top on the tool row ``design:bench/runs`` (13 runs, the command takes 12); targets and power table failed and passed on the same layouts after commits 257194f and 2b05c2e (40 met, 3 open with a reason); ``--release`` PASS at the partition, FAIL at the top on the same row
      - +13.2 ps flat and partition, +30.8 ps top (+26.5 ps in scan capture; 0 in shift, latch borrow 601.9 ps)
      - 0
      - +6.5 ps partition, +10.3 ps top

@@ -7,7 +7,10 @@ eq_top 39: release 1.7
 OPEN: every check passed but the design check's ``bench/runs``, which takes
 twelve bench runs at most while the locked run list holds thirteen, and
 which stands in ``signoff/pending`` with a reason that starts with
-``tool:``. Its bench check ran all thirteen runs and passed.
+``tool:``. Its bench check ran all thirteen runs and passed. ``signoff run
+--release`` then passed at the partition and failed at the top on the same
+item, since a release admits no open row (``eq_top_39_release.txt``,
+``eq_top_39_partition_release.txt``).
 
 ::
 
@@ -16,6 +19,7 @@ which stands in ``signoff/pending`` with a reason that starts with
     OPEN  design       13 of 14 items passed, 42 s
             fail bench/runs: 13 runs (at most 12) [open: tool: ...]
     PASS  bench        18 of 18 items passed, 166 s
+    release: SIGNOFF PASS eq_partition: 29 passed; SIGNOFF FAIL eq_top: 29 passed; failed: design
 
 Of the project's checks in ``make signoff``, two failed in this run and
 ``make signoff`` ended with an error:
