@@ -258,18 +258,20 @@ loads 10 fF. In scan shift the share is of the 10 ns period.
      - 50%
 
 In function and MBIST the resets are asynchronous and bounded by a maximum
-delay instead (see Timing exceptions).
+delay instead (see Timing exceptions). Each chain ends in a lockup latch of
+its partition, which passes the bit on at the falling edge, so ``scan_out``
+is budgeted against that edge.
 
 ``scan_en`` changes only between shift and capture, and is timed in scan
 shift against the 10 ns waveform. A change must reach the port between 0 and
 2.0 ns after a rising edge of ``clk``, so at least 8.0 ns before the next
 edge, and every scan flip-flop, clock gate and partition then takes it by
-that edge (``make scan-enable-timing`` at both levels). In the other modes it
-is held by case analysis. ``scan_mode`` is static: it is set before a test,
+that edge (``make scan-enable-timing`` at both levels, which in run eq_top
+39 read setup of +2,817.6 ps in the partition and +6,323.5 ps at the top at
+SS, and hold of +37.0 and +64.6 ps at FF). In the other modes it is held by
+case analysis. ``scan_mode`` is static: it is set before a test,
 held for all of it, and held by case analysis in every mode, so no mode
-times it. Each chain ends in a lockup latch of
-its partition, which passes the bit on at the falling edge, so ``scan_out``
-is budgeted against that edge.
+times it.
 
 The symbol port drives the delay-Doppler transform across the die with no
 retiming flip-flop between this block and the transform, which is why 65%
