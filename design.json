@@ -92,8 +92,7 @@
       "+test=random +seed=3",
       "+test=framing",
       "+test=realign",
-      "+test=headroom",
-      "+test=list_tlast_lost"
+      "+test=headroom"
     ]
   },
   "spec": "doc/specification.rst",

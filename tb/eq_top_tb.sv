@@ -335,6 +335,7 @@ module eq_top_tb;
 
   // acceptance, window and list progress
   int samples_accepted = 0;
+  int sample_cycles_base = 0;
   longint sample_cycles [0:2047];
   bit window_open = 1'b1;
   bit list_in_progress = 1'b0;
@@ -398,7 +399,8 @@ module eq_top_tb;
       end
 
       if (s_axis_smp_tvalid && s_axis_smp_tready === 1'b1) begin
-        if (samples_accepted < 2048) sample_cycles[samples_accepted] <= cycle;
+        if (samples_accepted >= sample_cycles_base && samples_accepted - sample_cycles_base < 2048)
+          sample_cycles[samples_accepted - sample_cycles_base] <= cycle;
         samples_accepted <= samples_accepted + 1;
         if (frame_position == 0 && !discarding) window_open <= 1'b0;
         if ((frame_position == 768 && !discarding) || tlast_early()) window_open <= 1'b1;
@@ -1095,6 +1097,10 @@ module eq_top_tb;
     start_traffic();
     wait_drain(8);
     check_counters("after the list cases");
+
+    // the port-timing probes leave the stopped list out, since the release they compare against
+    // holds its sample 0 until rst_n
+    if (!$test$plusargs("lists_without_tlast_lost")) run_list_tlast_lost();
   endtask
 
   task automatic run_channels();
@@ -1173,6 +1179,10 @@ module eq_top_tb;
     info_mem[INFO_WORDS + 4] = 1;
     info_mem[INFO_WORDS + 6] = 1;
     for (int n = 0; n < FRAME; n++) symbols_mem[FRAME + n] = '0;
+
+    // counters, frames and sample cycles from here, so that the run may follow others
+    clear_counters();
+    sample_cycles_base = samples_accepted;
     schedule = '{0, 1, 2};
     start_traffic();
 
@@ -1225,7 +1235,8 @@ module eq_top_tb;
     end
     if (frames_started < 3) give_up($sformatf("sample 0 of frame 2 not accepted within %0d cycles", waited));
     wait_drain(3);
-    if (frames_out != 3) fail($sformatf("%0d frames out, expected 3", frames_out));
+    if (frames_out - frames_out_base != 3)
+      fail($sformatf("%0d frames out, expected 3", frames_out - frames_out_base));
     check_counters("after a list that lost its tlast");
   endtask
 
@@ -1918,6 +1929,7 @@ module eq_top_tb;
     endcase
     wait_clk(100);
     if (expected_frames.size() != 0) fail("frames outstanding at the end");
+    $display("test %s ended at %0.1f us", test_name, $realtime / 1000.0);
     finish_run();
   end
 

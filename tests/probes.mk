@@ -156,14 +156,17 @@ PORT_TRACE_NAME ?= working
 PORT_BUILD := $(PROBE_BUILD)/ports
 PORT_TRACE_BUILD = $(PORT_BUILD)/$(PORT_TRACE_NAME)
 
-# every run but list_tlast_lost, whose stopped list the releases compared here hold until rst_n
+# every run, with the lists run's stopped list left out, since the releases compared here hold its
+# sample 0 until rst_n
 PORT_RUNS := $(PORT_BUILD)/runs.txt
-PORT_RUNS_LEFT_OUT := +test=list_tlast_lost
+PORT_LISTS_RUN := +test=lists
+PORT_LISTS_OPTION := +lists_without_tlast_lost
 
 $(PORT_RUNS): tb/runs.txt FORCE
 	@mkdir -p $(@D)
-	@grep -q -x -F -e '$(PORT_RUNS_LEFT_OUT)' tb/runs.txt
-	@grep -v -x -F -e '$(PORT_RUNS_LEFT_OUT)' tb/runs.txt > $@
+	@grep -q -x -F -e '$(PORT_LISTS_RUN)' tb/runs.txt || { echo "$@: no line $(PORT_LISTS_RUN) in tb/runs.txt"; exit 1; }
+	@awk -v run='$(PORT_LISTS_RUN)' -v option='$(PORT_LISTS_OPTION)' '$$0 == run { $$0 = $$0 " " option } { print }' \
+	  tb/runs.txt > $@
 
 probe-port-trace: $(PORT_RUNS)
 	@rm -rf $(PORT_TRACE_BUILD) && mkdir -p $(PORT_TRACE_BUILD)
