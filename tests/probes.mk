@@ -256,7 +256,7 @@ checker-window-late:
 
 # the path-list port left open after the block has ended a stopped list
 checker-list-cut:
-	@$(call stream_checker_mutant,$@,tests/list_cut_port_open.patch,+test=list_tlast_lost,\
+	@$(call stream_checker_mutant,$@,tests/list_cut_port_open.patch,+test=lists,\
 	  s_axis_path_tready 1 after the block ended a path list)
 
 # the registered form of the sample and path-list ports, kept in the history at this commit and left out
