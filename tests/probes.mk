@@ -4,7 +4,8 @@ PROBE_RTL = tb/models/ICGx1_ASAP7_75t_R.v $(NETLIST_MEMORIES) $(NETLIST_RTL) tb/
 PROBE_PERIOD := +period_ns=1.0
 
 .PHONY: probes probe-pivot probe-tap-power-up probe-gram-writes probe-lists probe-memory-gates probe-memory-gates-cut \
-  mutant-proofs bench-rtl bench-rtl-runs probe-port-trace probe-port-timing probe-port-timing-delayed
+  mutant-proofs bench-rtl bench-rtl-runs probe-port-trace probe-port-timing probe-port-timing-delayed \
+  bench-lists-release-1.6
 
 probes: probe-pivot probe-tap-power-up probe-gram-writes probe-lists probe-memory-gates probe-memory-gates-cut
 
@@ -148,6 +149,23 @@ bench-rtl-runs:
 	  grep -h -E '^(STREAM CHECK|ERROR|BENCH)' $(PROBE_BUILD)/bench_runs/run$$run/run.log | head -8 | sed 's/^/  /'; \
 	done < tb/runs.txt; \
 	test $$failed -eq 0
+
+# the lists run on release 1.6's RTL, which holds sample 0 of a list that lost its tlast until rst_n:
+# the eight list cases pass there, and the bench's first error must be that sample's
+LISTS_RELEASE ?= fa072a0
+LISTS_RELEASE_BUILD := $(PROBE_BUILD)/bench-lists-release-1.6
+
+bench-lists-release-1.6:
+	@rm -rf $(LISTS_RELEASE_BUILD) && mkdir -p $(LISTS_RELEASE_BUILD)/root
+	@git archive $(LISTS_RELEASE) rtl design.json | tar -x -C $(LISTS_RELEASE_BUILD)/root
+	@$(NETLIST_PYTHON) -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["files"] != json.load(open("design.json"))["files"])' \
+	  $(LISTS_RELEASE_BUILD)/root/design.json || { echo "$@: $(LISTS_RELEASE) lists other RTL files"; exit 1; }
+	@$(call bench_run,$(LISTS_RELEASE_BUILD),$(LISTS_RELEASE_BUILD)/root/rtl,+test=lists)
+	@grep -m1 '^ERROR: .*stream check' $(LISTS_RELEASE_BUILD)/run.log | cut -c1-240; \
+	  grep -E '^(sample 0 of frame 1|ERROR at|BENCH|STREAM CHECK)' $(LISTS_RELEASE_BUILD)/run.log | cut -c1-240
+	@! $(call bench_passed,$(LISTS_RELEASE_BUILD))
+	@grep -m1 '^ERROR at ' $(LISTS_RELEASE_BUILD)/run.log | grep -q ': sample 0 of frame 1 not accepted in [0-9]* cycles offered'
+	@echo "$@: the lists run fails on $(LISTS_RELEASE), with sample 0 of frame 1 held"
 
 # every transfer and every change of tready and of the symbol tvalid at the stream ports, over every
 # run of the bench, on the RTL of a folder that holds rtl/ and design.json
