@@ -355,9 +355,10 @@ Targets and results
 ``make bench-rtl`` takes the bench's files from ``design.json``, which
 include the checker, and fails on the checker's errors or a missing
 summary. ``make bench-rtl-runs`` does the same for every run of
-``tb/runs.txt``. On commit 9fdf097 all 13 runs passed in the simulator with
-no violation, as the table below gives. The sign-off command's bench check
-ran the same 13 runs on commit b044bc9 and passed (18 of 18 items).
+``tb/runs.txt``. On commit 145d57a all 12 runs passed in the simulator with
+no violation, as the table below gives, the ``lists`` run with the three
+frames of its ``list_tlast_lost`` sequence. The sign-off command's design and
+bench checks passed on the same commit (14 of 14 and 17 of 17 items).
 
 .. list-table::
    :header-rows: 1
@@ -384,12 +385,12 @@ ran the same 13 runs on commit b044bc9 and passed (18 of 18 items).
      - 1,116, 3,593
      - 3,072 (460 stalled beats)
    * - ``lists``
-     - 8 of 8
-     - 114,748, 944
-     - 0
-     - 8,192, 2,269
-     - 2,984, 6,505
-     - 8,192
+     - 11 of 11
+     - 159,790, 1,973
+     - 1
+     - 11,264, 4,330
+     - 4,778, 8,818
+     - 11,264
    * - ``channels``
      - 5 of 5
      - 86,987, 37
@@ -453,13 +454,6 @@ ran the same 13 runs on commit b044bc9 and passed (18 of 18 items).
      - 3,051, 362
      - 765, 2,665
      - 3,072
-   * - ``list_tlast_lost``
-     - 3 of 3
-     - 44,973, 1,024
-     - 1
-     - 3,052, 2,417
-     - 1,789, 2,674
-     - 3,072
 
 The slot of sample 0 lasts while the partition of sample 0 has no free
 bank, so most of its cycles are judged only by the rule of exactly one
@@ -499,13 +493,13 @@ alone passes:
      - that instance fails, having judged no cycle of any stream
    * - ``checker-list-cut``
      - the path-list port left open after the block has ended a stopped list
-       (``tests/list_cut_port_open.patch``), in the ``list_tlast_lost`` run
+       (``tests/list_cut_port_open.patch``), in the ``lists`` run
      - the checker reports ``s_axis_path_tready`` high after the block
        ended the list, before sample 0 is accepted (the bench's own check
        fails there too)
 
 The first five targets passed on commit e769aa9, and ``checker-list-cut`` on
-commit 9fdf097. ``checker-faults`` binds five
+commit 145d57a. ``checker-faults`` binds five
 more instances into the ``stalls`` run, each seeing one port changed
 (``tests/stream_checker_faults.sv``). These extra instances are project
 tests only; the sign-off's bench holds only the instance in ``eq_top_tb``.

@@ -35,13 +35,11 @@ symbol against the model's output in ``tests/cases/``, which
 ``CONTROL`` resets to 0x00, so every run but ``ring`` first checks that both
 ports are closed at every ``clk`` edge after power-on until 64 cycles past
 the resend time, and then writes ``ENABLE`` = 1. ``tb/runs.txt``, the
-specification's locked run list, gives the thirteen runs of the bench of
-``design.json``. The sign-off command's design check takes twelve at most,
-so its item ``bench/runs`` stands open in ``signoff/pending``. Its bench
-check and ``make bench-rtl-runs`` run all thirteen. A stream-port checker instantiated in the
-testbench judges the ready and valid outputs in every run, in the sign-off
-command's bench too, as *Richterite-EQ production test*, section
-Stream-port checker, describes.
+specification's locked run list, gives the twelve runs of the bench of
+``design.json``, as many as the sign-off command's design check takes. A
+stream-port checker instantiated in the testbench judges the ready and
+valid outputs in every run, in the sign-off command's bench too, as
+*Richterite-EQ production test*, section Stream-port checker, describes.
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +53,8 @@ Stream-port checker, describes.
      - random gaps on both inputs and random ``m_axis_sym_tready``
    * - ``lists``
      - missing, replaced and malformed lists, lists ended at the ninth beat;
-       the counters through a snapshot
+       the counters through a snapshot, then the ``list_tlast_lost``
+       sequence
    * - ``channels``
      - the design review's channels, clamped pivots, saturation flags
    * - ``resets``
@@ -84,14 +83,17 @@ Stream-port checker, describes.
        carrying the symbol 0.5 + 0.5j, whose matched-filter sums before
        delay 7 pass 16 bits at the band scale; no clamp and no saturation
        flag
-   * - ``list_tlast_lost``
-     - frame 1's list (a header with P = 2 and two path beats) loses its
-       ``tlast`` and the source stops until frame 2's window: sample 0 of
-       frame 1 accepted after the 1,024th and by the 1,035th cycle in which
-       it is offered, with the path-list port low from the 1,025th, frame 1
-       as 1,024 zero symbols, frames 0 and 2 exact, ``LISTS_MALFORMED`` and
-       ``LISTS_MISSING`` at 1. On release 1.6's RTL the run fails, with
-       sample 0 of frame 1 not accepted in 3,844 cycles
+   * - ``list_tlast_lost``, alone or at the end of ``lists``
+     - after a clear of the counters, frame 1's list (a header with P = 2
+       and two path beats) loses its ``tlast`` and the source stops until
+       frame 2's window: sample 0 of frame 1 accepted after the 1,024th and
+       by the 1,035th cycle in which it is offered, with the path-list port
+       low from the 1,025th, frame 1 as 1,024 zero symbols, frames 0 and 2
+       exact, ``LISTS_MALFORMED`` and ``LISTS_MISSING`` at 1. The plusarg
+       ``+lists_without_tlast_lost`` leaves it out of ``lists``. On release
+       1.6's RTL the ``lists`` run passes its eight list cases and then
+       fails here, with sample 0 of frame 1 not accepted in 3,844 cycles
+       (``make bench-lists-release-1.6`` on commit 145d57a)
    * - ``ring_reset``, alone or at the end of ``ring``
      - a ring reset alone with frames in flight closes both ports within
        the resend time, ``CONTROL`` reads 0x00, ``ENABLE`` = 1 reopens
@@ -580,8 +582,8 @@ Known weaknesses
        synthesized one, but the sign-off's own comparison with the RTL has
        no proof for them
    * - the end of a stopped path list runs in one case only
-       (``list_tlast_lost``: three beats received, the bank of sample 0
-       free, no fill before it)
+       (the ``list_tlast_lost`` sequence: three beats received, the bank of
+       sample 0 free, no fill before it)
      - the closing beats for other beat counts, the end with no free bank
        and the end just after a fill are reached by no run; the stream-port
        checker does not judge the last of these, whose count it cannot see
