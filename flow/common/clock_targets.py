@@ -14,6 +14,8 @@ STREAM_SKEW_MAX_PS = 25.0
 MEMORY_OFFSET_MAX_PS = 20.0
 REORDER_MEMORY = re.compile(r"u_reorder\.g_write\[\d+\]\.u_sram\.u_macro$")
 HOLD_PORT = "m_axis_sym_tready"
+# hold cells after the port in release 1.6 (eq_top 38), which no later layout may exceed
+RELEASE_1_6_HOLD_PORT_CELLS = 5
 TAP_DIFFERENCE_MAX_PS = 5.0
 CORNERS = ("SS", "FF")
 
@@ -265,6 +267,8 @@ def check_holds(rows, data):
         listed = ", ".join(cells[:4]) + (f" and {len(cells) - 4} more" if len(cells) > 4 else "")
         rows.add(f"no hold cell on the paths from {HOLD_PORT} into registers, at FF",
                  f"{len(cells)} cells{' (' + listed + ')' if cells else ''}; {mode}", not cells)
+        rows.add(f"hold cells on the paths from {HOLD_PORT} no more than release 1.6's {RELEASE_1_6_HOLD_PORT_CELLS}, at FF",
+                 f"{len(cells)} cells; {mode}", len(cells) <= RELEASE_1_6_HOLD_PORT_CELLS)
     guarded(rows, f"hold cells after {HOLD_PORT}", step)
 
 

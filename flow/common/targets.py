@@ -23,6 +23,8 @@ SETUP_MODES = ("func", "scan_capture", "mbist")
 # the top's hold repair of release 1.4 (eq_top 34), of which half is the bar
 RELEASE_HOLD_CELLS = 789
 RELEASE_HOLD_SHARE = 4.1
+# and release 1.6's count (eq_top 38), which no later layout may exceed
+RELEASE_1_6_HOLD_CELLS = 461
 
 # rows and sites round the outline, so the partition's aspect is held to 1% of 1.5
 ASPECT_TOLERANCE = 0.01
@@ -404,6 +406,8 @@ def check_hold_repair(table, design, masters, source):
     _, _, share, count, area = cell_figures(without_spares(design), masters)
     table.add("top", f"hold repair cells <= {RELEASE_HOLD_CELLS // 2}, half of release 1.4's {RELEASE_HOLD_CELLS}",
               f"{count} cells, {area:.1f} um2", count <= RELEASE_HOLD_CELLS // 2, source)
+    table.add("top", f"hold repair cells no more than release 1.6's {RELEASE_1_6_HOLD_CELLS}",
+              f"{count} cells", count <= RELEASE_1_6_HOLD_CELLS, source)
     table.add("top", f"hold repair area <= {RELEASE_HOLD_SHARE / 2:.2f}% of cell area, half of release 1.4's "
               f"{RELEASE_HOLD_SHARE}%", f"{share:.2f}% ({area:.1f} um2 in {count} cells)",
               share <= RELEASE_HOLD_SHARE / 2, source)
