@@ -236,8 +236,7 @@ probe-port-timing: $(PORT_RUNS)
 	done < $(PORT_RUNS); \
 	test $$run -gt 0 && test $$failed -eq 0
 
-# the comparison on a copy whose path-list tready rises a cycle late (tests/port_tready_delay.patch):
-# it must fail on a difference in the traces
+# the comparison on a copy whose path-list tready rises a cycle late must fail on differing traces
 probe-port-timing-delayed:
 	@rm -rf $(PORT_BUILD)/delayed_root && mkdir -p $(PORT_BUILD)/delayed_root
 	@cp -r rtl design.json $(PORT_BUILD)/delayed_root
