@@ -9,8 +9,9 @@ synthesize = $(SYNTHESIS) tools/synth.tcl
 ROUTER := /usr/local/bin/laypnr
 ROUTER_FLOW_VARS := OPENROAD_EXE=$(ROUTER) PRE_FLOORPLAN_TCL=$(abspath tools/router.tcl)
 router = $(ROUTER) -no_splash -exit
-# the top's settings of the router's floorplan hook (router.tcl)
-ROUTER_TOP_VARS := ROUTER_CLOSE_REACHABLE=1
+# the top's settings of the router's floorplan hook (router.tcl), and its hold repairs (hold_repair.tcl)
+ROUTER_HOLD_FILES := tools/hold_repair.tcl
+ROUTER_TOP_VARS := ROUTER_CLOSE_REACHABLE=1 ROUTER_HOLD_TCL=$(abspath tools/hold_repair.tcl)
 
 # simulation
 SIMULATOR := poppy
