@@ -139,6 +139,12 @@ export TOP_RING_DELAY_MAX = 40
 # them there took 1,451 buffers. Hold buffers came to 10.0% of the top's cell area at 0 ps and 8.3% at
 # 8 ps, against the specification's 10%, on the same partition views.
 export HOLD_SLACK_MARGIN = 8
+
+# one delay for the symbol port's ready after its input buffer (post_cts.tcl); with the tree stage of
+# eq_top 39 repeated, a BUFx2 there left the repair 2 more cells on those paths and an HB1xp67 6, against
+# 33 without
+export TOP_READY_DELAY_CELL = BUFx2_ASAP7_75t_R
+
 # Setup is repaired 35 ps beyond the constraints, for the specification's clock target of +25 ps at the
 # sign-off, where the port paths of release 1.5 had ended at +5.7 to +15.0 ps with no margin. At 45 ps the
 # repair took the margin for out of reach on the port paths and stopped earlier, and the ECO's setup came

@@ -62,6 +62,26 @@ foreach inst [$block getInsts] { dict set cells [$inst getName] [cell_state $ins
 set wiring [dict create]
 foreach net [signal_nets $block] { dict set wiring [$net getName] [net_pins $net] }
 
+# input buffers
+# The sign-off asks for a buffer between each input port and its logic. Placement's repair can rebuffer
+# an input into logic and take its buffer out (s_axis_path_tvalid in a top trial), so each input that
+# reaches anything but one buffer or delay cell gets a buffer back here, kept by the repairs below.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] { lappend clock_ports [get_full_name $source] }
+}
+foreach port [get_ports -filter "direction == input"] {
+  if {[get_full_name $port] in $clock_ports} continue
+  set net [get_nets -quiet -of_objects $port]
+  if {![llength $net]} continue
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  if {[llength $loads] == 1 && [get_property [get_lib_cells -of_objects [get_cells -of_objects $loads]] is_buffer]} continue
+  set port_buffer [insert_buffer -buffer_cell $::env(ECO_INPUT_BUFFER_CELL) -net [get_full_name $net] -buffer_name input \
+    -net_name [get_full_name $port]_buffered]
+  set_dont_touch $port_buffer
+  puts "eco: [get_full_name $port_buffer] buffers [get_full_name $port]"
+}
+
 # repair on the routed parasitics
 remove_fillers
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock $::env(TOP_CLOCK_ROUTING_LAYERS)
@@ -69,7 +89,8 @@ global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -verbose
 # hold cells must leave setup its margin, since the m_axis_sym_tready paths are both setup and hold
 # critical and a hold cell after the port delays them all
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -verbose
+source $::env(ROUTER_HOLD_TCL)
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin {*}$::hold_repair_args -verbose
 
 # only new and resized cells move
 set changed {}

@@ -386,6 +386,27 @@ partition_margins $clk_setup_uncertainty
 report_worst_slack -max
 report_worst_slack -min
 source [file join [file dirname [info script]] .. common hold_cells.tcl]
+
+# the symbol port's ready
+# m_axis_sym_tready reaches every symbol register's enable, and at FF those registers stand on a tap that
+# the balance leaves late there, so each of them misses hold by a few ps. The repair delays each register
+# apart (55 cells in eq_top 39, 33 when its tree stage was repeated), where one delay after the port's
+# input buffer serves them all. The repairs may not take it out.
+set ready_net [get_nets -of_objects [get_ports m_axis_sym_tready]]
+set ready_loads [get_pins -of_objects $ready_net -filter "direction == input"]
+if {[llength $ready_loads] != 1} { error "m_axis_sym_tready drives [llength $ready_loads] pins, not its input buffer alone" }
+set ready_buffer [get_cells -of_objects $ready_loads]
+if {![string match BUF* [get_property $ready_buffer ref_name]]} { error "m_axis_sym_tready's first cell is no buffer" }
+set ready_delay [insert_buffer -buffer_cell $::env(TOP_READY_DELAY_CELL) \
+  -net [get_full_name [get_nets -of_objects [get_pins -of_objects $ready_buffer -filter "direction == output"]]] \
+  -buffer_name hold -net_name m_axis_sym_tready_delayed]
+set ready_inst [[ord::get_db_block] findInst [get_full_name $ready_delay]]
+$ready_inst setSourceType TIMING
+set_dont_touch $ready_delay
+puts "clock: [get_full_name $ready_delay] delays m_axis_sym_tready after [get_full_name $ready_buffer]"
+detailed_placement
+
+source $::env(ROUTER_HOLD_TCL)
 repair_timing_helper
 detailed_placement
 check_placement -verbose

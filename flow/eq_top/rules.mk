@@ -99,7 +99,7 @@ place-eq_top: $(TOP_RESULTS)/3_place.odb
 
 # clock tree and timing repair
 $(TOP_STAMPS)/cts: $(TOP_RESULTS)/3_place.odb $(TOP_RESULTS)/3_place.sdc $(TOP_FLOW)/config.mk $(TOP_FLOW)/pre_cts.tcl flow/common/clock_net.tcl \
-  $(TOP_FLOW)/post_cts.tcl flow/common/hold_cells.tcl FORCE
+  $(TOP_FLOW)/post_cts.tcl flow/common/hold_cells.tcl $(ROUTER_HOLD_FILES) FORCE
 	$(call stamp,$^,$(TOP_THREADS))
 
 $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
@@ -109,7 +109,7 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP_STAMPS)/cts
 cts-eq_top: $(TOP_RESULTS)/4_cts.odb
 
 # global route and repair
-$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/south_align.tcl flow/common/hold_cells.tcl $(TOP_FLOW)/south_tracks.tcl FORCE
+$(TOP_STAMPS)/grt: $(TOP_RESULTS)/4_cts.odb $(TOP_FLOW)/config.mk $(TOP_FLOW)/global_route.tcl $(TOP_FLOW)/south_align.tcl flow/common/hold_cells.tcl $(TOP_FLOW)/south_tracks.tcl $(ROUTER_HOLD_FILES) FORCE
 	$(call stamp,$^,$(TOP_THREADS))
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP_STAMPS)/grt
