@@ -76,8 +76,7 @@ segment of the top's flip-flops, a lockup latch on the top's tree of
 Flip-flops are stitched in placement order. The kit's scan flip-flop has an
 inverting output alone, so a chain may invert its data. The spare
 flip-flops for metal-only changes are left out of the chains, and the
-table's last paragraph gives their count. The table is traced from release
-1.3's routed netlists.
+table's last paragraph gives their count.
 
 .. include:: scan_chains.inc
 
@@ -199,12 +198,12 @@ therefore come at least 131 ``jtag_tck`` cycles after that Update-DR, and
 step 8's wait of 160 cycles after the 10 of step 7 and the 3 of the status
 scan's start gives 173.
 
-The final-netlist MBIST simulation (``make mbist-eq_top``, on release 1.1's
-netlists of the chain table) follows steps 1 to 11 with ``jtag_tck`` at
-25 MHz and ``clk`` at 1 GHz, once with clean memories and polling in
-step 8, and once with bit 77 of address 90 stuck at 1 in memory 6
-(partition 1, band rows, entries 0 to 3) and the fixed wait. It checks every value that steps 4 to 10
-give above, and the whole status word.
+The final-netlist MBIST simulation (``make mbist-eq_top``) follows steps 1
+to 11 with ``jtag_tck`` at 25 MHz and ``clk`` at 1 GHz, once with clean
+memories and polling in step 8, and once with bit 77 of address 90 stuck at
+1 in memory 6 (partition 1, band rows, entries 0 to 3) and the fixed wait.
+It checks every value that steps 4 to 10 give above, and the whole status
+word. The table gives run eq_top 40, on the netlists of the chain table.
 
 .. list-table::
    :header-rows: 1
@@ -215,20 +214,20 @@ give above, and the whole status word.
      - Stuck bit, fixed wait
    * - ``clk`` cycles from the Update-DR of ``START`` to ``DONE``
      - 5,131
-     - between 4,960 and 5,152, bracketed by the polls
+     - between 5,000 and 5,240, bracketed by the polls
      - not measured
    * - polls until ``DONE`` reads 1
-     - 26
-     - 26
+     - 21
+     - 21
      - none
    * - ``jtag_tck`` cycles of steps 3 to 10
-     - 395 polling, 399 with the wait
-     - 395
+     - 365 polling, 399 with the wait
+     - 365
      - 399
    * - ``clk`` cycles over steps 3 to 10
-     - 32 for each ``jtag_tck`` cycle
-     - 12,640
-     - 12,768
+     - 40 for each ``jtag_tck`` cycle
+     - 14,600
+     - 15,960
    * - status register
      - 0x1 clean, 0x16800000000000000103 with the stuck bit
      - 0x1
