@@ -24,6 +24,8 @@ BUFFERS = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_(L|R|SL)$")
 INSERTED = re.compile(r"\[INFO RSZ-0032\] Inserted (\d+) hold buffers")
 # buffers that a repair removed; after a hold repair in the same stage they may include its cells
 REMOVED = re.compile(r"\[INFO RSZ-0059\] Removed (\d+) buffers")
+# delays that the flow places itself for hold ahead of the repair, under the repair's rule
+PLACED = re.compile(r"^clock: (hold\d+) delays ", re.M)
 COMPONENT = re.compile(r"^\s*- (\S+) (\S+)(.*?);", re.M | re.S)
 
 
@@ -85,9 +87,10 @@ def def_cells(path):
 def log_count(path):
     text = need(path).read_text()
     counts = [int(match.group(1)) for match in INSERTED.finditer(text)]
+    placed = len(PLACED.findall(text))
     first = INSERTED.search(text)
     later = [int(match.group(1)) for match in REMOVED.finditer(text, first.end())] if first else []
-    return sum(counts), sum(later)
+    return sum(counts) + placed, sum(later), placed
 
 
 stages = []
@@ -97,7 +100,7 @@ for snapshot in args.snapshot:
         fail(f"a snapshot takes a label, a DEF and at most one log, not {snapshot}")
     label, source = snapshot[:2]
     present = set(cells) if source == "-" else def_cells(source)
-    inserted, removable = log_count(snapshot[2]) if len(snapshot) == 3 else (0, 0)
+    inserted, removable, placed = log_count(snapshot[2]) if len(snapshot) == 3 else (0, 0, 0)
     if previous is not None:
         added = present - previous
         removed = previous - present
@@ -106,7 +109,7 @@ for snapshot in args.snapshot:
         if len(added) > inserted or inserted - len(added) > removable:
             fail(f"{len(added)} cells by the rule appear at {label}, where the log gives {inserted} hold buffers inserted"
                  f" and {removable} buffers removed after them")
-        stages.append((label, len(added), inserted, len(removed), len(present)))
+        stages.append((label, len(added), inserted, placed, len(removed), len(present)))
     elif present:
         fail(f"{len(present)} cells by the rule already stand at {label}, before any repair")
     previous = present
@@ -175,11 +178,12 @@ if not args.append:
 lines.append(f"{args.level}: {len(cells)} hold cells, {sum(area for _, area in cells.values()):.2f} um2, "
              f"{100.0 * sum(area for _, area in cells.values()) / level_area:.2f}% of {level_area:.1f} um2 of standard cells, "
              f"spare cells apart")
-lines.append(f"  rule: instance name {args.rule}, placed by timing repair, a buffer or delay cell; "
+lines.append(f"  rule: instance name {args.rule}, placed by timing repair or as the flow's own hold delay, a buffer or delay cell; "
              f"{len(others)} other cells have hold in their names{': ' + ', '.join(others[:5]) if others else ''}")
-for label, added, inserted, removed, present in stages:
+for label, added, inserted, placed, removed, present in stages:
     again = f", {inserted - added} of them removed again in the stage" if inserted > added else ""
-    lines.append(f"  {label:8} {added:5} added ({inserted} in the log{again}), {removed} removed, {present} in all")
+    own = f", {placed} of them placed by the flow" if placed else ""
+    lines.append(f"  {label:8} {added:5} added ({inserted} in the log{own}{again}), {removed} removed, {present} in all")
 masters = Counter(master for master, _ in cells.values())
 lines.append("  cells: " + ", ".join(f"{master} {count}" for master, count in sorted(masters.items())))
 lines.append(f"  modes timed at {args.corner}: {' '.join(args.modes)}; each cell counts once, in the class of its worst "
