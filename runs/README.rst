@@ -477,6 +477,15 @@ flow's final report otherwise.
      - 0
      - partition 19.73 mW, top with partitions 88.37 mW; top hold repair 562 cells, 2.21%
      - ``eq_top_39.rst``
+   * - hold trials m and m2 to m5, the top alone on release 1.7's RTL
+     - floorplan, tree stage or ECO to GDS at 1.0 ns; ``--only timing`` on each
+     - +27.3 ps (m) to +30.8 ps (m5) in scan capture; +18.1 ps (m3), +23.8 ps (m4)
+     - 0
+     - -2.4 ps (m3) to +7.3 ps (m4) top
+     - not read
+     - not run
+     - hold repair 82 to 158 cells; 158 cells, 0.69%, 3 after ``m_axis_sym_tready`` in m5
+     - ``hold_trials_1_8.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the

@@ -15,17 +15,17 @@ eq_partition,synth_cells,41209
 eq_partition,timed_endpoints,72557
 eq_partition,wire_length_um,442523
 eq_top,bench_frame_cycles,14859
-eq_top,cell_area_um2,1631.4
+eq_top,cell_area_um2,1611.1
 eq_top,core_area_um2,93908.7
 eq_top,die_area_um2,94047.6
 eq_top,excepted_endpoints,5604
 eq_top,exceptions,27
-eq_top,frame_energy_nj,1313.16
-eq_top,hold_slack_ns,0.010274
+eq_top,frame_energy_nj,1313.09
+eq_top,hold_slack_ns,0.004848
 eq_top,max_delays_ns,11
 eq_top,period_ns,1
-eq_top,power_mw,88.3744
+eq_top,power_mw,88.3703
 eq_top,setup_slack_ns,0
 eq_top,synth_cells,8322
 eq_top,timed_endpoints,24116
-eq_top,wire_length_um,167103
+eq_top,wire_length_um,166400
