@@ -9,7 +9,7 @@ and registers are specified in *Richterite-EQ interface*, and the test
 procedures in *Richterite-EQ production test*.
 
 Every figure below names the run whose layouts gave it. The current views
-and tables come from run eq_top 39 (commit ab3170e), release 1.7. The tables
+and tables come from run eq_top 40 (commit 6614278), release 1.8. The tables
 are generated from the layouts and the sign-off reports, and are written
 again by ``make signoff``. The block has revision B's function (section
 Revision B), in which ``CONTROL`` resets to 0x00 and the IDCODE reads
@@ -142,7 +142,7 @@ of the vertical channel directly above the pins. ``rst_n`` also drives one
 channel 178 um north of it. The chip's clock driver
 therefore sees a small load, and the block's trees start from a sharp edge.
 With the constraints' driving cell (``BUFx2_ASAP7_75t_R``) at SS, in run
-eq_top 39:
+eq_top 40:
 
 .. list-table::
    :header-rows: 1
@@ -267,8 +267,8 @@ shift against the 10 ns waveform. A change must reach the port between 0 and
 2.0 ns after a rising edge of ``clk``, so at least 8.0 ns before the next
 edge, and every scan flip-flop, clock gate and partition then takes it by
 that edge (``make scan-enable-timing`` at both levels, which in run eq_top
-39 read setup of +2,817.6 ps in the partition and +6,323.5 ps at the top at
-SS, and hold of +37.0 and +64.6 ps at FF). In the other modes it is held by
+40 read setup of +2,817.6 ps in the partition and +6,314.5 ps at the top at
+SS, and hold of +37.0 and +61.5 ps at FF). In the other modes it is held by
 case analysis. ``scan_mode`` is static: it is set before a test,
 held for all of it, and held by case analysis in every mode, so no mode
 times it.

@@ -666,15 +666,19 @@ release 1.5's trunk, with -41 ps, it reads at least 21.9 ps worse at every
 input (``u_partition3/path_data[33]``, eq_top 37), so the earliest arrival
 there is about -19 ps. The budget stays at -41 ps: a budget nearer -19 ps would move
 the inputs' hold delay from the partition's repair to the top's, whose cell
-count is an open target of release 1.5, and the partition's hold cells stay
-within 1.9% of its cell area as they are. The repair keeps 7 ps beyond that on
+count the layout targets bound, and the partition's hold cells stay within
+1.9% of its cell area as they are. The repair keeps 7 ps beyond that on
 the inputs, and 10 ps on the top's paths into and out of the partitions (gaps
 of 8.2 and 2.5 ps on eq_top 32, ``make boundary-hold``). Beyond them it keeps
 5 ps over the partition, the 99th percentile by which the estimate reads hold
 better than the extraction (``make estimate-hold-eq_partition``), and 8 ps
 over the top, without which the top's hold buffers came to 10.0% of its cell
-area (run eq_top 20). Setup is repaired 35 ps beyond the constraints at the
-top (30 ps in the timing ECO, and the Vt recovery keeps 35 ps), for the
+area (run eq_top 20). The top's repairs delay only the ends under these
+margins, and the timing ECO keeps 10 ps of hold on the routed extraction,
+which read the reorder memories' inputs up to 9.7 ps better than the
+sign-off's (``runs/hold_trials_1_8.rst``). Setup is repaired 35 ps beyond the
+constraints at the top (50 ps in the timing ECO, and the Vt recovery keeps
+35 ps), for the
 clock target of +25 ps at the sign-off; release 1.5 repaired to 0 ps and
 ended at +15.0 ps in func and +5.7 ps in scan capture. At 45 ps the repair
 took the margin for out of reach on the port paths and ended worse (trials

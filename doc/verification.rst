@@ -255,7 +255,8 @@ partition's with 27 of 30 and 20 of 20 caught and the top's with 26 of 30 and
 mutants. In release 1.6 the stream-port checker joined the bench, and the
 draws of eq_top 38 again caught 27 of 30 and 20 of 20 at the partition and
 26 of 30 and 20 of 20 at the top, with the same survivors, as did those of
-eq_top 39 on release 1.7's RTL with the run ``list_tlast_lost``. On the
+eq_top 39 on release 1.7's RTL with the run ``list_tlast_lost``, and those of
+eq_top 40 with that sequence at the end of ``lists``. On the
 registered form of the sample and path-list ports (commit 3bb8124) the top's
 draw caught 25 of 30, with a fifth survivor that changes no port in any run
 (*Richterite-EQ production test*, section Registered ports), so that form
