@@ -80,7 +80,7 @@ ci-model:
 # pivot loop, TAP power-up and partial Gram write-backs in the RTL, the proofs of the mutants shown equivalent,
 # the stream-port checker on every run and on its broken copies,
 # and the MBIST run that catches the address_delay mutant, on the RTL since no partition is routed yet
-ci-probes: probes mutant-proofs bench-rtl-runs stream-checker-mutants
+ci-probes: probes mutant-proofs bench-rtl-runs bench-lists-release-1.6 stream-checker-mutants
 	$(MAKE) --no-print-directory mbist-address-mutant MBIST_MUTANT_VIEW=rtl
 
 # sources, bench and coverage of each level; mutants apart, since they take longest
