@@ -120,7 +120,7 @@ the sign-off on eq_top 39 and eq_top 40:
 | workload power at TT, partition and top with its partitions | 19.73 mW, 88.37 mW | 19.73 mW, 88.37 mW |
 | energy per frame, partition and top | 293.2 nJ, 1,313.2 nJ | 293.2 nJ, 1,313.1 nJ |
 | global route of the top | 4 cells one track over, east strip | 4 gcell edges one track over, each with free tracks |
-| CI, `.ci/run` from a fresh clone with an empty home | 11 of 11 steps, 1,242 s at 21fa47b, 20 min 48 s with the package install | to be run |
+| CI, `.ci/run` from a fresh clone with an empty home | 11 of 11 steps, 1,242 s at 21fa47b, 20 min 48 s with the package install | 11 of 11 steps, 898 s at e55dc54, 15 min 1 s with the package install |
 
 ## Open items
 
@@ -243,7 +243,7 @@ Verilator, KLayout, OpenROAD-flow-scripts with the ASAP7 platform at
 
 | Command | Result |
 |---|---|
-| `make ci` | the checks that run on every change; this is the test command. Its 11 steps run in four lanes side by side, and each step writes its own log in `build/ci/logs/`. The model, probes and function benches share one lane, each mutant draw has a lane of its own with 6 and 4 cores (`CI_TOP_MUTANT_THREADS`, `CI_PARTITION_MUTANT_THREADS`), and the layout steps keep to one lane, since they build the partition's flow in turn. The summary lists the steps in a fixed order, with the end of each failing step's log. From a fresh clone of commit 21fa47b, with an empty home and nothing else running, all 11 passed in 1,242 s, 20 min 48 s with the package install, a little over the aim of 20 minutes; the layout lane sets the time |
+| `make ci` | the checks that run on every change; this is the test command. Its 11 steps run in four lanes side by side, and each step writes its own log in `build/ci/logs/`. The model, probes and function benches share one lane, each mutant draw has a lane of its own with 6 and 4 cores (`CI_TOP_MUTANT_THREADS`, `CI_PARTITION_MUTANT_THREADS`), and the layout steps keep to one lane, since they build the partition's flow in turn. The summary lists the steps in a fixed order, with the end of each failing step's log. From a fresh clone of commit e55dc54, with an unset home and nothing else running, all 11 passed in 898 s, 15 min 1 s with the package install; the layout lane sets the time |
 | `make route-eq_partition` | the partition through detailed routing |
 | `make views-eq_partition` | the partition's hand-off views for the top |
 | `make route-eq_top` | the top through detailed routing |
