@@ -12,8 +12,8 @@ Cause
 
 The tree stage's database of eq_top 39 was written again just before its
 repair, and the repair repeated on it at ``TOP_THREADS=4``. It placed 475
-hold cells as the flow runs it and 118 with ``-hold_missed_only``, which
-delays only the ends under the margin. The router's hold repair also pads
+hold cells as the flow runs it and 118 with the repair's setting that
+delays only the ends under the margin (``tools/README.rst``). The router's hold repair also pads
 ends that already meet its margin, against coupling and variation that no
 limit here asks for. A memory input shows it. Before the repair the tree
 stage read ``u_reorder.g_write[0].u_sram.u_macro/wd_in[7]`` at +23.5 ps at
