@@ -486,6 +486,15 @@ flow's final report otherwise.
      - not run
      - hold repair 82 to 158 cells; 158 cells, 0.69%, 3 after ``m_axis_sym_tready`` in m5
      - ``hold_trials_1_8.rst``
+   * - eq_top 40, release 1.8
+     - ``make signoff`` from an empty build at 1.0 ns; PASS at both levels with goals and twelve bench runs; hold classes failed and passed on the same layouts after commit ebc9701 (targets: 44 met, 1 open with a reason); ``--release`` runs PASS at both levels
+     - +13.2 ps flat and partition, +36.8 ps top (+30.8 ps in scan capture; 0 in shift, latch borrow 530.2 ps)
+     - 0
+     - +6.5 ps partition, +4.8 ps top
+     - 4 gcell edges one track over, each with free tracks
+     - 0
+     - partition 19.73 mW, top with partitions 88.37 mW; top hold repair 158 cells, 0.69%, 3 after ``m_axis_sym_tready``
+     - ``eq_top_40.rst``
 
 The sign-off reports' summaries are kept beside the records
 (``*_signoff.txt``), and ``netlist_simulations.txt`` keeps the results of the
